@@ -1,0 +1,83 @@
+{
+ "top": "lookup_partition",
+ "files": [
+  "rtl/firefinch_pkg.sv",
+  "rtl/clock_gate.sv",
+  "rtl/sram_256x128.sv",
+  "rtl/sram_256x32.sv",
+  "rtl/sram_64x64_1r1w.sv",
+  "rtl/h3_hash.sv",
+  "rtl/bucket_compare.sv",
+  "rtl/stash.sv",
+  "rtl/merge_stage.sv",
+  "rtl/issue_picker.sv",
+  "rtl/context_file.sv",
+  "rtl/window.sv",
+  "rtl/table_write.sv",
+  "rtl/match_queue.sv",
+  "rtl/lookup_partition.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.111,
+   "target_ns": 1.111
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "firefinch_dfa_tb",
+  "files": [
+   "rtl/reset_sync.sv",
+   "rtl/sram_256x256.sv",
+   "rtl/sram_256x64.sv",
+   "rtl/sram_128x64.sv",
+   "rtl/ingress.sv",
+   "rtl/packet_buffer.sv",
+   "rtl/flow_table.sv",
+   "rtl/dispatcher.sv",
+   "rtl/match_merge.sv",
+   "rtl/control_regs.sv",
+   "rtl/config_bridge.sv",
+   "rtl/firefinch_dfa.sv",
+   "tb/firefinch_dfa_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload"
+  ],
+  "timescale": "1ns/1ps",
+  "instance": "dut.u_partition_0"
+ },
+ "spec": "doc/interface.rst",
+ "model": "model/firefinch_model.py",
+ "macros": [
+  "fakeram_256x128",
+  "fakeram7_256x32",
+  "fakeregfile_64x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/lookup_partition/config.mk",
+  "sdc": [
+   "constraints/lookup_partition_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_partition_bytes_per_kcycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
