@@ -323,8 +323,9 @@ effect, and reads return 0 then.
      - RW
      - the partition address map below, at byte address 0x4000 + 4 x word
 
-Writes to the table space go to all four partitions, and the write response
-is sent once all four have acknowledged. Reads come from the partition that
+Every access to the table space goes to all four partitions, reads too, so
+that their staging registers stay equal. The response is sent once all four
+have acknowledged, and read data comes from the partition that
 ``READ_SELECT`` names.
 
 Partition address map
