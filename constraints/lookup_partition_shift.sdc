@@ -1,0 +1,84 @@
+# lookup_partition, scan shift mode
+
+# Shift clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan shift
+# Hold the scan shift enable and test mode high, as the tester does while shifting.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The fakeram macros have a typical view only, so they take twice the cell derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_64x64}]
+
+# Port budgets
+# The chains reach the top's scan ports, which leave 2000 ps outside the top. The top's
+# wire between its west edge and the partition's pin gets up to 1000 ps more, so every
+# port takes 3000 ps outside and the partition keeps 10000 - 3000 - 30 = 6970 ps. The
+# other ports face top registers as in functional mode and take 3000 ps as well.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set outside 3000
+
+# Reset from the top
+set_input_delay {*}$core -max $outside [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# Dispatch and credits
+set dispatch [get_ports {disp_valid disp_lane disp_flow disp_group disp_state disp_line disp_length disp_seq}]
+set_input_delay {*}$core -max $outside $dispatch
+set_input_delay {*}$core -min 0 $dispatch
+set_output_delay {*}$core -max $outside [get_ports {credit_valid credit_lane}]
+set_output_delay {*}$core -min 0 [get_ports {credit_valid credit_lane}]
+
+# Refill requests
+set requests [get_ports {fill_req_valid fill_req_lane fill_req_context fill_req_half fill_req_line fill_req_word fill_req_last}]
+set_output_delay {*}$core -max $outside $requests
+set_output_delay {*}$core -min 0 $requests
+set_input_delay {*}$core -max $outside [get_ports fill_req_credit]
+set_input_delay {*}$core -min 0 [get_ports fill_req_credit]
+
+# Refill data
+set refill [get_ports {fill_valid fill_lane fill_context fill_word fill_data fill_next_line}]
+set_input_delay {*}$core -max $outside $refill
+set_input_delay {*}$core -min 0 $refill
+
+# Done records
+set done [get_ports {done_valid done_lane done_flow done_state}]
+set_output_delay {*}$core -max $outside $done
+set_output_delay {*}$core -min 0 $done
+set_input_delay {*}$core -max $outside [get_ports done_credit]
+set_input_delay {*}$core -min 0 [get_ports done_credit]
+
+# Match records
+set_output_delay {*}$core -max $outside [get_ports {match_valid match_data}]
+set_output_delay {*}$core -min 0 [get_ports {match_valid match_data}]
+set_input_delay {*}$core -max $outside [get_ports match_credit]
+set_input_delay {*}$core -min 0 [get_ports match_credit]
+
+# Table access
+set access [get_ports {cfg_valid cfg_write cfg_addr cfg_wdata}]
+set_input_delay {*}$core -max $outside $access
+set_input_delay {*}$core -min 0 $access
+set_output_delay {*}$core -max $outside [get_ports {cfg_ack cfg_rdata}]
+set_output_delay {*}$core -min 0 [get_ports {cfg_ack cfg_rdata}]
+
+# Status
+set_output_delay {*}$core -max $outside [get_ports {stat_bytes stat_idle}]
+set_output_delay {*}$core -min 0 [get_ports {stat_bytes stat_idle}]
+
+# Scan chains
+set_input_delay {*}$core -max $outside [get_ports scan_in]
+set_input_delay {*}$core -min 0 [get_ports scan_in]
+set_output_delay {*}$core -max $outside [get_ports scan_out]
+set_output_delay {*}$core -min 0 [get_ports scan_out]
