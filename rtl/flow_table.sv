@@ -1,0 +1,100 @@
+// Flow state table
+
+module flow_table import firefinch_pkg::*; (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               op_valid,
+  input  logic               op_complete,
+  input  logic               op_allow_set,
+  input  logic [FLOW_W-1:0]  op_flow,
+  input  logic [STATE_W-1:0] op_state,
+
+  output logic               result_valid,
+  output logic [STATE_W-1:0] result_state,
+  output logic               result_busy,
+
+  output logic               sweep_active
+);
+
+  localparam int MACROS = 4;
+
+  logic [7:0] sweep_row;
+  logic read_pending;
+  logic write_pending;
+  logic [63:0] write_word;
+  logic [63:0] read_word [MACROS];
+  logic [63:0] old_word;
+  logic [STATE_W-1:0] old_state;
+  logic [15:0] new_record;
+  logic [63:0] new_word;
+  logic old_busy;
+  logic set_busy;
+
+  // Each update is read, modify, write over three cycles, and the next one is not
+  // accepted before the write, so a dispatch and a completion never overlap.
+  logic [1:0] macro;
+  logic [1:0] record;
+  logic [7:0] row;
+
+  assign macro = op_flow[1:0];
+  assign record = op_flow[3:2];
+  assign row = op_flow[11:4];
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_macro
+    logic selected;
+
+    assign selected = macro == 2'(m);
+
+    sram_256x64 u_sram (
+      .clk    (clk),
+      .enable (sweep_active || (op_valid && selected) || (write_pending && selected)),
+      .write  (sweep_active || write_pending),
+      .addr   (sweep_active ? sweep_row : row),
+      .wdata  (sweep_active ? 64'd0 : write_word),
+      .rdata  (read_word[m])
+    );
+  end
+
+  // modify the record
+  assign old_word = read_word[macro];
+  assign old_state = old_word[16*record + 5 +: STATE_W];
+  assign old_busy = old_word[16*record + 4];
+  assign set_busy = op_allow_set && !old_busy;
+  assign new_record = op_complete ? {op_state, 1'b0, 4'd0} : {old_state, old_busy || set_busy, 4'd0};
+
+  always_comb begin
+    new_word = old_word;
+    new_word[16*record +: 16] = new_record;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      write_word <= new_word;
+      result_state <= old_state;
+      result_busy <= old_busy;
+    end
+  end
+
+  // sequencing and sweep
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b1;
+      sweep_row <= '0;
+      read_pending <= 1'b0;
+      write_pending <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      if (sweep_active) begin
+        sweep_row <= sweep_row + 1'b1;
+        if (sweep_row == 8'hff) begin
+          sweep_active <= 1'b0;
+        end
+      end
+      read_pending <= op_valid && !sweep_active;
+      write_pending <= read_pending && (op_complete || set_busy);
+      result_valid <= read_pending;
+    end
+  end
+
+endmodule
