@@ -123,18 +123,18 @@ def pick_length(rng, mix):
 
 
 # traffic cases
-def traffic_case(name, seed, packets, flows, table_entries, mix=IMIX, pattern_count=400, gap=0,
-                 restart_probability=0.05, groups=16, max_kicks=64):
+def traffic(seed, packets, flows, table_entries, mix=IMIX, pattern_count=400, restart_probability=0.05,
+            groups=16, max_kicks=64, gap=0):
+    """A loaded table and a packet list (flow, group, start, payload, gap)."""
     rng = random.Random(seed)
     dfa = pattern_dfa(seed, table_entries, pattern_count=pattern_count, alphabet=PRINTABLE,
                       lengths=(4, 8))
     start_states = [0] + [rng.randrange(dfa.states) for _ in range(groups - 1)]
     image = load_dfa(dfa, seed + 1, start_states, max_kicks=max_kicks)
-    case = Case(name, image, seed + 2)
-    case.notes.append("%d patterns, %d states" % (len(dfa.patterns), dfa.states))
     flow_ids = rng.sample(range(4096), flows)
     flow_groups = {flow: rng.randrange(groups) for flow in flow_ids}
     seen = set()
+    packet_list = []
     for index in range(packets):
         # Every flow gets one packet before any flow gets a second.
         flow = flow_ids[index] if index < flows else rng.choice(flow_ids)
@@ -142,7 +142,16 @@ def traffic_case(name, seed, packets, flows, table_entries, mix=IMIX, pattern_co
         seen.add(flow)
         length = pick_length(rng, mix)
         payload = text_payload(rng, length, dfa)
-        case.packet(flow, flow_groups[flow], start, payload, gap=rng.randint(0, gap) if gap else 0)
+        packet_list.append((flow, flow_groups[flow], start, payload, rng.randint(0, gap) if gap else 0))
+    return dfa, image, packet_list
+
+
+def traffic_case(name, seed, packets, flows, table_entries, **options):
+    dfa, image, packet_list = traffic(seed, packets, flows, table_entries, **options)
+    case = Case(name, image, seed + 2)
+    case.notes.append("%d patterns, %d states" % (len(dfa.patterns), dfa.states))
+    for flow, group, start, payload, gap in packet_list:
+        case.packet(flow, group, start, payload, gap=gap)
     return case
 
 
