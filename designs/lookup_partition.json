@@ -47,13 +47,24 @@
    "rtl/firefinch_dfa.sv",
    "tb/firefinch_dfa_tb.sv"
   ],
-  "inc": [],
+  "inc": [
+   "tb"
+  ],
   "data": [
    "tests/cases"
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=directed",
+   "+test=ordering",
+   "+test=stalls +seed=1",
+   "+test=core_reset +seed=2",
+   "+test=ctrl_reset +seed=3",
+   "+test=both_reset +seed=4",
+   "+test=updates +seed=5",
+   "+test=hash +seed=6",
+   "+test=order +seed=7"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_partition_0"

@@ -1,0 +1,754 @@
+// firefinch-dfa testbench runs
+
+  // probes
+  // A probe entry carries a state that no packet reaches, so writing or
+  // clearing it changes no lookup while traffic runs.
+  function automatic logic [31:0] probe_entry();
+    return make_entry(11'(1024 + random_below(1024)), 8'(random32()), 11'(random32()), chance(50));
+  endfunction
+
+  // Write a bucket, staging registers first, and return whether every access
+  // was answered OKAY. Any response is accepted; the caller checks the effect.
+  task automatic probe_bucket_write(input int way, input int bank, input int row, input logic [31:0] entries [SLOTS],
+                                    output bit all_okay, output bit bucket_okay);
+    logic [1:0] response;
+    bit cut;
+
+    all_okay = 1'b1;
+    bucket_okay = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      axil_write(stage_address(slot), entries[slot], 4'hF, response, cut);
+      if (cut || response != OKAY)
+        all_okay = 1'b0;
+      if (!cut && response != OKAY && response != SLVERR)
+        fail($sformatf("STAGE write gave response %b", response));
+      if (cut)
+        break;
+    end
+    if (all_okay) begin
+      axil_write(bucket_address(way, bank, row), 32'h0, 4'hF, response, cut);
+      bucket_okay = !cut && response == OKAY;
+      if (!cut && response != OKAY && response != SLVERR)
+        fail($sformatf("bucket write gave response %b", response));
+    end
+    all_okay = all_okay && bucket_okay;
+    for (int slot = 0; slot < SLOTS; slot++)
+      hw_stage[slot] = 32'hxxxx_xxxx;
+  endtask
+
+  // Read a bucket back and accept either its old or its new contents; the
+  // reference follows what was found.
+  task automatic settle_bucket(input int way, input int bank, input int row, input logic [31:0] old_entries [SLOTS],
+                               input logic [31:0] new_entries [SLOTS], input bit must_be_new, input bit may_be_new,
+                               input string phase);
+    logic [31:0] data [SLOTS];
+    logic [31:0] first;
+    bit is_old;
+    bit is_new;
+
+    read_register(bucket_address(way, bank, row), first);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      read_register(stage_address(slot), data[slot]);
+      hw_stage[slot] = data[slot];
+    end
+    if (first != data[0])
+      fail($sformatf("%s: bucket read returned %h but STAGE[0] holds %h", phase, first, data[0]));
+    is_old = 1'b1;
+    is_new = 1'b1;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      is_old = is_old && data[slot] == old_entries[slot];
+      is_new = is_new && data[slot] == new_entries[slot];
+    end
+    if (must_be_new && !is_new)
+      fail($sformatf("%s: bucket %0d/%0d/%0d lacks a write that was answered OKAY", phase, way, bank, row));
+    else if (!may_be_new && !is_old)
+      fail($sformatf("%s: bucket %0d/%0d/%0d changed by a write that was refused", phase, way, bank, row));
+    else if (!is_old && !is_new)
+      fail($sformatf("%s: bucket %0d/%0d/%0d holds part of a write", phase, way, bank, row));
+    for (int slot = 0; slot < SLOTS; slot++)
+      ref_bucket[slot_index(way, bank, row, slot)] = is_new ? new_entries[slot] : old_entries[slot];
+  endtask
+
+  // A bucket write of probe entries that a reset may cut at any point.
+  task automatic probe_bucket(input string phase, input int reset_kind, input int reset_delay);
+    logic [31:0] old_entries [SLOTS];
+    logic [31:0] new_entries [SLOTS];
+    int way;
+    int bank;
+    int row;
+    int slot;
+    bit all_okay;
+    bit bucket_okay;
+
+    // pick a bucket with a free slot
+    do begin
+      way = random_below(2);
+      bank = random_below(2);
+      row = random_below(256);
+      slot = random_below(SLOTS);
+    end while (ref_bucket[slot_index(way, bank, row, slot)][0]);
+    for (int i = 0; i < SLOTS; i++) begin
+      old_entries[i] = ref_bucket[slot_index(way, bank, row, i)];
+      new_entries[i] = old_entries[i];
+    end
+    new_entries[slot] = probe_entry();
+    fork
+      probe_bucket_write(way, bank, row, new_entries, all_okay, bucket_okay);
+      begin
+        wait_cycles(reset_delay);
+        if (reset_kind == 1)
+          core_reset(16);
+        else if (reset_kind == 2)
+          ctrl_reset(8);
+        else if (reset_kind == 3)
+          both_reset();
+      end
+    join
+    wait_cycles(40);
+    @(posedge ctrl_clk);
+    settle_bucket(way, bank, row, old_entries, new_entries, all_okay, 1'b1, phase);
+  endtask
+
+  // Write a start state of a group that the traffic does not use, with a
+  // reset at a random point, and check that it took effect whole or not at all.
+  task automatic probe_start(input int group, input int reset_kind, input int reset_delay, input string phase);
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit cut;
+
+    read_register(START_BASE + 16'(4 * group), previous);
+    value = 32'(random32() & 32'h7FF);
+    fork
+      axil_write(START_BASE + 16'(4 * group), value, 4'hF, response, cut);
+      begin
+        wait_cycles(reset_delay);
+        if (reset_kind == 1)
+          core_reset(16);
+        else if (reset_kind == 2)
+          ctrl_reset(8);
+        else if (reset_kind == 3)
+          both_reset();
+      end
+    join
+    wait_cycles(40);
+    @(posedge ctrl_clk);
+    read_register(START_BASE + 16'(4 * group), data);
+    if (!cut && response == OKAY && data[10:0] != value[10:0])
+      fail($sformatf("%s: START_STATE[%0d] reads %h after a write of %h answered OKAY", phase, group, data, value));
+    else if (!cut && response != OKAY && data[10:0] != previous[10:0])
+      fail($sformatf("%s: START_STATE[%0d] changed by a write answered %b", phase, group, response));
+    else if (data[10:0] != previous[10:0] && data[10:0] != value[10:0])
+      fail($sformatf("%s: START_STATE[%0d] reads %h, neither %h nor %h", phase, group, data, previous, value));
+    ref_start[group] = data[10:0];
+  endtask
+
+  // An access in the first ctrl_clk cycle after a reset ends. While the
+  // core may still be in reset the write may be refused, but then it has no
+  // effect; once the core has left reset it must be answered OKAY.
+  task automatic first_access(input int group, input bit core_out, input string phase);
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit cut;
+
+    previous = 32'(ref_start[group]);
+    value = 32'(random32() & 32'h7FF);
+    axil_write(START_BASE + 16'(4 * group), value, 4'hF, response, cut);
+    if (cut || (response != OKAY && response != SLVERR) || (core_out && response != OKAY))
+      fail($sformatf("%s: first write after the reset answered %b", phase, response));
+    wait_cycles(40);
+    @(posedge ctrl_clk);
+    read_register(START_BASE + 16'(4 * group), data);
+    if (response == OKAY && data[10:0] != value[10:0])
+      fail($sformatf("%s: START_STATE[%0d] reads %h after the first write %h answered OKAY", phase, group, data,
+                     value));
+    if (response == SLVERR && data[10:0] != previous[10:0])
+      fail($sformatf("%s: START_STATE[%0d] changed by a refused write", phase, group));
+    ref_start[group] = data[10:0];
+  endtask
+
+  // Wait for the ctrl_clk edge right after rst_n or ctrl_rst_n rises.
+  task automatic wait_release(input bit control);
+    if (control)
+      wait (ctrl_rst_n);
+    else
+      wait (rst_n);
+    @(posedge ctrl_clk);
+  endtask
+
+  // flow sweep
+  // s_axis_tready must stay low while the 256-cycle sweep runs after the core
+  // leaves reset.
+  always @(posedge clk)
+    if (core_started && rst_n && clk_cycle <= core_release_cycle + 4 + 250 && s_axis_tready)
+      fail("s_axis_tready high during the flow sweep");
+
+  task automatic check_after_core_reset(input string phase);
+    logic [31:0] data;
+
+    @(posedge ctrl_clk);
+    wait_cycles(20);
+    @(posedge ctrl_clk);
+    read_register(STATUS, data);
+    if (clk_cycle < core_release_cycle + 200 && !data[1])
+      fail($sformatf("%s: STATUS.sweep is 0 %0d cycles after the core reset", phase, clk_cycle - core_release_cycle));
+    check_register(CTRL, 32'h1, 32'h0, {phase, ": CTRL after the core reset"});
+    for (int part = 0; part < 4; part++)
+      check_register(BYTES_BASE + 16'(4 * part), 32'hFFFF_FFFF, 32'h0, {phase, ": BYTES after the core reset"});
+    check_register(PACKETS, 32'hFFFF_FFFF, 32'h0, {phase, ": PACKETS after the core reset"});
+    check_register(MATCHES, 32'hFFFF_FFFF, 32'h0, {phase, ": MATCHES after the core reset"});
+    wait_cycles(300);
+    @(posedge ctrl_clk);
+    check_register(STATUS, 32'h3, 32'h1, {phase, ": STATUS after the sweep"});
+  endtask
+
+  // register map
+  task automatic check_register_map();
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [1:0] response;
+    bit cut;
+    logic [15:0] holes [6];
+
+    $display("register map checks at cycle %0d", clk_cycle);
+
+    // holes in the map
+    holes[0] = 16'h000C;
+    holes[1] = 16'h0030;
+    holes[2] = 16'h003C;
+    holes[3] = 16'h0080;
+    holes[4] = 16'h1000;
+    holes[5] = 16'h8000;
+    foreach (holes[i]) begin
+      read_expect(holes[i], data, DECERR);
+      write_expect(holes[i], 32'h1, DECERR);
+    end
+
+    // partial strobes have no effect
+    read_register(START_BASE + 16'(4 * 3), previous);
+    axil_write(START_BASE + 16'(4 * 3), ~previous, 4'h3, response, cut);
+    if (response != SLVERR)
+      fail($sformatf("write with strobe 0011 answered %b", response));
+    check_register(START_BASE + 16'(4 * 3), 32'h7FF, previous, "START_STATE after a partial strobe");
+    axil_write(CTRL, 32'h1, 4'h1, response, cut);
+    if (response != SLVERR)
+      fail($sformatf("CTRL write with strobe 0001 answered %b", response));
+    check_register(CTRL, 32'h1, 32'h0, "CTRL after a partial strobe");
+    axil_write(stage_address(2), 32'h1234_5678, 4'hE, response, cut);
+    if (response != SLVERR)
+      fail($sformatf("STAGE write with strobe 1110 answered %b", response));
+
+    // read-only counters ignore writes
+    axil_write(PACKETS, 32'h55, 4'hF, response, cut);
+    check_register(PACKETS, 32'hFFFF_FFFF, 32'(count_packets), "PACKETS after a write");
+    axil_write(BYTES_BASE, 32'h55, 4'hF, response, cut);
+    check_register(BYTES_BASE, 32'hFFFF_FFFF, 32'h0, "BYTES[0] after a write");
+
+    // mask rows beyond the hash read 0 and ignore writes
+    write_register(m0_address(12), 32'h7FFFF);
+    check_register(m0_address(12), 32'hFFFF_FFFF, 32'h0, "M0[12]");
+    write_register(m1_address(8), 32'h7FFFF);
+    check_register(m1_address(8), 32'hFFFF_FFFF, 32'h0, "M1[8]");
+    for (int j = 0; j < HASH0_W; j++)
+      check_register(m0_address(j), 32'h7FFFF, 32'(ref_m0[j]), $sformatf("M0[%0d]", j));
+    for (int j = 0; j < HASH1_W; j++)
+      check_register(m1_address(j), 32'h7FFFF, 32'(ref_m1[j]), $sformatf("M1[%0d]", j));
+
+    // back-to-back staging, stash and root read-back
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      data = random32();
+      write_register(stage_address(slot), data);
+      hw_stage[slot] = data;
+    end
+    for (int slot = SLOTS - 1; slot >= 0; slot--)
+      check_register(stage_address(slot), 32'hFFFF_FFFF, hw_stage[slot], $sformatf("STAGE[%0d]", slot));
+    for (int index = 0; index < STASH_ENTRIES; index++)
+      check_register(stash_address(index), 32'hFFFF_FFFF, ref_stash[index], $sformatf("STASH[%0d]", index));
+    for (int i = 0; i < 12; i++) begin
+      int value;
+      value = random_below(256);
+      check_register(root_address(value), 32'h1FFE, ref_root[value], $sformatf("ROOT[%0d]", value));
+    end
+    for (int group = 0; group < GROUPS; group++)
+      check_register(START_BASE + 16'(4 * group), 32'h7FF, 32'(ref_start[group]),
+                     $sformatf("START_STATE[%0d]", group));
+
+    // bucket read-back through every partition
+    for (int part = 0; part < 4; part++) begin
+      write_register(READ_SELECT, 32'(part));
+      check_register(READ_SELECT, 32'h3, 32'(part), "READ_SELECT");
+      for (int i = 0; i < 3; i++)
+        check_bucket(random_below(2), random_below(2), random_below(256));
+    end
+    write_register(READ_SELECT, 32'h0);
+  endtask
+
+  // invisible table changes
+  // A key is moved only when it stands once in the whole table, so every
+  // lookup of it gives the same transition at every step of the move.
+  function automatic int key_copies(input logic [18:0] key);
+    int count;
+
+    count = 0;
+    for (int i = 0; i < TABLE_SLOTS; i++)
+      if (ref_bucket[i][0] && ref_bucket[i][31:13] == key)
+        count = count + 1;
+    for (int i = 0; i < STASH_ENTRIES; i++)
+      if (ref_stash[i][0] && ref_stash[i][31:13] == key)
+        count = count + 1;
+    return count;
+  endfunction
+
+  function automatic int free_slot(input int way, input int bank, input int row);
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (!ref_bucket[slot_index(way, bank, row, slot)][0])
+        return slot;
+    return -1;
+  endfunction
+
+  int moves_done = 0;
+  int stash_moves_done = 0;
+
+  task automatic cuckoo_move();
+    int index;
+    int way;
+    int bank;
+    int row;
+    int target_row;
+    int target;
+    logic [31:0] entry;
+    logic [8:0] h0;
+    logic [7:0] h1;
+
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      index = random_below(TABLE_SLOTS);
+      entry = ref_bucket[index];
+      if (!entry[0] || entry[31:23] >= 11'(table_states) || key_copies(entry[31:13]) != 1)
+        continue;
+      way = index / (2 * 256 * SLOTS);
+      bank = (index / (256 * SLOTS)) % 2;
+      row = (index / SLOTS) % 256;
+      h0 = hash0(entry[31:13]);
+      h1 = hash1(entry[31:13]);
+      target_row = way == 0 ? int'(h1) : int'(h0[7:0]);
+      target = free_slot(1 - way, bank, target_row);
+      if (target < 0)
+        continue;
+
+      // write the new bucket, then clear the old one
+      ref_bucket[slot_index(1 - way, bank, target_row, target)] = entry;
+      write_bucket(1 - way, bank, target_row);
+      ref_bucket[index] = '0;
+      write_bucket(way, bank, row);
+      moves_done = moves_done + 1;
+      return;
+    end
+  endtask
+
+  task automatic stash_move();
+    int index;
+    int stash_index;
+    logic [31:0] entry;
+
+    stash_index = -1;
+    for (int i = 0; i < STASH_ENTRIES; i++)
+      if (!ref_stash[i][0])
+        stash_index = i;
+    if (stash_index < 0)
+      return;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      index = random_below(TABLE_SLOTS);
+      entry = ref_bucket[index];
+      if (!entry[0] || entry[31:23] >= 11'(table_states) || key_copies(entry[31:13]) != 1)
+        continue;
+
+      // copy into the stash, clear the bucket, then move it back
+      ref_stash[stash_index] = entry;
+      write_register(stash_address(stash_index), entry);
+      ref_bucket[index] = '0;
+      write_bucket(index / (2 * 256 * SLOTS), (index / (256 * SLOTS)) % 2, (index / SLOTS) % 256);
+      wait_cycles(random_below(200));
+      ref_bucket[index] = entry;
+      write_bucket(index / (2 * 256 * SLOTS), (index / (256 * SLOTS)) % 2, (index / SLOTS) % 256);
+      ref_stash[stash_index] = '0;
+      write_register(stash_address(stash_index), 32'h0);
+      stash_moves_done = stash_moves_done + 1;
+      return;
+    end
+  endtask
+
+  // Rewrite a root entry with new values in the bits that the root ignores.
+  task automatic root_rewrite();
+    int value;
+    logic [31:0] entry;
+
+    value = random_below(256);
+    entry = ref_root[value];
+    entry[31:13] = 19'(random32());
+    entry[0] = ~entry[0];
+    write_register(root_address(value), entry);
+    ref_root[value] = entry;
+    check_register(root_address(value), 32'h1FFE, entry, "ROOT after a rewrite");
+  endtask
+
+  bit updates_running = 1'b0;
+
+  task automatic update_loop();
+    int choice;
+
+    while (updates_running) begin
+      choice = random_below(10);
+      if (choice < 4)
+        cuckoo_move();
+      else if (choice < 6)
+        stash_move();
+      else if (choice < 8)
+        root_rewrite();
+      else
+        check_bucket(random_below(2), random_below(2), random_below(256));
+    end
+  endtask
+
+  // malformed inputs
+  task automatic queue_malformed();
+    logic [7:0] payload [$];
+    logic [11:0] flow;
+
+    flow = flow_pool[random_below(flow_pool.size())];
+    for (int i = 0; i < 80; i++)
+      payload.push_back(alphabet[random_below(alphabet.size())]);
+
+    // holes in the last beat
+    void'(new_packet(flow, 4'(random32()), 1'b1, payload, 32'h0000_5F0F, -1));
+
+    // holes in a middle beat
+    void'(new_packet(flow, 4'(random32()), 1'b0, payload, 32'hFFFF_FFFF, 1));
+
+    // zero tkeep on the last beat of three
+    void'(new_packet(flow, 4'(random32()), 1'b0, payload, 32'h0, -1));
+
+    // a packet of no bytes
+    payload.delete();
+    void'(new_packet(flow, 4'(random32()), 1'b0, payload, 32'h0, -1));
+
+    // 2,048 bytes, 2,049 bytes and beyond
+    for (int length = 2048; length <= 2049; length++) begin
+      payload.delete();
+      for (int i = 0; i < length; i++)
+        payload.push_back(alphabet[random_below(alphabet.size())]);
+      void'(new_packet(flow_pool[random_below(flow_pool.size())], 4'(random32()), 1'b1, payload, 32'hFFFF_FFFF, -1));
+    end
+    payload.delete();
+    for (int i = 0; i < 2300; i++)
+      payload.push_back(i == 2047 ? MARKER : alphabet[random_below(alphabet.size())]);
+    void'(new_packet(flow_pool[random_below(flow_pool.size())], 4'(random32()), 1'b0, payload, 32'hFFFF_FFFF, -1));
+    tx_limit = packet_count;
+  endtask
+
+  // runs
+
+  task automatic run_stalls();
+    random_table(48, 12, 60, 6);
+    random_flows(40);
+    load_table();
+    enable();
+    tx_gap_percent = 30;
+    ready_percent = 55;
+    send_random(350, 1, 400, 20);
+    wait_cycles(3000);
+    $display("m_axis_tready low for 1000 cycles from cycle %0d", clk_cycle);
+    ready_low_cycles = 1000;
+    wait_cycles(1000);
+    wait_cycles(2000);
+    ready_percent = 100;
+    send_random(30, 1, 64, 20);
+    ready_percent = 20;
+    wait_drained("stalls");
+    check_counters("stalls");
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] previous;
+    logic [31:0] data;
+
+    group_limit = 8;
+    random_table(48, 12, 60, 6);
+    random_flows(40);
+    load_table();
+    enable();
+
+    // minimum reset in mid-traffic, at a random point of a table write
+    send_random(200, 1, 300, 20);
+    wait_cycles(1500 + random_below(1500));
+    probe_bucket("core reset in a table write", 1, random_below(60));
+    check_after_core_reset("core reset in a table write");
+
+    // traffic again without reloading, after setting only CTRL.enable
+    enable();
+    wait_drained("after the first core reset");
+    check_counters("after the first core reset");
+
+    // reset at a random point of a register write, access right after it
+    send_random(120, 1, 300, 20);
+    wait_cycles(1000 + random_below(1000));
+    for (int round = 0; round < 3; round++) begin
+      probe_start(12 + round, 1, random_below(30), "core reset in a register write");
+      fork
+        core_reset(16);
+        begin
+          wait_release(1'b0);
+          first_access(15, 1'b0, "first access after the core reset");
+        end
+      join
+      check_after_core_reset("core reset before the first access");
+      enable();
+      send_random(40, 1, 300, 20);
+      wait_cycles(800 + random_below(800));
+    end
+
+    // accesses while the core is held in reset get SLVERR
+    read_register(START_BASE + 16'(4 * 9), previous);
+    fork
+      core_reset(80);
+      begin
+        wait_cycles(12);
+        @(posedge ctrl_clk);
+        write_expect(START_BASE + 16'(4 * 9), ~previous, SLVERR);
+        read_expect(START_BASE + 16'(4 * 9), data, SLVERR);
+        if (data != 0)
+          fail($sformatf("read during the core reset returned %h", data));
+        read_expect(CTRL, data, SLVERR);
+        write_expect(stage_address(1), 32'h1, SLVERR);
+        write_expect(bucket_address(0, 0, 7), 32'h0, SLVERR);
+        if (rst_n)
+          fail("bench: the core reset ended before the accesses");
+      end
+    join
+    check_after_core_reset("long core reset");
+    check_register(START_BASE + 16'(4 * 9), 32'h7FF, previous, "START_STATE after a refused write");
+    check_bucket(0, 0, 7);
+    enable();
+    tx_gap_percent = 10;
+    send_random(150, 1, 400, 20);
+    wait_drained("core reset");
+    check_counters("core reset");
+  endtask
+
+  task automatic run_ctrl_reset();
+    group_limit = 8;
+    random_table(48, 12, 60, 6);
+    random_flows(40);
+    load_table();
+    enable();
+    send_random(250, 1, 400, 20);
+    wait_cycles(800);
+    for (int round = 0; round < 4; round++) begin
+      probe_bucket("control reset in a table write", 2, random_below(24));
+      probe_start(8 + random_below(8), 2, random_below(16), "control reset in a register write");
+      fork
+        ctrl_reset(8);
+        begin
+          wait_release(1'b1);
+          first_access(8 + random_below(8), 1'b1, "first access after the control reset");
+        end
+      join
+    end
+    wait_drained("control reset");
+    check_counters("control reset");
+  endtask
+
+  task automatic run_both_reset();
+    group_limit = 8;
+    random_table(48, 12, 60, 6);
+    random_flows(40);
+    load_table();
+    enable();
+    for (int round = 0; round < 3; round++) begin
+      send_random(120, 1, 300, 20);
+      wait_cycles(1000 + random_below(1000));
+      if (round == 0) begin
+        probe_bucket("both resets in a table write", 3, random_below(40));
+      end else begin
+        fork
+          both_reset();
+          begin
+            wait_release(1'b1);
+            first_access(8 + random_below(8), 1'b0, "first access after both resets");
+          end
+        join
+      end
+      check_after_core_reset("both resets");
+      enable();
+    end
+    send_random(100, 1, 300, 20);
+    wait_drained("both resets");
+    check_counters("both resets");
+  endtask
+
+  task automatic run_updates();
+    random_table(48, 12, 55, 6);
+    random_flows(48);
+    load_table();
+    check_register_map();
+    enable();
+
+    // table changes under traffic
+    tx_gap_percent = 5;
+    send_random(320, 16, 500, 30);
+    updates_running = 1'b1;
+    fork
+      update_loop();
+      begin
+        wait_cycles(14000);
+        updates_running = 1'b0;
+      end
+    join
+    $display("%0d cuckoo moves and %0d stash moves under traffic", moves_done, stash_moves_done);
+    queue_malformed();
+    wait_drained("table updates");
+    check_counters("table updates");
+
+    // counters over a window that starts on an odd cycle
+    tx_odd_start = 1'b1;
+    tx_gap_percent = 40;
+    send_random(60, 1, 200, 100);
+    wait_drained("counter window");
+    check_counters("counter window");
+  endtask
+
+  task automatic run_hash();
+    logic [7:0] payload [$];
+    logic [31:0] data;
+    logic [18:0] old_mask;
+    int first;
+    logic [31:0] packets_before;
+    longint records_before;
+
+    random_table(48, 12, 60, 6);
+    random_flows(40);
+    load_table();
+    enable();
+    send_random(150, 1, 300, 40);
+    wait_drained("old hash");
+
+    // masks are refused while enabled
+    old_mask = ref_m0[2];
+    write_expect(m0_address(2), 32'(~old_mask & 19'h7FFFF), SLVERR);
+    check_register(m0_address(2), 32'h7FFFF, 32'(old_mask), "M0[2] after a refused write");
+
+    // long packets that begin on the marker, so that their scan shows
+    first = packet_count;
+    for (int i = 0; i < 8; i++) begin
+      payload.delete();
+      payload.push_back(MARKER);
+      for (int j = 1; j < 1400; j++)
+        payload.push_back(alphabet[random_below(alphabet.size())]);
+      void'(new_packet(flow_pool[i], 4'(i), 1'b1, payload, 32'hFFFF_FFFF, -1));
+    end
+    tx_limit = packet_count;
+    while (pk_record_next[first + 7] == 0 || pk_record_next[first] == 0 || !pk_arrived[first + 7])
+      wait_cycles(20);
+    for (int i = 0; i < 8; i++)
+      while (pk_record_next[first + i] == 0)
+        wait_cycles(20);
+    @(posedge ctrl_clk);
+    write_register(CTRL, 32'h0);
+    check_register(STATUS, 32'h1, 32'h0, "STATUS.idle while packets are scanned");
+    write_expect(m1_address(3), 32'(~ref_m1[3] & 19'h7FFFF), SLVERR);
+    check_register(m1_address(3), 32'h7FFFF, 32'(ref_m1[3]), "M1[3] after a write while busy");
+
+    // wait for idle, then packets that must wait for the enable
+    do begin
+      wait_ctrl_cycles(100);
+      read_register(STATUS, data);
+    end while (!data[0]);
+    wait_drained("before the hash change");
+    hold_eval = 1'b1;
+    read_register(PACKETS, packets_before);
+    records_before = count_records;
+    send_random(12, 1, 200, 50);
+    wait_cycles(3000);
+    if (count_records != records_before)
+      fail("records while CTRL.enable is 0");
+    check_register(PACKETS, 32'hFFFF_FFFF, packets_before, "PACKETS while CTRL.enable is 0");
+    check_register(STATUS, 32'h1, 32'h1, "STATUS.idle with packets waiting for the enable");
+
+    // new masks and buckets
+    random_masks();
+    load_masks();
+    for (int j = 0; j < HASH0_W; j++)
+      check_register(m0_address(j), 32'h7FFFF, 32'(ref_m0[j]), $sformatf("new M0[%0d]", j));
+    for (int j = 0; j < HASH1_W; j++)
+      check_register(m1_address(j), 32'h7FFFF, 32'(ref_m1[j]), $sformatf("new M1[%0d]", j));
+    place_entries();
+    for (int index = 0; index < STASH_ENTRIES; index++)
+      write_register(stash_address(index), ref_stash[index]);
+    for (int way = 0; way < 2; way++)
+      for (int bank = 0; bank < 2; bank++)
+        for (int row = 0; row < 256; row++)
+          write_bucket(way, bank, row);
+    release_eval();
+    enable();
+    send_random(200, 1, 400, 20);
+    wait_drained("new hash");
+    check_counters("new hash");
+  endtask
+
+  // A third packet of a flow must not overtake the second: A1 is long, A2
+  // waits behind it, and A3 arrives around the time A1 finishes.
+  task automatic run_order();
+    logic [7:0] payload [$];
+    int first [16];
+    int third_sent [16];
+    longint due [16];
+    int sent;
+
+    random_table(48, 12, 70, 5);
+    random_flows(16);
+    load_table();
+    enable();
+    for (int flow = 0; flow < 16; flow++) begin
+      payload.delete();
+      for (int i = 0; i < 900 + random_below(600); i++)
+        payload.push_back(alphabet[random_below(alphabet.size())]);
+      payload[payload.size() - 1] = MARKER;
+      first[flow] = new_packet(flow_pool[flow], 4'(flow), 1'b1, payload, 32'hFFFF_FFFF, -1);
+      payload.delete();
+      for (int i = 0; i < 40 + random_below(300); i++)
+        payload.push_back(alphabet[random_below(alphabet.size())]);
+      void'(new_packet(flow_pool[flow], 4'(flow), 1'b0, payload, 32'hFFFF_FFFF, -1));
+      third_sent[flow] = 0;
+      due[flow] = -1;
+    end
+    tx_limit = packet_count;
+
+    // third packets: some early, the rest just after A1's last record
+    sent = 0;
+    while (sent < 16) begin
+      @(posedge clk);
+      for (int flow = 0; flow < 16; flow++) begin
+        if (third_sent[flow] != 0)
+          continue;
+        if (due[flow] < 0 && (flow % 4 == 0 || packet_done(first[flow])))
+          due[flow] = clk_cycle + (flow % 4 == 0 ? 200 + 100 * flow : random_below(40));
+        if (due[flow] >= 0 && clk_cycle >= due[flow]) begin
+          payload.delete();
+          for (int i = 0; i < 20 + random_below(200); i++)
+            payload.push_back(alphabet[random_below(alphabet.size())]);
+          void'(new_packet(flow_pool[flow], 4'(flow), 1'b0, payload, 32'hFFFF_FFFF, -1));
+          tx_limit = packet_count;
+          third_sent[flow] = 1;
+          sent = sent + 1;
+        end
+      end
+    end
+    send_random(100, 1, 300, 20);
+    wait_drained("order");
+    check_counters("order");
+  endtask
+
+  // workload and directed cases
+  `include "firefinch_dfa_tb_cases.svh"
