@@ -164,11 +164,10 @@ per packet in ``MALFORMED``, except an oversize packet, which counts in
      - the first 2,048 bytes are scanned and the remaining beats are accepted
        and discarded
 
-The packet buffer holds 16 KB in 256 segments of two 32-byte lines. A packet
-occupies whole segments from its first line, and a segment returns to the
-pool as soon as its last line has been delivered to a partition. When no
-segment is free, or the descriptor queue is full at ``s_axis_tlast``,
-``s_axis_tready`` is low. Scanning of a packet starts once its last beat has
+The packet buffer holds 16 KB in 512 lines of 32 bytes. A packet occupies
+whole lines from its first, and a line returns to the pool as soon as its
+last word has been delivered to a partition. When no line is free, or the
+descriptor queue is full at ``s_axis_tlast``, ``s_axis_tready`` is low. Scanning of a packet starts once its last beat has
 been written.
 
 Scanning

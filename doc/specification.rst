@@ -197,11 +197,12 @@ Top level
    * - ``config_bridge``
      - registers, counters and table accesses on ``clk``
 
-Storage in the packet buffer is allocated per two-line segment (64 bytes),
-which keeps the segment link table at 256 entries of 8 bits and wastes at
-most 63 bytes a packet. Lines are freed as soon as they have been delivered
-to a window. Four-line segments hold too much dead payload to sustain the
-throughput.
+Storage in the packet buffer is allocated per 32-byte line, with a link
+table of 512 entries of 9 bits and a free map of 512 bits. A line is freed as
+soon as it has been delivered to a window. The cycle model gave 1.686 bytes
+per cycle for the slowest partition this way and 1.651 with two-line
+segments, whose half-used last segment and late freeing hold too much of the
+16 KB (runs/cycle_model.rst).
 
 Clocks, resets and modes
 ------------------------

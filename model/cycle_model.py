@@ -9,13 +9,13 @@ PARTITIONS = 4
 LANES = 2
 CHUNK_BYTES = 16
 LINE_BYTES = 32
-SEGMENT_LINES = 2
 LOOP = 4
 
 
 class Settings:
     contexts_per_lane = 16
-    segments = 256
+    segment_lines = 1
+    segments = 512
     descriptor_depth = 4
     deferred_depth = 8
     fill_request_credits = 4
@@ -31,14 +31,13 @@ class Settings:
 
 
 class Packet:
-    __slots__ = ("flow", "length", "banks", "chunks", "segments", "arrived")
+    __slots__ = ("flow", "length", "banks", "chunks", "arrived")
 
     def __init__(self, flow, banks):
         self.flow = flow
         self.length = len(banks)
         self.banks = banks
         self.chunks = (self.length + CHUNK_BYTES - 1) // CHUNK_BYTES
-        self.segments = (self.length + LINE_BYTES * SEGMENT_LINES - 1) // (LINE_BYTES * SEGMENT_LINES)
         self.arrived = None
 
 
@@ -210,7 +209,7 @@ class Model:
 
     # buffer
     def delivered(self, packet, chunk):
-        last_in_segment = min(chunk | 3, packet.chunks - 1)
+        last_in_segment = min(chunk | (2 * self.settings.segment_lines - 1), packet.chunks - 1)
         if chunk == last_in_segment:
             self.at(self.now + self.settings.free_latency, self.free_segment)
 
@@ -225,13 +224,13 @@ class Model:
             self.received_lines = 0
         packet = self.receiving
         lines = (packet.length + LINE_BYTES - 1) // LINE_BYTES
-        if self.received_lines % SEGMENT_LINES == 0:
+        if self.received_lines % self.settings.segment_lines == 0:
             if self.free_segments == 0:
                 return
         last = self.received_lines == lines - 1
         if last and len(self.descriptors) >= self.settings.descriptor_depth:
             return
-        if self.received_lines % SEGMENT_LINES == 0:
+        if self.received_lines % self.settings.segment_lines == 0:
             self.free_segments -= 1
         self.received_lines += 1
         if last:
@@ -351,6 +350,7 @@ def main():
     parser.add_argument("--seed", type=int, default=41)
     parser.add_argument("--contexts", type=int, default=Settings.contexts_per_lane)
     parser.add_argument("--segments", type=int, default=Settings.segments)
+    parser.add_argument("--segment-lines", type=int, default=Settings.segment_lines)
     parser.add_argument("--warmup", type=int, default=Settings.warmup)
     parser.add_argument("--window", type=int, default=Settings.window)
     arguments = parser.parse_args()
@@ -358,6 +358,7 @@ def main():
     settings = Settings()
     settings.contexts_per_lane = arguments.contexts
     settings.segments = arguments.segments
+    settings.segment_lines = arguments.segment_lines
     settings.warmup = arguments.warmup
     settings.window = arguments.window
 

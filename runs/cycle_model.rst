@@ -3,36 +3,56 @@
 Cycle model of the picker and the packet buffer
 ===============================================
 
-The cycle model gives 1.651 bytes per cycle for the lowest partition and
-1.662 for the mean on the workload, against the 1.68 that the buffer and
-picker RTL must show in this model first. The result is a fail. The 16 KB
-buffer is full for the whole measured window and keeps 4.38 packets active per
-lane, and the picker turns that into 0.83 bytes per cycle per lane, so more
-contexts change nothing.
+The first run of the cycle model allocated the packet buffer in two-line
+segments and gave 1.651 bytes per cycle for the lowest partition, short of the
+1.68 that the buffer and picker RTL must show here first. A line is freed only
+with its segment's partner, and each packet's last segment is half empty on
+average. With allocation and freeing per line (512 lines of 32 bytes) the
+lowest partition reaches 1.686, so the buffer is allocated per line. Both
+runs clear the specification's 1.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - allocation
+     - command
+     - lowest
+     - mean
+     - active per lane
+   * - two-line segments
+     - ``python3 model/cycle_model.py --segment-lines 2 --segments 256``
+     - 1.651
+     - 1.662
+     - 4.38
+   * - single lines
+     - ``python3 model/cycle_model.py``
+     - 1.686
+     - 1.697
+     - 4.61
 
 Command and result
 ------------------
 
-The run was ``python3 model/cycle_model.py`` with its defaults: seed 41, 3,600
-packets over 512 flows, 20,000 warm-up cycles and 100,000 measured cycles.
-It takes about five seconds.
+The run was ``python3 model/cycle_model.py`` with its defaults: per-line
+allocation, seed 41, 3,600 packets over 512 flows, 20,000 warm-up cycles and
+100,000 measured cycles. It takes about five seconds.
 
 ::
 
    partition  bytes/cycle  both lanes issued
-           0        1.668              0.668
-           1        1.651              0.651
-           2        1.662              0.662
-           3        1.668              0.668
+           0        1.702              0.702
+           1        1.686              0.687
+           2        1.705              0.705
+           3        1.696              0.696
 
-   lowest partition      1.651 bytes/cycle
-   mean partition        1.662 bytes/cycle
-   block                 6.648 bytes/cycle
-   active contexts       4.38 per lane
-   free segments         0.1 of 256
-   deferred packets      2.59
-   waiting descriptors   0.05
-   RESULT FAIL: lowest partition 1.651 against 1.68 bytes/cycle
+   lowest partition      1.686 bytes/cycle
+   mean partition        1.697 bytes/cycle
+   block                 6.789 bytes/cycle
+   active contexts       4.61 per lane
+   free segments         0.2 of 512
+   deferred packets      2.98
+   waiting descriptors   0.06
+   RESULT PASS: lowest partition 1.686 against 1.68 bytes/cycle
 
 Every partition issued at least one lookup in every measured cycle, and the
 second lane found a context in the opposite bank class in about two cycles of
@@ -54,11 +74,12 @@ match stream is always ready, so matches are not modelled.
    * - part
      - as modelled
    * - ingress
-     - one beat a cycle, a segment taken at every second line, stall on no
-       free segment or on a full descriptor queue (4) at the last beat
+     - one beat a cycle, one line taken per beat (per segment with two-line
+       segments), stall on no
+       free line or on a full descriptor queue (4) at the last beat
    * - buffer
-     - 256 segments of two lines, a segment returned 2 cycles after the last
-       word of its last line is sent
+     - 512 lines (``--segment-lines 2 --segments 256`` for two-line
+       segments), a line returned 2 cycles after its last word is sent
    * - dispatcher
      - one action a cycle: a completion's flow write, else the oldest
        deferred packet whose flow is free, else the head descriptor, which
@@ -87,7 +108,8 @@ and packets over 2,048 bytes. Each of these can only lower the figure.
 Cause
 -----
 
-The buffer, not the picker, sets the figure. It has no free segment for
+The figures below were taken with two-line segments, before the change to
+per-line allocation. The buffer, not the picker, sets the figure. It has no free segment for
 most of the window, so new packets enter only as old ones are delivered.
 Besides the unscanned payload of the active packets (about 424 bytes each),
 it holds the whole payload of 2.59 packets that wait for a busy flow in the
@@ -141,5 +163,7 @@ packet finds its flow busy often enough that the deferred queue holds about
      - 7.49
 
 The figure clears 1.6, the specification's throughput, in every run, but the
-1.68 margin is not shown with 512 flows. Only the buffer size or the share of
-it held by waiting packets moves the figure, and neither was changed here.
+1.68 margin was not shown with 512 flows. Only the buffer size or the share of
+it held by waiting and half-used storage moves the figure. The buffer size is
+the specification's, so the allocation unit was reduced to one line instead,
+which gave 1.686.
