@@ -141,12 +141,15 @@ A packet is a run of beats that ends with ``s_axis_tlast``. Every beat but
 the last carries 32 bytes. The last beat carries bytes 0 to N-1, where N-1 is
 the index of the highest set bit of ``s_axis_tkeep``. The flow, rule group and
 flow-start bit are taken from ``s_axis_tuser`` of the first beat. The block
-numbers packets in arrival order with a 16-bit sequence number, starting at 0
-after each core reset, and returns it in every match record of the packet.
+numbers packets in arrival order with a 16-bit sequence number, given at the
+last beat (also while ``CTRL.enable`` is 0) and starting at 0 after each core
+reset, and returns it in every match record of the packet. Complete packets
+wait in a descriptor queue of 4 entries for dispatch.
 
-The following inputs are malformed. Each has a fixed outcome and counts once
-per packet in ``MALFORMED``, except an oversize packet, which counts in
-``OVERSIZE``.
+The following inputs are malformed. Each has a fixed outcome. A packet with
+any malformed ``s_axis_tkeep``, discarded beats included, or with no bytes
+counts once in ``MALFORMED``, and an oversize packet counts once in
+``OVERSIZE``, so one packet can count in both.
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +177,10 @@ Scanning
 --------
 
 Each packet walks the DFA from a start state. With the flow-start bit set,
-the start state is ``START_STATE[group]``; otherwise it is the state saved in
-the flow's record at the end of its previous packet. For each byte ``b`` at
+the start state is ``START_STATE[group]``. Otherwise it is the state saved in
+the flow's record at the end of its previous packet, which is 0 for a flow
+not seen since the last core reset. Every match record carries the rule group
+of its own packet. For each byte ``b`` at
 offset ``i`` in state ``s``, the block looks up the transition of the key
 ``{s, b}`` (19 bits, state in bits 18:8) and moves to its next state. If that
 transition accepts, the block sends a match record. The state after the last
@@ -196,7 +201,9 @@ then clear the old one) invisible to lookups.
 Packets of one flow are scanned one at a time, in arrival order, and each
 starts from the state that its predecessor saved. A packet whose flow is
 busy, or whose flow already has a packet waiting, waits in the dispatcher's
-deferred queue, and deferred packets of one flow leave it oldest first.
+deferred queue of 8 entries, and deferred packets of one flow leave it oldest
+first. While the deferred queue is full, a packet that needs it holds up the
+descriptor queue.
 Packets of different flows may be scanned in any order and overlap. The match
 records of one packet appear in byte order. Records of different packets may
 interleave.
@@ -267,11 +274,15 @@ entries.
 Register map
 ------------
 
-Addresses are byte addresses on ``s_axil_``. Every register is 32 bits and
-is written only by a write with ``s_axil_wstrb`` of ``1111``; any other
-strobe gives SLVERR and no effect. An address that the map does not hold
-gives DECERR. Every access while the core is in reset gives SLVERR and has no
-effect, and reads return 0 then.
+Addresses are byte addresses on ``s_axil_``, and bits 1:0 are ignored.
+Every register is 32 bits. The response of an access is decided in this
+order, and an access with an error response has no effect and reads 0:
+
+1. SLVERR while the core is in reset;
+2. DECERR for an address that the map does not hold;
+3. SLVERR for a write with ``s_axil_wstrb`` other than ``1111``, a write to
+   a read-only register, or a hash mask write outside the idle state;
+4. OKAY otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +303,8 @@ effect, and reads return 0 then.
    * - 0x0008
      - ``READ_SELECT``
      - RW
-     - bits 1:0: the partition that answers table reads
+     - bits 1:0: the partition that answers table reads. Reset 0 by
+       ``rst_n``.
    * - 0x0010 to 0x001C
      - ``BYTES[0..3]``
      - RO
@@ -352,7 +364,7 @@ Word addresses on ``cfg_addr``.
    * - 0x410 to 0x417
      - ``STASH[0..7]``
      - RW
-     - stash entries
+     - stash entries, read back as written
    * - 0x420 to 0x432
      - ``M0[0..18]``
      - RW
