@@ -1,0 +1,76 @@
+// Stash entries and lookup compare
+
+module stash
+  import firefinch_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          test_mode,
+
+  input  logic                          write_valid,
+  input  logic [$clog2(STASH_ENTRIES)-1:0] write_index,
+  input  logic [ENTRY_W-1:0]            write_data,
+  input  logic [$clog2(STASH_ENTRIES)-1:0] read_index,
+  output logic [ENTRY_W-1:0]            read_data,
+
+  input  logic [1:0]                    lookup_valid,
+  input  logic [2*KEY_W-1:0]            lookup_key,
+  output logic [1:0]                    hit,
+  output logic [2*(STATE_W+1)-1:0]      result
+);
+
+  localparam int RESULT_W = STATE_W + 1;
+
+  logic [ENTRY_W-1:0] entry [STASH_ENTRIES];
+
+  // entry storage
+  for (genvar e = 0; e < STASH_ENTRIES; e++) begin : g_entry
+
+    logic               gated_clk;
+    logic               load;
+    logic [ENTRY_W-1:0] entry_q;
+
+    assign load = write_valid && write_index == e;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      entry_q <= write_data;
+    end
+
+    assign entry[e] = entry_q;
+
+  end
+
+  assign read_data = entry[read_index];
+
+  // compare every entry with each lane's key, lowest index wins
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+
+    logic [KEY_W-1:0]         key;
+    logic [STASH_ENTRIES-1:0] match;
+    logic [RESULT_W-1:0]      chosen;
+
+    assign key = lookup_key[lane*KEY_W +: KEY_W];
+
+    always_comb begin
+      chosen = '0;
+      for (int e = STASH_ENTRIES - 1; e >= 0; e--) begin
+        match[e] = entry[e][ENTRY_VALID_BIT] && entry[e][ENTRY_W-1:ENTRY_TAG_LSB] == key;
+        if (match[e])
+          chosen = entry[e][ENTRY_NEXT_LSB+STATE_W-1:ENTRY_ACCEPT_BIT];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      hit[lane] <= lookup_valid[lane] && |match;
+      result[lane*RESULT_W +: RESULT_W] <= chosen;
+    end
+
+  end
+
+endmodule
