@@ -1,0 +1,57 @@
+# firefinch-dfa build
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+FLOW_CORES ?= 6
+
+PARTITION_WORK ?= $(CURDIR)/build/flow
+PARTITION_RESULTS = $(PARTITION_WORK)/results/asap7/lookup_partition/base
+PARTITION_REPORTS = $(PARTITION_WORK)/reports/asap7/lookup_partition/base
+CELL_LIST = $(PARTITION_WORK)/cell_list
+
+PARTITION_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/lookup_partition/config.mk \
+  WORK_HOME=$(PARTITION_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS="$(shell grep _ASAP7_ $(CELL_LIST)/dont_use_cells.txt)"
+
+.PHONY: cell-list synth-lookup_partition floorplan-lookup_partition place-lookup_partition \
+  check-floorplan-lookup_partition picture-lookup_partition clean-lookup_partition
+
+# cell list
+cell-list:
+	$(PYTHON) scripts/cell_list.py $(CELL_LIST) --vt LVT RVT SLVT
+
+# partition synthesis
+synth-lookup_partition: cell-list
+	$(PARTITION_FLOW) synth
+	grep -A3 "Chip area\|Number of cells" $(PARTITION_REPORTS)/synth_stat.txt | head -20
+
+# partition floorplan, rebuilt with every new outline
+$(PARTITION_WORK)/floorplan.tcl: $(PARTITION_RESULTS)/1_synth.odb flow/lookup_partition/config.mk \
+  scripts/floorplan.py scripts/scan_insert.tcl $(wildcard flow/lookup_partition/*.tcl flow/common/*.tcl)
+	openroad -python -exit scripts/floorplan.py --db $< \
+	  --mk $(PARTITION_WORK)/floorplan.mk --tcl $@ \
+	  $$(sed -n 's/^export FLOORPLAN_ARGS = //p' flow/lookup_partition/config.mk)  $(FLOORPLAN_EXTRA)
+	rm -f $(PARTITION_RESULTS)/2_* $(PARTITION_RESULTS)/3_*
+
+floorplan-lookup_partition: synth-lookup_partition
+	$(MAKE) $(PARTITION_WORK)/floorplan.tcl
+	$(PARTITION_FLOW) floorplan
+
+# partition placement
+place-lookup_partition: floorplan-lookup_partition
+	$(PARTITION_FLOW) place
+	grep -h "tns\|wns\|worst slack" $(PARTITION_REPORTS)/3_place_timing.rpt
+
+# floorplan rules on the placed partition
+check-floorplan-lookup_partition: place-lookup_partition
+	openroad -python -exit scripts/check_floorplan.py --db $(PARTITION_RESULTS)/3_place.odb \
+	  --config flow/lookup_partition/config.mk
+
+# layout picture of the placed partition
+picture-lookup_partition: place-lookup_partition
+	PICTURE_DB=$(PARTITION_RESULTS)/3_place.odb PICTURE=$(PARTITION_WORK)/lookup_partition_placed.png \
+	  openroad -gui -no_display -exit flow/common/picture.tcl
+
+clean-lookup_partition:
+	rm -rf $(PARTITION_WORK)/results $(PARTITION_WORK)/logs $(PARTITION_WORK)/reports $(PARTITION_WORK)/objects

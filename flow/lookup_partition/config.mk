@@ -1,0 +1,60 @@
+# lookup_partition flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PARTITION_FLOW := $(PROJECT_ROOT)/flow/lookup_partition
+export PROJECT_ROOT
+
+export DESIGN_NAME = lookup_partition
+export DESIGN_NICKNAME = lookup_partition
+export PLATFORM = asap7
+
+# reproducible runs
+export NUM_CORES ?= 6
+
+# synthesis
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/lookup_partition.json))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/lookup_partition_flow.sdc
+export PARTITION_SDC = $(SDC_FILE)
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+# DONT_USE_CELLS comes from scripts/cell_list.py on make's command line,
+# because the platform sets it with = after this file is read.
+export SYNTH_ARGS ?= -noabc
+export ABC_AREA ?= 0
+export SYNTH_HIERARCHICAL ?= 1
+export SYNTH_MINIMUM_KEEP_SIZE ?= 0
+
+# macros
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                          $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+export FLOORPLAN_ARGS = --utilisation 0.52 --aspect 2.26 --growth 1.0 --halo 2
+-include $(WORK_HOME)/floorplan.mk
+export FLOORPLAN_TCL = $(WORK_HOME)/floorplan.tcl
+export FOOTPRINT_TCL = $(PARTITION_FLOW)/footprint.tcl
+export POST_FLOORPLAN_TCL = $(PARTITION_FLOW)/post_floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PARTITION_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(PARTITION_FLOW)/post_pdn.tcl
+
+# placement
+export PLACE_DENSITY ?= 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PARTITION_FLOW)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PARTITION_FLOW)/post_detail_place.tcl
+export PART_SCAN_CHAIN_LIMIT = 1200
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

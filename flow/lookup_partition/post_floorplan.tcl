@@ -1,0 +1,4 @@
+# Scan flops
+
+source $::env(PROJECT_ROOT)/scripts/scan_insert.tcl
+scan_swap_flops
