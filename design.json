@@ -7,6 +7,9 @@
   "rtl/sram_256x128.sv",
   "rtl/sram_256x32.sv",
   "rtl/sram_64x64_1r1w.sv",
+  "rtl/first_one.sv",
+  "rtl/age_matrix.sv",
+  "rtl/round_robin_arbiter.sv",
   "rtl/h3_hash.sv",
   "rtl/bucket_compare.sv",
   "rtl/stash.sv",
@@ -20,6 +23,7 @@
   "rtl/sram_256x256.sv",
   "rtl/sram_256x64.sv",
   "rtl/sram_128x64.sv",
+  "rtl/small_fifo.sv",
   "rtl/ingress.sv",
   "rtl/packet_buffer.sv",
   "rtl/flow_table.sv",
