@@ -2,6 +2,31 @@ include = "signoff/firefinch_dfa.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "ctrl_clk"]]
 
+# The scan ports carry no functional path, since scan_en holds every scan mux.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through reset_sync on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctrl_rst_n"]
+modes = ["func"]
+reason = "control reset pin, asserted asynchronously and released through reset_sync on ctrl_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both synchronisers, so the tester drives the resets directly"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/firefinch_dfa_func.sdc"]
@@ -35,7 +60,7 @@ name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"

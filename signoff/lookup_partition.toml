@@ -1,6 +1,25 @@
 include = "signoff/lookup_partition.limits.toml"
 design = "designs/lookup_partition.json"
 
+# Every partition port is registered on both sides, so the cycle is split
+# between the top's launch and wire and the partition's own capture.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lookup_partition_func.sdc"]
@@ -22,7 +41,7 @@ name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
