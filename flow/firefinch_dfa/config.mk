@@ -17,7 +17,7 @@ export VERILOG_FILES ?= $(addprefix $(TOP_ROOT)/,$(filter-out rtl/lookup_partiti
                         $(WORK_HOME)/lookup_partition_blackbox.sv
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = lookup_partition
-export SDC_FILE ?= $(TOP_ROOT)/constraints/firefinch_dfa_func.sdc
+export SDC_FILE ?= $(TOP_ROOT)/constraints/firefinch_dfa_flow.sdc
 export TOP_SDC := $(SDC_FILE)
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -45,6 +45,8 @@ endif
 # floorplan
 -include $(WORK_HOME)/floorplan.mk
 export FLOORPLAN_TCL = $(WORK_HOME)/floorplan.tcl
+export TOP_PIN_ORDER = $(WORK_HOME)/pin_order.txt
+export TOP_POWER_SOURCES = $(WORK_HOME)/power_sources.toml
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl

@@ -14,7 +14,7 @@ TOP_PARTITION_RESULTS = $(TOP_PARTITION_WORK)/results/asap7/lookup_partition/bas
 TOP_FLOW_MAKE = $(MAKE) -f $(TOP_ORFS_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_HOME)/flow/firefinch_dfa/config.mk \
   WORK_HOME=$(TOP_WORK) FLOW_HOME=$(TOP_ORFS_HOME) NUM_CORES=6 \
-  DONT_USE_CELLS="$$(grep -v '^#' $(TOP_CELL_LIST)/dont_use_cells.txt) DFFHQx4_ASAP7_75t_*"
+  DONT_USE_CELLS="$$(grep -v '^\#' $(TOP_CELL_LIST)/dont_use_cells.txt) DFFHQx4_ASAP7_75t_*"
 
 .PHONY: cell-list-firefinch_dfa synth-firefinch_dfa abstract-firefinch_dfa floorplan-firefinch_dfa \
   place-firefinch_dfa picture-firefinch_dfa congestion-firefinch_dfa clean-firefinch_dfa
@@ -37,3 +37,14 @@ synth-firefinch_dfa: cell-list-firefinch_dfa $(TOP_WORK)/lookup_partition_blackb
 	TOP_NETLIST=$(TOP_RESULTS)/1_2_yosys.v PROJECT_ROOT=$(TOP_HOME) FLOW_HOME=$(TOP_ORFS_HOME) \
 	  sta -no_init -no_splash -exit $(TOP_HOME)/flow/firefinch_dfa/synth_counts.tcl \
 	  > $(TOP_REPORTS)/synth_counts.rpt 2>&1; status=$$?; cat $(TOP_REPORTS)/synth_counts.rpt; exit $$status
+
+# Floorplan from the synthesised top and the partition's abstract
+floorplan-firefinch_dfa:
+	test -f $(TOP_RESULTS)/1_2_yosys.v || $(MAKE) -f $(TOP_HOME)/flow/firefinch_dfa/top.mk synth-firefinch_dfa
+	test -f $(TOP_WORK)/abstract/lookup_partition.lef || $(MAKE) -f $(TOP_HOME)/flow/firefinch_dfa/top.mk abstract-firefinch_dfa
+	$(TOP_FLOW_MAKE) do-1_synth
+	openroad -python -exit $(TOP_HOME)/scripts/floorplan_top.py --db $(TOP_RESULTS)/1_synth.odb \
+	  --mk $(TOP_WORK)/floorplan.mk --tcl $(TOP_WORK)/floorplan.tcl \
+	  --pins $(TOP_WORK)/pin_order.txt --sources $(TOP_WORK)/power_sources.toml
+	$(TOP_FLOW_MAKE) do-floorplan
+	cat $(TOP_WORK)/power_sources.toml

@@ -1,0 +1,58 @@
+# Top macros
+
+source $::env(FLOORPLAN_TCL)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr { round($::floorplan_halo * $dbu) }]
+
+# Place each macro, found by master and instance name, and keep cells out of its halo
+foreach entry $::floorplan_macros {
+  lassign $entry role index master name x y orient
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" || [[$inst getMaster] getName] ne $master } {
+    utl::error FLW 840 "no $master named $name for $role $index"
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  odb::dbBox_create $inst $halo $halo $halo $halo
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
+    [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]
+  puts "macros: $role $index [$inst getName] at $x $y $orient"
+}
+
+# Keep the channels between neighbouring partitions free of cells
+set partitions {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "lookup_partition" } {
+    lappend partitions [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set partitions [lsort -integer -index 0 $partitions]
+foreach {west east} [list {*}[lrange $partitions 0 1] {*}[lrange $partitions 2 3]] {
+  set west_box [[lindex $west 1] getBBox]
+  set east_box [[lindex $east 1] getBBox]
+  odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
+}
+
+# The partitions own M1 to M6 over their area, so top routing crosses them on M7 only.
+# M4 to M6 stay open at the south edge, where the partition's pins are reached.
+set pin_band [expr { round(($::floorplan_pin_depth + 0.5) * $dbu) }]
+foreach entry $partitions {
+  set box [[lindex $entry 1] getBBox]
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    set y0 [$box yMin]
+    if { $layer in {M4 M5 M6} } {
+      set y0 [expr { $y0 + $pin_band }]
+    }
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $y0 [$box xMax] [$box yMax]
+  }
+}
+puts "macros: routing blockages on M1 to M6 over [llength $partitions] partitions"
+
+# ORFS runs the macro placer after this script even when every macro is fixed, and it
+# then stops with MPL-0065. Every macro is placed above, so skip it.
+proc rtl_macro_placer { args } {
+  puts "macros: every macro is fixed, the macro placer is skipped"
+}
