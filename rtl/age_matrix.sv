@@ -41,33 +41,29 @@ module age_matrix #(
     end
   end
 
-  // expand to the full relation, older[j*ENTRIES + i] when j is older than i
+  // expand to the full relation, older[i*ENTRIES + j] when j is older than i
   for (genvar i = 0; i < ENTRIES; i++) begin : g_row
     for (genvar j = 0; j < ENTRIES; j++) begin : g_column
       if (j < i) begin : g_below
-        assign older[j*ENTRIES + i] = order[pair(j, i)];
+        assign older[i*ENTRIES + j] = order[pair(j, i)];
       end else if (j > i) begin : g_above
-        assign older[j*ENTRIES + i] = !order[pair(i, j)];
+        assign older[i*ENTRIES + j] = !order[pair(i, j)];
       end else begin : g_self
-        assign older[j*ENTRIES + i] = 1'b0;
+        assign older[i*ENTRIES + j] = 1'b0;
       end
     end
   end
 
   // an entry is oldest when no other candidate is older
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      oldest_a[i] = candidates_a[i];
-      oldest_b[i] = candidates_b[i];
-      oldest_any[i] = candidates_a[i] || candidates_b[i];
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (older[j*ENTRIES + i]) begin
-          oldest_a[i] = oldest_a[i] && !candidates_a[j];
-          oldest_b[i] = oldest_b[i] && !candidates_b[j];
-          oldest_any[i] = oldest_any[i] && !(candidates_a[j] || candidates_b[j]);
-        end
-      end
-    end
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_oldest
+
+    logic [ENTRIES-1:0] older_column;
+
+    assign older_column = older[i*ENTRIES +: ENTRIES];
+    assign oldest_a[i] = candidates_a[i] && !(|(candidates_a & older_column));
+    assign oldest_b[i] = candidates_b[i] && !(|(candidates_b & older_column));
+    assign oldest_any[i] = (candidates_a[i] || candidates_b[i]) && !(|((candidates_a | candidates_b) & older_column));
+
   end
 
   assign a_first = |(oldest_any & candidates_a);

@@ -25,13 +25,13 @@ module context_file
   output logic [2*ROW_W-1:0]           class0_rows,
   output logic [2*ROW_W-1:0]           class1_rows,
 
+  input  logic [CONTEXTS_PER_LANE-1:0] prime_select,
   input  logic                         pick_valid,
   input  logic                         pick_prime,
-  input  logic [CONTEXTS_PER_LANE-1:0] pick_select,
+  input  logic                         pick_class,
   output logic [CONTEXT_W-1:0]         pick_context,
   output logic [STATE_W-1:0]           pick_state,
   output logic [7:0]                   pick_byte,
-  output logic                         pick_bank,
   output logic [WORD_INDEX_W-1:0]      pick_word,
   output logic [2:0]                   pick_byte_select,
   output logic                         pick_half_valid,
@@ -89,10 +89,21 @@ module context_file
   logic [1:0]                 half_valid [N];
   logic [PACKET_WORD_W-1:0]   request_next [N];
   logic [LINE_W-1:0]          next_request_line [N];
+  logic [1:0]                 request_count [N];
   logic [N-1:0]               free_select;
+  logic [LENGTH_W-1:0]        write_next_offset;
+  logic [1:0]                 write_left_half;
+  logic                       write_refill;
+  logic [PACKET_WORD_W-1:0]   request_advance;
+  logic                       request_line_end;
 
   // lowest free context takes a new packet
-  assign free_select = ~busy & (busy + N'(1));
+  first_one #(
+    .WIDTH (N)
+  ) u_free (
+    .request (~busy),
+    .select  (free_select)
+  );
 
   for (genvar c = 0; c < N; c++) begin : g_context
 
@@ -123,17 +134,13 @@ module context_file
     logic                     request_here;
     logic                     finish_here;
     logic                     gated_clk;
-    logic                     crossing;
-    logic                     words_left;
     logic                     refill;
     logic [1:0]               refill_clear;
     logic [1:0]               fill_set;
-    logic [PACKET_WORD_W-1:0] last_word;
-    logic [PACKET_WORD_W-1:0] unrequested;
     logic                     line_end;
 
     assign dispatch_here = dispatch_valid && free_select[c];
-    assign pick_here = pick_valid && pick_select[c];
+    assign pick_here = pick_valid && (pick_prime ? prime_select[c] : pick_class ? class1_select[c] : class0_select[c]);
     assign write_here = write_valid && write_context == c;
     assign fill_here = fill_valid && fill_context == c;
     assign request_here = request_select[c];
@@ -141,21 +148,14 @@ module context_file
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (!rst_n || dispatch_here || pick_here || write_here || fill_here || request_here || finish_here),
+      .enable    (!rst_n || dispatch_here || write_here || fill_here || request_here || finish_here),
       .test_mode (test_mode),
       .gated_clk (gated_clk)
     );
 
-    // leaving a half with packet words still unrequested refills it
-    assign last_word = PACKET_WORD_W'(last_q[LENGTH_W-1:3]);
-    assign crossing = &offset_q[HALF_BIT-1:0];
-    assign unrequested = request_next_q + PACKET_WORD_W'(request_count_q) * PACKET_WORD_W'(HALF_WORDS);
-    assign words_left = unrequested <= last_word;
-    assign refill = write_here && !write_prime && !write_last && crossing && words_left;
-    assign refill_clear = refill ? 2'b01 << offset_q[HALF_BIT] : 2'b00;
-
-    // a request that ends a line waits for the next line to arrive with its words
-    assign line_end = request_here && ((request_next_q + PACKET_WORD_W'(HALF_WORDS)) & PACKET_WORD_W'(3)) == '0;
+    assign refill = write_here && write_refill;
+    assign refill_clear = refill ? write_left_half : 2'b00;
+    assign line_end = request_here && request_line_end;
 
     // the last word of a half completes it
     assign fill_set = (fill_here && (fill_word | WORD_INDEX_W'(HALF_WORDS - 1)) == fill_word) ?
@@ -164,12 +164,10 @@ module context_file
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
         busy_q <= 1'b0;
-        inflight_q <= 1'b0;
         finishing_q <= 1'b0;
         request_count_q <= 2'd0;
       end else if (dispatch_here) begin
         busy_q <= 1'b1;
-        inflight_q <= 1'b0;
         finishing_q <= 1'b0;
         byte_valid_q <= 1'b0;
         state_q <= dispatch_state;
@@ -184,11 +182,7 @@ module context_file
         next_request_line_q <= dispatch_line;
         line_known_q <= 1'b1;
       end else begin
-        if (pick_here)
-          inflight_q <= 1'b1;
-
         if (write_here) begin
-          inflight_q <= 1'b0;
           current_byte_q <= write_byte;
           bank_q <= write_hash0[HASH0_W-1];
           row0_q <= write_hash0[ROW_W-1:0];
@@ -198,7 +192,7 @@ module context_file
           end else begin
             state_q <= write_state;
             byte_valid_q <= write_byte_valid;
-            offset_q <= offset_q + 1'b1;
+            offset_q <= write_next_offset;
             finishing_q <= write_last;
           end
         end
@@ -207,7 +201,7 @@ module context_file
         request_count_q <= request_count_q + {1'b0, refill} - {1'b0, request_here};
 
         if (request_here)
-          request_next_q <= request_next_q + PACKET_WORD_W'(HALF_WORDS);
+          request_next_q <= request_advance;
 
         if (fill_here && (!line_known_q || line_end))
           next_request_line_q <= fill_next_line;
@@ -221,6 +215,16 @@ module context_file
           finishing_q <= 1'b0;
         end
       end
+    end
+
+    // The in-flight flag stays outside the gate because the pick settles late in the cycle.
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        inflight_q <= 1'b0;
+      else if (pick_here)
+        inflight_q <= 1'b1;
+      else if (write_here)
+        inflight_q <= 1'b0;
     end
 
     assign lookup_ready[c] = busy_q && byte_valid_q && !inflight_q && !finishing_q;
@@ -243,54 +247,95 @@ module context_file
     assign last[c] = last_q;
     assign half_valid[c] = half_valid_q;
     assign request_next[c] = request_next_q;
+    assign request_count[c] = request_count_q;
     assign next_request_line[c] = next_request_line_q;
 
   end
 
   // bank rows of each class's oldest candidate
-  always_comb begin
-    class0_rows = '0;
-    class1_rows = '0;
-    for (int c = 0; c < N; c++) begin
-      if (class0_select[c])
-        class0_rows = class0_rows | {row1[c], row0[c]};
-      if (class1_select[c])
-        class1_rows = class1_rows | {row1[c], row0[c]};
-    end
+  logic [N*2*ROW_W-1:0] rows_data;
+
+  for (genvar c = 0; c < N; c++) begin : g_rows
+    assign rows_data[c*2*ROW_W +: 2*ROW_W] = {row1[c], row0[c]};
   end
 
-  // fields of the picked context
-  always_comb begin
+  select_mux #(
+    .ENTRIES (N),
+    .WIDTH   (2 * ROW_W)
+  ) u_class0_rows (
+    .select (class0_select),
+    .data   (rows_data),
+    .result (class0_rows)
+  );
+
+  select_mux #(
+    .ENTRIES (N),
+    .WIDTH   (2 * ROW_W)
+  ) u_class1_rows (
+    .select (class1_select),
+    .data   (rows_data),
+    .result (class1_rows)
+  );
+
+  // fields of both class candidates and the prime candidate, muxed before the pick settles
+  localparam int PICK_W = CONTEXT_W + STATE_W + 8 + 2 * LENGTH_W + 2;
+
+  logic [N*PICK_W-1:0]      pick_data;
+  logic [N-1:0]             candidate_select [3];
+  logic [CONTEXT_W-1:0]     candidate_context [3];
+  logic [STATE_W-1:0]       candidate_state [3];
+  logic [7:0]               candidate_byte [3];
+  logic [WORD_INDEX_W-1:0]  candidate_word [3];
+  logic [2:0]               candidate_byte_select [3];
+  logic [2:0]               candidate_half_valid;
+  logic [2:0]               candidate_last;
+
+  for (genvar c = 0; c < N; c++) begin : g_pick_data
+    assign pick_data[c*PICK_W +: PICK_W] = {CONTEXT_W'(c), state[c], current_byte[c], offset[c], last[c], half_valid[c]};
+  end
+
+  assign candidate_select[0] = class0_select;
+  assign candidate_select[1] = class1_select;
+  assign candidate_select[2] = prime_select;
+
+  for (genvar set = 0; set < 3; set++) begin : g_candidate
+
     logic [LENGTH_W-1:0] picked_offset;
     logic [LENGTH_W-1:0] picked_last;
     logic [LENGTH_W-1:0] read_offset;
     logic [1:0]          picked_half_valid;
 
-    pick_context = '0;
-    pick_state = '0;
-    pick_byte = '0;
-    pick_bank = 1'b0;
-    picked_offset = '0;
-    picked_last = '0;
-    picked_half_valid = 2'b00;
-    for (int c = 0; c < N; c++) begin
-      if (pick_select[c]) begin
-        pick_context = pick_context | CONTEXT_W'(c);
-        pick_state = pick_state | state[c];
-        pick_byte = pick_byte | current_byte[c];
-        pick_bank = pick_bank | bank[c];
-        picked_offset = picked_offset | offset[c];
-        picked_last = picked_last | last[c];
-        picked_half_valid = picked_half_valid | half_valid[c];
-      end
-    end
+    select_mux #(
+      .ENTRIES (N),
+      .WIDTH   (PICK_W)
+    ) u_select (
+      .select (candidate_select[set]),
+      .data   (pick_data),
+      .result ({candidate_context[set], candidate_state[set], candidate_byte[set], picked_offset, picked_last,
+                picked_half_valid})
+    );
 
     // a lookup reads the word of the byte after it, a prime pass its own
-    read_offset = pick_prime ? picked_offset : picked_offset + 1'b1;
-    pick_word = read_offset[HALF_BIT:3];
-    pick_byte_select = read_offset[2:0];
-    pick_half_valid = picked_half_valid[read_offset[HALF_BIT]];
-    pick_last = picked_offset == picked_last;
+    assign read_offset = (set == 2) ? picked_offset : picked_offset + 1'b1;
+    assign candidate_word[set] = read_offset[HALF_BIT:3];
+    assign candidate_byte_select[set] = read_offset[2:0];
+    assign candidate_half_valid[set] = picked_half_valid[read_offset[HALF_BIT]];
+    assign candidate_last[set] = set != 2 && picked_offset == picked_last;
+
+  end
+
+  // fields of the picked context
+  always_comb begin
+    logic [1:0] set;
+
+    set = pick_prime ? 2'd2 : {1'b0, pick_class};
+    pick_context = candidate_context[set];
+    pick_state = candidate_state[set];
+    pick_byte = pick_class ? candidate_byte[1] : candidate_byte[0];
+    pick_word = candidate_word[set];
+    pick_byte_select = candidate_byte_select[set];
+    pick_half_valid = candidate_half_valid[set];
+    pick_last = candidate_last[set];
   end
 
   // packet fields for the match record
@@ -299,36 +344,60 @@ module context_file
   assign write_seq = seq[write_context];
   assign write_offset = offset[write_context];
 
-  // next request of the granted context
+  // leaving a half with packet words still unrequested refills it
   always_comb begin
-    logic [PACKET_WORD_W-1:0] next_word;
     logic [PACKET_WORD_W-1:0] last_word;
+    logic [PACKET_WORD_W-1:0] unrequested;
 
-    next_word = '0;
-    last_word = '0;
-    request_line = '0;
-    for (int c = 0; c < N; c++) begin
-      if (request_select[c]) begin
-        next_word = next_word | request_next[c];
-        last_word = last_word | PACKET_WORD_W'(last[c][LENGTH_W-1:3]);
-        request_line = request_line | next_request_line[c];
-      end
-    end
-    request_half = next_word[WORD_INDEX_W-1];
-    request_word = next_word[1:0];
-    request_last = last_word < next_word + PACKET_WORD_W'(HALF_WORDS);
+    last_word = PACKET_WORD_W'(last[write_context][LENGTH_W-1:3]);
+    unrequested = request_next[write_context] + PACKET_WORD_W'(request_count[write_context]) * PACKET_WORD_W'(HALF_WORDS);
+    write_next_offset = write_offset + 1'b1;
+    write_left_half = 2'b01 << write_offset[HALF_BIT];
+    write_refill = write_valid && !write_prime && !write_last && &write_offset[HALF_BIT-1:0] && unrequested <= last_word;
   end
+
+  // next request of the granted context
+  localparam int REQUEST_W = 2 * PACKET_WORD_W + LINE_W;
+
+  logic [N*REQUEST_W-1:0]   request_data;
+  logic [PACKET_WORD_W-1:0] request_word_index;
+  logic [PACKET_WORD_W-1:0] request_last_word;
+
+  for (genvar c = 0; c < N; c++) begin : g_request_data
+    assign request_data[c*REQUEST_W +: REQUEST_W] = {request_next[c], PACKET_WORD_W'(last[c][LENGTH_W-1:3]), next_request_line[c]};
+  end
+
+  select_mux #(
+    .ENTRIES (N),
+    .WIDTH   (REQUEST_W)
+  ) u_request (
+    .select (request_select),
+    .data   (request_data),
+    .result ({request_word_index, request_last_word, request_line})
+  );
+
+  assign request_half = request_word_index[WORD_INDEX_W-1];
+  assign request_word = request_word_index[1:0];
+  assign request_advance = request_word_index + PACKET_WORD_W'(HALF_WORDS);
+  assign request_last = request_last_word < request_advance;
+
+  // a request that ends a line waits for the next line to arrive with its words
+  assign request_line_end = request_advance[1:0] == 2'd0;
 
   // final state of the finishing context
-  always_comb begin
-    finish_flow = '0;
-    finish_state = '0;
-    for (int c = 0; c < N; c++) begin
-      if (finish_select[c]) begin
-        finish_flow = finish_flow | flow[c];
-        finish_state = finish_state | state[c];
-      end
-    end
+  logic [N*(FLOW_W+STATE_W)-1:0] finish_data;
+
+  for (genvar c = 0; c < N; c++) begin : g_finish_data
+    assign finish_data[c*(FLOW_W+STATE_W) +: FLOW_W+STATE_W] = {flow[c], state[c]};
   end
+
+  select_mux #(
+    .ENTRIES (N),
+    .WIDTH   (FLOW_W + STATE_W)
+  ) u_finish (
+    .select (finish_select),
+    .data   (finish_data),
+    .result ({finish_flow, finish_state})
+  );
 
 endmodule

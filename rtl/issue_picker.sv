@@ -17,9 +17,9 @@ module issue_picker
   output logic [1:0]                     issue,
   output logic [1:0]                     issue_prime,
   output logic [1:0]                     issue_class,
-  output logic [2*CONTEXTS_PER_LANE-1:0] issue_select,
   output logic [2*CONTEXTS_PER_LANE-1:0] class0_oldest,
-  output logic [2*CONTEXTS_PER_LANE-1:0] class1_oldest
+  output logic [2*CONTEXTS_PER_LANE-1:0] class1_oldest,
+  output logic [2*CONTEXTS_PER_LANE-1:0] prime_select
 );
 
   localparam int N = CONTEXTS_PER_LANE;
@@ -31,7 +31,6 @@ module issue_picker
   logic [1:0] any_prime;
   logic [1:0] first_class;
   logic [1:0] class0_first;
-  logic [N-1:0] prime_select [2];
 
   // alternate lane priority every cycle
   always_ff @(posedge clk) begin
@@ -77,7 +76,12 @@ module issue_picker
     assign first_class[lane] = !(any_class0[lane] && (!any_class1[lane] || class0_first[lane]));
 
     // prime passes need no order, lowest index first
-    assign prime_select[lane] = prime & (~prime + N'(1));
+    first_one #(
+      .WIDTH (N)
+    ) u_prime (
+      .request (prime),
+      .select  (prime_select[lane*N +: N])
+    );
 
   end
 
@@ -116,13 +120,6 @@ module issue_picker
       issue[q] = 1'b1;
       issue_class[q] = !pair_class;
     end
-  end
-
-  // final one-hot per lane
-  for (genvar lane = 0; lane < 2; lane++) begin : g_select
-    assign issue_select[lane*N +: N] = issue_prime[lane] ? prime_select[lane] :
-                                       issue_class[lane] ? class1_oldest[lane*N +: N] :
-                                                           class0_oldest[lane*N +: N];
   end
 
 endmodule

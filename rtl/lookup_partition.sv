@@ -203,7 +203,7 @@ module lookup_partition
   logic [1:0][N-1:0]          context_bank;
   logic [1:0][N-1:0]          request;
   logic [1:0][N-1:0]          finishing;
-  logic [1:0][N-1:0]          issue_select;
+  logic [1:0][N-1:0]          prime_select;
   logic [1:0][N-1:0]          class0_oldest;
   logic [1:0][N-1:0]          class1_oldest;
   logic [1:0]                 issue;
@@ -215,7 +215,6 @@ module lookup_partition
   logic [1:0][CONTEXT_W-1:0]  pick_context;
   logic [1:0][STATE_W-1:0]    pick_state;
   logic [1:0][7:0]            pick_byte;
-  logic [1:0]                 pick_bank;
   logic [1:0][WORD_INDEX_W-1:0] pick_word;
   logic [1:0][2:0]            pick_byte_select;
   logic [1:0]                 pick_half_valid;
@@ -247,9 +246,9 @@ module lookup_partition
     .issue         (issue),
     .issue_prime   (issue_prime),
     .issue_class   (issue_class),
-    .issue_select  (issue_select),
     .class0_oldest (class0_oldest),
-    .class1_oldest (class1_oldest)
+    .class1_oldest (class1_oldest),
+    .prime_select  (prime_select)
   );
 
   // bank macros, one access per macro per cycle
@@ -388,13 +387,13 @@ module lookup_partition
       .class1_select    (class1_oldest[lane]),
       .class0_rows      (class_rows[lane][0]),
       .class1_rows      (class_rows[lane][1]),
+      .prime_select     (prime_select[lane]),
       .pick_valid       (issue[lane]),
       .pick_prime       (issue_prime[lane]),
-      .pick_select      (issue_select[lane]),
+      .pick_class       (issue_class[lane]),
       .pick_context     (pick_context[lane]),
       .pick_state       (pick_state[lane]),
       .pick_byte        (pick_byte[lane]),
-      .pick_bank        (pick_bank[lane]),
       .pick_word        (pick_word[lane]),
       .pick_byte_select (pick_byte_select[lane]),
       .pick_half_valid  (pick_half_valid[lane]),
@@ -461,7 +460,7 @@ module lookup_partition
     always_ff @(posedge clk) begin
       pr_prime[lane] <= issue_prime[lane];
       pr_context[lane] <= pick_context[lane];
-      pr_bank[lane] <= pick_bank[lane];
+      pr_bank[lane] <= issue_class[lane];
       pr_key[lane] <= {pick_state[lane], pick_byte[lane]};
       pr_byte_select[lane] <= pick_byte_select[lane];
       pr_half_valid[lane] <= pick_half_valid[lane];
@@ -543,37 +542,40 @@ module lookup_partition
     .stop         (match_stop)
   );
 
-  // refill requests, one per cycle on credits
+  // refill requests, one per cycle on credits, granted a cycle ahead of the send
   logic [FILL_CREDIT_W-1:0] fill_credits;
   logic [2*N-1:0]           request_grant;
-  logic                     request_send;
+  logic [2*N-1:0]           request_taken;
+  logic                     request_pick;
 
   round_robin_arbiter #(
     .WIDTH (2 * N)
   ) u_request_arbiter (
     .clk     (clk),
     .rst_n   (reset_n),
-    .request (request),
-    .advance (request_send),
+    .request (request & ~request_taken),
+    .advance (request_pick),
     .grant   (request_grant)
   );
 
-  assign request_send = |request_grant && fill_credits != '0;
-  assign request_select[0] = request_send ? request_grant[N-1:0] : '0;
-  assign request_select[1] = request_send ? request_grant[2*N-1:N] : '0;
+  assign request_pick = |request_grant && fill_credits != '0;
+  assign request_select[0] = request_taken[N-1:0];
+  assign request_select[1] = request_taken[2*N-1:N];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      request_taken <= '0;
       fill_credits <= FILL_CREDIT_W'(FILL_REQ_CREDITS);
       fill_req_valid <= 1'b0;
     end else begin
-      fill_credits <= fill_credits + FILL_CREDIT_W'(fill_req_credit_q) - FILL_CREDIT_W'(request_send);
-      fill_req_valid <= request_send;
+      request_taken <= request_pick ? request_grant : '0;
+      fill_credits <= fill_credits + FILL_CREDIT_W'(fill_req_credit_q) - FILL_CREDIT_W'(request_pick);
+      fill_req_valid <= |request_taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_send) begin
+    if (|request_taken) begin
       fill_req_lane <= |request_select[1];
       fill_req_context <= encode(request_select[0]) | encode(request_select[1]);
       fill_req_half <= |request_half;
@@ -583,39 +585,42 @@ module lookup_partition
     end
   end
 
-  // done records and dispatch credits, one context per cycle
+  // done records and dispatch credits, one context per cycle, granted a cycle ahead
   logic [DONE_CREDIT_W-1:0] done_credits;
   logic [2*N-1:0]           finish_grant;
-  logic                     finish_send;
+  logic [2*N-1:0]           finish_taken;
+  logic                     finish_pick;
 
   round_robin_arbiter #(
     .WIDTH (2 * N)
   ) u_finish_arbiter (
     .clk     (clk),
     .rst_n   (reset_n),
-    .request (finishing),
-    .advance (finish_send),
+    .request (finishing & ~finish_taken),
+    .advance (finish_pick),
     .grant   (finish_grant)
   );
 
-  assign finish_send = |finish_grant && done_credits != '0;
-  assign finish_select[0] = finish_send ? finish_grant[N-1:0] : '0;
-  assign finish_select[1] = finish_send ? finish_grant[2*N-1:N] : '0;
+  assign finish_pick = |finish_grant && done_credits != '0;
+  assign finish_select[0] = finish_taken[N-1:0];
+  assign finish_select[1] = finish_taken[2*N-1:N];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      finish_taken <= '0;
       done_credits <= DONE_CREDIT_W'(DONE_CREDITS);
       done_valid <= 1'b0;
       credit_valid <= 1'b0;
     end else begin
-      done_credits <= done_credits + DONE_CREDIT_W'(done_credit_q) - DONE_CREDIT_W'(finish_send);
-      done_valid <= finish_send;
-      credit_valid <= finish_send;
+      finish_taken <= finish_pick ? finish_grant : '0;
+      done_credits <= done_credits + DONE_CREDIT_W'(done_credit_q) - DONE_CREDIT_W'(finish_pick);
+      done_valid <= |finish_taken;
+      credit_valid <= |finish_taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (finish_send) begin
+    if (|finish_taken) begin
       done_lane <= |finish_select[1];
       done_flow <= finish_flow[0] | finish_flow[1];
       done_state <= finish_state[0] | finish_state[1];
