@@ -51,8 +51,8 @@ module issue_picker
 
     assign ready = lookup_ready[lane*N +: N];
     assign high_bank = bank[lane*N +: N];
-    assign class0 = ready & ~high_bank & {N{!class_hold[0]}};
-    assign class1 = ready & high_bank & {N{!class_hold[1]}};
+    assign class0 = ready & ~high_bank;
+    assign class1 = ready & high_bank;
     assign prime = prime_ready[lane*N +: N];
 
     age_matrix #(
@@ -69,8 +69,9 @@ module issue_picker
       .a_first       (class0_first[lane])
     );
 
-    assign any_class0[lane] = |class0;
-    assign any_class1[lane] = |class1;
+    // A held class still has its oldest found, so the hold stays off the age compare.
+    assign any_class0[lane] = |class0 && !class_hold[0];
+    assign any_class1[lane] = |class1 && !class_hold[1];
     assign any_lookup[lane] = any_class0[lane] || any_class1[lane];
     assign any_prime[lane] = |prime;
     assign first_class[lane] = !(any_class0[lane] && (!any_class1[lane] || class0_first[lane]));

@@ -544,31 +544,49 @@ module lookup_partition
 
   // refill requests, one per cycle on credits, granted a cycle ahead of the send
   logic [FILL_CREDIT_W-1:0] fill_credits;
-  logic [2*N-1:0]           request_grant;
-  logic [2*N-1:0]           request_taken;
+  logic [1:0][N-1:0]        request_grant;
+  logic [1:0][N-1:0]        request_taken;
+  logic [1:0][N-1:0]        request_open;
+  logic [1:0]               request_any;
+  logic                     request_turn;
+  logic                     request_lane;
   logic                     request_pick;
 
-  round_robin_arbiter #(
-    .WIDTH (2 * N)
-  ) u_request_arbiter (
-    .clk     (clk),
-    .rst_n   (reset_n),
-    .request (request & ~request_taken),
-    .advance (request_pick),
-    .grant   (request_grant)
-  );
+  for (genvar lane = 0; lane < 2; lane++) begin : g_request_arbiter
 
-  assign request_pick = |request_grant && fill_credits != '0;
-  assign request_select[0] = request_taken[N-1:0];
-  assign request_select[1] = request_taken[2*N-1:N];
+    logic advance;
+
+    assign request_open[lane] = request[lane] & ~request_taken[lane];
+    assign request_any[lane] = |request_open[lane];
+    assign advance = request_pick && request_lane == lane;
+
+    round_robin_arbiter #(
+      .WIDTH (N)
+    ) u_arbiter (
+      .clk     (clk),
+      .rst_n   (reset_n),
+      .request (request_open[lane]),
+      .advance (advance),
+      .grant   (request_grant[lane])
+    );
+
+  end
+
+  // lanes take turns when both have requests
+  assign request_lane = request_any[request_turn] ? request_turn : !request_turn;
+  assign request_pick = |request_any && fill_credits != '0;
+  assign request_select = request_taken;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      request_turn <= 1'b0;
       request_taken <= '0;
       fill_credits <= FILL_CREDIT_W'(FILL_REQ_CREDITS);
       fill_req_valid <= 1'b0;
     end else begin
-      request_taken <= request_pick ? request_grant : '0;
+      request_turn <= request_pick ? !request_lane : request_turn;
+      request_taken[0] <= (request_pick && !request_lane) ? request_grant[0] : '0;
+      request_taken[1] <= (request_pick && request_lane) ? request_grant[1] : '0;
       fill_credits <= fill_credits + FILL_CREDIT_W'(fill_req_credit_q) - FILL_CREDIT_W'(request_pick);
       fill_req_valid <= |request_taken;
     end
@@ -576,8 +594,8 @@ module lookup_partition
 
   always_ff @(posedge clk) begin
     if (|request_taken) begin
-      fill_req_lane <= |request_select[1];
-      fill_req_context <= encode(request_select[0]) | encode(request_select[1]);
+      fill_req_lane <= |request_taken[1];
+      fill_req_context <= encode(request_taken[0]) | encode(request_taken[1]);
       fill_req_half <= |request_half;
       fill_req_line <= request_line[0] | request_line[1];
       fill_req_word <= request_word[0] | request_word[1];
@@ -587,32 +605,49 @@ module lookup_partition
 
   // done records and dispatch credits, one context per cycle, granted a cycle ahead
   logic [DONE_CREDIT_W-1:0] done_credits;
-  logic [2*N-1:0]           finish_grant;
-  logic [2*N-1:0]           finish_taken;
+  logic [1:0][N-1:0]        finish_grant;
+  logic [1:0][N-1:0]        finish_taken;
+  logic [1:0][N-1:0]        finish_open;
+  logic [1:0]               finish_any;
+  logic                     finish_turn;
+  logic                     finish_lane;
   logic                     finish_pick;
 
-  round_robin_arbiter #(
-    .WIDTH (2 * N)
-  ) u_finish_arbiter (
-    .clk     (clk),
-    .rst_n   (reset_n),
-    .request (finishing & ~finish_taken),
-    .advance (finish_pick),
-    .grant   (finish_grant)
-  );
+  for (genvar lane = 0; lane < 2; lane++) begin : g_finish_arbiter
 
-  assign finish_pick = |finish_grant && done_credits != '0;
-  assign finish_select[0] = finish_taken[N-1:0];
-  assign finish_select[1] = finish_taken[2*N-1:N];
+    logic advance;
+
+    assign finish_open[lane] = finishing[lane] & ~finish_taken[lane];
+    assign finish_any[lane] = |finish_open[lane];
+    assign advance = finish_pick && finish_lane == lane;
+
+    round_robin_arbiter #(
+      .WIDTH (N)
+    ) u_arbiter (
+      .clk     (clk),
+      .rst_n   (reset_n),
+      .request (finish_open[lane]),
+      .advance (advance),
+      .grant   (finish_grant[lane])
+    );
+
+  end
+
+  assign finish_lane = finish_any[finish_turn] ? finish_turn : !finish_turn;
+  assign finish_pick = |finish_any && done_credits != '0;
+  assign finish_select = finish_taken;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      finish_turn <= 1'b0;
       finish_taken <= '0;
       done_credits <= DONE_CREDIT_W'(DONE_CREDITS);
       done_valid <= 1'b0;
       credit_valid <= 1'b0;
     end else begin
-      finish_taken <= finish_pick ? finish_grant : '0;
+      finish_turn <= finish_pick ? !finish_lane : finish_turn;
+      finish_taken[0] <= (finish_pick && !finish_lane) ? finish_grant[0] : '0;
+      finish_taken[1] <= (finish_pick && finish_lane) ? finish_grant[1] : '0;
       done_credits <= done_credits + DONE_CREDIT_W'(done_credit_q) - DONE_CREDIT_W'(finish_pick);
       done_valid <= |finish_taken;
       credit_valid <= |finish_taken;
@@ -621,10 +656,10 @@ module lookup_partition
 
   always_ff @(posedge clk) begin
     if (|finish_taken) begin
-      done_lane <= |finish_select[1];
+      done_lane <= |finish_taken[1];
       done_flow <= finish_flow[0] | finish_flow[1];
       done_state <= finish_state[0] | finish_state[1];
-      credit_lane <= |finish_select[1];
+      credit_lane <= |finish_taken[1];
     end
   end
 

@@ -35,22 +35,50 @@ module merge_stage
   localparam int RESULT_W = STATE_W + 1;
 
   logic [RESULT_W-1:0] chosen;
+  logic [RESULT_W-1:0] way0_chosen;
+  logic [RESULT_W-1:0] way1_chosen;
+  logic [SLOTS-1:0]    way0_first;
+  logic [SLOTS-1:0]    way1_first;
   logic [7:0]          next_byte;
 
-  // way 0, way 1, stash, root; lowest slot first within a way
-  always_comb begin
-    chosen = root_result;
-    if (stash_hit)
-      chosen = stash_result;
-    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (way1_hit[slot])
-        chosen = way1_result[slot*RESULT_W +: RESULT_W];
-    end
-    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (way0_hit[slot])
-        chosen = way0_result[slot*RESULT_W +: RESULT_W];
-    end
-  end
+  // lowest slot of each way
+  first_one #(
+    .WIDTH (SLOTS)
+  ) u_way0_first (
+    .request (way0_hit),
+    .select  (way0_first)
+  );
+
+  first_one #(
+    .WIDTH (SLOTS)
+  ) u_way1_first (
+    .request (way1_hit),
+    .select  (way1_first)
+  );
+
+  select_mux #(
+    .ENTRIES (SLOTS),
+    .WIDTH   (RESULT_W)
+  ) u_way0_select (
+    .select (way0_first),
+    .data   (way0_result),
+    .result (way0_chosen)
+  );
+
+  select_mux #(
+    .ENTRIES (SLOTS),
+    .WIDTH   (RESULT_W)
+  ) u_way1_select (
+    .select (way1_first),
+    .data   (way1_result),
+    .result (way1_chosen)
+  );
+
+  // way 0, then way 1, then the stash, then the root
+  assign chosen = |way0_hit ? way0_chosen :
+                  |way1_hit ? way1_chosen :
+                  stash_hit ? stash_result :
+                              root_result;
 
   assign next_byte = window_word[in_byte_select*8 +: 8];
 

@@ -1,7 +1,7 @@
 // Round-robin arbiter
 
 module round_robin_arbiter #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 16
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,41 +12,27 @@ module round_robin_arbiter #(
 
   logic [WIDTH-1:0] above;
   logic [WIDTH-1:0] masked;
-  logic [WIDTH-1:0] masked_first;
-  logic [WIDTH-1:0] request_first;
-  logic [WIDTH-1:0] above_next;
+  logic [WIDTH-1:0] chosen;
+  logic [WIDTH-1:0] below;
 
-  // first request above the last grant, else the lowest
+  // requests above the last grant first, else all of them
   assign masked = request & above;
+  assign chosen = (|masked) ? masked : request;
 
-  first_one #(
-    .WIDTH (WIDTH)
-  ) u_masked (
-    .request (masked),
-    .select  (masked_first)
-  );
+  // the lowest chosen request wins, and the bits above it get priority next
+  assign below[0] = 1'b0;
 
-  first_one #(
-    .WIDTH (WIDTH)
-  ) u_any (
-    .request (request),
-    .select  (request_first)
-  );
-
-  assign grant = (|masked) ? masked_first : request_first;
-
-  // bits above the grant get priority next
-  assign above_next[0] = 1'b0;
-
-  for (genvar i = 1; i < WIDTH; i++) begin : g_above
-    assign above_next[i] = |grant[i-1:0];
+  for (genvar i = 1; i < WIDTH; i++) begin : g_below
+    assign below[i] = |chosen[i-1:0];
   end
+
+  assign grant = chosen & ~below;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       above <= '0;
     else if (advance)
-      above <= above_next;
+      above <= below;
   end
 
 endmodule

@@ -49,22 +49,40 @@ module stash
   assign read_data = entry[read_index];
 
   // compare every entry with each lane's key, lowest index wins
+  logic [STASH_ENTRIES*RESULT_W-1:0] entry_result;
+
+  for (genvar e = 0; e < STASH_ENTRIES; e++) begin : g_result
+    assign entry_result[e*RESULT_W +: RESULT_W] = entry[e][ENTRY_NEXT_LSB+STATE_W-1:ENTRY_ACCEPT_BIT];
+  end
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
 
     logic [KEY_W-1:0]         key;
     logic [STASH_ENTRIES-1:0] match;
+    logic [STASH_ENTRIES-1:0] first;
     logic [RESULT_W-1:0]      chosen;
 
     assign key = lookup_key[lane*KEY_W +: KEY_W];
 
-    always_comb begin
-      chosen = '0;
-      for (int e = STASH_ENTRIES - 1; e >= 0; e--) begin
-        match[e] = entry[e][ENTRY_VALID_BIT] && entry[e][ENTRY_W-1:ENTRY_TAG_LSB] == key;
-        if (match[e])
-          chosen = entry[e][ENTRY_NEXT_LSB+STATE_W-1:ENTRY_ACCEPT_BIT];
-      end
+    for (genvar e = 0; e < STASH_ENTRIES; e++) begin : g_match
+      assign match[e] = entry[e][ENTRY_VALID_BIT] && entry[e][ENTRY_W-1:ENTRY_TAG_LSB] == key;
     end
+
+    first_one #(
+      .WIDTH (STASH_ENTRIES)
+    ) u_first (
+      .request (match),
+      .select  (first)
+    );
+
+    select_mux #(
+      .ENTRIES (STASH_ENTRIES),
+      .WIDTH   (RESULT_W)
+    ) u_result (
+      .select (first),
+      .data   (entry_result),
+      .result (chosen)
+    );
 
     always_ff @(posedge clk) begin
       hit[lane] <= lookup_valid[lane] && |match;
