@@ -49,9 +49,15 @@ check-floorplan-lookup_partition: place-lookup_partition
 	  --config flow/lookup_partition/config.mk
 
 # layout picture of the placed partition
+PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x128.lef fakeram7_256x32.lef fakeregfile_64x64.lef)
+
 picture-lookup_partition: place-lookup_partition
-	PICTURE_DB=$(PARTITION_RESULTS)/3_place.odb PICTURE=$(PARTITION_WORK)/lookup_partition_placed.png \
-	  openroad -gui -no_display -exit flow/common/picture.tcl
+	PICTURE_DB=$(PARTITION_RESULTS)/3_place.odb PICTURE_DEF=$(PARTITION_WORK)/picture.def \
+	  openroad -exit flow/common/picture.tcl
+	PICTURE_DEF=$(PARTITION_WORK)/picture.def PICTURE=$(PARTITION_WORK)/lookup_partition_placed.png \
+	  PICTURE_LEFS="$(PLATFORM_LEFS)" klayout -b -r flow/common/picture.py
 
 clean-lookup_partition:
 	rm -rf $(PARTITION_WORK)/results $(PARTITION_WORK)/logs $(PARTITION_WORK)/reports $(PARTITION_WORK)/objects

@@ -139,7 +139,7 @@ proc scan_stitch_chains { limit report } {
     lappend keyed [list $inst $row $key]
   }
   set ordered [lsort -integer -index 2 $keyed]
-  set ordered [lsort -integer -index 1 -stable $ordered]
+  set ordered [lsort -integer -index 1 $ordered]
 
   # Split into equal chains and wire each through SI
   set stream [open $report w]
