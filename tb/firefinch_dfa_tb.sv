@@ -664,6 +664,33 @@ module firefinch_dfa_tb;
   logic [1:0] b_prev = '0;
   logic [33:0] r_prev = '0;
 
+  // Handshakes are sampled here, in the edge's active region, and the master
+  // tasks read the samples after the event. Verilator may resume a task that
+  // waits on the clock only after the design's flops have updated.
+  event axil_edge;
+  bit sample_reset = 1'b0;
+  bit sample_aw = 1'b0;
+  bit sample_w = 1'b0;
+  bit sample_ar = 1'b0;
+  bit sample_b = 1'b0;
+  bit sample_r = 1'b0;
+  logic [1:0] sample_bresp = '0;
+  logic [1:0] sample_rresp = '0;
+  logic [31:0] sample_rdata = '0;
+
+  always @(posedge ctrl_clk) begin
+    sample_reset = !ctrl_rst_n;
+    sample_aw = s_axil_awvalid && s_axil_awready;
+    sample_w = s_axil_wvalid && s_axil_wready;
+    sample_ar = s_axil_arvalid && s_axil_arready;
+    sample_b = s_axil_bvalid && s_axil_bready;
+    sample_r = s_axil_rvalid && s_axil_rready;
+    sample_bresp = s_axil_bresp;
+    sample_rresp = s_axil_rresp;
+    sample_rdata = s_axil_rdata;
+    -> axil_edge;
+  end
+
   always @(posedge ctrl_clk) begin
     if (!ctrl_judged) begin
       aw_taken = 0;
@@ -715,17 +742,17 @@ module firefinch_dfa_tb;
     s_axil_wstrb <= strobe;
     s_axil_wvalid <= 1'b1;
     while (!(address_done && data_done)) begin
-      @(posedge ctrl_clk);
-      if (!ctrl_rst_n) begin
+      @(axil_edge);
+      if (sample_reset) begin
         cut = 1'b1;
         break;
       end
-      if (s_axil_awvalid && s_axil_awready) begin
+      if (sample_aw) begin
         address_done = 1'b1;
         access_cycle = clk_cycle;
         s_axil_awvalid <= 1'b0;
       end
-      if (s_axil_wvalid && s_axil_wready) begin
+      if (sample_w) begin
         data_done = 1'b1;
         s_axil_wvalid <= 1'b0;
       end
@@ -733,13 +760,13 @@ module firefinch_dfa_tb;
     if (!cut) begin
       s_axil_bready <= chance(axil_ready_percent);
       forever begin
-        @(posedge ctrl_clk);
-        if (!ctrl_rst_n) begin
+        @(axil_edge);
+        if (sample_reset) begin
           cut = 1'b1;
           break;
         end
-        if (s_axil_bvalid && s_axil_bready) begin
-          response = s_axil_bresp;
+        if (sample_b) begin
+          response = sample_bresp;
           break;
         end
         s_axil_bready <= chance(axil_ready_percent);
@@ -761,12 +788,12 @@ module firefinch_dfa_tb;
     s_axil_araddr <= address;
     s_axil_arvalid <= 1'b1;
     while (!address_done) begin
-      @(posedge ctrl_clk);
-      if (!ctrl_rst_n) begin
+      @(axil_edge);
+      if (sample_reset) begin
         cut = 1'b1;
         break;
       end
-      if (s_axil_arvalid && s_axil_arready) begin
+      if (sample_ar) begin
         address_done = 1'b1;
         access_cycle = clk_cycle;
         s_axil_arvalid <= 1'b0;
@@ -775,14 +802,14 @@ module firefinch_dfa_tb;
     if (!cut) begin
       s_axil_rready <= chance(axil_ready_percent);
       forever begin
-        @(posedge ctrl_clk);
-        if (!ctrl_rst_n) begin
+        @(axil_edge);
+        if (sample_reset) begin
           cut = 1'b1;
           break;
         end
-        if (s_axil_rvalid && s_axil_rready) begin
-          response = s_axil_rresp;
-          data = s_axil_rdata;
+        if (sample_r) begin
+          response = sample_rresp;
+          data = sample_rdata;
           break;
         end
         s_axil_rready <= chance(axil_ready_percent);

@@ -170,12 +170,15 @@
     ref_start[group] = data[10:0];
   endtask
 
-  // Wait for the ctrl_clk edge right after rst_n or ctrl_rst_n rises.
+  // Wait for the ctrl_clk edge right after rst_n or ctrl_rst_n next rises.
   task automatic wait_release(input bit control);
-    if (control)
+    if (control) begin
+      wait (!ctrl_rst_n);
       wait (ctrl_rst_n);
-    else
+    end else begin
+      wait (!rst_n);
       wait (rst_n);
+    end
     @(posedge ctrl_clk);
   endtask
 
