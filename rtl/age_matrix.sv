@@ -54,7 +54,7 @@ module age_matrix #(
     end
   end
 
-  // an entry is oldest when no other candidate is older
+  // find the oldest candidates
   for (genvar i = 0; i < ENTRIES; i++) begin : g_oldest
 
     logic [ENTRIES-1:0] older_column;

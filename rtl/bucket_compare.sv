@@ -24,7 +24,7 @@ module bucket_compare
     assign bucket = lookup_bank[lane] ? bank1_data : bank0_data;
     assign key = lookup_key[lane*KEY_W +: KEY_W];
 
-    // compare every slot and keep next state and accept
+    // compare the slot tags
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
 
       logic [ENTRY_W-1:0] entry;

@@ -97,7 +97,7 @@ module context_file
   logic [PACKET_WORD_W-1:0]   request_advance;
   logic                       request_line_end;
 
-  // lowest free context takes a new packet
+  // place a packet in the lowest free context
   first_one #(
     .WIDTH (N)
   ) u_free (
@@ -109,6 +109,9 @@ module context_file
 
     logic                     busy_q;
     logic                     inflight_q;
+    logic                     lookup_ready_q;
+    logic                     prime_ready_q;
+    logic                     prime_waiting;
     logic                     finishing_q;
     logic                     byte_valid_q;
     logic                     line_known_q;
@@ -157,7 +160,7 @@ module context_file
     assign refill_clear = refill ? write_left_half : 2'b00;
     assign line_end = request_here && request_line_end;
 
-    // the last word of a half completes it
+    // complete a half on its last word
     assign fill_set = (fill_here && (fill_word | WORD_INDEX_W'(HALF_WORDS - 1)) == fill_word) ?
                       2'b01 << fill_word[WORD_INDEX_W-1] : 2'b00;
 
@@ -217,22 +220,36 @@ module context_file
       end
     end
 
-    // The in-flight flag stays outside the gate because the pick settles late in the cycle.
+    // The in-flight and ready flags stay outside the gate because the pick settles late in the
+    // cycle. Ready is kept as a flop of its own to start the pick from a register.
     always_ff @(posedge clk) begin
-      if (!rst_n)
+      if (!rst_n) begin
         inflight_q <= 1'b0;
-      else if (pick_here)
+        lookup_ready_q <= 1'b0;
+      end else if (pick_here) begin
         inflight_q <= 1'b1;
-      else if (write_here)
+        lookup_ready_q <= 1'b0;
+      end else if (write_here) begin
         inflight_q <= 1'b0;
+        lookup_ready_q <= write_prime || (write_byte_valid && !write_last);
+      end
     end
 
-    assign lookup_ready[c] = busy_q && byte_valid_q && !inflight_q && !finishing_q;
-    assign prime_ready[c] = busy_q && !byte_valid_q && !inflight_q && !finishing_q &&
-                            half_valid_q[offset_q[HALF_BIT]];
+    // Prime readiness is registered a cycle late for the same reason. Only a pick withdraws it.
+    assign prime_waiting = busy_q && !byte_valid_q && !inflight_q && !finishing_q && half_valid_q[offset_q[HALF_BIT]];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        prime_ready_q <= 1'b0;
+      else
+        prime_ready_q <= prime_waiting && !pick_here;
+    end
+
+    assign lookup_ready[c] = lookup_ready_q;
+    assign prime_ready[c] = prime_ready_q;
     assign request[c] = request_count_q != 2'd0 && line_known_q;
 
-    // context outputs
+    // expose the fields
     assign busy[c] = busy_q;
     assign finishing[c] = finishing_q;
     assign bank[c] = bank_q;
@@ -252,7 +269,7 @@ module context_file
 
   end
 
-  // bank rows of each class's oldest candidate
+  // select the rows of each class's oldest
   logic [N*2*ROW_W-1:0] rows_data;
 
   for (genvar c = 0; c < N; c++) begin : g_rows
@@ -277,7 +294,7 @@ module context_file
     .result (class1_rows)
   );
 
-  // fields of both class candidates and the prime candidate, muxed before the pick settles
+  // mux every candidate before the pick settles
   localparam int PICK_W = CONTEXT_W + STATE_W + 8 + 2 * LENGTH_W + 2;
 
   logic [N*PICK_W-1:0]      pick_data;
@@ -315,7 +332,7 @@ module context_file
                 picked_half_valid})
     );
 
-    // a lookup reads the word of the byte after it, a prime pass its own
+    // address the next byte, or a prime pass's own
     assign read_offset = (set == 2) ? picked_offset : picked_offset + 1'b1;
     assign candidate_word[set] = read_offset[HALF_BIT:3];
     assign candidate_byte_select[set] = read_offset[2:0];
@@ -324,7 +341,7 @@ module context_file
 
   end
 
-  // fields of the picked context
+  // select the picked candidate
   always_comb begin
     logic [1:0] set;
 
@@ -338,13 +355,13 @@ module context_file
     pick_last = candidate_last[set];
   end
 
-  // packet fields for the match record
+  // read the record fields
   assign write_flow = flow[write_context];
   assign write_group = group[write_context];
   assign write_seq = seq[write_context];
   assign write_offset = offset[write_context];
 
-  // leaving a half with packet words still unrequested refills it
+  // refill a half on leaving it
   always_comb begin
     logic [PACKET_WORD_W-1:0] last_word;
     logic [PACKET_WORD_W-1:0] unrequested;
@@ -356,7 +373,7 @@ module context_file
     write_refill = write_valid && !write_prime && !write_last && &write_offset[HALF_BIT-1:0] && unrequested <= last_word;
   end
 
-  // next request of the granted context
+  // read the granted request
   localparam int REQUEST_W = 2 * PACKET_WORD_W + LINE_W;
 
   logic [N*REQUEST_W-1:0]   request_data;
@@ -381,10 +398,10 @@ module context_file
   assign request_advance = request_word_index + PACKET_WORD_W'(HALF_WORDS);
   assign request_last = request_last_word < request_advance;
 
-  // a request that ends a line waits for the next line to arrive with its words
+  // A request that ends a line waits until the next line arrives with its words.
   assign request_line_end = request_advance[1:0] == 2'd0;
 
-  // final state of the finishing context
+  // read the finishing context
   logic [N*(FLOW_W+STATE_W)-1:0] finish_data;
 
   for (genvar c = 0; c < N; c++) begin : g_finish_data

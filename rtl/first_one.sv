@@ -7,7 +7,7 @@ module first_one #(
   output logic [WIDTH-1:0] select
 );
 
-  // compare each bit with a wide OR of the bits below it, to avoid a carry chain
+  // gate each bit by one wide OR of those below
   for (genvar i = 0; i < WIDTH; i++) begin : g_bit
     if (i == 0) begin : g_lowest
       assign select[i] = request[i];

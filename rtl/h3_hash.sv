@@ -10,7 +10,7 @@ module h3_hash
   output logic [HASH1_W-1:0]       hash1
 );
 
-  // parity of the masked key per hash bit
+  // take the parity of each masked key
   for (genvar j = 0; j < HASH0_W; j++) begin : g_hash0
     assign hash0[j] = ^(key & mask0[j*KEY_W +: KEY_W]);
   end

@@ -40,7 +40,7 @@ module issue_picker
       priority_lane <= !priority_lane;
   end
 
-  // oldest candidate of each class per lane
+  // find each class's oldest
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
 
     logic [N-1:0] ready;
@@ -76,7 +76,7 @@ module issue_picker
     assign any_prime[lane] = |prime;
     assign first_class[lane] = !(any_class0[lane] && (!any_class1[lane] || class0_first[lane]));
 
-    // prime passes need no order, lowest index first
+    // take the lowest prime pass
     first_one #(
       .WIDTH (N)
     ) u_prime (

@@ -75,17 +75,17 @@ module lookup_partition
     end
   endfunction
 
-  // chains are stitched after placement
+  // tie off scan, chains are stitched after placement
   assign scan_out = '0;
 
-  // registered reset
+  // register the reset
   logic reset_n;
 
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
 
-  // input registers
+  // register the inputs
   logic                    disp_valid_q;
   logic                    disp_lane_q;
   logic [FLOW_W-1:0]       disp_flow_q;
@@ -144,7 +144,7 @@ module lookup_partition
     cfg_wdata_q <= cfg_wdata;
   end
 
-  // table access
+  // sequence table accesses
   logic                            bucket_valid;
   logic                            bucket_write;
   logic                            bucket_way;
@@ -220,7 +220,7 @@ module lookup_partition
   logic [1:0]                 pick_half_valid;
   logic [1:0]                 pick_last;
 
-  // a table access takes the pick cycle of its class, stash and root ones of both
+  // hold the classes a table access uses
   assign class_hold[0] = (bucket_valid && !bucket_bank) || root_valid || stash_write || match_stop;
   assign class_hold[1] = (bucket_valid && bucket_bank) || root_valid || stash_write || match_stop;
 
@@ -251,7 +251,7 @@ module lookup_partition
     .prime_select  (prime_select)
   );
 
-  // bank macros, one access per macro per cycle
+  // drive the bank macros
   logic [1:0][1:0] lane_class;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane_class
@@ -282,7 +282,7 @@ module lookup_partition
     end
   end
 
-  // stash, shared by both lanes
+  // compare the shared stash
   logic [1:0]                 pr_valid;
   logic [1:0]                 pr_prime;
   logic [1:0][CONTEXT_W-1:0]  pr_context;
@@ -311,7 +311,7 @@ module lookup_partition
     .result       (stash_result)
   );
 
-  // tag compare of each way
+  // compare the tags of each way
   logic [1:0][1:0][SLOTS-1:0]          way_hit;
   logic [1:0][1:0][SLOTS*RESULT_W-1:0] way_result;
 
@@ -328,7 +328,7 @@ module lookup_partition
     );
   end
 
-  // lanes
+  // build the two lanes
   logic [1:0][FLOW_W-1:0]    write_flow;
   logic [1:0][GROUP_W-1:0]   write_group;
   logic [1:0][SEQ_W-1:0]     write_seq;
@@ -427,7 +427,7 @@ module lookup_partition
       .finish_state     (finish_state[lane])
     );
 
-    // root table, written to both lanes and read back from lane 0
+    // write both root tables, read lane 0's
     sram_256x32 u_root (
       .clk    (clk),
       .enable (lane_lookup || root_read_here),
@@ -449,7 +449,7 @@ module lookup_partition
       .write_data    (fill_data_q)
     );
 
-    // pick to read
+    // register pick to read
     always_ff @(posedge clk) begin
       if (!reset_n)
         pr_valid[lane] <= 1'b0;
@@ -467,7 +467,7 @@ module lookup_partition
       pr_last[lane] <= pick_last[lane];
     end
 
-    // read to merge
+    // register read to merge
     always_ff @(posedge clk) begin
       if (!reset_n)
         rm_valid <= 1'b0;
@@ -514,7 +514,7 @@ module lookup_partition
       .out_last       (mh_last[lane])
     );
 
-    // hash of the next key, written back with the context
+    // hash the next key
     h3_hash u_hash (
       .key   ({mh_state[lane], mh_byte[lane]}),
       .mask0 (mask0),
@@ -523,7 +523,7 @@ module lookup_partition
       .hash1 (hash1)
     );
 
-    // match record of an accepting transition
+    // build the match record
     assign match_push[lane] = mh_valid[lane] && mh_accept[lane];
     assign match_record[lane] = {write_flow[lane], write_group[lane], mh_state[lane], write_offset[lane],
                                  2'b00, lane == 1, 7'b0000000, write_seq[lane]};
@@ -542,7 +542,7 @@ module lookup_partition
     .stop         (match_stop)
   );
 
-  // refill requests, one per cycle on credits, granted a cycle ahead of the send
+  // grant refill requests a cycle ahead of the send
   logic [FILL_CREDIT_W-1:0] fill_credits;
   logic [1:0][N-1:0]        request_grant;
   logic [1:0][N-1:0]        request_taken;
@@ -572,7 +572,7 @@ module lookup_partition
 
   end
 
-  // lanes take turns when both have requests
+  // alternate lanes that both request
   assign request_lane = request_any[request_turn] ? request_turn : !request_turn;
   assign request_pick = |request_any && fill_credits != '0;
   assign request_select = request_taken;
@@ -603,7 +603,7 @@ module lookup_partition
     end
   end
 
-  // done records and dispatch credits, one context per cycle, granted a cycle ahead
+  // grant finishing contexts a cycle ahead
   logic [DONE_CREDIT_W-1:0] done_credits;
   logic [1:0][N-1:0]        finish_grant;
   logic [1:0][N-1:0]        finish_taken;
@@ -663,7 +663,7 @@ module lookup_partition
     end
   end
 
-  // statistics
+  // count bytes, report idle
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stat_bytes <= 2'd0;

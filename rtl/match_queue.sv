@@ -51,7 +51,7 @@ module match_queue
     assign packed_record[lane] = {full[MATCH_W-1:MATCH_OFFSET_LSB], full[MATCH_LANE_LSB], full[SEQ_W-1:0]};
   end
 
-  // lane 0 goes first when both push
+  // push lane 0 first
   assign second_pointer = advance(write_pointer);
   assign lane1_pointer = push[0] ? second_pointer : write_pointer;
 
@@ -106,7 +106,7 @@ module match_queue
     end
   end
 
-  // the partition field is 0 and the reserved bits are 0
+  // fill in the constant fields
   always_ff @(posedge clk) begin
     if (pop)
       match_data <= {entry[read_pointer][STORED_W-1:SEQ_W+1],

@@ -41,7 +41,7 @@ module merge_stage
   logic [SLOTS-1:0]    way1_first;
   logic [7:0]          next_byte;
 
-  // lowest slot of each way
+  // find the lowest hit slot
   first_one #(
     .WIDTH (SLOTS)
   ) u_way0_first (
@@ -74,7 +74,7 @@ module merge_stage
     .result (way1_chosen)
   );
 
-  // way 0, then way 1, then the stash, then the root
+  // merge way 0, way 1, stash and root
   assign chosen = |way0_hit ? way0_chosen :
                   |way1_hit ? way1_chosen :
                   stash_hit ? stash_result :
@@ -89,7 +89,7 @@ module merge_stage
       out_valid <= in_valid;
   end
 
-  // a prime pass keeps its state and never accepts
+  // keep the state on a prime pass
   always_ff @(posedge clk) begin
     out_prime <= in_prime;
     out_context <= in_context;

@@ -15,11 +15,11 @@ module round_robin_arbiter #(
   logic [WIDTH-1:0] chosen;
   logic [WIDTH-1:0] below;
 
-  // requests above the last grant first, else all of them
+  // prefer requests above the last grant
   assign masked = request & above;
   assign chosen = (|masked) ? masked : request;
 
-  // the lowest chosen request wins, and the bits above it get priority next
+  // grant the lowest, rotate past it
   assign below[0] = 1'b0;
 
   for (genvar i = 1; i < WIDTH; i++) begin : g_below

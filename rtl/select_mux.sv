@@ -9,7 +9,7 @@ module select_mux #(
   output logic [WIDTH-1:0]         result
 );
 
-  // OR the selected column of every bit as one wide gate, to avoid a chain
+  // OR each selected column in one wide gate
   for (genvar b = 0; b < WIDTH; b++) begin : g_bit
 
     logic [ENTRIES-1:0] column;

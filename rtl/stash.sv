@@ -22,7 +22,7 @@ module stash
 
   logic [ENTRY_W-1:0] entry [STASH_ENTRIES];
 
-  // entry storage
+  // store the entries
   for (genvar e = 0; e < STASH_ENTRIES; e++) begin : g_entry
 
     logic               gated_clk;
@@ -48,7 +48,7 @@ module stash
 
   assign read_data = entry[read_index];
 
-  // compare every entry with each lane's key, lowest index wins
+  // compare each lane's key, lowest entry wins
   logic [STASH_ENTRIES*RESULT_W-1:0] entry_result;
 
   for (genvar e = 0; e < STASH_ENTRIES; e++) begin : g_result

@@ -67,7 +67,7 @@ module table_write
   assign stage_index = cfg_addr[1:0];
   assign stash_read_index = cfg_addr[STASH_INDEX_W-1:0];
 
-  // bucket, root and stash accesses take the next pick cycle
+  // hold a pick cycle for bucket, root and stash
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bucket_valid <= 1'b0;
@@ -84,23 +84,32 @@ module table_write
     end
   end
 
+  // keep the access for the pick cycle
+  logic               access_write;
+  logic [7:0]         access_row;
+  logic [ENTRY_W-1:0] access_data;
+
   always_ff @(posedge clk) begin
     if (cfg_valid) begin
-      bucket_write <= cfg_write;
+      access_write <= cfg_write;
       bucket_way <= cfg_addr[9];
       bucket_bank <= cfg_addr[8];
-      bucket_row <= cfg_addr[7:0];
-      root_write <= cfg_write;
-      root_addr <= cfg_addr[7:0];
-      root_wdata <= cfg_wdata;
-      stash_index <= cfg_addr[STASH_INDEX_W-1:0];
-      stash_wdata <= cfg_wdata;
+      access_row <= cfg_addr[7:0];
+      access_data <= cfg_wdata;
     end
   end
 
+  assign bucket_write = access_write;
+  assign bucket_row = access_row;
+  assign root_write = access_write;
+  assign root_addr = access_row;
+  assign root_wdata = access_data;
+  assign stash_index = access_row[STASH_INDEX_W-1:0];
+  assign stash_wdata = access_data;
+
   assign read_bucket = bank_rdata[{bucket_way, bucket_bank}*BUCKET_W +: BUCKET_W];
 
-  // staging registers
+  // load the staging registers
   for (genvar s = 0; s < SLOTS; s++) begin : g_stage
 
     logic               gated_clk;
@@ -125,7 +134,7 @@ module table_write
 
   end
 
-  // hash mask rows
+  // load the mask rows
   for (genvar j = 0; j < HASH0_W; j++) begin : g_mask0
 
     logic             gated_clk;
@@ -174,7 +183,7 @@ module table_write
 
   end
 
-  // read data of the registers held in flops
+  // read the flop registers
   always_comb begin
     register_rdata = '0;
     if (is_stage)

@@ -21,7 +21,7 @@ module window
   logic [ADDR_W-1:0] read_addr;
   logic [ADDR_W-1:0] write_addr;
 
-  // each context owns WINDOW_WORDS words from context * WINDOW_WORDS
+  // address the context's own words
   assign read_addr = ADDR_W'({read_context, read_word});
   assign write_addr = ADDR_W'({write_context, write_word});
 
