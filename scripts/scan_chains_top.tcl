@@ -1,10 +1,10 @@
 # Top-level scan chains
 
-set scan_chain_limit 1200
+set ::scan_chain_limit 1200
 
 # Read an integer localparam of the package
 proc package_value { name } {
-  set path $::env(PROJECT_ROOT)/rtl/firefinch_pkg.sv
+  set path $::env(TOP_PACKAGE)
   set stream [open $path]
   set text [read $stream]
   close $stream
@@ -76,7 +76,7 @@ proc scan_serpentine { insts } {
     lappend keyed [list $inst $row [expr { $row % 2 ? -$x : $x }]]
   }
   set ordered [lsort -integer -index 2 $keyed]
-  set ordered [lsort -integer -index 1 -stable $ordered]
+  set ordered [lsort -integer -index 1 $ordered]
   set result {}
   foreach entry $ordered {
     lappend result [lindex $entry 0]
@@ -90,8 +90,8 @@ proc scan_stitch_clock { clock first chains stream } {
   set block [ord::get_db_block]
   set flops {}
   foreach cell [all_registers -clock $clock -edge_triggered -cells] {
-    set inst [$block findInst [get_full_name $cell]]
-    if { $inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]] } {
+    set inst [sta::sta_to_db_inst $cell]
+    if { [string match SDFH* [[$inst getMaster] getName]] } {
       lappend flops $inst
     }
   }

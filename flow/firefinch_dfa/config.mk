@@ -25,6 +25,9 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS ?= -noabc
 export ABC_AREA ?= 0
 
+# Scan chain counts come from the package
+export TOP_PACKAGE ?= $(TOP_ROOT)/rtl/firefinch_pkg.sv
+
 # SRAM macros
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
                           $(PLATFORM_DIR)/lef/fakeram_256x64.lef \

@@ -3,7 +3,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set netlist $::env(TOP_NETLIST)
 source $::env(PROJECT_ROOT)/scripts/scan_chains_top.tcl
-set limit $scan_chain_limit
+set limit $::scan_chain_limit
 
 # Read the slow views and the netlist
 foreach vt {L R SL} {

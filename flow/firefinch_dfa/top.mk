@@ -35,8 +35,30 @@ $(TOP_WORK)/lookup_partition_blackbox.sv: $(TOP_HOME)/rtl/lookup_partition.sv
 synth-firefinch_dfa: cell-list-firefinch_dfa $(TOP_WORK)/lookup_partition_blackbox.sv
 	$(TOP_FLOW_MAKE) TOP_WITHOUT_ABSTRACT=1 do-yosys-canonicalize do-yosys
 	TOP_NETLIST=$(TOP_RESULTS)/1_2_yosys.v PROJECT_ROOT=$(TOP_HOME) FLOW_HOME=$(TOP_ORFS_HOME) \
+	  TOP_PACKAGE=$(TOP_HOME)/rtl/firefinch_pkg.sv \
 	  sta -no_init -no_splash -exit $(TOP_HOME)/flow/firefinch_dfa/synth_counts.tcl \
 	  > $(TOP_REPORTS)/synth_counts.rpt 2>&1; status=$$?; cat $(TOP_REPORTS)/synth_counts.rpt; exit $$status
+
+# Partition abstract: the partition flow's own, or else one written here from its latest
+# database, one corner in the session
+TOP_ABSTRACT = $(TOP_WORK)/abstract
+abstract-firefinch_dfa:
+	rm -rf $(TOP_ABSTRACT)
+	mkdir -p $(TOP_ABSTRACT)
+	if [ -f $(TOP_PARTITION_RESULTS)/lookup_partition.lef ] && [ -f $(TOP_PARTITION_RESULTS)/lookup_partition_slow.lib ]; then \
+	  cp $(TOP_PARTITION_RESULTS)/lookup_partition.lef $(TOP_PARTITION_RESULTS)/lookup_partition_slow.lib $(TOP_ABSTRACT)/; \
+	  echo "abstract: copied from $(TOP_PARTITION_RESULTS)"; \
+	else \
+	  database=; \
+	  for stage in 6_final 5_route 4_cts 3_place; do \
+	    if [ -f $(TOP_PARTITION_RESULTS)/$$stage.odb ]; then database=$(TOP_PARTITION_RESULTS)/$$stage.odb; break; fi; \
+	  done; \
+	  test -n "$$database" || { echo "abstract: no placed partition in $(TOP_PARTITION_RESULTS)"; exit 1; }; \
+	  ABSTRACT_DB=$$database ABSTRACT_DIR=$(TOP_ABSTRACT) FLOW_HOME=$(TOP_ORFS_HOME) \
+	    ABSTRACT_SDC=$(TOP_HOME)/constraints/lookup_partition_func.sdc \
+	    openroad -exit -no_init $(TOP_HOME)/flow/firefinch_dfa/abstract.tcl; \
+	fi
+	test -f $(TOP_ABSTRACT)/lookup_partition.lef && test -f $(TOP_ABSTRACT)/lookup_partition_slow.lib
 
 # Floorplan from the synthesised top and the partition's abstract
 floorplan-firefinch_dfa:
@@ -48,3 +70,9 @@ floorplan-firefinch_dfa:
 	  --pins $(TOP_WORK)/pin_order.txt --sources $(TOP_WORK)/power_sources.toml
 	$(TOP_FLOW_MAKE) do-floorplan
 	cat $(TOP_WORK)/power_sources.toml
+
+# Placement of the top's own cells around the fixed macros
+place-firefinch_dfa:
+	test -f $(TOP_RESULTS)/2_floorplan.odb || $(MAKE) -f $(TOP_HOME)/flow/firefinch_dfa/top.mk floorplan-firefinch_dfa
+	$(TOP_FLOW_MAKE) do-place
+	grep -h "tns\|wns\|worst slack" $(TOP_REPORTS)/3_place_timing.rpt
