@@ -18,6 +18,14 @@ view.load_layout(definition, options, True)
 view.max_hier()
 view.zoom_fit()
 
+# Show cell and macro outlines, keep-outs and signal pins only
+shown = ("OUTLINE", "PLACEMENT_BLK", "M5.PIN")
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    properties.visible = properties.source.split(" ")[0].split("@")[0] in shown or properties.name in shown
+    layer.next()
+
 # Save it and check that it was written
 if os.path.exists(picture):
     os.remove(picture)
