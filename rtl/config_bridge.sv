@@ -8,15 +8,15 @@ module config_bridge import firefinch_pkg::*; #(
   input  logic                          test_mode,
 
   input  logic                          control_active,
-  input  logic                          req_toggle,
-  input  logic                          req_write,
-  input  logic [15:0]                   req_addr,
-  input  logic [31:0]                   req_wdata,
-  input  logic                          req_strobe_ok,
+  input  logic                          request_toggle,
+  input  logic                          request_write,
+  input  logic [15:0]                   request_address,
+  input  logic [31:0]                   request_data,
+  input  logic                          request_strobe_ok,
   output logic                          core_active,
-  output logic                          resp_toggle,
-  output logic [31:0]                   resp_data,
-  output logic [1:0]                    resp_code,
+  output logic                          response_toggle,
+  output logic [31:0]                   response_data,
+  output logic [1:0]                    response_code,
 
   output logic                          cfg_valid,
   output logic                          cfg_write,
@@ -123,27 +123,29 @@ module config_bridge import firefinch_pkg::*; #(
   localparam logic [1:0] STATE_TABLE = 2'd2;
 
   logic [1:0] state;
-  logic req_seen;
+  logic request_seen;
   logic response_owed;
   logic [PARTITIONS-1:0] acked;
   logic [31:0] table_data;
 
-  assign request = (state == STATE_IDLE) && (req_toggle != req_seen) && control_active;
-  assign aligned = req_addr[1:0] == 2'd0;
-  assign word = req_addr[13:2];
+  // Take no request in the reset cycles, so that nothing is written while the control
+  // side answers with SLVERR.
+  assign request = rst_n && (state == STATE_IDLE) && (request_toggle != request_seen) && control_active;
+  assign aligned = request_address[1:0] == 2'd0;
+  assign word = request_address[13:2];
 
-  assign table_space = aligned && (req_addr[15:14] == 2'b01);
+  assign table_space = aligned && (request_address[15:14] == 2'b01);
   assign mask_row = ((word >= 12'h420) && (word <= 12'h432)) || ((word >= 12'h440) && (word <= 12'h452));
   assign table_mapped = (word <= 12'h403) || ((word >= 12'h410) && (word <= 12'h417)) || mask_row
                         || ((word >= 12'h500) && (word <= 12'h5ff));
 
-  assign register_space = aligned && (req_addr[15:7] == 9'd0);
+  assign register_space = aligned && (request_address[15:7] == 9'd0);
 
   always_comb begin
     register_mapped = 1'b1;
     register_writable = 1'b0;
     register_value = 32'd0;
-    case (req_addr[6:2])
+    case (request_address[6:2])
       5'h00: begin
         register_writable = 1'b1;
         register_value = {31'd0, enable};
@@ -153,15 +155,15 @@ module config_bridge import firefinch_pkg::*; #(
         register_writable = 1'b1;
         register_value = {30'd0, read_select};
       end
-      5'h04, 5'h05, 5'h06, 5'h07: register_value = bytes_count[req_addr[3:2]];
+      5'h04, 5'h05, 5'h06, 5'h07: register_value = bytes_count[request_address[3:2]];
       5'h08: register_value = packets_count;
       5'h09: register_value = matches_count;
       5'h0a: register_value = oversize_count;
       5'h0b: register_value = malformed_count;
       default: begin
-        register_mapped = req_addr[6];
-        register_writable = req_addr[6];
-        register_value = {21'd0, start_states[req_addr[5:2]*STATE_W +: STATE_W]};
+        register_mapped = request_address[6];
+        register_writable = request_address[6];
+        register_value = {21'd0, start_states[request_address[5:2]*STATE_W +: STATE_W]};
       end
     endcase
   end
@@ -169,20 +171,20 @@ module config_bridge import firefinch_pkg::*; #(
   always_comb begin
     if (!(register_space && register_mapped) && !(table_space && table_mapped)) begin
       access_code = DECERR;
-    end else if (req_write && !req_strobe_ok) begin
+    end else if (request_write && !request_strobe_ok) begin
       access_code = SLVERR;
-    end else if (req_write && register_space && !register_writable) begin
+    end else if (request_write && register_space && !register_writable) begin
       access_code = SLVERR;
-    end else if (req_write && table_space && mask_row && !(idle && !enable)) begin
+    end else if (request_write && table_space && mask_row && !(idle && !enable)) begin
       access_code = SLVERR;
     end else begin
       access_code = OKAY;
     end
   end
 
-  assign write_ctrl = request && req_write && register_space && (access_code == OKAY) && (req_addr[6:2] == 5'h00);
-  assign write_select = request && req_write && register_space && (access_code == OKAY) && (req_addr[6:2] == 5'h02);
-  assign write_start = request && req_write && register_space && (access_code == OKAY) && req_addr[6];
+  assign write_ctrl = request && request_write && register_space && (access_code == OKAY) && (request_address[6:2] == 5'h00);
+  assign write_select = request && request_write && register_space && (access_code == OKAY) && (request_address[6:2] == 5'h02);
+  assign write_start = request && request_write && register_space && (access_code == OKAY) && request_address[6];
 
   // global registers
   always_ff @(posedge clk) begin
@@ -191,10 +193,10 @@ module config_bridge import firefinch_pkg::*; #(
       read_select <= 2'd0;
     end else begin
       if (write_ctrl) begin
-        enable <= req_wdata[0];
+        enable <= request_data[0];
       end
       if (write_select) begin
-        read_select <= req_wdata[1:0];
+        read_select <= request_data[1:0];
       end
     end
   end
@@ -206,13 +208,13 @@ module config_bridge import firefinch_pkg::*; #(
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_start && (req_addr[5:2] == 4'(g))),
+      .enable    (write_start && (request_address[5:2] == 4'(g))),
       .test_mode (test_mode),
       .gated_clk (start_clk)
     );
 
     always_ff @(posedge start_clk) begin
-      value <= req_wdata[STATE_W-1:0];
+      value <= request_data[STATE_W-1:0];
     end
 
     assign start_states[g*STATE_W +: STATE_W] = value;
@@ -228,14 +230,14 @@ module config_bridge import firefinch_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || !control_active) begin
-      req_seen <= 1'b0;
-      resp_toggle <= 1'b0;
+      request_seen <= 1'b0;
+      response_toggle <= 1'b0;
     end else begin
       if (request) begin
-        req_seen <= !req_seen;
+        request_seen <= !request_seen;
       end
       if ((request && !(table_space && (access_code == OKAY))) || (table_done && response_owed)) begin
-        resp_toggle <= !resp_toggle;
+        response_toggle <= !response_toggle;
       end
     end
   end
@@ -243,11 +245,11 @@ module config_bridge import firefinch_pkg::*; #(
   // response held until the next request
   always_ff @(posedge clk) begin
     if (request && !(table_space && (access_code == OKAY))) begin
-      resp_data <= (req_write || (access_code != OKAY)) ? 32'd0 : register_value;
-      resp_code <= access_code;
+      response_data <= (request_write || (access_code != OKAY)) ? 32'd0 : register_value;
+      response_code <= access_code;
     end else if (table_done) begin
-      resp_data <= req_write ? 32'd0 : table_value;
-      resp_code <= OKAY;
+      response_data <= request_write ? 32'd0 : table_value;
+      response_code <= OKAY;
     end
   end
 
@@ -286,9 +288,9 @@ module config_bridge import firefinch_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (state == STATE_ISSUE) begin
-      cfg_write <= req_write;
+      cfg_write <= request_write;
       cfg_addr <= word;
-      cfg_wdata <= req_wdata;
+      cfg_wdata <= request_data;
     end
     if ((state == STATE_TABLE) && ack_in[read_select]) begin
       table_data <= rdata_in[read_select];

@@ -24,14 +24,14 @@ module control_regs (
 
   input  logic        core_active,
   output logic        control_active,
-  output logic        req_toggle,
-  output logic        req_write,
-  output logic [15:0] req_addr,
-  output logic [31:0] req_wdata,
-  output logic        req_strobe_ok,
-  input  logic        resp_toggle,
-  input  logic [31:0] resp_data,
-  input  logic [1:0]  resp_code
+  output logic        request_toggle,
+  output logic        request_write,
+  output logic [15:0] request_address,
+  output logic [31:0] request_data,
+  output logic        request_strobe_ok,
+  input  logic        response_toggle,
+  input  logic [31:0] response_data,
+  input  logic [1:0]  response_code
 );
 
   localparam logic [1:0] SLVERR = 2'b10;
@@ -41,32 +41,34 @@ module control_regs (
   localparam logic [1:0] STATE_RESPOND = 2'd2;
 
   logic [1:0] state;
-  logic resp_seen;
+  logic response_seen;
   logic request_sent;
   logic write_ready;
   logic read_ready;
-  logic response_valid;
-  logic [31:0] response_data;
-  logic [1:0] response_code;
+  logic bus_response_valid;
+  logic [31:0] bus_response_data;
+  logic [1:0] bus_response_code;
   logic take_write;
   logic take_read;
   logic response_taken;
 
+  // Capture a request as soon as its valids are seen and raise ready in the next cycle.
+  // Write goes before read.
   assign take_write = (state == STATE_IDLE) && s_axil_awvalid && s_axil_wvalid;
   assign take_read = (state == STATE_IDLE) && !take_write && s_axil_arvalid;
-  assign response_taken = req_write ? (s_axil_bvalid && s_axil_bready) : (s_axil_rvalid && s_axil_rready);
+  assign response_taken = request_write ? (s_axil_bvalid && s_axil_bready) : (s_axil_rvalid && s_axil_rready);
 
   always_ff @(posedge ctrl_clk) begin
     if (!rst_n) begin
       control_active <= 1'b0;
       state <= STATE_IDLE;
-      req_toggle <= 1'b0;
-      resp_seen <= 1'b0;
-      req_write <= 1'b0;
+      request_toggle <= 1'b0;
+      response_seen <= 1'b0;
+      request_write <= 1'b0;
       request_sent <= 1'b0;
       write_ready <= 1'b0;
       read_ready <= 1'b0;
-      response_valid <= 1'b0;
+      bus_response_valid <= 1'b0;
     end else begin
       control_active <= 1'b1;
       write_ready <= 1'b0;
@@ -75,30 +77,31 @@ module control_regs (
       case (state)
         STATE_IDLE: begin
           if (take_write || take_read) begin
-            req_write <= take_write;
+            request_write <= take_write;
             write_ready <= take_write;
             read_ready <= take_read;
             request_sent <= core_active;
             state <= STATE_WAIT;
             if (core_active) begin
-              req_toggle <= !req_toggle;
+              request_toggle <= !request_toggle;
             end
           end
         end
         STATE_WAIT: begin
+          // answer with SLVERR while the core is in reset
           if (!core_active || !request_sent) begin
             state <= STATE_RESPOND;
-            response_valid <= 1'b1;
-          end else if (resp_toggle != resp_seen) begin
-            resp_seen <= resp_toggle;
+            bus_response_valid <= 1'b1;
+          end else if (response_toggle != response_seen) begin
+            response_seen <= response_toggle;
             state <= STATE_RESPOND;
-            response_valid <= 1'b1;
+            bus_response_valid <= 1'b1;
           end
         end
         default: begin
           if (response_taken) begin
             state <= STATE_IDLE;
-            response_valid <= 1'b0;
+            bus_response_valid <= 1'b0;
           end
         end
       endcase
@@ -106,8 +109,8 @@ module control_regs (
       // Hold both toggles at 0 while the core is in reset, as the core side does with
       // its copies, so the two sides agree again when it leaves reset.
       if (!core_active) begin
-        req_toggle <= 1'b0;
-        resp_seen <= 1'b0;
+        request_toggle <= 1'b0;
+        response_seen <= 1'b0;
       end
     end
   end
@@ -115,16 +118,16 @@ module control_regs (
   // request and response registers
   always_ff @(posedge ctrl_clk) begin
     if (take_write || take_read) begin
-      req_addr <= take_write ? s_axil_awaddr : s_axil_araddr;
-      req_wdata <= s_axil_wdata;
-      req_strobe_ok <= s_axil_wstrb == 4'hf;
+      request_address <= take_write ? s_axil_awaddr : s_axil_araddr;
+      request_data <= s_axil_wdata;
+      request_strobe_ok <= s_axil_wstrb == 4'hf;
     end
     if ((state == STATE_WAIT) && (!core_active || !request_sent)) begin
-      response_data <= 32'd0;
-      response_code <= SLVERR;
-    end else if ((state == STATE_WAIT) && (resp_toggle != resp_seen)) begin
-      response_data <= resp_data;
-      response_code <= resp_code;
+      bus_response_data <= 32'd0;
+      bus_response_code <= SLVERR;
+    end else if ((state == STATE_WAIT) && (response_toggle != response_seen)) begin
+      bus_response_data <= response_data;
+      bus_response_code <= response_code;
     end
   end
 
@@ -132,10 +135,10 @@ module control_regs (
   assign s_axil_awready = write_ready && rst_n;
   assign s_axil_wready = write_ready && rst_n;
   assign s_axil_arready = read_ready && rst_n;
-  assign s_axil_bvalid = response_valid && req_write && rst_n;
-  assign s_axil_rvalid = response_valid && !req_write && rst_n;
-  assign s_axil_bresp = response_code;
-  assign s_axil_rresp = response_code;
-  assign s_axil_rdata = response_data;
+  assign s_axil_bvalid = bus_response_valid && request_write && rst_n;
+  assign s_axil_rvalid = bus_response_valid && !request_write && rst_n;
+  assign s_axil_bresp = bus_response_code;
+  assign s_axil_rresp = bus_response_code;
+  assign s_axil_rdata = bus_response_data;
 
 endmodule

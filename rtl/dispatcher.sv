@@ -13,15 +13,15 @@ module dispatcher import firefinch_pkg::*; #(
   input  logic                            sweep_active,
   output logic                            idle,
 
-  input  logic                            desc_valid,
-  input  logic [DESCRIPTOR_W-1:0]         desc_data,
-  output logic                            desc_take,
+  input  logic                            descriptor_valid,
+  input  logic [DESCRIPTOR_W-1:0]         descriptor_data,
+  output logic                            descriptor_take,
 
-  output logic                            op_valid,
-  output logic                            op_complete,
-  output logic                            op_allow_set,
-  output logic [FLOW_W-1:0]               op_flow,
-  output logic [STATE_W-1:0]              op_state,
+  output logic                            update_valid,
+  output logic                            update_complete,
+  output logic                            update_allow_set,
+  output logic [FLOW_W-1:0]               update_flow,
+  output logic [STATE_W-1:0]              update_state,
   input  logic                            result_valid,
   input  logic [STATE_W-1:0]              result_state,
   input  logic                            result_busy,
@@ -214,7 +214,7 @@ module dispatcher import firefinch_pkg::*; #(
     logic entry_clk;
     logic [DESCRIPTOR_W-1:0] value;
 
-    assign head_match[k] = deferred_valid[k] && (deferred[k][FLOW_LSB +: FLOW_W] == desc_data[FLOW_LSB +: FLOW_W]);
+    assign head_match[k] = deferred_valid[k] && (deferred[k][FLOW_LSB +: FLOW_W] == descriptor_data[FLOW_LSB +: FLOW_W]);
     assign wake_match[k] = deferred_valid[k] && (deferred[k][FLOW_LSB +: FLOW_W] == deferred[woken_index][FLOW_LSB +: FLOW_W]);
     assign load = (insert && (deferred_count == 4'(k))) || (remove && shift_mask[k]);
 
@@ -278,9 +278,9 @@ module dispatcher import firefinch_pkg::*; #(
   assign can_dispatch = !waiting && !sweep_active && enable && !pending;
   assign issue_done = !waiting && !sweep_active && (|done_ready);
   assign issue_deferred = can_dispatch && !issue_done && woken_found;
-  assign direct_defer = can_dispatch && !issue_done && !woken_found && desc_valid && !head_blocked
+  assign direct_defer = can_dispatch && !issue_done && !woken_found && descriptor_valid && !head_blocked
                         && head_deferred && !deferred_full;
-  assign issue_head = can_dispatch && !issue_done && !woken_found && desc_valid && !head_blocked
+  assign issue_head = can_dispatch && !issue_done && !woken_found && descriptor_valid && !head_blocked
                       && !head_deferred;
 
   always_comb begin
@@ -288,17 +288,17 @@ module dispatcher import firefinch_pkg::*; #(
     done_pop[done_choice] = issue_done;
   end
 
-  assign result_descriptor = (source == SOURCE_DEFERRED) ? deferred[source_index] : desc_data;
+  assign result_descriptor = (source == SOURCE_DEFERRED) ? deferred[source_index] : descriptor_data;
   assign result_group = result_descriptor[DESCRIPTOR_W-FLOW_W-1 -: GROUP_W];
   assign result_start = result_descriptor[DESCRIPTOR_W-FLOW_W-GROUP_W-1];
   assign start_state = start_states[result_group*STATE_W +: STATE_W];
 
   assign insert = direct_defer || (waiting && result_valid && (source == SOURCE_HEAD) && result_busy && !deferred_full);
-  assign insert_data = desc_data;
+  assign insert_data = descriptor_data;
   assign remove = waiting && result_valid && (source == SOURCE_DEFERRED) && !result_busy;
   assign remove_index = source_index;
   assign shift_mask = {DEFERRED{1'b1}} << remove_index;
-  assign desc_take = direct_defer || (waiting && result_valid && (source == SOURCE_HEAD) && (!result_busy || !deferred_full));
+  assign descriptor_take = direct_defer || (waiting && result_valid && (source == SOURCE_HEAD) && (!result_busy || !deferred_full));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -307,18 +307,18 @@ module dispatcher import firefinch_pkg::*; #(
       source_index <= 3'd0;
       done_rotate <= 2'd0;
       head_blocked <= 1'b0;
-      op_valid <= 1'b0;
-      op_complete <= 1'b0;
-      op_allow_set <= 1'b0;
-      op_flow <= '0;
-      op_state <= '0;
+      update_valid <= 1'b0;
+      update_complete <= 1'b0;
+      update_allow_set <= 1'b0;
+      update_flow <= '0;
+      update_state <= '0;
       done_credit <= '0;
       deferred_valid <= '0;
       deferred_wake <= '0;
       deferred_count <= '0;
       pending <= 1'b0;
     end else begin
-      op_valid <= issue_done || issue_deferred || issue_head;
+      update_valid <= issue_done || issue_deferred || issue_head;
       done_credit <= done_pop;
 
       // start an update
@@ -326,26 +326,26 @@ module dispatcher import firefinch_pkg::*; #(
         waiting <= 1'b1;
         source <= SOURCE_DONE;
         done_rotate <= done_choice + 2'd1;
-        op_complete <= 1'b1;
-        op_allow_set <= 1'b0;
-        {op_flow, op_state} <= done_head[done_choice];
+        update_complete <= 1'b1;
+        update_allow_set <= 1'b0;
+        {update_flow, update_state} <= done_head[done_choice];
         deferred_wake <= deferred_wake | done_match;
         head_blocked <= 1'b0;
       end else if (issue_deferred) begin
         waiting <= 1'b1;
         source <= SOURCE_DEFERRED;
         source_index <= woken_index;
-        op_complete <= 1'b0;
-        op_allow_set <= 1'b1;
-        op_flow <= deferred[woken_index][FLOW_LSB +: FLOW_W];
+        update_complete <= 1'b0;
+        update_allow_set <= 1'b1;
+        update_flow <= deferred[woken_index][FLOW_LSB +: FLOW_W];
         deferred_wake <= deferred_wake & ~wake_match;
       end else if (issue_head) begin
         waiting <= 1'b1;
         source <= SOURCE_HEAD;
-        op_complete <= 1'b0;
-        op_allow_set <= 1'b1;
-        op_flow <= desc_data[FLOW_LSB +: FLOW_W];
-      end else if (can_dispatch && !(|done_ready) && !woken_found && desc_valid && !head_blocked && head_deferred) begin
+        update_complete <= 1'b0;
+        update_allow_set <= 1'b1;
+        update_flow <= descriptor_data[FLOW_LSB +: FLOW_W];
+      end else if (can_dispatch && !(|done_ready) && !woken_found && descriptor_valid && !head_blocked && head_deferred) begin
         head_blocked <= deferred_full;
       end
 

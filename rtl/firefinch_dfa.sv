@@ -81,9 +81,9 @@ module firefinch_dfa import firefinch_pkg::*; (
   logic link_valid;
   logic [7:0] link_segment;
   logic [7:0] link_next;
-  logic desc_valid;
-  logic [DESCRIPTOR_W-1:0] desc_data;
-  logic desc_take;
+  logic descriptor_valid;
+  logic [DESCRIPTOR_W-1:0] descriptor_data;
+  logic descriptor_take;
   logic oversize_pulse;
   logic malformed_pulse;
 
@@ -107,9 +107,9 @@ module firefinch_dfa import firefinch_pkg::*; (
     .link_valid      (link_valid),
     .link_segment    (link_segment),
     .link_next       (link_next),
-    .desc_valid      (desc_valid),
-    .desc_data       (desc_data),
-    .desc_take       (desc_take),
+    .descriptor_valid      (descriptor_valid),
+    .descriptor_data       (descriptor_data),
+    .descriptor_take       (descriptor_take),
     .oversize_pulse  (oversize_pulse),
     .malformed_pulse (malformed_pulse)
   );
@@ -193,11 +193,11 @@ module firefinch_dfa import firefinch_pkg::*; (
   logic enable;
   logic [GROUPS*STATE_W-1:0] start_states;
   logic idle;
-  logic op_valid;
-  logic op_complete;
-  logic op_allow_set;
-  logic [FLOW_W-1:0] op_flow;
-  logic [STATE_W-1:0] op_state;
+  logic update_valid;
+  logic update_complete;
+  logic update_allow_set;
+  logic [FLOW_W-1:0] update_flow;
+  logic [STATE_W-1:0] update_state;
   logic result_valid;
   logic [STATE_W-1:0] result_state;
   logic result_busy;
@@ -206,11 +206,11 @@ module firefinch_dfa import firefinch_pkg::*; (
   flow_table u_flow_table (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .op_valid     (op_valid),
-    .op_complete  (op_complete),
-    .op_allow_set (op_allow_set),
-    .op_flow      (op_flow),
-    .op_state     (op_state),
+    .update_valid     (update_valid),
+    .update_complete  (update_complete),
+    .update_allow_set (update_allow_set),
+    .update_flow      (update_flow),
+    .update_state     (update_state),
     .result_valid (result_valid),
     .result_state (result_state),
     .result_busy  (result_busy),
@@ -225,14 +225,14 @@ module firefinch_dfa import firefinch_pkg::*; (
     .start_states (start_states),
     .sweep_active (sweep_active),
     .idle         (idle),
-    .desc_valid   (desc_valid),
-    .desc_data    (desc_data),
-    .desc_take    (desc_take),
-    .op_valid     (op_valid),
-    .op_complete  (op_complete),
-    .op_allow_set (op_allow_set),
-    .op_flow      (op_flow),
-    .op_state     (op_state),
+    .descriptor_valid   (descriptor_valid),
+    .descriptor_data    (descriptor_data),
+    .descriptor_take    (descriptor_take),
+    .update_valid     (update_valid),
+    .update_complete  (update_complete),
+    .update_allow_set (update_allow_set),
+    .update_flow      (update_flow),
+    .update_state     (update_state),
     .result_valid (result_valid),
     .result_state (result_state),
     .result_busy  (result_busy),
@@ -273,14 +273,14 @@ module firefinch_dfa import firefinch_pkg::*; (
   // register access across the two clocks
   logic core_active;
   logic control_active;
-  logic req_toggle;
-  logic req_write;
-  logic [15:0] req_addr;
-  logic [31:0] req_wdata;
-  logic req_strobe_ok;
-  logic resp_toggle;
-  logic [31:0] resp_data;
-  logic [1:0] resp_code;
+  logic request_toggle;
+  logic request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_data;
+  logic request_strobe_ok;
+  logic response_toggle;
+  logic [31:0] response_data;
+  logic [1:0] response_code;
 
   control_regs u_control_regs (
     .ctrl_clk       (ctrl_clk),
@@ -304,14 +304,14 @@ module firefinch_dfa import firefinch_pkg::*; (
     .s_axil_rready  (s_axil_rready),
     .core_active    (core_active),
     .control_active (control_active),
-    .req_toggle     (req_toggle),
-    .req_write      (req_write),
-    .req_addr       (req_addr),
-    .req_wdata      (req_wdata),
-    .req_strobe_ok  (req_strobe_ok),
-    .resp_toggle    (resp_toggle),
-    .resp_data      (resp_data),
-    .resp_code      (resp_code)
+    .request_toggle     (request_toggle),
+    .request_write      (request_write),
+    .request_address       (request_address),
+    .request_data      (request_data),
+    .request_strobe_ok  (request_strobe_ok),
+    .response_toggle    (response_toggle),
+    .response_data      (response_data),
+    .response_code      (response_code)
   );
 
   config_bridge u_config_bridge (
@@ -319,15 +319,15 @@ module firefinch_dfa import firefinch_pkg::*; (
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
     .control_active  (control_active),
-    .req_toggle      (req_toggle),
-    .req_write       (req_write),
-    .req_addr        (req_addr),
-    .req_wdata       (req_wdata),
-    .req_strobe_ok   (req_strobe_ok),
+    .request_toggle      (request_toggle),
+    .request_write       (request_write),
+    .request_address        (request_address),
+    .request_data       (request_data),
+    .request_strobe_ok   (request_strobe_ok),
     .core_active     (core_active),
-    .resp_toggle     (resp_toggle),
-    .resp_data       (resp_data),
-    .resp_code       (resp_code),
+    .response_toggle     (response_toggle),
+    .response_data       (response_data),
+    .response_code       (response_code),
     .cfg_valid       (cfg_valid),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),

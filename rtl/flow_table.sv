@@ -4,11 +4,11 @@ module flow_table import firefinch_pkg::*; (
   input  logic               clk,
   input  logic               rst_n,
 
-  input  logic               op_valid,
-  input  logic               op_complete,
-  input  logic               op_allow_set,
-  input  logic [FLOW_W-1:0]  op_flow,
-  input  logic [STATE_W-1:0] op_state,
+  input  logic               update_valid,
+  input  logic               update_complete,
+  input  logic               update_allow_set,
+  input  logic [FLOW_W-1:0]  update_flow,
+  input  logic [STATE_W-1:0] update_state,
 
   output logic               result_valid,
   output logic [STATE_W-1:0] result_state,
@@ -31,15 +31,16 @@ module flow_table import firefinch_pkg::*; (
   logic old_busy;
   logic set_busy;
 
-  // Each update is read, modify, write over three cycles, and the next one is not
-  // accepted before the write, so a dispatch and a completion never overlap.
+  // Each update is read, modify, write over three cycles. The dispatcher holds the
+  // update fields until the result and starts the next update after the write, so a
+  // dispatch and a completion never overlap.
   logic [1:0] macro;
   logic [1:0] record;
   logic [7:0] row;
 
-  assign macro = op_flow[1:0];
-  assign record = op_flow[3:2];
-  assign row = op_flow[11:4];
+  assign macro = update_flow[1:0];
+  assign record = update_flow[3:2];
+  assign row = update_flow[11:4];
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     logic selected;
@@ -48,7 +49,7 @@ module flow_table import firefinch_pkg::*; (
 
     sram_256x64 u_sram (
       .clk    (clk),
-      .enable (sweep_active || (op_valid && selected) || (write_pending && selected)),
+      .enable (sweep_active || (update_valid && selected) || (write_pending && selected)),
       .write  (sweep_active || write_pending),
       .addr   (sweep_active ? sweep_row : row),
       .wdata  (sweep_active ? 64'd0 : write_word),
@@ -60,8 +61,8 @@ module flow_table import firefinch_pkg::*; (
   assign old_word = read_word[macro];
   assign old_state = old_word[16*record + 5 +: STATE_W];
   assign old_busy = old_word[16*record + 4];
-  assign set_busy = op_allow_set && !old_busy;
-  assign new_record = op_complete ? {op_state, 1'b0, 4'd0} : {old_state, old_busy || set_busy, 4'd0};
+  assign set_busy = update_allow_set && !old_busy;
+  assign new_record = update_complete ? {update_state, 1'b0, 4'd0} : {old_state, old_busy || set_busy, 4'd0};
 
   always_comb begin
     new_word = old_word;
@@ -91,8 +92,8 @@ module flow_table import firefinch_pkg::*; (
           sweep_active <= 1'b0;
         end
       end
-      read_pending <= op_valid && !sweep_active;
-      write_pending <= read_pending && (op_complete || set_busy);
+      read_pending <= update_valid && !sweep_active;
+      write_pending <= read_pending && (update_complete || set_busy);
       result_valid <= read_pending;
     end
   end

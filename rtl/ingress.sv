@@ -29,9 +29,9 @@ module ingress import firefinch_pkg::*; #(
   output logic [7:0]              link_segment,
   output logic [7:0]              link_next,
 
-  output logic                    desc_valid,
-  output logic [DESCRIPTOR_W-1:0] desc_data,
-  input  logic                    desc_take,
+  output logic                    descriptor_valid,
+  output logic [DESCRIPTOR_W-1:0] descriptor_data,
+  input  logic                    descriptor_take,
 
   output logic                    oversize_pulse,
   output logic                    malformed_pulse
@@ -221,12 +221,12 @@ module ingress import firefinch_pkg::*; #(
     .test_mode (test_mode),
     .push      (push_descriptor),
     .push_data ({flow, group, flow_start, start_segment, 1'b0, length_less_one, sequence_number}),
-    .pop       (desc_take),
-    .head_data (desc_data),
+    .pop       (descriptor_take),
+    .head_data (descriptor_data),
     .count     (descriptor_count)
   );
 
-  assign desc_valid = descriptor_count != '0;
+  assign descriptor_valid = descriptor_count != '0;
 
   // Raise ready only with room for two more beats, the one in the input register and
   // the one that the port may still deliver, because ready is registered.
