@@ -286,15 +286,31 @@ module config_bridge import firefinch_pkg::*; #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == STATE_ISSUE) begin
-      cfg_write <= request_write;
-      cfg_addr <= word;
-      cfg_wdata <= request_data;
-    end
-    if ((state == STATE_TABLE) && ack_in[read_select]) begin
-      table_data <= rdata_in[read_select];
-    end
+  logic cfg_clk;
+  logic table_clk;
+
+  clock_gate u_cfg_gate (
+    .clk       (clk),
+    .enable    (state == STATE_ISSUE),
+    .test_mode (test_mode),
+    .gated_clk (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_write <= request_write;
+    cfg_addr <= word;
+    cfg_wdata <= request_data;
+  end
+
+  clock_gate u_table_gate (
+    .clk       (clk),
+    .enable    ((state == STATE_TABLE) && ack_in[read_select]),
+    .test_mode (test_mode),
+    .gated_clk (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    table_data <= rdata_in[read_select];
   end
 
 endmodule

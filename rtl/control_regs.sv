@@ -3,6 +3,7 @@
 module control_regs (
   input  logic        ctrl_clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic [15:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
@@ -115,17 +116,39 @@ module control_regs (
     end
   end
 
-  // request and response registers
-  always_ff @(posedge ctrl_clk) begin
-    if (take_write || take_read) begin
-      request_address <= take_write ? s_axil_awaddr : s_axil_araddr;
-      request_data <= s_axil_wdata;
-      request_strobe_ok <= s_axil_wstrb == 4'hf;
-    end
-    if ((state == STATE_WAIT) && (!core_active || !request_sent)) begin
+  // request register
+  logic request_clk;
+  logic answer_load;
+  logic answer_clk;
+
+  clock_gate u_request_gate (
+    .clk       (ctrl_clk),
+    .enable    (take_write || take_read),
+    .test_mode (test_mode),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_address <= take_write ? s_axil_awaddr : s_axil_araddr;
+    request_data <= s_axil_wdata;
+    request_strobe_ok <= s_axil_wstrb == 4'hf;
+  end
+
+  // response register
+  assign answer_load = state == STATE_WAIT;
+
+  clock_gate u_response_gate (
+    .clk       (ctrl_clk),
+    .enable    (answer_load),
+    .test_mode (test_mode),
+    .gated_clk (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (!core_active || !request_sent) begin
       bus_response_data <= 32'd0;
       bus_response_code <= SLVERR;
-    end else if ((state == STATE_WAIT) && (response_toggle != response_seen)) begin
+    end else begin
       bus_response_data <= response_data;
       bus_response_code <= response_code;
     end

@@ -385,15 +385,28 @@ module dispatcher import firefinch_pkg::*; #(
   // dispatch, to the lane with the most free contexts
   assign send = pending && best_ready;
 
+  logic packet_load;
+  logic packet_clk;
+
+  assign packet_load = waiting && result_valid && (source != SOURCE_DONE) && !result_busy;
+
+  clock_gate u_packet_gate (
+    .clk       (clk),
+    .enable    (packet_load),
+    .test_mode (test_mode),
+    .gated_clk (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk) begin
+    disp_flow <= result_descriptor[FLOW_LSB +: FLOW_W];
+    disp_group <= result_group;
+    disp_state <= result_start ? start_state : result_state;
+    disp_line <= result_descriptor[LENGTH_W+SEQ_W +: LINE_W];
+    disp_length <= result_descriptor[SEQ_W +: LENGTH_W];
+    disp_seq <= result_descriptor[SEQ_W-1:0];
+  end
+
   always_ff @(posedge clk) begin
-    if (waiting && result_valid && (source != SOURCE_DONE) && !result_busy) begin
-      disp_flow <= result_descriptor[FLOW_LSB +: FLOW_W];
-      disp_group <= result_group;
-      disp_state <= result_start ? start_state : result_state;
-      disp_line <= result_descriptor[LENGTH_W+SEQ_W +: LINE_W];
-      disp_length <= result_descriptor[SEQ_W +: LENGTH_W];
-      disp_seq <= result_descriptor[SEQ_W-1:0];
-    end
     if (send) begin
       disp_lane <= best_lane[0];
     end

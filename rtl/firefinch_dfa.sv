@@ -206,6 +206,7 @@ module firefinch_dfa import firefinch_pkg::*; (
   flow_table u_flow_table (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .update_valid     (update_valid),
     .update_complete  (update_complete),
     .update_allow_set (update_allow_set),
@@ -285,6 +286,7 @@ module firefinch_dfa import firefinch_pkg::*; (
   control_regs u_control_regs (
     .ctrl_clk       (ctrl_clk),
     .rst_n          (control_rst_n),
+    .test_mode      (test_mode),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),

@@ -3,6 +3,7 @@
 module flow_table import firefinch_pkg::*; (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   input  logic               update_valid,
   input  logic               update_complete,
@@ -69,12 +70,19 @@ module flow_table import firefinch_pkg::*; (
     new_word[16*record +: 16] = new_record;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      write_word <= new_word;
-      result_state <= old_state;
-      result_busy <= old_busy;
-    end
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (read_pending),
+    .test_mode (test_mode),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    write_word <= new_word;
+    result_state <= old_state;
+    result_busy <= old_busy;
   end
 
   // sequencing and sweep

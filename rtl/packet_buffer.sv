@@ -290,6 +290,12 @@ module packet_buffer import firefinch_pkg::*; #(
     logic [63:0] line_words [4];
     logic [1:0] first_word;
     logic [63:0] hold [HOLD_WORDS];
+    logic lane;
+    logic [CONTEXT_W-1:0] context_index;
+    logic [WORD_INDEX_W-1:0] word;
+    logic [63:0] data;
+    logic [LINE_W-1:0] next;
+    logic fill_clk;
 
     assign from_macro[0] = issued[0] && (issued_partition[0] == 2'(p));
     assign from_macro[1] = issued[1] && (issued_partition[1] == 2'(p));
@@ -312,28 +318,41 @@ module packet_buffer import firefinch_pkg::*; #(
         end else if (send_left[p] != '0) begin
           send_left[p] <= send_left[p] - 1'b1;
         end
-        fill_valid[p] <= (|from_macro) || (fill_valid[p] && (fill_word[p*WORD_INDEX_W +: WORD_INDEX_W] % WORD_INDEX_W'(HALF_WORDS) != WORD_INDEX_W'(HALF_WORDS - 1)));
+        fill_valid[p] <= (|from_macro) || (fill_valid[p] && (word % WORD_INDEX_W'(HALF_WORDS) != WORD_INDEX_W'(HALF_WORDS - 1)));
       end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((|from_macro) || fill_valid[p]),
+      .test_mode (test_mode),
+      .gated_clk (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
       if (|from_macro) begin
-        fill_lane[p] <= issued_lane[source];
-        fill_context[p*CONTEXT_W +: CONTEXT_W] <= issued_context[source];
-        fill_word[p*WORD_INDEX_W +: WORD_INDEX_W] <= WORD_INDEX_W'(issued_half[source] * HALF_WORDS);
-        fill_data[p*64 +: 64] <= line_words[first_word];
-        fill_next_line[p*LINE_W +: LINE_W] <= next_line[source];
+        lane <= issued_lane[source];
+        context_index <= issued_context[source];
+        word <= WORD_INDEX_W'(issued_half[source] * HALF_WORDS);
+        data <= line_words[first_word];
+        next <= next_line[source];
         for (int w = 0; w < HOLD_WORDS; w++) begin
           hold[w] <= line_words[2'(first_word + 2'(w + 1))];
         end
-      end else if (fill_valid[p]) begin
-        fill_word[p*WORD_INDEX_W +: WORD_INDEX_W] <= fill_word[p*WORD_INDEX_W +: WORD_INDEX_W] + 1'b1;
-        fill_data[p*64 +: 64] <= hold[0];
+      end else begin
+        word <= word + 1'b1;
+        data <= hold[0];
         for (int w = 0; w < HOLD_WORDS - 1; w++) begin
           hold[w] <= hold[w + 1];
         end
       end
     end
+
+    assign fill_lane[p] = lane;
+    assign fill_context[p*CONTEXT_W +: CONTEXT_W] = context_index;
+    assign fill_word[p*WORD_INDEX_W +: WORD_INDEX_W] = word;
+    assign fill_data[p*64 +: 64] = data;
+    assign fill_next_line[p*LINE_W +: LINE_W] = next;
   end
 
 endmodule
