@@ -18,6 +18,7 @@ module context_file
   output logic [CONTEXTS_PER_LANE-1:0] busy,
   output logic [CONTEXTS_PER_LANE-1:0] lookup_ready,
   output logic [CONTEXTS_PER_LANE-1:0] prime_ready,
+  output logic                         prime_any,
   output logic [CONTEXTS_PER_LANE-1:0] bank,
 
   input  logic [CONTEXTS_PER_LANE-1:0] class0_select,
@@ -91,6 +92,7 @@ module context_file
   logic [LINE_W-1:0]          next_request_line [N];
   logic [1:0]                 request_count [N];
   logic [N-1:0]               free_select;
+  logic [N-1:0]               prime_next;
   logic [LENGTH_W-1:0]        write_next_offset;
   logic [1:0]                 write_left_half;
   logic                       write_refill;
@@ -238,11 +240,13 @@ module context_file
     // Prime readiness is registered a cycle late for the same reason. Only a pick withdraws it.
     assign prime_waiting = busy_q && !byte_valid_q && !inflight_q && !finishing_q && half_valid_q[offset_q[HALF_BIT]];
 
+    assign prime_next[c] = prime_waiting && !pick_here;
+
     always_ff @(posedge clk) begin
       if (!rst_n)
         prime_ready_q <= 1'b0;
       else
-        prime_ready_q <= prime_waiting && !pick_here;
+        prime_ready_q <= prime_next[c];
     end
 
     assign lookup_ready[c] = lookup_ready_q;
@@ -267,6 +271,14 @@ module context_file
     assign request_count[c] = request_count_q;
     assign next_request_line[c] = next_request_line_q;
 
+  end
+
+  // register whether any prime pass waits
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      prime_any <= 1'b0;
+    else
+      prime_any <= |prime_next;
   end
 
   // select the rows of each class's oldest

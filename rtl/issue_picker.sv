@@ -9,6 +9,7 @@ module issue_picker
   input  logic [2*CONTEXTS_PER_LANE-1:0] lookup_ready,
   input  logic [2*CONTEXTS_PER_LANE-1:0] bank,
   input  logic [2*CONTEXTS_PER_LANE-1:0] prime_ready,
+  input  logic [1:0]                     prime_any,
   input  logic [1:0]                     class_hold,
 
   input  logic [1:0]                     ready_valid,
@@ -73,7 +74,7 @@ module issue_picker
     assign any_class0[lane] = |class0 && !class_hold[0];
     assign any_class1[lane] = |class1 && !class_hold[1];
     assign any_lookup[lane] = any_class0[lane] || any_class1[lane];
-    assign any_prime[lane] = |prime;
+    assign any_prime[lane] = prime_any[lane];
     assign first_class[lane] = !(any_class0[lane] && (!any_class1[lane] || class0_first[lane]));
 
     // take the lowest prime pass

@@ -200,6 +200,7 @@ module lookup_partition
   logic [1:0][N-1:0]          busy;
   logic [1:0][N-1:0]          lookup_ready;
   logic [1:0][N-1:0]          prime_ready;
+  logic [1:0]                 prime_any;
   logic [1:0][N-1:0]          context_bank;
   logic [1:0][N-1:0]          request;
   logic [1:0][N-1:0]          finishing;
@@ -240,6 +241,7 @@ module lookup_partition
     .lookup_ready  (lookup_ready),
     .bank          (context_bank),
     .prime_ready   (prime_ready),
+    .prime_any     (prime_any),
     .class_hold    (class_hold),
     .ready_valid   (mh_valid),
     .ready_context (mh_context),
@@ -382,6 +384,7 @@ module lookup_partition
       .busy             (busy[lane]),
       .lookup_ready     (lookup_ready[lane]),
       .prime_ready      (prime_ready[lane]),
+      .prime_any        (prime_any[lane]),
       .bank             (context_bank[lane]),
       .class0_select    (class0_oldest[lane]),
       .class1_select    (class1_oldest[lane]),
