@@ -19,7 +19,6 @@ module dispatcher import firefinch_pkg::*; #(
 
   output logic                            update_valid,
   output logic                            update_complete,
-  output logic                            update_allow_set,
   output logic [FLOW_W-1:0]               update_flow,
   output logic [STATE_W-1:0]              update_state,
   input  logic                            result_valid,
@@ -309,7 +308,6 @@ module dispatcher import firefinch_pkg::*; #(
       head_blocked <= 1'b0;
       update_valid <= 1'b0;
       update_complete <= 1'b0;
-      update_allow_set <= 1'b0;
       update_flow <= '0;
       update_state <= '0;
       done_credit <= '0;
@@ -327,7 +325,6 @@ module dispatcher import firefinch_pkg::*; #(
         source <= SOURCE_DONE;
         done_rotate <= done_choice + 2'd1;
         update_complete <= 1'b1;
-        update_allow_set <= 1'b0;
         {update_flow, update_state} <= done_head[done_choice];
         deferred_wake <= deferred_wake | done_match;
         head_blocked <= 1'b0;
@@ -336,14 +333,12 @@ module dispatcher import firefinch_pkg::*; #(
         source <= SOURCE_DEFERRED;
         source_index <= woken_index;
         update_complete <= 1'b0;
-        update_allow_set <= 1'b1;
         update_flow <= deferred[woken_index][FLOW_LSB +: FLOW_W];
         deferred_wake <= deferred_wake & ~wake_match;
       end else if (issue_head) begin
         waiting <= 1'b1;
         source <= SOURCE_HEAD;
         update_complete <= 1'b0;
-        update_allow_set <= 1'b1;
         update_flow <= descriptor_data[FLOW_LSB +: FLOW_W];
       end else if (can_dispatch && !(|done_ready) && !woken_found && descriptor_valid && !head_blocked && head_deferred) begin
         head_blocked <= deferred_full;

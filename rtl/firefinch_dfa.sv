@@ -195,7 +195,6 @@ module firefinch_dfa import firefinch_pkg::*; (
   logic idle;
   logic update_valid;
   logic update_complete;
-  logic update_allow_set;
   logic [FLOW_W-1:0] update_flow;
   logic [STATE_W-1:0] update_state;
   logic result_valid;
@@ -209,7 +208,6 @@ module firefinch_dfa import firefinch_pkg::*; (
     .test_mode    (test_mode),
     .update_valid     (update_valid),
     .update_complete  (update_complete),
-    .update_allow_set (update_allow_set),
     .update_flow      (update_flow),
     .update_state     (update_state),
     .result_valid (result_valid),
@@ -231,7 +229,6 @@ module firefinch_dfa import firefinch_pkg::*; (
     .descriptor_take    (descriptor_take),
     .update_valid     (update_valid),
     .update_complete  (update_complete),
-    .update_allow_set (update_allow_set),
     .update_flow      (update_flow),
     .update_state     (update_state),
     .result_valid (result_valid),

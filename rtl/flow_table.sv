@@ -7,7 +7,6 @@ module flow_table import firefinch_pkg::*; (
 
   input  logic               update_valid,
   input  logic               update_complete,
-  input  logic               update_allow_set,
   input  logic [FLOW_W-1:0]  update_flow,
   input  logic [STATE_W-1:0] update_state,
 
@@ -31,6 +30,7 @@ module flow_table import firefinch_pkg::*; (
   logic [63:0] new_word;
   logic old_busy;
   logic set_busy;
+  logic word_clk;
 
   // Each update is read, modify, write over three cycles. The dispatcher holds the
   // update fields until the result and starts the next update after the write, so a
@@ -62,15 +62,13 @@ module flow_table import firefinch_pkg::*; (
   assign old_word = read_word[macro];
   assign old_state = old_word[16*record + 5 +: STATE_W];
   assign old_busy = old_word[16*record + 4];
-  assign set_busy = update_allow_set && !old_busy;
-  assign new_record = update_complete ? {update_state, 1'b0, 4'd0} : {old_state, old_busy || set_busy, 4'd0};
+  assign set_busy = !update_complete && !old_busy;
+  assign new_record = update_complete ? {update_state, 1'b0, 4'd0} : {old_state, 1'b1, 4'd0};
 
   always_comb begin
     new_word = old_word;
     new_word[16*record +: 16] = new_record;
   end
-
-  logic word_clk;
 
   clock_gate u_word_gate (
     .clk       (clk),
