@@ -133,11 +133,30 @@ def check_macros(block):
     say(f"{len(banks)} banks and {len(small)} root and window macros checked")
 
 
-# Pins: signals on M5 along the south edge, supplies on M6
+# M5 supply straps that reach the south core edge, as x ranges
+def straps(block):
+    ranges = []
+    reach = block.getCoreArea().yMin() + 2 * block.getDbUnitsPerMicron()
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.getTechLayer() is not None and box.getTechLayer().getName() == "M5" and box.getDY() > box.getDX() \
+                        and box.yMin() <= reach:
+                    ranges.append((box.xMin(), box.xMax()))
+    return ranges
+
+
+# Pins: signals on M5 along the south edge clear of the straps, supplies on M6
 def check_pins(block):
     die = block.getDieArea()
     signals = 0
     supplies = 0
+    spacing = round(0.04 * block.getDbUnitsPerMicron())
+    strap_ranges = straps(block)
+    if not strap_ranges:
+        fail("no M5 supply straps")
     for bterm in block.getBTerms():
         name = bterm.getName()
         shapes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
@@ -155,7 +174,10 @@ def check_pins(block):
             fail(f"signal pin {name} is on {sorted(layers)}, not M5")
         if any(box.yMin() != die.yMin() for box in shapes):
             fail(f"signal pin {name} is not on the south edge")
-    say(f"{signals} signal pins and {supplies} supply pins checked")
+        for box in shapes:
+            if any(box.xMin() < x1 + spacing and x0 - spacing < box.xMax() for x0, x1 in strap_ranges):
+                fail(f"signal pin {name} is within {spacing / block.getDbUnitsPerMicron():.2f} um of an M5 strap")
+    say(f"{signals} signal pins and {supplies} supply pins checked against {len(strap_ranges)} M5 straps")
     if supplies == 0:
         fail("no supply pins")
 

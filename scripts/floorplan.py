@@ -125,7 +125,8 @@ def main():
     parser.add_argument("--halo", type=float, default=2.0)
     parser.add_argument("--min-band", type=float, default=20.0)
     parser.add_argument("--strap-pitch", type=float, default=5.4)
-    parser.add_argument("--strap-offset", type=float, default=0.3)
+    parser.add_argument("--strap-offset", type=float, default=0.3, help="centre of the first M5 strap from the core edge")
+    parser.add_argument("--strap-width", type=float, default=0.12)
     parser.add_argument("--strap-span", type=float, default=0.312, help="VDD and VSS M5 straps with their gap")
     parser.add_argument("--mk", required=True)
     parser.add_argument("--tcl", required=True)
@@ -233,8 +234,9 @@ def main():
     # Find M5 tracks clear of the straps, two tracks a pin
     clear = []
     track = M5_OFFSET
+    first_strap = MARGIN_X + args.strap_offset - args.strap_width / 2
     while track < MARGIN_X + width - 0.5:
-        phase = (track - MARGIN_X - args.strap_offset) % args.strap_pitch
+        phase = (track - first_strap) % args.strap_pitch
         if phase > args.strap_span + 0.1 and phase < args.strap_pitch - 0.1:
             clear.append(round(track, 3))
         track += M5_PITCH
