@@ -7,6 +7,7 @@
   "rtl/sram_256x32.sv",
   "rtl/sram_64x64_1r1w.sv",
   "rtl/first_one.sv",
+  "rtl/select_mux.sv",
   "rtl/age_matrix.sv",
   "rtl/round_robin_arbiter.sv",
   "rtl/h3_hash.sv",

@@ -3,7 +3,7 @@
 package firefinch_pkg;
 
   // sizing
-  localparam int CONTEXTS_PER_LANE = 16;
+  localparam int CONTEXTS_PER_LANE = 12;
   localparam int CONTEXT_W = $clog2(CONTEXTS_PER_LANE);
   localparam int WINDOW_DEPTH = 64;
   localparam int WINDOW_WORDS = 1 << ($clog2(WINDOW_DEPTH / CONTEXTS_PER_LANE + 1) - 1);
