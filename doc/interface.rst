@@ -397,9 +397,9 @@ Table writes against lookups
 
 A bucket write or read takes the pick cycle of its bank's class in the
 partition: no lookup of that bank issues in that cycle. Lookups issued before
-it see the old bucket and later ones the new. A stash or root write takes a
-pick cycle from every lookup of both lanes (prime passes still issue), with
-the same rule. The partition acknowledges a write once it has taken effect.
+it see the old bucket and later ones the new. A stash write and a root write
+or read take a pick cycle from every lookup of both lanes (prime passes still
+issue), with the same rule. The partition acknowledges a write once it has taken effect.
 
 Partition ports
 ---------------
@@ -487,7 +487,9 @@ gets one back for each credit pulse. The top starts with
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 1, 1, 12, 32
-     - table access, one at a time
+     - table access, a one-cycle pulse; the next access waits for
+       ``cfg_ack``. An address outside the map is acknowledged, reads 0 and
+       has no effect.
    * - ``cfg_ack``, ``cfg_rdata``
      - out
      - 1, 32
@@ -502,8 +504,8 @@ gets one back for each credit pulse. The top starts with
      - no context of either lane is busy
 
 A context's window holds ``WINDOW_WORDS`` 64-bit words in two halves of
-``HALF_WORDS``. At dispatch the partition requests the first line's words
-into both halves. Each time a context moves from one half into the other and
+``HALF_WORDS``. At dispatch the partition requests the packet's first words
+into each half that will hold packet bytes. Each time a context moves from one half into the other and
 its packet has unrequested bytes, it requests a refill of the half that it
 left, from the next words of the packet. The top sends the ``HALF_WORDS``
 words of a request in order on ``fill_``. A half counts as filled when its
