@@ -23,8 +23,9 @@ export ADDER_MAP_FILE :=
 # because the platform sets it with = after this file is read.
 export SYNTH_ARGS ?= -noabc
 export ABC_AREA ?= 0
-export SYNTH_HIERARCHICAL ?= 1
-export SYNTH_MINIMUM_KEEP_SIZE ?= 0
+# Flat synthesis gave 9% fewer cells and 69 ps more placed slack than keeping
+# the modules; register names still carry their module path.
+export SYNTH_HIERARCHICAL ?= 0
 
 # macros
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
