@@ -101,13 +101,13 @@ proc check_top_floorplan {} {
       continue
     }
     set box [$inst getBBox]
+    if { [$master getName] eq "lookup_partition" && [$inst getOrient] ni {R0 MY} } {
+      utl::error FLW 871 "partition [$inst getName] is placed [$inst getOrient], not R0 or MY"
+    }
     if { [$box yMin] < $strip } {
       utl::error FLW 870 "macro [$inst getName] reaches into the south strip"
     }
     if { [$master getName] eq "lookup_partition" } {
-      if { [$inst getOrient] ni {R0 MY} } {
-        utl::error FLW 871 "partition [$inst getName] is placed [$inst getOrient], not R0 or MY"
-      }
       if { [$core yMax] - [$box yMax] >= $row } {
         utl::error FLW 872 "partition [$inst getName] stops [top_um [expr { [$core yMax] - [$box yMax] }]] um under the core's top"
       }
@@ -210,4 +210,23 @@ proc check_constrained_top { report unstitched } {
     utl::error FLW 878 "check_setup: [llength $left] findings, first: [lindex $left 0] (all in $report)"
   }
   puts "check: check_setup is clean but for $excused scan inputs still to be stitched"
+}
+
+# Stop on a supply pin of any instance that global_connect left off VDD or VSS
+proc check_supply_pins {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if { $type ni {POWER GROUND} } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne $type } {
+        utl::error FLW 879 "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+      incr count
+    }
+  }
+  puts "check: $count supply pins on VDD or VSS"
 }

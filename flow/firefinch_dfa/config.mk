@@ -65,6 +65,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
+# Repair puts buffers on long nets along the straight line, also over a partition, up
+# to about 80 um from the nearest row. Let the legaliser move them that far.
+export DETAIL_PLACEMENT_ARGS = -max_displacement 100
 
 # routing: the partitions own M1 to M6 over their area, and the top crosses them on M7
 export MIN_ROUTING_LAYER = M2

@@ -14,13 +14,14 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 foreach strap $::floorplan_straps {
   lassign $strap layer width spacing pitch offset
-  add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset \
+    -extend_to_boundary
 }
 
 # VDD straps on M9 under the VDD bumps, VSS straps under the VSS bumps
 lassign $::floorplan_m9 width spacing pitch offset
 add_pdn_stripe -grid top -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset \
-  -starts_with POWER
+  -starts_with POWER -extend_to_boundary
 
 # Vias; above M6 the stock cut arrays break the via spacing rules
 add_pdn_connect -grid top -layers {M1 M2}

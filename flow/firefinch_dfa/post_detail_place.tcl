@@ -8,6 +8,7 @@ check_constrained_top $::env(REPORTS_DIR)/3_check_setup.rpt 0
 check_macro_placement
 check_top_floorplan
 check_supplies place
+check_supply_pins
 
 # Report setup at the slow corner
 estimate_parasitics -placement

@@ -4,13 +4,20 @@ source $::env(PROJECT_ROOT)/flow/common/checks.tcl
 source $::env(TOP_FLOW)/checks.tcl
 source $::env(FLOORPLAN_TCL)
 
-# Add a supply pin on the M9 strap at every bump
+# Make the bumps the only supply pins, one on the M9 strap at each. pdngen leaves pins
+# where the straps meet the die's edge, which would feed the grid all round.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set half [expr { round([lindex $::floorplan_m9 0] * $dbu / 2) }]
 set m9 [[ord::get_db_tech] findLayer M9]
 foreach net {VDD VSS} {
-  set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+  set bterm [$block findBTerm $net]
+  if { $bterm eq "NULL" } {
+    set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+  }
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
   $bterm setIoType INOUT
   $bterm setSigType [expr { $net eq "VDD" ? "POWER" : "GROUND" }]
   foreach point $::floorplan_bumps($net) {
@@ -30,3 +37,4 @@ check_top_floorplan
 check_pin_order $::env(TOP_PIN_ORDER)
 check_bump_sources
 check_supplies floorplan
+check_supply_pins

@@ -76,3 +76,19 @@ place-firefinch_dfa:
 	test -f $(TOP_RESULTS)/2_floorplan.odb || $(MAKE) -f $(TOP_HOME)/flow/firefinch_dfa/top.mk floorplan-firefinch_dfa
 	$(TOP_FLOW_MAKE) do-place
 	grep -h "tns\|wns\|worst slack" $(TOP_REPORTS)/3_place_timing.rpt
+
+# Layout picture of the placed top, drawn without a display
+picture-firefinch_dfa:
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE=$(TOP_WORK)/firefinch_dfa_placed.png \
+	  openroad -exit -no_init $(TOP_HOME)/flow/common/picture.tcl
+
+# Global route of the placed top and the load on the south strip
+congestion-firefinch_dfa:
+	mkdir -p $(TOP_WORK)/congestion
+	QT_QPA_PLATFORM=offscreen CONGESTION_DB=$(TOP_RESULTS)/3_place.odb CONGESTION_DIR=$(TOP_WORK)/congestion \
+	  FLOORPLAN_TCL=$(TOP_WORK)/floorplan.tcl \
+	  openroad -exit -no_init -threads 6 $(TOP_HOME)/flow/firefinch_dfa/congestion.tcl
+	cat $(TOP_WORK)/congestion/strip_congestion.rpt
+
+clean-firefinch_dfa:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_WORK)/congestion
