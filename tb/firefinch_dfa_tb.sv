@@ -23,10 +23,11 @@ module firefinch_dfa_tb;
 
   // bench sizes
   localparam int MAX_PACKETS = 8192;
+  localparam int DRAIN_CYCLES = 60000;
   localparam int TABLE_SLOTS = 2 * 2 * 256 * SLOTS;
   localparam logic [7:0] MARKER = 8'hFF;
   localparam logic [63:0] CHECK_MASK = ~(64'h7 << MATCH_LANE_LSB);
-  localparam int WATCHDOG_CYCLES = 600000;
+  localparam int WATCHDOG_CYCLES = 300000;
 
   // ports
   logic clk = 1'b0;
@@ -1117,8 +1118,13 @@ module firefinch_dfa_tb;
     start = clk_cycle;
     while (tx_next < tx_limit || open_packets() != 0) begin
       wait_cycles(200);
-      if (clk_cycle - start > 300000) begin
+      if (clk_cycle - start > DRAIN_CYCLES) begin
         fail($sformatf("%s: %0d packets still open", phase, open_packets()));
+        for (int packet = 0; packet < packet_count; packet++)
+          if (!packet_done(packet))
+            $display("open packet %0d: flow %0d, seq %0d, %0d bytes, %0d of %0d records, arrived %0d", packet,
+                     pk_flow[packet], pk_seq[packet], pk_length[packet], pk_record_next[packet],
+                     pk_record_count[packet], pk_arrived[packet]);
         return;
       end
     end
@@ -1127,7 +1133,7 @@ module firefinch_dfa_tb;
       read_register(PACKETS, data);
       if (data == 32'(count_packets))
         break;
-      if (clk_cycle - start > 300000) begin
+      if (clk_cycle - start > DRAIN_CYCLES) begin
         fail($sformatf("%s: PACKETS reads %0d, %0d packets sent", phase, data, count_packets));
         return;
       end
