@@ -22,18 +22,13 @@ foreach entry $::floorplan_macros {
   puts "macros: $role $index [$inst getName] at $x $y $orient"
 }
 
-# Keep the channels between neighbouring partitions free of cells
+# The channels between neighbouring partitions get no rows, since the row halo is half a
+# channel wide (floorplan.mk)
 set partitions {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "lookup_partition" } {
     lappend partitions [list [[$inst getBBox] xMin] $inst]
   }
-}
-set partitions [lsort -integer -index 0 $partitions]
-foreach {west east} [list {*}[lrange $partitions 0 1] {*}[lrange $partitions 2 3]] {
-  set west_box [[lindex $west 1] getBBox]
-  set east_box [[lindex $east 1] getBBox]
-  odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
 }
 
 # The partitions own M1 to M6 over their area, so top routing crosses them on M7 only.
