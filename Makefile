@@ -24,7 +24,7 @@ cell-list:
 # partition synthesis
 synth-lookup_partition: cell-list
 	$(PARTITION_FLOW) synth
-	grep -A5 "=== design hierarchy ===" $(PARTITION_REPORTS)/synth_stat.txt | tail -1
+	grep -m1 -E "^ +[0-9]+ +[0-9.E+]+ cells$$" $(PARTITION_REPORTS)/synth_stat.txt
 
 # partition floorplan, rebuilt with every new outline
 $(PARTITION_WORK)/floorplan.tcl: $(PARTITION_RESULTS)/1_synth.odb flow/lookup_partition/config.mk \
