@@ -48,8 +48,7 @@ endif
 # floorplan
 -include $(WORK_HOME)/floorplan.mk
 export FLOORPLAN_TCL = $(WORK_HOME)/floorplan.tcl
-export TOP_PIN_ORDER = $(WORK_HOME)/pin_order.txt
-export TOP_POWER_SOURCES = $(WORK_HOME)/power_sources.toml
+export TOP_PIN_ORDER = $(TOP_FLOW)/pin_order.txt
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl

@@ -67,9 +67,10 @@ floorplan-firefinch_dfa:
 	$(TOP_FLOW_MAKE) do-1_synth
 	openroad -python -exit $(TOP_HOME)/scripts/floorplan_top.py --db $(TOP_RESULTS)/1_synth.odb \
 	  --mk $(TOP_WORK)/floorplan.mk --tcl $(TOP_WORK)/floorplan.tcl \
-	  --pins $(TOP_WORK)/pin_order.txt --sources $(TOP_WORK)/power_sources.toml
+	  --pins $(TOP_HOME)/flow/firefinch_dfa/pin_order.txt \
+	  --sources $(TOP_HOME)/flow/firefinch_dfa/power_sources.toml
 	$(TOP_FLOW_MAKE) do-floorplan
-	cat $(TOP_WORK)/power_sources.toml
+	cat $(TOP_HOME)/flow/firefinch_dfa/power_sources.toml
 
 # Placement of the top's own cells around the fixed macros
 place-firefinch_dfa:
