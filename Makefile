@@ -61,3 +61,6 @@ picture-lookup_partition: place-lookup_partition
 
 clean-lookup_partition:
 	rm -rf $(PARTITION_WORK)/results $(PARTITION_WORK)/logs $(PARTITION_WORK)/reports $(PARTITION_WORK)/objects
+
+# top level
+-include flow/firefinch_dfa/top.mk
