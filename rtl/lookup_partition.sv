@@ -602,7 +602,7 @@ module lookup_partition
       fill_req_half <= |request_half;
       fill_req_line <= request_line[0] | request_line[1];
       fill_req_word <= request_word[0] | request_word[1];
-      fill_req_last <= |request_last;
+      fill_req_last <= (|request_taken[1]) ? request_last[1] : request_last[0];
     end
   end
 
