@@ -64,3 +64,28 @@ clean-lookup_partition:
 
 # top level
 -include flow/firefinch_dfa/top.mk
+
+# functional checks
+.PHONY: model-test bench xcheck ci early-lookup_partition early-firefinch_dfa signoff
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+bench:
+	signoff run signoff/firefinch_dfa.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-bench
+
+xcheck:
+	$(PYTHON) scripts/xcheck.py
+
+# early sign-off of each level
+early-lookup_partition: place-lookup_partition
+	signoff run signoff/lookup_partition.toml --early $(PARTITION_RESULTS)/3_place.odb -j 8 \
+	  --out build/signoff/ci-early-lookup_partition
+
+early-firefinch_dfa: synth-firefinch_dfa
+	signoff run signoff/firefinch_dfa.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 8 \
+	  --out build/signoff/ci-early-firefinch_dfa
+
+# the test command of the README
+ci: model-test bench xcheck check-floorplan-lookup_partition early-lookup_partition early-firefinch_dfa
+	@echo "ci: all checks passed"

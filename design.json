@@ -88,6 +88,7 @@
  "spec": "doc/interface.rst",
  "model": "model/firefinch_model.py",
  "macros": [
+  "lookup_partition",
   "fakeram_256x128",
   "fakeram7_256x32",
   "fakeregfile_64x64",

@@ -35,6 +35,10 @@ sdc = ["constraints/firefinch_dfa_func.sdc"]
 name = "shift"
 sdc = ["constraints/firefinch_dfa_shift.sdc"]
 
+# The hardened partition; its views join when its own run has written them.
+[[macro]]
+name = "lookup_partition"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
@@ -64,3 +68,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+[[fault]]
+name = "xcheck_unreset"
+patch = "tests/faults/xcheck_unreset.patch"
+command = "python3 scripts/xcheck.py"
+says = "XCHECK FAIL"

@@ -88,8 +88,9 @@ module xcheck_tb;
   always @(posedge clk) begin
     if (checking) begin
       cycles = cycles + 1;
-      if ($isunknown({s_axis_tready, m_axis_tvalid, s_axil_awready, s_axil_wready, s_axil_bvalid,
-                      s_axil_arready, s_axil_rvalid})) begin
+      // Icarus 13 reports every concatenation unknown in $isunknown, so reduce with XOR
+      if ((^{s_axis_tready, m_axis_tvalid, s_axil_awready, s_axil_wready, s_axil_bvalid,
+             s_axil_arready, s_axil_rvalid}) === 1'bx) begin
         errors = errors + 1;
         if (errors <= 10)
           $display("xcheck: unknown control output at %0t: tready=%b tvalid=%b awready=%b wready=%b bvalid=%b arready=%b rvalid=%b",
