@@ -1,0 +1,61 @@
+Runs
+====
+
+One row per run that decided something. Slack is the worst setup slack at the
+SS corner (0.63 V, 100 C) with 5% derate and 30 ps uncertainty, in ps; before
+the clock tree the clocks are ideal. Area is the standard-cell area in um2.
+Each row names its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - lookup_partition
+     - first RTL, 16 contexts, modules kept
+     - placement
+     - -273
+     - n/a
+     - not timed
+     - not routed
+     - not routed
+     - n/a
+     - lookup_partition_place.rst
+   * - lookup_partition
+     - 16 contexts, modules kept, pick path shortened
+     - placement
+     - +17
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - n/a
+     - lookup_partition_place.rst
+   * - lookup_partition
+     - 16 contexts, flat synthesis
+     - placement
+     - +87
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - n/a
+     - lookup_partition_place.rst
+   * - lookup_partition
+     - 12 contexts, flat synthesis (RTL of a96ecc2)
+     - placement
+     - +166
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 11,588
+     - lookup_partition_place.rst
