@@ -72,15 +72,15 @@ module firefinch_dfa import firefinch_pkg::*; (
 
   // ingress and packet buffer
   logic sweep_active;
-  logic [1:0] segment_count;
-  logic [7:0] segment_head;
-  logic segment_take;
+  logic [1:0] line_count;
+  logic [LINE_W-1:0] line_head;
+  logic line_take;
   logic write_valid;
   logic [LINE_W-1:0] write_line;
   logic [255:0] write_data;
   logic link_valid;
-  logic [7:0] link_segment;
-  logic [7:0] link_next;
+  logic [LINE_W-1:0] link_line;
+  logic [LINE_W-1:0] link_next;
   logic descriptor_valid;
   logic [DESCRIPTOR_W-1:0] descriptor_data;
   logic descriptor_take;
@@ -98,14 +98,14 @@ module firefinch_dfa import firefinch_pkg::*; (
     .s_axis_tvalid    (s_axis_tvalid),
     .s_axis_tready    (s_axis_tready),
     .sweep_active     (sweep_active),
-    .segment_count    (segment_count),
-    .segment_head     (segment_head),
-    .segment_take     (segment_take),
+    .line_count       (line_count),
+    .line_head        (line_head),
+    .line_take        (line_take),
     .write_valid      (write_valid),
     .write_line       (write_line),
     .write_data       (write_data),
     .link_valid       (link_valid),
-    .link_segment     (link_segment),
+    .link_line        (link_line),
     .link_next        (link_next),
     .descriptor_valid (descriptor_valid),
     .descriptor_data  (descriptor_data),
@@ -168,11 +168,11 @@ module firefinch_dfa import firefinch_pkg::*; (
     .write_line       (write_line),
     .write_data       (write_data),
     .link_valid       (link_valid),
-    .link_segment     (link_segment),
+    .link_line        (link_line),
     .link_next        (link_next),
-    .segment_count    (segment_count),
-    .segment_head     (segment_head),
-    .segment_take     (segment_take),
+    .line_count       (line_count),
+    .line_head        (line_head),
+    .line_take        (line_take),
     .fill_req_valid   (fill_req_valid),
     .fill_req_lane    (fill_req_lane),
     .fill_req_context (fill_req_context),

@@ -17,17 +17,17 @@ module ingress import firefinch_pkg::*; #(
 
   input  logic                    sweep_active,
 
-  input  logic [1:0]              segment_count,
-  input  logic [7:0]              segment_head,
-  output logic                    segment_take,
+  input  logic [1:0]              line_count,
+  input  logic [LINE_W-1:0]       line_head,
+  output logic                    line_take,
 
   output logic                    write_valid,
   output logic [LINE_W-1:0]       write_line,
   output logic [255:0]            write_data,
 
   output logic                    link_valid,
-  output logic [7:0]              link_segment,
-  output logic [7:0]              link_next,
+  output logic [LINE_W-1:0]       link_line,
+  output logic [LINE_W-1:0]       link_next,
 
   output logic                    descriptor_valid,
   output logic [DESCRIPTOR_W-1:0] descriptor_data,
@@ -50,13 +50,12 @@ module ingress import firefinch_pkg::*; #(
   logic beat_clk;
 
   logic in_packet;
-  logic [7:0] segment;
-  logic line_bit;
+  logic [LINE_W-1:0] line;
   logic [6:0] beat_count;
   logic [FLOW_W-1:0] packet_flow;
   logic [GROUP_W-1:0] packet_group;
   logic packet_start;
-  logic [7:0] first_segment;
+  logic [LINE_W-1:0] first_line;
   logic packet_malformed;
   logic packet_oversize;
   logic [SEQ_W-1:0] sequence_number;
@@ -69,7 +68,6 @@ module ingress import firefinch_pkg::*; #(
   logic keep_holes;
   logic carries_bytes;
   logic writes_line;
-  logic new_segment;
   logic [4:0] top_byte;
   logic [LENGTH_W-1:0] length_less_one;
   logic packet_empty;
@@ -79,11 +77,11 @@ module ingress import firefinch_pkg::*; #(
   logic [FLOW_W-1:0] flow;
   logic [GROUP_W-1:0] group;
   logic flow_start;
-  logic [7:0] start_segment;
+  logic [LINE_W-1:0] start_line;
 
   logic [$clog2(DESCRIPTOR_DEPTH+1)-1:0] descriptor_count;
   logic [2:0] descriptor_free;
-  logic [1:0] segments_after;
+  logic [1:0] lines_after;
 
   // input register
   assign accept = s_axis_tvalid && s_axis_tready;
@@ -119,7 +117,6 @@ module ingress import firefinch_pkg::*; #(
   assign keep_holes = (beat_keep & (beat_keep + 32'd1)) != 32'd0;
   assign carries_bytes = !beat_last || !keep_empty;
   assign writes_line = beat_valid && !beyond_limit && carries_bytes;
-  assign new_segment = writes_line && (first || !line_bit);
 
   always_comb begin
     top_byte = 5'd0;
@@ -136,7 +133,7 @@ module ingress import firefinch_pkg::*; #(
   assign flow = first ? beat_user[16:5] : packet_flow;
   assign group = first ? beat_user[4:1] : packet_group;
   assign flow_start = first ? beat_user[0] : packet_start;
-  assign start_segment = first ? segment_head : first_segment;
+  assign start_line = first ? line_head : first_line;
 
   // length of the finished packet, less one
   always_comb begin
@@ -153,25 +150,24 @@ module ingress import firefinch_pkg::*; #(
   assign push_descriptor = beat_valid && beat_last && !packet_empty;
 
   // buffer and link writes
-  assign segment_take = new_segment;
+  assign line_take = writes_line;
   assign write_valid = writes_line;
-  assign write_line = {new_segment ? segment_head : segment, first ? 1'b0 : line_bit};
+  assign write_line = line_head;
   assign write_data = beat_data;
-  assign link_valid = new_segment && !first;
-  assign link_segment = segment;
-  assign link_next = segment_head;
+  assign link_valid = writes_line && !first;
+  assign link_line = line;
+  assign link_next = line_head;
 
   // packet state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_packet <= 1'b0;
-      segment <= '0;
-      line_bit <= 1'b0;
+      line <= '0;
       beat_count <= '0;
       packet_flow <= '0;
       packet_group <= '0;
       packet_start <= 1'b0;
-      first_segment <= '0;
+      first_line <= '0;
       packet_malformed <= 1'b0;
       packet_oversize <= 1'b0;
       sequence_number <= '0;
@@ -186,13 +182,10 @@ module ingress import firefinch_pkg::*; #(
           packet_flow <= beat_user[16:5];
           packet_group <= beat_user[4:1];
           packet_start <= beat_user[0];
-          first_segment <= segment_head;
-        end
-        if (new_segment) begin
-          segment <= segment_head;
+          first_line <= line_head;
         end
         if (writes_line) begin
-          line_bit <= first ? 1'b1 : !line_bit;
+          line <= line_head;
         end
         if (!beyond_limit) begin
           beat_count <= beat_index + 7'd1;
@@ -220,7 +213,7 @@ module ingress import firefinch_pkg::*; #(
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .push      (push_descriptor),
-    .push_data ({flow, group, flow_start, start_segment, 1'b0, length_less_one, sequence_number}),
+    .push_data ({flow, group, flow_start, start_line, length_less_one, sequence_number}),
     .pop       (descriptor_take),
     .head_data (descriptor_data),
     .count     (descriptor_count)
@@ -231,13 +224,13 @@ module ingress import firefinch_pkg::*; #(
   // Raise ready only with room for two more beats, the one in the input register and
   // the one that the port may still deliver, because ready is registered.
   assign descriptor_free = 3'(DESCRIPTOR_DEPTH) - 3'(descriptor_count) - 3'(push_descriptor);
-  assign segments_after = segment_count - 2'(segment_take);
+  assign lines_after = line_count - 2'(line_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= !sweep_active && (descriptor_free >= 3'd2) && (segments_after >= 2'd2);
+      ready <= !sweep_active && (descriptor_free >= 3'd2) && (lines_after >= 2'd2);
     end
   end
 

@@ -14,12 +14,12 @@ module packet_buffer import firefinch_pkg::*; #(
   input  logic [255:0]                         write_data,
 
   input  logic                                 link_valid,
-  input  logic [7:0]                           link_segment,
-  input  logic [7:0]                           link_next,
+  input  logic [LINE_W-1:0]                    link_line,
+  input  logic [LINE_W-1:0]                    link_next,
 
-  output logic [1:0]                           segment_count,
-  output logic [7:0]                           segment_head,
-  input  logic                                 segment_take,
+  output logic [1:0]                           line_count,
+  output logic [LINE_W-1:0]                    line_head,
+  input  logic                                 line_take,
 
   input  logic [PARTITIONS-1:0]                fill_req_valid,
   input  logic [PARTITIONS-1:0]                fill_req_lane,
@@ -38,34 +38,37 @@ module packet_buffer import firefinch_pkg::*; #(
   output logic [PARTITIONS*LINE_W-1:0]         fill_next_line
 );
 
-  localparam int SEGMENTS = 256;
-  localparam int GROUPS_OF_16 = SEGMENTS / 16;
+  localparam int LINES = 1 << LINE_W;
+  localparam int GROUP_LINES = 16;
+  localparam int FREE_GROUPS = LINES / GROUP_LINES;
+  localparam int FREE_GROUP_W = $clog2(FREE_GROUPS);
   localparam int ALLOC_DEPTH = 3;
   localparam int QUEUE_COUNT_W = $clog2(FILL_REQ_CREDITS + 1);
   localparam int HALF_COUNT_W = $clog2(HALF_WORDS + 1);
   localparam logic [1:0] LAST_WORD_OF_LINE = 2'(4 - HALF_WORDS);
 
-  // free map and segment allocation
-  logic [SEGMENTS-1:0] free_map;
-  logic [GROUPS_OF_16-1:0] group_free;
-  logic [3:0] group_first [GROUPS_OF_16];
-  logic [GROUPS_OF_16-1:0] recent_group;
-  logic [GROUPS_OF_16-1:0] candidate_groups;
-  logic [3:0] pick_group;
-  logic pick_found;
+  // free map and line allocation
+  logic [LINES-1:0] free_map;
+  logic [FREE_GROUPS-1:0] group_free;
+  logic [3:0] group_first [FREE_GROUPS];
+  logic [FREE_GROUPS-1:0] recent_group;
+  logic [FREE_GROUPS-1:0] candidate_groups;
+  logic [FREE_GROUPS-1:0] pick_select;
+  logic [FREE_GROUP_W-1:0] pick_group;
+  logic [3:0] pick_first;
   logic pick;
-  logic [7:0] pick_segment;
+  logic [LINE_W-1:0] pick_line;
   logic [1:0] free_valid;
-  logic [7:0] free_segment [2];
+  logic [LINE_W-2:0] issued_row [2];
 
-  // Keep the segment finder two stages deep. The group summary lags the free map by a
+  // Keep the line finder two stages deep. The group summary lags the free map by a
   // cycle, so the group of the previous pick is left out to avoid picking it twice.
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS_OF_16; g++) begin
-      group_free[g] <= |free_map[16*g +: 16];
+    for (int g = 0; g < FREE_GROUPS; g++) begin
+      group_free[g] <= |free_map[GROUP_LINES*g +: GROUP_LINES];
       group_first[g] <= 4'd0;
-      for (int i = 15; i >= 0; i--) begin
-        if (free_map[16*g + i]) begin
+      for (int i = GROUP_LINES - 1; i >= 0; i--) begin
+        if (free_map[GROUP_LINES*g + i]) begin
           group_first[g] <= 4'(i);
         end
       end
@@ -74,60 +77,70 @@ module packet_buffer import firefinch_pkg::*; #(
 
   assign candidate_groups = group_free & ~recent_group;
 
+  first_one #(
+    .WIDTH (FREE_GROUPS)
+  ) u_pick_group (
+    .request (candidate_groups),
+    .select  (pick_select)
+  );
+
+  // encode the one-hot pick
   always_comb begin
-    pick_found = 1'b0;
-    pick_group = 4'd0;
-    for (int g = GROUPS_OF_16 - 1; g >= 0; g--) begin
-      if (candidate_groups[g]) begin
-        pick_found = 1'b1;
-        pick_group = 4'(g);
+    pick_group = '0;
+    pick_first = '0;
+    for (int g = 0; g < FREE_GROUPS; g++) begin
+      if (pick_select[g]) begin
+        pick_group = pick_group | FREE_GROUP_W'(g);
+        pick_first = pick_first | group_first[g];
       end
     end
   end
 
-  assign pick = pick_found && ((segment_count < 2'(ALLOC_DEPTH)) || segment_take);
-  assign pick_segment = {pick_group, group_first[pick_group]};
+  assign pick = (|candidate_groups) && ((line_count < 2'(ALLOC_DEPTH)) || line_take);
+  assign pick_line = {pick_group, pick_first};
 
+  // Clear a picked bit from the one-hot group and that group's first index rather than
+  // from the encoded line, which keeps the encoder off the free map's input.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_map <= '1;
       recent_group <= '0;
     end else begin
-      for (int s = 0; s < SEGMENTS; s++) begin
-        if ((free_valid[0] && (free_segment[0] == 8'(s))) || (free_valid[1] && (free_segment[1] == 8'(s)))) begin
-          free_map[s] <= 1'b1;
-        end else if (pick && (pick_segment == 8'(s))) begin
-          free_map[s] <= 1'b0;
+      for (int l = 0; l < LINES; l++) begin
+        if (free_valid[l % 2] && (issued_row[l % 2] == (LINE_W-1)'(l / 2))) begin
+          free_map[l] <= 1'b1;
+        end else if (pick && pick_select[l / GROUP_LINES] && (group_first[l / GROUP_LINES] == 4'(l % GROUP_LINES))) begin
+          free_map[l] <= 1'b0;
         end
       end
-      recent_group <= pick ? (GROUPS_OF_16'(1) << pick_group) : '0;
+      recent_group <= pick ? pick_select : '0;
     end
   end
 
   small_fifo #(
-    .WIDTH (8),
+    .WIDTH (LINE_W),
     .DEPTH (ALLOC_DEPTH)
   ) u_allocated (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .push      (pick),
-    .push_data (pick_segment),
-    .pop       (segment_take),
-    .head_data (segment_head),
-    .count     (segment_count)
+    .push_data (pick_line),
+    .pop       (line_take),
+    .head_data (line_head),
+    .count     (line_count)
   );
 
-  // segment link table
-  logic [7:0] link [SEGMENTS];
+  // line link table
+  logic [LINE_W-1:0] link [LINES];
 
-  for (genvar s = 0; s < SEGMENTS; s++) begin : g_link
+  for (genvar l = 0; l < LINES; l++) begin : g_link
     logic link_clk;
-    logic [7:0] value;
+    logic [LINE_W-1:0] value;
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (link_valid && (link_segment == 8'(s))),
+      .enable    (link_valid && (link_line == LINE_W'(l))),
       .test_mode (test_mode),
       .gated_clk (link_clk)
     );
@@ -136,7 +149,7 @@ module packet_buffer import firefinch_pkg::*; #(
       value <= link_next;
     end
 
-    assign link[s] = value;
+    assign link[l] = value;
   end
 
   // refill request queues
@@ -237,8 +250,7 @@ module packet_buffer import firefinch_pkg::*; #(
   logic [1:0] issued_half;
   logic [1:0] issued_lane;
   logic [CONTEXT_W-1:0] issued_context [2];
-  logic [7:0] issued_segment [2];
-  logic last_from_odd;
+  logic [1:0] issued_last;
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
     sram_256x256 u_sram (
@@ -256,8 +268,7 @@ module packet_buffer import firefinch_pkg::*; #(
         free_valid[m] <= 1'b0;
       end else begin
         issued[m] <= grant_valid[m];
-        free_valid[m] <= grant_valid[m]
-                         && (head_last[grant[m]] || ((m == 1) && (head_word[grant[m]] == LAST_WORD_OF_LINE)));
+        free_valid[m] <= grant_valid[m] && (head_last[grant[m]] || (head_word[grant[m]] == LAST_WORD_OF_LINE));
       end
     end
 
@@ -267,21 +278,18 @@ module packet_buffer import firefinch_pkg::*; #(
       issued_half[m] <= head_half[grant[m]];
       issued_lane[m] <= head_lane[grant[m]];
       issued_context[m] <= head_context[grant[m]];
-      issued_segment[m] <= head_line[grant[m]][LINE_W-1:1];
-      free_segment[m] <= head_line[grant[m]][LINE_W-1:1];
+      issued_row[m] <= head_line[grant[m]][LINE_W-1:1];
+      issued_last[m] <= head_last[grant[m]];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    last_from_odd <= head_last[grant[1]];
   end
 
   // Send line 0 after a packet's last request, so an unwritten link entry never
   // reaches a partition.
   logic [LINE_W-1:0] next_line [2];
 
-  assign next_line[0] = {issued_segment[0], 1'b1};
-  assign next_line[1] = last_from_odd ? '0 : {link[issued_segment[1]], 1'b0};
+  for (genvar m = 0; m < 2; m++) begin : g_next
+    assign next_line[m] = issued_last[m] ? '0 : link[{issued_row[m], 1'(m)}];
+  end
 
   // refill words, one per cycle per partition
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_fill
