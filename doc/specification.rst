@@ -179,11 +179,11 @@ Top level
    * - unit
      - work
    * - ``ingress``
-     - registers the payload stream, allocates buffer segments, writes one
-       line per beat and a descriptor at the end of each packet
+     - registers the payload stream, allocates one buffer line per beat,
+       writes it and writes a descriptor at the end of each packet
    * - ``packet_buffer``
-     - two 256x256 SRAMs interleaved by line, segment link table and free
-       map, refill requests and fill words for the four partitions
+     - two 256x256 SRAMs interleaved by line, line link table and free map,
+       refill requests and fill words for the four partitions
    * - ``flow_table``
      - four 256x64 SRAMs of 16-bit flow records, read-modify-write, sweep
        after reset
