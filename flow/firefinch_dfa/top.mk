@@ -14,7 +14,7 @@ TOP_PARTITION_RESULTS = $(TOP_PARTITION_WORK)/results/asap7/lookup_partition/bas
 TOP_FLOW_MAKE = $(MAKE) -f $(TOP_ORFS_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_HOME)/flow/firefinch_dfa/config.mk \
   WORK_HOME=$(TOP_WORK) FLOW_HOME=$(TOP_ORFS_HOME) NUM_CORES=6 \
-  DONT_USE_CELLS="$$(grep -v '^\#' $(TOP_CELL_LIST)/dont_use_cells.txt) DFFHQx4_ASAP7_75t_*"
+  DONT_USE_CELLS="$$(grep -v '^\#' $(TOP_CELL_LIST)/dont_use_cells.txt | tr '\n' ' ') DFFHQx4_ASAP7_75t_*"
 
 .PHONY: cell-list-firefinch_dfa synth-firefinch_dfa abstract-firefinch_dfa floorplan-firefinch_dfa \
   place-firefinch_dfa picture-firefinch_dfa congestion-firefinch_dfa clean-firefinch_dfa
