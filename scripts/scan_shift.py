@@ -280,10 +280,10 @@ def read_cells(files, names):
     return cells, sources
 
 
-def flow_liberty(config, work_home):
+def flow_liberty(config, work_home, variables):
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     command = ["make", "-s", "-f", f"{flow_home}/Makefile", f"DESIGN_CONFIG={config}",
-               f"WORK_HOME={work_home}", f"FLOW_HOME={flow_home}", "print-LIB_FILES"]
+               f"WORK_HOME={work_home}", f"FLOW_HOME={flow_home}"] + variables + ["print-LIB_FILES"]
     result = subprocess.run(command, capture_output=True, text=True, timeout=120)
     lines = [line for line in result.stdout.splitlines() if line.startswith("LIB_FILES:")]
     if result.returncode != 0 or not lines:
@@ -581,6 +581,8 @@ def main():
     parser.add_argument("--results", required=True, help="the level's flow results folder")
     parser.add_argument("--config", required=True, help="the level's flow configuration")
     parser.add_argument("--work-home", required=True, help="the level's flow work folder")
+    parser.add_argument("--flow-variable", action="append", default=[], metavar="NAME=VALUE",
+                        help="setting for the flow when it lists its liberty files")
     parser.add_argument("--partition-results", help="the partition's flow results folder, for the top")
     parser.add_argument("--netlist", help="simulate this netlist instead of the level's latest database")
     parser.add_argument("--partition-netlist", help="the partition's netlist, for the top")
@@ -623,7 +625,7 @@ def main():
     for module in modules.values():
         used.update(cell for cell, _ in module.instances.values())
     used -= set(modules)
-    liberty = flow_liberty(Path(args.config).resolve(), Path(args.work_home).resolve())
+    liberty = flow_liberty(Path(args.config).resolve(), Path(args.work_home).resolve(), args.flow_variable)
     cells, sources = read_cells(liberty, used)
     unknown = sorted(used - set(cells))
     if unknown:
@@ -663,7 +665,7 @@ def main():
 
     elapsed = time.time() - started
     if failures:
-        say(f"FAIL: {args.level} chains {' '.join(map(str, failures))} lost the pattern ({elapsed:.0f} s)")
+        say(f"FAIL: {args.level} chain{"s" if len(failures) > 1 else ""} {' '.join(map(str, failures))} lost the pattern ({elapsed:.0f} s)")
         return 1
     say(f"PASS: {args.level}, {len(traced)} chains shifted both patterns ({elapsed:.0f} s)")
     return 0
