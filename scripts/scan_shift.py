@@ -665,7 +665,8 @@ def main():
 
     elapsed = time.time() - started
     if failures:
-        say(f"FAIL: {args.level} chain{"s" if len(failures) > 1 else ""} {' '.join(map(str, failures))} lost the pattern ({elapsed:.0f} s)")
+        listed = " ".join(str(chain) for chain in failures)
+        say(f"FAIL: {args.level} lost the pattern on chain {listed} ({elapsed:.0f} s)")
         return 1
     say(f"PASS: {args.level}, {len(traced)} chains shifted both patterns ({elapsed:.0f} s)")
     return 0
