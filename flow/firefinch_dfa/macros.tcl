@@ -5,8 +5,10 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr { round($::floorplan_halo * $dbu) }]
+set row_halo [expr { round($::env(MACRO_ROWS_HALO_X) * $dbu) }]
 
-# Place each macro, found by master and instance name, and keep cells out of its halo
+# Place each macro, found by master and instance name, and keep cells out of its halo.
+# Row cutting takes the instance's own halo, which is therefore as wide as the row halo.
 foreach entry $::floorplan_macros {
   lassign $entry role index master name x y orient
   set inst [$block findInst $name]
@@ -15,7 +17,7 @@ foreach entry $::floorplan_macros {
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
-  odb::dbBox_create $inst $halo $halo $halo $halo
+  odb::dbBox_create $inst $row_halo $halo $row_halo $halo
   set box [$inst getBBox]
   odb::dbBlockage_create $block [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
     [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]

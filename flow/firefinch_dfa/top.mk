@@ -81,7 +81,7 @@ place-firefinch_dfa:
 # Layout picture of the placed top, drawn without a display
 picture-firefinch_dfa:
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE=$(TOP_WORK)/firefinch_dfa_placed.png \
-	  openroad -exit -no_init $(TOP_HOME)/flow/common/picture.tcl
+	  openroad -exit -no_init $(TOP_HOME)/flow/firefinch_dfa/picture.tcl
 
 # Global route of the placed top and the load on the south strip
 congestion-firefinch_dfa:
