@@ -399,6 +399,8 @@ class Level:
             if kind == "port":
                 if target != f"scan_out[{chain}]":
                     raise ScanError(f"{self.module.name} chain {chain} ends at {target}, not at scan_out[{chain}]")
+                if not flops:
+                    raise ScanError(f"{self.module.name} chain {chain} holds no scan flop")
                 return {"length": length, "inversions": inversions, "flops": flops}
             if target in visited:
                 raise ScanError(f"{self.module.name} chain {chain} loops at {target}")
@@ -626,7 +628,8 @@ def main():
         used.update(cell for cell, _ in module.instances.values())
     used -= set(modules)
     liberty = flow_liberty(Path(args.config).resolve(), Path(args.work_home).resolve(), args.flow_variable)
-    cells, sources = read_cells(liberty, used)
+    cells, sources = read_cells(liberty, used - models)
+    cells.update((name, Cell(name, "")) for name in used & models)
     unknown = sorted(used - set(cells))
     if unknown:
         raise ScanError("no liberty cell for " + " ".join(unknown[:5]))
@@ -649,8 +652,10 @@ def main():
         levels[args.level].trace_all()
     traced = levels[args.level].chains
     for name, level in levels.items():
-        lengths = " ".join(str(chain["length"]) for chain in level.chains)
-        say(f"{name}: {len(level.chains)} chains of {lengths} flops, {len(level.all_flops)} scan flops in all")
+        say(f"{name}: {len(level.chains)} chains, {len(level.all_flops)} scan flops in all")
+        for index, chain in enumerate(level.chains):
+            say(f"{name} chain {index}: {chain['length']} flops, {chain['inversions']} inversions, "
+                f"first {chain['flops'][0]}, last {chain['flops'][-1]}")
 
     # Models, wrapper and simulation
     model_path = out / "cells.v"
