@@ -26,8 +26,7 @@ scan-shift-firefinch_dfa:
 	  --out $(SCAN_WORK)/firefinch_dfa
 
 # Every damaged copy of the partition's netlist must fail
-scan-shift-faults-lookup_partition:
-	test -f $(SCAN_WORK)/lookup_partition/lookup_partition.v || $(MAKE) -f $(SCAN_HOME)/flow/common/scan.mk scan-shift-lookup_partition
+scan-shift-faults-lookup_partition: scan-shift-lookup_partition
 	for kind in open crossed enable; do \
 	  sh $(SCAN_HOME)/tests/faults/scan_broken_chain.sh $$kind $(SCAN_WORK)/lookup_partition/lookup_partition.v \
 	    $(SCAN_WORK)/faults/$$kind.v || exit 1; \
