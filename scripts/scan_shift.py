@@ -9,6 +9,7 @@ import re
 import subprocess
 import sys
 import time
+import traceback
 from collections import defaultdict
 from pathlib import Path
 
@@ -682,4 +683,8 @@ if __name__ == "__main__":
         sys.exit(main())
     except ScanError as error:
         say(f"FAIL: {error}")
+        sys.exit(1)
+    except Exception as error:
+        traceback.print_exc()
+        say(f"FAIL: {type(error).__name__}: {error}")
         sys.exit(1)
