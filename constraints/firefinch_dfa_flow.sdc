@@ -61,6 +61,10 @@ set_output_delay {*}$core -min 0 [get_ports scan_out]
 # an input without a clock.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
+# Give each reset its clock as well, so that the flow's check for inputs without a
+# delay passes; the maximum delay above still sets the bound.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ctrl_clk [get_ports ctrl_rst_n]
 
 # Scan controls
 # Leave scan_en and test_mode free, so that placement and repair time the shift paths as

@@ -39,7 +39,7 @@ package firefinch_pkg;
 
   // scan chains, set from the synthesised flop counts
   localparam int PART_SCAN_CHAINS = 5;
-  localparam int TOP_CLK_SCAN_CHAINS = 5;
+  localparam int TOP_CLK_SCAN_CHAINS = 9;
   localparam int TOP_CTRL_SCAN_CHAINS = 1;
   localparam int TOP_SCAN_CHAINS = TOP_CLK_SCAN_CHAINS + TOP_CTRL_SCAN_CHAINS + 4 * PART_SCAN_CHAINS;
 

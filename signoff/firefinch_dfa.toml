@@ -1,4 +1,4 @@
-include = "signoff/firefinch_dfa.limits.toml"
+include = ["signoff/firefinch_dfa.limits.toml", "flow/firefinch_dfa/power_sources.toml"]
 design = "design.json"
 related_clocks = [["clk", "ctrl_clk"]]
 
