@@ -59,3 +59,13 @@ Each row names its record.
      - not routed
      - 11,588
      - lookup_partition_place.rst
+   * - firefinch_dfa
+     - four partitions as abstracts, build-only fixes of scan count and SDC
+     - placement
+     - +100
+     - 0
+     - not timed
+     - 0 (global route of the strip)
+     - not routed
+     - 6,109 (own cells)
+     - firefinch_dfa_place.rst
