@@ -88,6 +88,33 @@ buffer or inverter stands between stages at this stage of the flow, so each
 chain's inversion count equals its length. The lengths agree with the flow's
 own ``3_scan_chains.rpt``.
 
+The placed top (``3_place.odb``) has ``TOP_CLK_SCAN_CHAINS`` = 9 and
+``TOP_CTRL_SCAN_CHAINS`` = 1, so 30 chains in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+     - flops
+   * - 0 to 8
+     - ``clk``
+     - 1,142 (0 to 6), 1,143 (7, 8)
+     - 10,280
+   * - 9
+     - ``ctrl_clk``
+     - 96
+     - 96
+   * - 10 to 29
+     - ``clk``, through ``u_partition_0`` to ``u_partition_3``
+     - 1,080 or 1,081, as in the partition
+     - 21,608
+
+The four flops of the reset synchronisers (``DFFASRHQNx1``) have no scan twin
+and stay outside the chains. Here too every chain inverts once per flop and
+nowhere else.
+
 How the shift test works
 ------------------------
 
@@ -178,28 +205,18 @@ Results
      - 0.1 s
      - PASS, 54 s in all
    * - firefinch_dfa
-     - ``3_4_place_resized.odb``
+     - ``3_place.odb``
      - 30
      - 31,984
-     - 252 s
+     - 208 s
      - 1.6 s
-     - PASS, 262 s in all
+     - PASS, 218 s in all
 
 The partition run shifted 3,372 cycles and compared 2,290 bits on each
-chain. Icarus (``--simulator icarus``) passed the same netlist after 154 s of
+chain, and the top run 3,558 cycles and 2,414 bits. Icarus
+(``--simulator icarus``) passed the same partition netlist after 154 s of
 simulation, so Verilator is the default. Icarus has four states, so its pass
-also shows that no compared bit was unknown.
-
-The top has not yet been run by its target, because no placed top database
-(``3_place`` or later) was in ``build/topflow`` when the partition was run.
-The run in the table is a trial with ``--netlist`` on a copy of the top's
-``3_4_place_resized.odb``, which already holds the stitched chains, and the
-partition's ``3_place`` netlist. That database held ten chains of its own,
-nine on ``clk`` of 1,142 or 1,143 flops and one on ``ctrl_clk`` of 96 flops,
-which differs from the package's ``TOP_CLK_SCAN_CHAINS`` = 5. Its 20
-partition chains traced to 1,080 and 1,081 flops, as in the partition. The
-four synchroniser flops have no scan twin and stay outside the chains. All 30
-chains passed.
+also shows that no compared bit was unknown. The top was not run in Icarus.
 
 Failing inputs
 --------------
