@@ -34,7 +34,7 @@ The ports that take part in shifting:
      - driven by the last flop of chain n
    * - ``clk``, ``ctrl_clk``
      - shift clock, 10,000 ps
-     - every flop of the level
+     - the flops and clock gates of each domain
 
 Chain structure
 ---------------
