@@ -1,6 +1,11 @@
 include = "signoff/lookup_partition.limits.toml"
 design = "designs/lookup_partition.json"
 
+[files]
+synth = "build/flow/results/asap7/lookup_partition/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/lookup_partition/base/6_final.odb"
+gds = "build/flow/results/asap7/lookup_partition/base/6_final.gds"
+
 # Every partition port is registered on both sides, so the cycle is split
 # between the top's launch and wire and the partition's own capture.
 [[timing.port]]
@@ -39,6 +44,19 @@ model = ["models/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+
+# Macros of the top's bench, which tests the partition in place
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

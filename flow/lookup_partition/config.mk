@@ -9,7 +9,7 @@ export DESIGN_NICKNAME = lookup_partition
 export PLATFORM = asap7
 
 # reproducible runs
-export NUM_CORES ?= 6
+export NUM_CORES ?= 8
 
 # synthesis
 export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/lookup_partition.json))
@@ -36,6 +36,13 @@ export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                           $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# corners
+# Repair and reports after synthesis see the slow and the fast corner. The macros have
+# a typical view only, which serves both; the SDC derates it twice.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # floorplan
 export FLOORPLAN_ARGS = --utilisation 0.52 --aspect 2.26 --growth 1.0 --halo 2
 -include $(WORK_HOME)/floorplan.mk
@@ -56,6 +63,23 @@ export POST_GLOBAL_PLACE_TCL = $(PARTITION_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PARTITION_FLOW)/post_detail_place.tcl
 export PART_SCAN_CHAIN_LIMIT = 1200
 
+# clock tree
+# LVT clock buffers, since the approved list gives clock cells no SLVT
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(PARTITION_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(PARTITION_FLOW)/post_cts.tcl
+# Timing is repaired in POST_CTS_TCL, once the port budgets are read from the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+# The SRAM inputs need 50 ps of hold at every corner, and most scan shift paths pass
+# hold at the fast corner by under 20 ps. A margin of 20 put 4,200 of those in repair
+# and stopped it at the buffer limit (RSZ-0060); 10 covers the difference between
+# the flow's estimates and the extracted layout.
+export HOLD_SLACK_MARGIN = 10
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# final
+export POST_FINAL_REPORT_TCL = $(PARTITION_FLOW)/post_final_report.tcl
