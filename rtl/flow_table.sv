@@ -18,6 +18,7 @@ module flow_table import firefinch_pkg::*; (
 );
 
   localparam int MACROS = 4;
+  localparam int RECORDS = 4;
 
   logic [7:0] sweep_row;
   logic read_pending;
@@ -65,9 +66,12 @@ module flow_table import firefinch_pkg::*; (
   assign set_busy = !update_complete && !old_busy;
   assign new_record = update_complete ? {update_state, 1'b0, 4'd0} : {old_state, 1'b1, 4'd0};
 
+  // Write each record slot at a fixed offset. A variable offset becomes a shift
+  // with a negative base in Yosys, which Verilator reads as zero.
   always_comb begin
-    new_word = old_word;
-    new_word[16*record +: 16] = new_record;
+    for (int r = 0; r < RECORDS; r++) begin
+      new_word[16*r +: 16] = (record == 2'(r)) ? new_record : old_word[16*r +: 16];
+    end
   end
 
   clock_gate u_word_gate (
