@@ -130,3 +130,6 @@ early-firefinch_dfa: synth-firefinch_dfa
 # the test command of the README
 ci: model-test bench xcheck check-floorplan-lookup_partition early-lookup_partition early-firefinch_dfa
 	@echo "ci: all checks passed"
+
+# scan shift simulation
+include flow/common/scan.mk
