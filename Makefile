@@ -128,7 +128,7 @@ early-firefinch_dfa: synth-firefinch_dfa
 	  --out build/signoff/ci-early-firefinch_dfa
 
 # the test command of the README
-ci: model-test bench xcheck check-floorplan-lookup_partition early-lookup_partition early-firefinch_dfa
+ci: model-test bench xcheck check-floorplan-lookup_partition scan-shift-lookup_partition early-lookup_partition early-firefinch_dfa
 	@echo "ci: all checks passed"
 
 # scan shift simulation
