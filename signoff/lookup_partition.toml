@@ -45,6 +45,13 @@ model = ["models/fakeram7_256x32.sv"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# The match record's reserved bits are zero, and the top fills in its partition field.
+[[allow]]
+what = "constant_output"
+names = ["match_data[16]", "match_data[17]", "match_data[18]", "match_data[19]", "match_data[20]",
+         "match_data[21]", "match_data[22]", "match_data[24]", "match_data[25]"]
+reason = "bits 16 to 22 of a match record are reserved and zero, and bits 24 and 25 carry the partition number, which the top inserts"
+
 # Macros of the top's bench, which tests the partition in place
 [[macro]]
 name = "fakeram7_256x256"
