@@ -33,9 +33,13 @@ module match_merge import firefinch_pkg::*; #(
     end
   end
 
+  // A partition drives the partition field and the reserved bits as constants, and its
+  // timing model has no arc for them, so only the other fields are registered here.
+  localparam logic [MATCH_W-1:0] PARTITION_FIELDS = ~(MATCH_W'(32'h037f_0000));
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      record_in_data[p] <= match_data[p*MATCH_W +: MATCH_W];
+      record_in_data[p] <= match_data[p*MATCH_W +: MATCH_W] & PARTITION_FIELDS;
     end
   end
 
