@@ -16,7 +16,8 @@ PARTITION_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: cell-list synth-lookup_partition floorplan-lookup_partition place-lookup_partition \
   check-floorplan-lookup_partition picture-lookup_partition cts-lookup_partition route-lookup_partition \
-  final-lookup_partition abstract-lookup_partition signoff-lookup_partition clean-lookup_partition
+  final-lookup_partition abstract-lookup_partition signoff-lookup_partition picture-routed-lookup_partition \
+  clean-lookup_partition
 
 # cell list
 cell-list:
@@ -100,6 +101,14 @@ signoff-lookup_partition:
 	test -f $(PARTITION_RESULTS)/6_final.gds || $(MAKE) final-lookup_partition
 	signoff run signoff/lookup_partition.toml -j 8 --out build/signoff/lookup_partition
 
+# layout picture of the routed partition
+picture-routed-lookup_partition:
+	test -f $(PARTITION_RESULTS)/6_final.odb || $(MAKE) final-lookup_partition
+	PICTURE_DB=$(PARTITION_RESULTS)/6_final.odb PICTURE_DEF=$(PARTITION_WORK)/picture_routed.def \
+	  openroad -exit flow/common/picture.tcl
+	PICTURE_DEF=$(PARTITION_WORK)/picture_routed.def PICTURE=$(PARTITION_WORK)/lookup_partition_routed.png \
+	  PICTURE_LAYERS="OUTLINE M4 M5 M6" PICTURE_LEFS="$(PLATFORM_LEFS)" klayout -b -r flow/common/picture.py
+
 clean-lookup_partition:
 	rm -rf $(PARTITION_WORK)/results $(PARTITION_WORK)/logs $(PARTITION_WORK)/reports $(PARTITION_WORK)/objects
 
@@ -133,3 +142,10 @@ ci: model-test bench xcheck check-floorplan-lookup_partition scan-shift-lookup_p
 
 # scan shift simulation
 include flow/common/scan.mk
+
+# no chain of the top mixes clk and ctrl_clk flops
+check-scan-clocks-firefinch_dfa:
+	SCAN_CHECK_LIBS="$$($(TOP_FLOW_MAKE) print-LIB_FILES 2>/dev/null | sed -n 's/^LIB_FILES: //p')" \
+	  SCAN_CHECK_DB=$(TOP_RESULTS)/3_place.odb SCAN_CHECK_SDC=$(CURDIR)/constraints/firefinch_dfa_func.sdc \
+	  SCAN_CHECK_PACKAGE=$(CURDIR)/rtl/firefinch_pkg.sv \
+	  openroad -exit -no_init scripts/check_scan_clocks.tcl

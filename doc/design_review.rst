@@ -164,8 +164,11 @@ says where that stands.
        ``ctrl_clk`` flop. With the tester's two clock edges 200 ps apart, one
        bit of the chain is lost, while timing with aligned clocks passes.
      - Flops on ``clk`` and ``ctrl_clk`` are stitched into separate chains.
-     - top scan stitching and its chain check (not built yet)
-     - open
+     - ``make check-scan-clocks-firefinch_dfa`` (``scripts/check_scan_clocks.tcl``)
+       traces each of the top's chains on the placed database; it passes on
+       the placed top (nine chains on ``clk``, one of 96 flops on
+       ``ctrl_clk``) and fails on ``tests/faults/scan_mixed_clocks.tcl``
+     - fixed
    * - S5
      - medium
      - The top's IR analysis loads each partition as a 1 mW macro, while its
