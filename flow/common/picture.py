@@ -18,8 +18,8 @@ view.load_layout(definition, options, True)
 view.max_hier()
 view.zoom_fit()
 
-# Show cell and macro outlines, keep-outs and signal pins only
-shown = ("OUTLINE", "PLACEMENT_BLK", "M5.PIN")
+# Show cell and macro outlines, keep-outs and signal pins, or the layers named
+shown = tuple(os.environ.get("PICTURE_LAYERS", "OUTLINE PLACEMENT_BLK M5.PIN").split())
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
