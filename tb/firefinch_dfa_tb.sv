@@ -990,6 +990,41 @@ module firefinch_dfa_tb;
   // under new hash masks.
   logic [31:0] dfa_entries [$];
 
+  function automatic void conflict_buckets();
+    int placed [2];
+    int way;
+    int row;
+    logic [10:0] state;
+    logic [18:0] key;
+    logic [8:0] h0;
+    logic [7:0] h1;
+    bit free;
+
+    placed[0] = 0;
+    placed[1] = 0;
+    for (int step = 0; step < table_states; step++) begin
+      state = 11'((step * 7) % table_states);
+      foreach (alphabet[i]) begin
+        key = {state, alphabet[i]};
+        way = (step + i) % 2;
+        if (placed[way] >= 3 || key_copies(key) != 0)
+          continue;
+        h0 = hash0(key);
+        h1 = hash1(key);
+        row = way == 0 ? int'(h0[7:0]) : int'(h1);
+        free = 1'b1;
+        for (int slot = 0; slot < SLOTS; slot++)
+          free = free && !ref_bucket[slot_index(way, h0[8], row, slot)][0];
+        if (!free)
+          continue;
+        for (int slot = 0; slot < SLOTS; slot++)
+          ref_bucket[slot_index(way, h0[8], row, slot)] =
+            make_entry(state, alphabet[i], 11'((int'(state) * 5 + 7 * slot + 1) % table_states), slot != 0);
+        placed[way] = placed[way] + 1;
+      end
+    end
+  endfunction
+
   function automatic void place_entries();
     int conflicts;
     logic [31:0] entry;
@@ -1021,6 +1056,10 @@ module firefinch_dfa_tb;
       if (!place_in_stash(entry))
         conflicts = conflicts + 1;
     end
+
+    // Keys without a DFA entry get a bucket of four copies in one way, each
+    // with another result. Only slot 0 answers, and it alone does not accept.
+    conflict_buckets();
 
     // invalid entries with live tags
     for (int i = 0; i < 16; i++) begin
@@ -1090,6 +1129,21 @@ module firefinch_dfa_tb;
   task automatic send_random(input int count, input int min_length, input int max_length, input int marker_percent);
     for (int i = 0; i < count; i++)
       void'(random_packet(min_length, max_length, marker_percent));
+    tx_limit = packet_count;
+  endtask
+
+  // Long packets of distinct flows, sent back to back, hold every context of
+  // every lane at once. Each ends on the marker, so every context sends a record.
+  task automatic send_crowd(input int count, input int length);
+    logic [7:0] payload [$];
+
+    for (int i = 0; i < count; i++) begin
+      payload.delete();
+      for (int j = 0; j < length; j++)
+        payload.push_back(alphabet[random_below(alphabet.size())]);
+      payload[length - 1] = MARKER;
+      void'(new_packet(12'(3000 + i), 4'(i), 1'b1, payload, 32'hFFFF_FFFF, -1));
+    end
     tx_limit = packet_count;
   endtask
 

@@ -144,6 +144,43 @@
     ref_start[group] = data[10:0];
   endtask
 
+  // Read a root entry and assert the core reset a given number of cycles after
+  // the address handshake. The cut read must answer SLVERR with data 0, or OKAY
+  // with the entry. STAGE[0] holds the entry inverted and is read just before,
+  // so that stale response data shows.
+  task automatic probe_read(input int reset_delay, input string phase);
+    logic [31:0] entry;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit cut;
+    int value;
+
+    value = random_below(256);
+    entry = ref_root[value];
+    write_register(stage_address(0), ~entry);
+    hw_stage[0] = ~entry;
+    check_register(stage_address(0), 32'hFFFF_FFFF, ~entry, "STAGE[0] before a cut read");
+    fork
+      axil_read(root_address(value), data, response, cut);
+      begin
+        do
+          @(axil_edge);
+        while (!sample_ar);
+        wait_cycles(reset_delay);
+        core_reset(16);
+      end
+    join
+    if (cut)
+      fail($sformatf("%s: read of ROOT[%0d] cut by a control reset", phase, value));
+    else if (response == SLVERR && data != 0)
+      fail($sformatf("%s: read of ROOT[%0d] answered SLVERR with data %h", phase, value, data));
+    else if (response == OKAY && (data & 32'h1FFE) != (entry & 32'h1FFE))
+      fail($sformatf("%s: read of ROOT[%0d] answered OKAY with %h, expected %h", phase, value, data, entry));
+    else if (response != OKAY && response != SLVERR)
+      fail($sformatf("%s: read of ROOT[%0d] answered %b", phase, value, response));
+    $display("%s: reset %0d cycles after the handshake, response %b", phase, reset_delay, response);
+  endtask
+
   // An access in the first ctrl_clk cycle after a reset ends. While the
   // core may still be in reset the write may be refused, but then it has no
   // effect; once the core has left reset it must be answered OKAY.
@@ -268,21 +305,31 @@
     end
     for (int slot = SLOTS - 1; slot >= 0; slot--)
       check_register(stage_address(slot), 32'hFFFF_FFFF, hw_stage[slot], $sformatf("STAGE[%0d]", slot));
-    for (int index = 0; index < STASH_ENTRIES; index++)
-      check_register(stash_address(index), 32'hFFFF_FFFF, ref_stash[index], $sformatf("STASH[%0d]", index));
-    for (int i = 0; i < 12; i++) begin
-      int value;
-      value = random_below(256);
-      check_register(root_address(value), 32'h1FFE, ref_root[value], $sformatf("ROOT[%0d]", value));
-    end
     for (int group = 0; group < GROUPS; group++)
       check_register(START_BASE + 16'(4 * group), 32'h7FF, 32'(ref_start[group]),
                      $sformatf("START_STATE[%0d]", group));
 
-    // bucket read-back through every partition
+    // Give every free stash entry a distinct word with the valid bit clear, so
+    // that a read of the wrong index shows and no lookup changes.
+    for (int index = 0; index < STASH_ENTRIES; index++)
+      if (!ref_stash[index][0]) begin
+        ref_stash[index] = (random32() & 32'hFFFF_FFF0) | 32'(index << 1);
+        write_register(stash_address(index), ref_stash[index]);
+      end
+
+    // stash, root and bucket read-back through every partition
     for (int part = 0; part < 4; part++) begin
       write_register(READ_SELECT, 32'(part));
       check_register(READ_SELECT, 32'h3, 32'(part), "READ_SELECT");
+      for (int index = STASH_ENTRIES - 1; index >= 0; index--)
+        check_register(stash_address(index), 32'hFFFF_FFFF, ref_stash[index],
+                       $sformatf("partition %0d STASH[%0d]", part, index));
+      for (int i = 0; i < 4; i++) begin
+        int value;
+        value = random_below(256);
+        check_register(root_address(value), 32'h1FFE, ref_root[value], $sformatf("partition %0d ROOT[%0d]", part,
+                                                                                  value));
+      end
       for (int i = 0; i < 3; i++)
         check_bucket(random_below(2), random_below(2), random_below(256));
     end
@@ -510,6 +557,12 @@
       enable();
       send_random(40, 1, 300, 20);
       wait_cycles(800 + random_below(800));
+    end
+
+    // core reset at each point of a table read
+    for (int delay = 0; delay < 5; delay++) begin
+      probe_read(delay, "core reset in a table read");
+      check_after_core_reset("core reset in a table read");
     end
 
     // accesses while the core is held in reset get SLVERR
@@ -751,6 +804,11 @@
     send_random(100, 1, 300, 20);
     wait_drained("order");
     check_counters("order");
+
+    // every context of every lane busy
+    send_crowd(100, 120);
+    wait_drained("crowd");
+    check_counters("crowd");
   endtask
 
   // workload and directed cases
