@@ -8,59 +8,91 @@ lookup partitions, each with two lanes of 12 contexts that walk a DFA held in
 a two-way cuckoo hash table. Every accepting transition leaves as a 64-bit
 record on a second AXI4-Stream. Software loads the table over AXI4-Lite.
 
-![placed lookup partition](runs/lookup_partition_placed.png)
+![placed top level](runs/firefinch_dfa_placed.png)
 
 ## Status
 
-The design is not signed off. The RTL is complete at full size (four
-`lookup_partition` instances, the `firefinch_dfa` top and all 39 SRAMs), and
-both levels are taken through placement. Routing, GDS and the full sign-off
-runs are not done yet.
+**Not signed off.** The RTL is complete at full size: four `lookup_partition`
+instances, the `firefinch_dfa` top and all 39 SRAMs. The testbench passes on
+it, and both levels are placed with setup met at the slow corner. The clock
+trees, routing, GDS and the full sign-off runs are in progress and are not
+reflected in the table yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1,111 ps at SS 0.63 V 100 C, 5% OCV | see runs/ | placement only |
-| control clock | 2,222 ps, synchronous | see runs/ | placement only |
-| scan shift clock | 10,000 ps | not timed yet | |
-| throughput | 1,600 bytes per 1,000 cycles per partition | not measured yet | bench `workload` |
-| cell list | no cell outside the approved list, SLVT at most 25% | see runs/ | `scripts/cell_report.py` |
-| outline | 2:1 die, partition utilization 52%, channels at most 12 um | see runs/ | placement only |
-| static IR drop | 1% partition, 2% top | not run | |
+| core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +166 ps worst slack after placement, ideal clocks | runs/lookup_partition_place.rst |
+| core clock, top | 1,111 ps, as above | +102 ps worst slack after placement, ideal clocks | runs/firefinch_dfa_place.rst |
+| control clock | 2,222 ps, synchronous to the core clock | timed with the top's placement | runs/firefinch_dfa_place.rst |
+| scan shift clock | 10,000 ps | shift simulated through all 30 chains, not yet timed | doc/scan.rst |
+| hold at SS and FF | 8 ps uncertainty | not signed off | |
+| throughput | at least 1,600 bytes per 1,000 cycles per partition | 1,745 (slowest partition, bench `workload`) | doc/verification.rst |
+| cell list | no cell outside the approved list | none outside, partition and top placed | doc/cell_list.rst |
+| SLVT share | at most 25% of instances per level | 10.1% partition, 9.2% top, placed | runs/ |
+| outline | 2:1 die, partition utilization 52%, channels at most 12 um | 541.08 x 270.54 um die, 51.86% partition, 10.75 um channels | runs/firefinch_dfa_place.rst |
+| pins | streams south in bit order, control, clocks and scan west | as specified, checked by the floorplan stop checks | runs/firefinch_dfa_place.rst |
+| layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | as specified in the flow; not yet checked on a routed layout | |
+| static IR drop | 1% partition, 2% top | not run yet | |
+| state loop | a context issues again at most 4 cycles after its last issue | 4 cycles by construction | doc/specification.rst |
+
+The figures come from the runs of commits 3a549d4 (bench) and 1db51c4 (top
+placement) and of the partition RTL at a96ecc2 (partition placement).
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the reference model and its tests, the
-throughput cycle model (1.686 bytes per cycle for the slowest partition), the
-RTL at full size, the cell list derivation and the compliance report, the
-constraints of both levels and both modes.
+Closed:
 
-Open: the testbench does not pass on the RTL yet (tb/pending lists each run
-with its first wrong record); scan shift simulation; clock trees, routing,
-GDS and every sign-off check after placement; the four-state check of the
-control outputs (`scripts/xcheck.py`) has not been run on a passing RTL.
+- the specification, interface and design review in doc/;
+- the reference model with its tests, and the throughput cycle model
+  (1.686 bytes per cycle for the slowest partition, runs/cycle_model.rst);
+- the RTL at full size, with the testbench's ten runs passing;
+- the cell list derivation and the per-level compliance and Vt report;
+- the constraints of both levels in the functional and shift modes;
+- both levels synthesised and placed on their designed floorplans, with
+  scan chains stitched by location (5 per partition, 9 on `clk` and 1 on
+  `ctrl_clk` at the top);
+- the project's own checks written so far, each seen to fail once on a bad
+  input: the four-state check of the top's control outputs after reset
+  (`scripts/xcheck.py`), the scan shift simulation (`scripts/scan_shift.py`),
+  the partition floorplan check (`scripts/check_floorplan.py`), the top's
+  scan clock check (`scripts/check_scan_clocks.tcl`), the cell list and cell
+  report scripts.
+
+Open:
+
+- the mutation score is 23 of 30 mutants over all modules against a bar of
+  26, listed in tb/pending while survivors are answered; coverage is not yet
+  measured in CI;
+- clock trees, routing, GDS and every sign-off check after placement at both
+  levels; the partition's detailed route first stopped on the pins of its
+  mirrored macros (runs/lookup_partition_route.rst);
+- flat timing of the top with the partitions' netlists and parasitics, the
+  IR drop analysis, and the hand-off views;
+- the RTL is not frozen yet.
 
 ## Using the repository
 
 The project needs the tools of an OpenROAD-flow-scripts installation for
-ASAP7 (`openroad`, `yosys` with `read_slang`, `klayout`), Verilator, Icarus
-Verilog, Python 3 with pytest, and the installed sign-off command `signoff`,
-which judges every level. `build/` holds every result and can be deleted.
+ASAP7 (`openroad`, `sta`, `yosys` with `read_slang`, `klayout`), Verilator,
+Icarus Verilog, Python 3 with pytest, and the installed sign-off command
+`signoff`, which judges every level. `build/` holds every result and can be
+deleted.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench, four-state check, partition flow through global placement, early sign-off of both levels, floorplan check |
+| `make ci` | the test command: model tests, testbench and mutants, four-state check, partition synthesis and placement with the floorplan check and scan shift simulation, early sign-off of both levels |
 | `make place-lookup_partition` | partition synthesis, floorplan and placement |
 | `make place-firefinch_dfa` | top synthesis, floorplan and placement with the partition's abstract |
-| `make signoff` | every level from a clean checkout, then `signoff` and the project's own checks |
+| `make scan-shift-lookup_partition` | scan shift simulation through every partition chain |
+| `make check-scan-clocks-firefinch_dfa` | no top chain mixes `clk` and `ctrl_clk` flops |
 
 ## Documents
 
 - doc/specification.rst: the design, its floorplan, clocking and budgets
 - doc/interface.rst: ports, registers, formats and ordering rules
+- doc/integration.rst: what you need to place the block in a chip
 - doc/design_review.rst: the faults found in the plan and what covers them
 - doc/verification.rst: the testbench and what it checks
 - doc/test_cases.rst: the model's test cases and their format
 - doc/cell_list.rst: the approved cell list and its derivation
+- doc/scan.rst: the scan chains and the shift simulation
 - runs/: the run table and a record of each run that decided something
-
-Figures in this file come from commit (to be filled at the first full run).
