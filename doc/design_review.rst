@@ -28,7 +28,7 @@ says where that stands.
      - ``model/cycle_model.py`` (1.686 with per-line allocation, 1.651 with
        two-line segments, runs/cycle_model.rst); bench run ``workload``,
        figure ``partition_bytes_per_kcycle`` at least 1600
-     - model passed; bench open
+     - closed: the model gives 1.686 and the bench 1,745 per 1,000 cycles
    * - R2
      - medium
      - P needs the current byte for the root address and R needs it for the
@@ -37,7 +37,7 @@ says where that stands.
      - H writes the next byte into the context and P carries it to R.
      - bench run ``directed`` (two contexts in one state, different bytes,
        one bucket), checked against the model
-     - open
+     - closed: bench passes
    * - R3
      - medium
      - Banks and root tables are single-port. A root write meets a lookup's
@@ -46,14 +46,14 @@ says where that stands.
        access takes the pick cycle of its bank's class.
      - bench run ``updates`` (writes and read-backs under traffic, every
        transition against the bench's reference)
-     - open
+     - closed: bench passes
    * - R4
      - medium
      - A cuckoo move writes the new bucket and then clears the old one. With
        duplicates forbidden, either order loses the key for some lookups.
      - Identical duplicates are allowed and the hit order resolves them.
      - bench run ``updates`` (moves under traffic)
-     - open
+     - closed: bench passes
    * - R5
      - medium
      - A ``ctrl_clk`` flop sees every other ``clk`` cycle, so counters read
@@ -62,7 +62,7 @@ says where that stands.
        data, so each is taken exactly once.
      - bench run ``updates`` (counters over a window from an odd cycle, one
        write one effect, back-to-back read-backs)
-     - open
+     - closed: bench passes
    * - R6
      - medium
      - Registered valid and ready at the partition boundary see a stop two
@@ -71,7 +71,7 @@ says where that stands.
        early enough for the lookups in R, M and H.
      - bench run ``stalls`` (random stalls and a 1,000-cycle stop, every
        record exactly once)
-     - open
+     - closed: bench passes
    * - R7
      - medium
      - A core reset alone cleared the masks and stash while the banks kept
@@ -81,7 +81,7 @@ says where that stands.
        ``CTRL.enable``, and a core reset ends an outstanding table access
        with SLVERR.
      - bench runs ``core_reset`` and ``both_reset``
-     - open
+     - closed: bench passes
    * - R8
      - medium
      - A port's ready came from a synchronous-reset flop, so at the edge
@@ -91,7 +91,7 @@ says where that stands.
        reset.
      - bench runs ``core_reset``, ``ctrl_reset`` and ``both_reset`` (resets
        at random offsets, no handshake in reset)
-     - open
+     - closed: bench passes
    * - R9
      - medium
      - A 30 um south strip gives about 546 horizontal tracks at half use on
@@ -101,7 +101,7 @@ says where that stands.
        FIFO moved into the spine.
      - global route of the top with the partition abstracts, congestion
        report committed under runs/
-     - not run
+     - closed: no overflow, 44.4% of the strip's M4 and M6 tracks at the busiest cut (runs/firefinch_dfa_place.rst)
    * - R10
      - medium
      - With every bank R0 or MY, the upper pair's address pins lay about
@@ -110,14 +110,14 @@ says where that stands.
        above it, lane logic where the address pins meet.
      - placed timing at SS to every bank ``addr_in``, in the partition's
        placement record
-     - open
+     - closed at placement: 166 to 194 ps at the address pins (runs/lookup_partition_place.rst)
    * - R11
      - medium
      - Partition signal pins on M6 along the south edge, where M6 is
        horizontal and carries the power straps.
      - Signal pins on M5 along the south edge; supply pins stay on M6.
      - ``scripts/check_floorplan.py`` on the placed partition
-     - open
+     - closed: the check passes on the placed partition
    * - R12
      - medium
      - Four chains of 1,200 flops hold 4,800 flops, but 24 contexts a lane
@@ -125,7 +125,7 @@ says where that stands.
      - Chain count per level is ceil(flops / 1,200) from the synthesised
        netlist.
      - ``scripts/check_floorplan.py`` chain check; scan shift simulation
-     - open
+     - closed: 5,402 flops in 5 chains, check and shift simulation pass
    * - S1
      - high
      - ``rst_n`` falls just before a ``clk`` edge while a start state or a
@@ -138,7 +138,7 @@ says where that stands.
        reset lengths include them.
      - ``rtl/reset_sync.sv``; bench runs ``core_reset`` and ``both_reset``
        (start states and tables survive resets asserted at random offsets)
-     - fixed in the RTL; bench open
+     - fixed in the RTL; bench passes
    * - S2
      - medium
      - A1 of flow A is scanned and A2 waits in the deferred queue. A1 ends
@@ -147,7 +147,7 @@ says where that stands.
      - A descriptor also waits while the deferred queue holds a packet of its
        flow, and deferred packets of one flow leave oldest first.
      - bench run ``order``; model case ``ordering``
-     - open
+     - closed: bench passes
    * - S3
      - medium
      - Software clears the enable bit in mid-traffic and writes new masks.
@@ -157,7 +157,7 @@ says where that stands.
        ``STATUS.idle`` reports that no context is busy, and a mask write
        outside that state gets SLVERR.
      - bench run ``hash``
-     - open
+     - closed: bench passes
    * - S4
      - medium
      - A chain stitched by location passes from a ``clk`` flop to a
