@@ -32,6 +32,13 @@ packets sent, and ``STATUS`` must read idle.
 The case runs load ``tests/cases/NAME/`` and also compare the bench's own
 reference, record for record, with the model's ``expect.hex``.
 
+The random runs build their table from a random DFA of 48 states over 12
+bytes. Keys that the DFA leaves out fill three empty way-0 buckets and three
+empty way-1 buckets, four copies of one key to a bucket, each copy with
+another next state. Only slot 0 does not accept, so a lookup that answers from
+any other slot, or mixes two slots, gives a record that the reference does not
+have.
+
 These checks run in every cycle of every run:
 
 .. list-table::
@@ -105,11 +112,13 @@ Runs
    * - ``+test=core_reset +seed=2``
      - ``rst_n`` for 16 cycles in mid-traffic at a random point of a bucket
        write and of a register write; a write in the first ``ctrl_clk`` cycle
-       after the release; an 80-cycle reset with accesses inside it; traffic
-       again after setting only ``CTRL.enable``
+       after the release; a ``ROOT`` read with the reset asserted 0 to 4
+       ``clk`` cycles after its address handshake; an 80-cycle reset with
+       accesses inside it; traffic again after setting only ``CTRL.enable``
      - records of uncut packets; a cut write took effect whole or not at all;
-       SLVERR and read data 0 during the reset; ``STATUS.sweep``, ``CTRL`` and
-       counters cleared; the table survives
+       a cut read answers SLVERR with data 0 or OKAY with the entry, never the
+       data of the read before it; SLVERR and read data 0 during the reset;
+       ``STATUS.sweep``, ``CTRL`` and counters cleared; the table survives
      - R7, R8
    * - ``+test=ctrl_reset +seed=3``
      - ``ctrl_rst_n`` for 8 ``ctrl_clk`` cycles at random points of bucket and
@@ -124,12 +133,15 @@ Runs
      - as the two runs above
      - R7, R8
    * - ``+test=updates +seed=5``
-     - register map checks, then cuckoo moves, stash moves, root rewrites and
-       bucket read-backs while packets are scanned; malformed and oversize
-       packets; a burst whose first beat lands on an odd ``clk`` cycle
-     - every byte's transition against the reference; read-backs; DECERR,
-       SLVERR and no effect for holes, partial strobes and read-only counters;
-       counters exact over the window
+     - register map checks, with every free stash entry given a distinct word
+       whose valid bit is clear, and ``READ_SELECT`` set to each partition in
+       turn; then cuckoo moves, stash moves, root rewrites and bucket
+       read-backs while packets are scanned; malformed and oversize packets; a
+       burst whose first beat lands on an odd ``clk`` cycle
+     - every byte's transition against the reference; all eight stash
+       entries, four root entries and three buckets read back from each
+       partition; DECERR, SLVERR and no effect for holes, partial strobes and
+       read-only counters; counters exact over the window
      - R3, R4, R5
    * - ``+test=hash +seed=6``
      - a mask write while enabled and while busy, then ``CTRL.enable``
@@ -141,9 +153,13 @@ Runs
      - hash change rule
    * - ``+test=order +seed=7``
      - sixteen flows with a long first packet A1, a second A2 that must wait,
-       and a third A3 sent either early or just after A1's last record
-     - scan order A1, A2, A3 through the saved states' effect on the records
-     - deferred queue order
+       and a third A3 sent either early or just after A1's last record; then
+       100 packets of 120 bytes on distinct flows, back to back, each ending
+       on the marker byte
+     - scan order A1, A2, A3 through the saved states' effect on the records;
+       a record with the right sequence number from every packet of the
+       crowd
+     - deferred queue order, every context of every lane busy at once
 
 Only uncut packets are held to all their records. A packet that a core reset
 cuts, or whose beats were still arriving, need only give a prefix of its
@@ -183,6 +199,143 @@ a drain that leaves packets open after 60,000 cycles lists them.
 
 Runs that fail on the current RTL are listed in ``tb/pending`` with the
 observed failure.
+
+Mutation and coverage
+---------------------
+
+You run both checks through sign-off::
+
+    signoff run signoff/firefinch_dfa.toml --only mutants -j 6
+    signoff run signoff/firefinch_dfa.toml --only coverage -j 6
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - bar
+   * - mutants drawn over all modules
+     - 26 of 30 caught (86.7%)
+     - 85%
+   * - mutants in control logic
+     - 19 of 20 caught (95%)
+     - 70%
+   * - lines
+     - 954 of 954 (100%)
+     - 90%
+   * - branches
+     - 376 of 377 (99.7%)
+     - 90%
+
+The branch that is missed is the ``test_mode`` arm of the reset
+synchroniser's bypass, because the bench holds ``test_mode`` at 0.
+
+Four mutants that survived the earlier bench are caught by the checks added
+for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+   * - ``first_one.sv``: way 1's lowest-slot select stuck open in partition 1,
+       lane 0
+     - the way conflict buckets (``ctrl_reset``)
+   * - ``control_regs.sv``: the core-reset test of the response code stuck
+       false
+     - the core reset in a table read (``core_reset``)
+   * - ``stash.sv``: bit 2 of the read index inverted in partition 3
+     - the stash read-back through every partition (``updates``)
+   * - ``context_file.sv``: the reset test of context 8's sequence register
+       inverted in partition 3, lane 1
+     - the crowd (``order``)
+
+The remaining survivors change nothing that the specification lets you
+observe at the top's ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``dispatcher.sv:337``, bit 0 of ``~wake_match`` inverted
+     - The change keeps the wake flag of deferred entry 0 set in the cycle
+       that entry 0 itself is issued. Its flow was woken by its own done
+       record, and any newer packet of that flow is deferred behind it, so the
+       flow is never busy when the entry's flow record returns. The entry is
+       then removed, and the removal overwrites the flag.
+   * - ``context_file.sv:205``, ``refill_clear[1]`` stuck at 0 (partition 2,
+       lane 1, context 4)
+     - Half 1 stays marked filled while its refill is outstanding, which shows
+       only if the context comes back to half 1 before the refill lands. The
+       context needs 16 lookups, at least 64 cycles, to cross half 0. A debug
+       copy of the bench that read the contexts' signals (not kept in the
+       repository) saw refills of at most 29 cycles in the workload, stalls,
+       updates and order runs, and in the workload, stalls and order runs no
+       context ever reached a half whose refill was outstanding. The packet buffer serves a refill in every cycle that
+       the ingress does not write the same macro, so no traffic at the ports
+       holds a refill back that long.
+   * - ``match_merge.sv:127``, ``fifo_count[6]`` stuck at 0 in
+       ``fifo_count != 128``
+     - The compare changes only for counts of 192 and above, and the count
+       never exceeds 128. The mutant is equivalent.
+   * - ``reset_sync.sv:17``, ``stage1_n`` stuck at 1 in the control reset
+       synchroniser
+     - The control domain leaves reset on the third ``ctrl_clk`` edge after
+       the release instead of the fourth, so its registered readies can rise
+       one cycle earlier. A block that leaves reset on the fourth edge and
+       drives a combinational ready shows exactly the same ports, and the
+       specification allows both, so the bench does not fix the cycle at which
+       the readies may rise.
+   * - ``lookup_partition.sv:599``, ``|request_taken`` stuck at 1 (partition
+       1, ``fill_req_word``)
+     - The partition's ``fill_req_`` fields load in every cycle, not only with
+       a request, so they change while ``fill_req_valid`` is low. The top
+       registers them beside ``fill_req_valid`` and queues them only with it,
+       and the specification gives the fields a meaning only with the valid.
+
+Run times
+---------
+
+The ten runs take 26.5 s of simulation together, measured as Verilator's CPU
+time in the sign-off bench run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - seconds
+   * - ``+test=workload``
+     - 98,946
+     - 5.4
+   * - ``+test=directed``
+     - 25,728
+     - 1.3
+   * - ``+test=ordering``
+     - 20,144
+     - 1.0
+   * - ``+test=stalls +seed=1``
+     - 44,624
+     - 2.4
+   * - ``+test=core_reset +seed=2``
+     - 52,498
+     - 2.7
+   * - ``+test=ctrl_reset +seed=3``
+     - 39,146
+     - 2.1
+   * - ``+test=both_reset +seed=4``
+     - 43,732
+     - 2.4
+   * - ``+test=updates +seed=5``
+     - 55,102
+     - 3.1
+   * - ``+test=hash +seed=6``
+     - 74,700
+     - 4.0
+   * - ``+test=order +seed=7``
+     - 42,304
+     - 2.2
 
 What is not checked
 -------------------
