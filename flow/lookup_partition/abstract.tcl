@@ -11,7 +11,10 @@ if { ![dict exists $tags $corner] } {
 # Read one corner's Liberty, so the model carries that corner alone
 set libraries {}
 foreach vt {L R SL} {
-  lappend libraries {*}[glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_[dict get $tags $corner]_nldm_2*.lib*]
+  foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SEQ_220123.lib SIMPLE_211120.lib.gz} {
+    lassign [split $group _] name date
+    lappend libraries $platform/lib/NLDM/asap7sc7p5t_${name}_${vt}VT_[dict get $tags $corner]_nldm_$date
+  }
 }
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
   lappend libraries $platform/lib/NLDM/$macro.lib
@@ -19,9 +22,18 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
 foreach library [lsort $libraries] {
   read_liberty $library
 }
-read_db $results/6_final.odb
-read_spef $results/6_final.spef
-puts "abstract: $corner corner, [llength $libraries] Liberty files, 6_final.odb and 6_final.spef"
+# Read the routed layout with its extracted parasitics, or an earlier stage with estimates
+set stage $::env(ABSTRACT_STAGE)
+read_db $results/$stage.odb
+if { $stage eq "6_final" } {
+  read_spef $results/6_final.spef
+  puts "abstract: $corner corner, [llength $libraries] Liberty files, 6_final.odb and 6_final.spef"
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "abstract: $corner corner, [llength $libraries] Liberty files, $stage.odb with placement estimates"
+}
 
 # Drop the input driver and the derates from the functional constraints
 # The model would count the clock port's driver into every arc, and the top
