@@ -88,3 +88,59 @@ Two fixes in the flow's own hooks failed:
   (``[ERROR DRT-0073] No access point for g_lane\[0\].u_root.u_macro/rd_out[0]``).
 
 Both were removed again.
+
+Trial without mirrored macros
+-----------------------------
+
+To test the cause, a copy of the flow in a scratch folder placed the three
+MY macros R180 at the same places, with every other setting unchanged. The
+committed floorplan was not changed, since its check holds way 0 bank 1 to
+MY. The trial went through placement (+165.3 ps at SS with ideal clocks),
+the clock tree (+130.7 ps setup at SS, +18.7 and +8.7 ps hold at SS and FF,
+3,481 hold buffers) and global route (no overflow at 24.8%, 395,748 um,
++103.4 ps after repair, 217 hold buffers). Detailed routing then reached
+every pin of the R180 macros, but stopped converging:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - violations
+     - 15,514
+     - 4,008
+     - 3,361
+     - 1,742
+     - 1,701
+     - 1,677
+     - 1,672
+     - 1,608
+     - 1,606
+
+It was stopped during iteration 9, 50 minutes in. Of the 1,677 markers
+after iteration 5, 1,626 lay between x = 40 and 45 um and y = 110 and 142
+um, at the west pins of the lane 0 window (fakeregfile_64x64, R0), mostly
+end-of-line keep-out on M4 and M5 (981), spacing (162) and shorts (155).
+That macro has 210 pins at a pitch of 96 nm on its 28 um edge, and placed R0
+at y = 113.72 um none of them lies on an M4 track (DRT-0419 for every one).
+The lane 0 root, also R0 and off the tracks, has its pins at 288 nm and
+routed.
+
+What the floorplan needs
+------------------------
+
+Every macro whose pins face east must be turned R180 rather than MY, and
+the lane 0 window must stand where its M4 pins fall on the tracks (M4
+tracks lie at 12 nm plus a multiple of 48 nm), for example MX in its
+place, as way 1 bank 0 is. Both are changes to ``scripts/floorplan.py`` and
+to the planned orientations in ``scripts/check_floorplan.py``, and were not
+made here. Until then the partition has no routed database, so there is no
+GDS, no final timing and no views from the routed layout.
