@@ -125,7 +125,7 @@ model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
 bench:
-	signoff run signoff/firefinch_dfa.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-bench
+	signoff run signoff/firefinch_dfa.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-bench
 
 xcheck:
 	$(PYTHON) scripts/xcheck.py
