@@ -44,7 +44,9 @@ Closed:
 - the specification, interface and design review in doc/;
 - the reference model with its tests, and the throughput cycle model
   (1.686 bytes per cycle for the slowest partition, runs/cycle_model.rst);
-- the RTL at full size, with the testbench's ten runs passing;
+- the RTL at full size, with the testbench's ten runs passing, 26 of 30
+  mutants over all modules and 19 of 20 in control logic caught, and 100% of
+  lines and 99.7% of branches covered (doc/verification.rst);
 - the cell list derivation and the per-level compliance and Vt report;
 - the constraints of both levels in the functional and shift modes;
 - both levels synthesised and placed on their designed floorplans, with
@@ -59,15 +61,14 @@ Closed:
 
 Open:
 
-- the mutation score is 23 of 30 mutants over all modules against a bar of
-  26, listed in tb/pending while survivors are answered; coverage is not yet
-  measured in CI;
 - clock trees, routing, GDS and every sign-off check after placement at both
   levels; the partition's detailed route first stopped on the pins of its
   mirrored macros (runs/lookup_partition_route.rst);
 - flat timing of the top with the partitions' netlists and parasitics, the
   IR drop analysis, and the hand-off views;
-- the RTL is not frozen yet.
+
+The RTL is frozen at commit 3a549d4. From there on an RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Using the repository
 
