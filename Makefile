@@ -152,3 +152,35 @@ check-scan-clocks-firefinch_dfa:
 	  SCAN_CHECK_DB=$(TOP_RESULTS)/3_place.odb SCAN_CHECK_SDC=$(CURDIR)/constraints/firefinch_dfa_func.sdc \
 	  SCAN_CHECK_PACKAGE=$(CURDIR)/rtl/firefinch_pkg.sv \
 	  openroad -exit -no_init scripts/check_scan_clocks.tcl
+
+# cell list compliance and Vt mix of each level's final layout
+cell-report-lookup_partition:
+	$(PYTHON) scripts/cell_report.py lookup_partition $(PARTITION_RESULTS)/6_final.odb $(CELL_LIST)/approved_cells.txt
+
+cell-report-firefinch_dfa:
+	$(PYTHON) scripts/cell_report.py firefinch_dfa $(TOP_RESULTS)/6_final.odb $(TOP_CELL_LIST)/approved_cells.txt
+
+# Every level from a clean checkout to GDS, then the sign-off command and the
+# project's own checks. The builds run in order; the checks all run, and the
+# target fails at the end if any of them failed.
+SIGNOFF_CHECKS = signoff-lookup_partition signoff-firefinch_dfa xcheck \
+  check-floorplan-placed-lookup_partition scan-shift-lookup_partition scan-shift-faults-lookup_partition \
+  scan-shift-firefinch_dfa check-scan-clocks-firefinch_dfa cell-report-lookup_partition \
+  cell-report-firefinch_dfa flat-timing-firefinch_dfa
+
+check-floorplan-placed-lookup_partition:
+	openroad -python -exit scripts/check_floorplan.py --db $(PARTITION_RESULTS)/3_place.odb \
+	  --config flow/lookup_partition/config.mk
+
+signoff:
+	$(MAKE) place-lookup_partition
+	$(MAKE) final-lookup_partition
+	$(MAKE) abstract-lookup_partition
+	$(MAKE) abstract-firefinch_dfa
+	$(MAKE) place-firefinch_dfa
+	$(MAKE) final-firefinch_dfa
+	$(MAKE) -k $(SIGNOFF_CHECKS)
+	@echo "signoff: every level built and every check passed"
+
+signoff-firefinch_dfa:
+	signoff run signoff/firefinch_dfa.toml -j 8 --out build/signoff/firefinch_dfa
