@@ -2,10 +2,15 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(ABSTRACT_DIR)
+set corner $::env(ABSTRACT_CORNER)
+set tags [dict create slow SS fast FF]
+if { ![dict exists $tags $corner] } {
+  error "abstract: no corner $corner; slow or fast"
+}
 
-# Slow views only, so that the model carries the slow corner alone
+# One corner's views only, so that the model carries that corner alone
 foreach vt {L R SL} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_SS_nldm_2*.lib*]] {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_[dict get $tags $corner]_nldm_2*.lib*]] {
     read_liberty $lib
   }
 }
@@ -13,7 +18,7 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_db $::env(ABSTRACT_DB)
-puts "abstract: read $::env(ABSTRACT_DB)"
+puts "abstract: read $::env(ABSTRACT_DB) for the $corner corner"
 
 # Read the functional constraints without the input driver and the derates. The model
 # would count the driver into every arc, and the top derates the model itself.
@@ -43,6 +48,9 @@ if { [regexp {/[4-6]_[^/]*\.odb$} $::env(ABSTRACT_DB)] } {
   set_propagated_clock [all_clocks]
 }
 
-write_timing_model $out/lookup_partition_slow.lib
-write_abstract_lef -bloat_occupied_layers $out/lookup_partition.lef
-puts "abstract: wrote $out/lookup_partition_slow.lib and $out/lookup_partition.lef"
+write_timing_model $out/lookup_partition_$corner.lib
+puts "abstract: wrote $out/lookup_partition_$corner.lib"
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $out/lookup_partition.lef
+  puts "abstract: wrote $out/lookup_partition.lef"
+}

@@ -45,6 +45,19 @@ export ADDITIONAL_LEFS += $(PARTITION_ABSTRACT)/lookup_partition.lef
 export ADDITIONAL_LIBS += $(PARTITION_ABSTRACT)/lookup_partition_slow.lib
 endif
 
+# corners
+# Every stage after synthesis repairs and reports at SS and FF. The SRAMs have a typical
+# view only, which serves both and which the SDC derates twice; the partition has one
+# model a corner.
+TOP_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+ifneq ($(TOP_WITHOUT_ABSTRACT),1)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(PARTITION_ABSTRACT)/lookup_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(PARTITION_ABSTRACT)/lookup_partition_fast.lib
+endif
+
 # floorplan
 -include $(WORK_HOME)/floorplan.mk
 export FLOORPLAN_TCL = $(WORK_HOME)/floorplan.tcl
@@ -67,6 +80,37 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 # to about 80 um from the nearest row. Let the legaliser move them that far.
 export DETAIL_PLACEMENT_ARGS = -max_displacement 100
 
+# clock tree
+# LVT clock buffers, since the approved list gives clock cells no SLVT
+# The tree builder puts the 602 clock gates on a tree of their own, and by default
+# clusters them four at a time over up to 461 um. They are clustered as the registers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -macro_clustering_size 30 -macro_clustering_max_diameter 50 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+# Timing is repaired in POST_CTS_TCL, once the port budgets are read from the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+# The SRAM inputs need 50 ps of hold at every corner. 10 ps more covers the difference
+# between the flow's estimates and the extracted layout.
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
 # routing: the partitions own M1 to M6 over their area, and the top crosses them on M7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
+
+# final
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/post_final_report.tcl
+# Sign-off analyses the drop from the bumps, and the flow's own analysis stops on the
+# M8 and M9 straps, which the platform gives no resistance.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+# The partition's routed layout goes into the GDS. Until it exists, a GDS for trials is
+# streamed with TOP_EMPTY_PARTITION=1, which leaves the partition's cell empty.
+ifeq ($(TOP_EMPTY_PARTITION),1)
+export GDS_ALLOW_EMPTY = fake.*|lookup_partition
+else
+export ADDITIONAL_GDS += $(TOP_ROOT)/build/flow/results/asap7/lookup_partition/base/6_final.gds
+endif

@@ -17,7 +17,8 @@ TOP_FLOW_MAKE = $(MAKE) -f $(TOP_ORFS_HOME)/Makefile \
   DONT_USE_CELLS="$$(grep -v '^\#' $(TOP_CELL_LIST)/dont_use_cells.txt | tr '\n' ' ') DFFHQx4_ASAP7_75t_*"
 
 .PHONY: cell-list-firefinch_dfa synth-firefinch_dfa abstract-firefinch_dfa floorplan-firefinch_dfa \
-  place-firefinch_dfa picture-firefinch_dfa congestion-firefinch_dfa clean-firefinch_dfa
+  place-firefinch_dfa picture-firefinch_dfa picture-routed-firefinch_dfa congestion-firefinch_dfa clean-firefinch_dfa \
+  cts-firefinch_dfa grt-firefinch_dfa route-firefinch_dfa final-firefinch_dfa flat-timing-firefinch_dfa
 
 cell-list-firefinch_dfa:
 	python3 $(TOP_HOME)/scripts/cell_list.py $(TOP_CELL_LIST) --vt LVT RVT SLVT
@@ -39,26 +40,31 @@ synth-firefinch_dfa: cell-list-firefinch_dfa $(TOP_WORK)/lookup_partition_blackb
 	  sta -no_init -no_splash -exit $(TOP_HOME)/flow/firefinch_dfa/synth_counts.tcl \
 	  > $(TOP_REPORTS)/synth_counts.rpt 2>&1; status=$$?; cat $(TOP_REPORTS)/synth_counts.rpt; exit $$status
 
-# Partition abstract: the partition flow's own, or else one written here from its latest
-# database, one corner in the session
+# Partition views: the partition flow's final ones, or else views written here from its
+# latest database, one corner a session
 TOP_ABSTRACT = $(TOP_WORK)/abstract
+TOP_VIEWS = lookup_partition.lef lookup_partition_slow.lib lookup_partition_fast.lib
 abstract-firefinch_dfa:
 	rm -rf $(TOP_ABSTRACT)
 	mkdir -p $(TOP_ABSTRACT)
 	if [ -f $(TOP_PARTITION_RESULTS)/lookup_partition.lef ] && [ -f $(TOP_PARTITION_RESULTS)/lookup_partition_slow.lib ]; then \
-	  cp $(TOP_PARTITION_RESULTS)/lookup_partition.lef $(TOP_PARTITION_RESULTS)/lookup_partition_slow.lib $(TOP_ABSTRACT)/; \
-	  echo "abstract: copied from $(TOP_PARTITION_RESULTS)"; \
+	  cp $(addprefix $(TOP_PARTITION_RESULTS)/,$(TOP_VIEWS) lookup_partition_typical.lib) $(TOP_ABSTRACT)/ || exit 1; \
+	  echo "copied from $(TOP_PARTITION_RESULTS)" > $(TOP_ABSTRACT)/SOURCE; \
 	else \
-	  database=; \
+	  database=$(TOP_ABSTRACT_DB); \
 	  for stage in 6_final 5_route 4_cts 3_place; do \
-	    if [ -f $(TOP_PARTITION_RESULTS)/$$stage.odb ]; then database=$(TOP_PARTITION_RESULTS)/$$stage.odb; break; fi; \
+	    if [ -z "$$database" ] && [ -f $(TOP_PARTITION_RESULTS)/$$stage.odb ]; then database=$(TOP_PARTITION_RESULTS)/$$stage.odb; fi; \
 	  done; \
 	  test -n "$$database" || { echo "abstract: no placed partition in $(TOP_PARTITION_RESULTS)"; exit 1; }; \
-	  ABSTRACT_DB=$$database ABSTRACT_DIR=$(TOP_ABSTRACT) FLOW_HOME=$(TOP_ORFS_HOME) \
-	    ABSTRACT_SDC=$(TOP_HOME)/constraints/lookup_partition_func.sdc \
-	    openroad -exit -no_init $(TOP_HOME)/flow/firefinch_dfa/abstract.tcl; \
+	  for corner in slow fast; do \
+	    ABSTRACT_DB=$$database ABSTRACT_DIR=$(TOP_ABSTRACT) ABSTRACT_CORNER=$$corner FLOW_HOME=$(TOP_ORFS_HOME) \
+	      ABSTRACT_SDC=$(TOP_HOME)/constraints/lookup_partition_func.sdc \
+	      openroad -exit -no_init $(TOP_HOME)/flow/firefinch_dfa/abstract.tcl || exit 1; \
+	  done; \
+	  echo "written by flow/firefinch_dfa/abstract.tcl from $$database" > $(TOP_ABSTRACT)/SOURCE; \
 	fi
-	test -f $(TOP_ABSTRACT)/lookup_partition.lef && test -f $(TOP_ABSTRACT)/lookup_partition_slow.lib
+	cat $(TOP_ABSTRACT)/SOURCE
+	for view in $(TOP_VIEWS); do test -f $(TOP_ABSTRACT)/$$view || { echo "abstract: no $$view"; exit 1; }; done
 
 # Floorplan from the synthesised top and the partition's abstract
 floorplan-firefinch_dfa:
@@ -78,9 +84,38 @@ place-firefinch_dfa:
 	$(TOP_FLOW_MAKE) do-place
 	grep -h "tns\|wns\|worst slack" $(TOP_REPORTS)/3_place_timing.rpt
 
+# Clock tree, with timing repaired at SS and FF against the built tree
+cts-firefinch_dfa:
+	test -f $(TOP_RESULTS)/3_place.odb || $(MAKE) -f $(TOP_HOME)/flow/firefinch_dfa/top.mk place-firefinch_dfa
+	$(TOP_FLOW_MAKE) do-cts
+	cat $(TOP_REPORTS)/4_cts_slack.rpt
+
+# Global route alone, where routing ideas are judged
+grt-firefinch_dfa:
+	test -f $(TOP_RESULTS)/4_cts.odb || $(MAKE) -f $(TOP_HOME)/flow/firefinch_dfa/top.mk cts-firefinch_dfa
+	$(TOP_FLOW_MAKE) do-5_1_grt
+	cat $(TOP_REPORTS)/5_grt_slack.rpt
+
+# Detailed route and fill cells
+route-firefinch_dfa:
+	test -f $(TOP_RESULTS)/5_1_grt.odb || $(MAKE) -f $(TOP_HOME)/flow/firefinch_dfa/top.mk grt-firefinch_dfa
+	$(TOP_FLOW_MAKE) do-route
+	grep -h "overflow\|violations" $(TOP_LOGS)/5_*.log | tail -4
+
+# Metal fill, final report and GDS with the partition's layout
+final-firefinch_dfa:
+	test -f $(TOP_RESULTS)/5_route.odb || $(MAKE) -f $(TOP_HOME)/flow/firefinch_dfa/top.mk route-firefinch_dfa
+	$(TOP_FLOW_MAKE) do-finish do-gds
+	cat $(TOP_REPORTS)/6_final_slack.rpt
+
 # Layout picture of the placed top, drawn without a display
 picture-firefinch_dfa:
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE=$(TOP_WORK)/firefinch_dfa_placed.png \
+	  openroad -exit -no_init $(TOP_HOME)/flow/firefinch_dfa/picture.tcl
+
+# Layout picture of the routed top
+picture-routed-firefinch_dfa:
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(TOP_RESULTS)/6_final.odb PICTURE=$(TOP_WORK)/firefinch_dfa_routed.png \
 	  openroad -exit -no_init $(TOP_HOME)/flow/firefinch_dfa/picture.tcl
 
 # Global route of the placed top and the load on the south strip
@@ -90,6 +125,27 @@ congestion-firefinch_dfa:
 	  FLOORPLAN_TCL=$(TOP_WORK)/floorplan.tcl \
 	  openroad -exit -no_init -threads 6 $(TOP_HOME)/flow/firefinch_dfa/congestion.tcl
 	cat $(TOP_WORK)/congestion/strip_congestion.rpt
+
+# Flat timing of the routed top with the routed partitions, each mode at SS and FF, one
+# session each. TOP_FLAT_MODES pairs a mode's name with its constraints.
+TOP_FLAT = $(TOP_WORK)/flat
+TOP_FLAT_MODES ?= func:$(TOP_HOME)/constraints/firefinch_dfa_func.sdc shift:$(TOP_HOME)/constraints/firefinch_dfa_shift.sdc
+flat-timing-firefinch_dfa:
+	mkdir -p $(TOP_FLAT)
+	rm -f $(TOP_FLAT)/*.log $(TOP_FLAT)/*.rpt
+	pids=; \
+	for entry in $(TOP_FLAT_MODES); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	  for corner in slow fast; do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$$sdc FLAT_TOP=$(TOP_RESULTS) \
+	      FLAT_PARTITION=$(TOP_PARTITION_RESULTS) FLAT_REPORT=$(TOP_FLAT)/$${mode}_$$corner.rpt FLOW_HOME=$(TOP_ORFS_HOME) \
+	      sta -no_init -no_splash -exit $(TOP_HOME)/scripts/flat_timing.tcl > $(TOP_FLAT)/$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^flat: \(pass\|FAIL\|error\|[a-z]* *\(slow\|fast\) \)" $(TOP_FLAT)/*.log; \
+	test $$status -eq 0 && echo "flat: every mode and corner passes" || { echo "flat: FAIL"; exit 1; }
 
 clean-firefinch_dfa:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_WORK)/congestion

@@ -1,0 +1,93 @@
+# Clock tree: SRAM clocks, timing repair and checks
+
+source $::env(TOP_FLOW)/clock.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report $::env(REPORTS_DIR)/4_cts_slack.rpt
+file delete $report
+
+# Clock each SRAM from an LVT buffer beside its clock pin
+# The buffer is fed two levels above the nearest leaf of the register tree, which puts
+# the SRAM near the registers' arrival instead of ahead of it.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set clock_net [[$block findBTerm clk] getNet]
+set leaves [top_register_leaves $clock_net]
+set count 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  lassign [$iterm getAvgXY] found x y
+
+  # Find the nearest leaf and the net two levels above it
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net driver_x driver_y
+    set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
+    if { $best eq "" || $distance < [lindex $best 1] } {
+      set best [list $net $distance]
+    }
+  }
+  set feed [top_parent_net [top_parent_net [lindex $best 0]]]
+
+  # Place the buffer just outside the halo, level with the pin
+  set box [$inst getBBox]
+  set side [expr { abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1 : 1 }]
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$count"]
+  set net [odb::dbNet_create $block "sram_clock_$count"]
+  $net setSigType CLOCK
+  $buffer setLocation [expr { $x + $side * 3 * $dbu }] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts "cts: $inst_name/$pin_name on [$buffer getName], fed from [$feed getName]"
+  incr count
+}
+global_connect
+detailed_placement
+
+# Move dummy loads and other SLVT clock cells to LVT
+foreach port {clk ctrl_clk} {
+  top_clock_cells_to_lvt [[$block findBTerm $port] getNet]
+}
+
+# Read the constraints again with the built tree
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# Feed the partitions where their insertion delay is allowed for
+top_balance_partitions $::partition_clock_pins
+
+# Delay ctrl_clk to the arrival of clk
+# Both clocks leave the same source with aligned edges, and their tree of 98 registers
+# is 430 ps shorter than that of clk's 10,000.
+top_balance_control_clock
+detailed_placement
+
+# Read the constraints once more, since the port budgets count from the balanced tree
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+top_corner_slack "cts before repair" $report
+report_clock_arrivals "cts" $report
+report_partition_balance "cts" $report
+
+# Repair setup and hold, then legalise
+# The default limit of 20% of the instances stopped hold repair at 10,800 buffers with
+# 2.7 ns of hold still to mend, nearly all of it on scan shift paths.
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+foreach port {clk ctrl_clk} {
+  top_check_clock_cells [[$block findBTerm $port] getNet]
+}
+
+# Report the slack at each corner, the balance and the tree
+top_corner_slack "cts" $report
+report_clock_arrivals "cts repaired" $report
+report_partition_balance "cts repaired" $report
+report_clock_skew >> $report
