@@ -265,11 +265,24 @@ the south edge under all four partitions. Top signals cross partitions only on
 M7, so every horizontal top bus runs in the strip on M4 and M6.
 
 Inside a partition the banks stand in two columns facing a central logic
-column. Way 0's pair is in the lower half (R0 and MY) and way 1's pair above
-it (MX and R180), so the four banks' address pins meet at the middle of the
-column where the lane logic sits. The root tables and windows stand beside
-the lane logic, and the port logic lies in a band along the south edge, where
-the signal pins sit on M5.
+column, way 0's pair in the lower half and way 1's pair above it. The east
+banks are placed MX and the west banks R180, so every bank turns its pins
+towards the logic. The root tables and windows stand back to back beside the
+lane logic, lane 0's placed MX and lane 1's R180. The port logic lies in a
+band along the south edge, where the signal pins sit on M5.
+
+No macro is mirrored about the y axis (MY). The detailed router found no path
+to the M4 pins of the MY macros in the partition (DRT-0255), while the same
+macros turned R180 in the same places routed. Because MX and R180 put the
+address pins at the south end of a macro, way 0's address pins are about
+84 um below the lane logic. Placement showed no setup cost from this.
+
+Each macro also stands where its M4 pins lie on the M4 routing tracks (12 nm
+plus a multiple of 48 nm). The lane 0 window placed R0 had its 210 pins at
+96 nm pitch off the tracks, and detailed routing stalled at about 1,600
+markers around them. The floorplan hook reads the track grid and the pin
+shapes after placing each macro and moves it down onto the tracks. With the
+present outline no macro needs to move.
 
 Partition size follows from its utilization, (standard cells + taps +
 macros) / core area = 52%. The macros take 6,788 um2 (4 x 1,404.5 + 2 x

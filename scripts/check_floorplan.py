@@ -13,7 +13,7 @@ CHAIN_LIMIT = 1200
 BANK = "fakeram_256x128"
 ROOT = "fakeram7_256x32"
 WINDOW = "fakeregfile_64x64"
-PLANNED = {(0, 0): ("R0", "east"), (0, 1): ("MY", "west"), (1, 0): ("MX", "east"), (1, 1): ("R180", "west")}
+PLANNED = {(0, 0): ("MX", "east"), (0, 1): ("R180", "west"), (1, 0): ("MX", "east"), (1, 1): ("R180", "west")}
 
 failures = []
 SESSION = []

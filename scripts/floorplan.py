@@ -194,12 +194,16 @@ def main():
     say(f"south band {band:.1f} um, logic column {column:.1f} um")
 
     # Place banks flush with the west, east and north core edges
+    # Macros whose pins face east are turned R180, never MY: the detailed router
+    # finds no path to the pins of a mirrored macro here (DRT-0255). MX and R180
+    # also put the pins on the M4 tracks at the present middle, and the Tcl snaps
+    # each macro onto them in case the outline moves.
     bottom = round(MARGIN_Y + band, 3)
     middle = round(MARGIN_Y + band + bank_height, 3)
     east = round(MARGIN_X + width - bank_width, 3)
     places = {
-        ("bank", 0, 0): (east, bottom, "R0"),
-        ("bank", 0, 1): (MARGIN_X, bottom, "MY"),
+        ("bank", 0, 0): (east, bottom, "MX"),
+        ("bank", 0, 1): (MARGIN_X, bottom, "R180"),
         ("bank", 1, 0): (east, middle, "MX"),
         ("bank", 1, 1): (MARGIN_X, middle, "R180"),
     }
@@ -208,10 +212,10 @@ def main():
     centre = MARGIN_X + snap_down(width / 2, SITE_WIDTH)
     root_width = um(block, root.getWidth())
     window_height = um(block, window.getHeight())
-    places[("root", 0)] = (round(centre - root_width, 3), round(middle, 3), "R0")
-    places[("root", 1)] = (round(centre, 3), round(middle, 3), "MY")
-    places[("window", 0)] = (round(centre - root_width, 3), round(middle - window_height, 3), "R0")
-    places[("window", 1)] = (round(centre, 3), round(middle - window_height, 3), "MY")
+    places[("root", 0)] = (round(centre - root_width, 3), round(middle, 3), "MX")
+    places[("root", 1)] = (round(centre, 3), round(middle, 3), "R180")
+    places[("window", 0)] = (round(centre - root_width, 3), round(middle - window_height, 3), "MX")
+    places[("window", 1)] = (round(centre, 3), round(middle - window_height, 3), "R180")
 
     # Order the pins by interface
     ports = []
@@ -280,6 +284,7 @@ def write_tcl(path, slots, places, ordered, clear, start, spacing, halo):
             out.write(f"  if {{$inst eq \"NULL\" || [[$inst getMaster] getName] ne \"{inst.getMaster().getName()}\"}} {{\n")
             out.write(f"    utl::error FLW 801 \"no {inst.getMaster().getName()} named {name}\"\n  }}\n")
             out.write(f"  place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orient} -exact\n")
+            out.write("  partition_snap_to_tracks $inst\n")
             out.write(f"  partition_halo $inst {halo}\n")
         out.write("}\n\n")
         out.write("proc floorplan_pins {} {\n")
