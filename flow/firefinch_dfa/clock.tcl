@@ -1,5 +1,10 @@
 # Top clock tree procedures
 
+# The stages after the tree read the SDC that the flow wrote, without the arrival helpers
+if { [info commands ::clock_arrival::at_vertex] eq "" } {
+  source /opt/signoff/sdc.tcl
+}
+
 # Nets of the ungated register tree that clock registers, each with its driver's place
 proc top_register_leaves { root } {
   set leaves {}

@@ -99,7 +99,7 @@ grt-firefinch_dfa:
 # Detailed route and fill cells
 route-firefinch_dfa:
 	test -f $(TOP_RESULTS)/5_1_grt.odb || $(MAKE) -f $(TOP_HOME)/flow/firefinch_dfa/top.mk grt-firefinch_dfa
-	$(TOP_FLOW_MAKE) do-route
+	$(TOP_FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	grep -h "overflow\|violations" $(TOP_LOGS)/5_*.log | tail -4
 
 # Metal fill, final report and GDS with the partition's layout
