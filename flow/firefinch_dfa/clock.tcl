@@ -189,7 +189,7 @@ proc top_worst_error { arrivals targets } {
 proc top_split_clock { name master feed iterms location } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
@@ -209,7 +209,7 @@ proc top_add_pad { buffer pads { master BUFx4_ASAP7_75t_L } { name "" } } {
     set name "[$buffer getName]_pad_[llength $pads]"
   }
   set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   $pad setLocation {*}[$buffer getLocation]
   $pad setPlacementStatus PLACED

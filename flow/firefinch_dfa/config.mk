@@ -102,6 +102,7 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
 # final
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final_report.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/post_final_report.tcl
 # Sign-off analyses the drop from the bumps, and the flow's own analysis stops on the
 # M8 and M9 straps, which the platform gives no resistance.

@@ -1,0 +1,135 @@
+# Flat timing of the top with its partitions
+
+proc say { message } {
+  puts "flat: $message"
+  flush stdout
+}
+
+proc need_file { path } {
+  if { ![file readable $path] } {
+    error "no file $path"
+  }
+  return $path
+}
+
+proc run_flat {} {
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  set corner $::env(FLAT_CORNER)
+  set mode $::env(FLAT_MODE)
+  set tags [dict create slow SS fast FF]
+  if { ![dict exists $tags $corner] } {
+    error "no corner $corner; slow or fast"
+  }
+
+  # Read the corner's cells and every SRAM's typical view
+  set libraries {}
+  foreach vt {L R SL} {
+    lappend libraries {*}[glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_[dict get $tags $corner]_nldm_2*.lib*]
+  }
+  foreach macro {fakeram7_256x256 fakeram_256x64 fakeram7_128x64 fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
+    lappend libraries [need_file $platform/lib/NLDM/$macro.lib]
+  }
+  foreach library [lsort $libraries] {
+    read_liberty $library
+  }
+  say "$mode $corner: [llength $libraries] Liberty files"
+
+  # Link both levels; the partition's netlist gives the module body
+  set top_netlist [need_file $::env(FLAT_TOP)/6_final.v]
+  set partition_netlist [need_file $::env(FLAT_PARTITION)/6_final.v]
+  read_verilog $partition_netlist
+  read_verilog $top_netlist
+  if { ![link_design firefinch_dfa] } {
+    error "firefinch_dfa does not link"
+  }
+  set partitions [get_cells u_partition_*]
+  if { [llength $partitions] != 4 } {
+    error "[llength $partitions] partition instances, not 4"
+  }
+  say "linked $top_netlist and $partition_netlist, [llength [get_cells -hierarchical *]] cells"
+
+  # Parasitics of the top, and of each partition under its instance
+  read_spef [need_file $::env(FLAT_TOP)/6_final.spef]
+  foreach partition $partitions {
+    read_spef -path [get_full_name $partition] [need_file $::env(FLAT_PARTITION)/6_final.spef]
+  }
+  say "read the top's SPEF and the partition's under [llength $partitions] instances"
+
+  # Constraints with the built tree
+  # The partition's SRAMs have a typical view only and take twice the cell derate, as in
+  # the partition's own constraints.
+  set ::clock_tree_built 1
+  read_sdc [need_file $::env(FLAT_SDC)]
+  set_propagated_clock [all_clocks]
+  set partition_srams [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_64x64}]
+  set_timing_derate -cell_delay -early 0.90 $partition_srams
+  set_timing_derate -cell_delay -late 1.10 $partition_srams
+
+  # Every net with a load must carry parasitics; the tree's dummy loads drive nothing
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if { ![regexp {Found (\d+) unannotated drivers} $annotation -> listed] } {
+    error "cannot read the parasitic annotation report: [lindex [split $annotation "\n"] 0]"
+  }
+  set unannotated {}
+  set partial {}
+  set section ""
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if { [regexp {^Found \d+ (partially )?unannotated drivers} $name -> partly] } {
+      set section [expr { $partly ne "" ? "partial" : "unannotated" }]
+      continue
+    }
+    if { $name eq "" } {
+      continue
+    }
+    if { $section eq "partial" } {
+      lappend partial $name
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" } {
+      error "cannot find the unannotated driver $name"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { [llength $net] > 0 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
+      lappend unannotated $name
+    }
+  }
+  if { [llength $partial] > 0 } {
+    error "[llength $partial] drivers with parasitics on only some of their loads, first [lrange $partial 0 4]"
+  }
+  if { [llength $unannotated] > 0 } {
+    error "[llength $unannotated] loaded drivers without parasitics, first [lrange $unannotated 0 4]"
+  }
+  say "every loaded net carries parasitics, [expr { $listed }] unloaded drivers aside"
+
+  # Report setup and hold
+  set report [open $::env(FLAT_REPORT) w]
+  set failed 0
+  foreach side {max min} check {setup hold} {
+    set worst [sta::worst_slack_cmd $side]
+    set total [sta::total_negative_slack_cmd $side]
+    set line [format "%-6s %-5s %-5s wns %9s tns %11s ps" $mode $corner $check \
+      [sta::format_time $worst 1] [sta::format_time $total 1]]
+    say $line
+    puts $report $line
+    if { $worst < 0.0 } {
+      set failed 1
+    }
+  }
+  close $report
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $::env(FLAT_REPORT)
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $::env(FLAT_REPORT)
+  return $failed
+}
+
+if { [catch { run_flat } failed] } {
+  say "error: $failed"
+  exit 1
+}
+if { $failed } {
+  say "FAIL: negative slack in $::env(FLAT_MODE) at $::env(FLAT_CORNER), paths in $::env(FLAT_REPORT)"
+  exit 1
+}
+say "pass: $::env(FLAT_MODE) at $::env(FLAT_CORNER)"
+exit 0
