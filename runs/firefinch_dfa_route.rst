@@ -1,0 +1,185 @@
+firefinch_dfa clock tree and routing
+====================================
+
+The top was placed again from synthesis with the committed RTL and constraints
+(``make place-firefinch_dfa``). Synthesis gave 44,368 own cells, 10,133 scan
+flops on ``clk`` in nine chains and 96 on ``ctrl_clk`` in one. Every stop
+check of the floorplan and of placement passed, and the placed worst setup
+slack at SS with ideal clocks was +102.2 ps (+100.4 ps before). The
+floorplan wrote 30 scan ports each way into ``pin_order.txt``.
+
+From the clock tree on, every stage repairs and reports at SS and FF
+(``CORNERS = slow fast``), with the SRAMs' typical view in both and the
+partition's model of each corner. The partition's views are the ones that its
+flow published from its clock tree database (``runs/lookup_partition_views.txt``),
+copied by ``make abstract-firefinch_dfa``. Their LEF is the same as that of
+the placed abstract, so the placement stands.
+
+Clock tree
+----------
+
+The clock tree is built by ``make cts-firefinch_dfa`` with LVT buffers, clock
+wires estimated on M5, and the clock pins of the seven SRAMs and the four
+partitions taken off ``clk`` before the tree is built. The first tries showed
+three faults of the stock tree at this top:
+
+- With the partitions on the net, the tree builder balanced its macro tree
+  against their insertion delay with 1,700 delay buffers in chains, and the
+  worst slack was -5.4 ns.
+- It puts the 602 clock gates on a tree of their own and clusters them four at
+  a time over up to 461 um. They are now clustered as the registers are (30 a
+  cluster, 50 um across).
+- The tree of ``ctrl_clk`` (98 registers) arrived 430 ps before that of
+  ``clk``, and paths between the two domains missed hold by 393 ps.
+
+``flow/firefinch_dfa/post_cts.tcl`` therefore finishes the tree itself:
+
+#. Each SRAM is clocked by its own buffer, fed two levels above the nearest
+   leaf of the register tree.
+#. Each partition is fed from the ``clk`` port over BUFx12 repeaters every
+   50 um along the strip, the earliest that the far partitions can be
+   reached. The register tree is then delayed at its root until it arrives no
+   earlier than the latest partition's registers (the pin's arrival plus the
+   middle of the model's clock tree path), and the nearer partitions are
+   padded with buffers until their registers see the clock when the top's
+   do. The pads are chosen to minimise the worst error over both corners.
+#. ``ctrl_clk`` is padded at its root to the mean arrival of ``clk``.
+#. The SDC is read again, so that the port budgets count from the balanced
+   tree, and setup and hold are repaired at both corners.
+
+The tree's reports after repair (``4_cts_slack.rpt``)::
+
+    cts u_partition_0: clk pin 495.6/283.0 + insertion 285.1/176.4 = 780.7/459.4 ps, 325 top registers on its ports 788.0/490.9 ps
+    cts u_partition_3: clk pin 484.7/296.8 + insertion 285.1/176.4 = 769.8/473.2 ps, 325 top registers on its ports 765.2/472.5 ps
+    cts repaired clk registers: mean 772.2/474.7 ps
+    cts repaired ctrl_clk registers: mean 787.2/456.5 ps
+
+Figures are SS/FF. Balancing the far partitions costs latency: the register
+tree was delayed by eight pads (193 ps at SS), because the partition at the
+east end is reached over eleven repeaters in 483 ps. The SRAMs' clock pins
+arrive 35 to 80 ps after the registers' mean at SS.
+
+Hold repair needs many buffers at this top. The stock limit of 20% of the
+instances stopped it at 10,848 buffers (RSZ-0060) with 2.7 ns of hold left,
+nearly all on scan shift paths, whose flops are stitched by place across
+branches of the tree. With a limit of 40% it inserted 14,872 and left a few
+port paths whose first flop is clocked late (``scan_in[8]`` to
+``u_packet_buffer.request_in[0][0]``, -34 ps at FF).
+
+Global route
+------------
+
+Global routing (``make grt-firefinch_dfa``) has no overflow on any layer.
+The partitions are crossed on M7 only, which carries 2.4% of its tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - usage
+   * - M2
+     - 18.2%
+   * - M3
+     - 19.5%
+   * - M4
+     - 21.4%
+   * - M5
+     - 10.5%
+   * - M6
+     - 16.8%
+   * - M7
+     - 2.4%
+
+Repair at global route inserted 1,887 more hold buffers. Slack after global
+route, against the clock tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS setup WNS
+     - SS hold WNS
+     - FF setup WNS
+     - FF hold WNS
+   * - placement (ideal clocks, SS only)
+     - +102.2 ps
+     -
+     -
+     -
+   * - clock tree, before repair
+     - -144.2 ps
+     - -167.4 ps
+     - +293.5 ps
+     - -119.3 ps
+   * - clock tree, repaired
+     - +8.9 ps
+     - +13.3 ps
+     - +293.5 ps
+     - -34.0 ps (TNS -316 ps)
+   * - global route, repaired
+     - +0.6 ps
+     - +22.4 ps
+     - +275.2 ps
+     - +7.3 ps
+
+At global route the top has 65,427 cells of its own (8,846 um2, taps aside),
+16,759 of them hold buffers, on a die of 541.08 x 270.54 um.
+
+Trial checks on the global-route database
+-----------------------------------------
+
+Before detailed routing, a copy of the signoff configuration pointed at the
+global-route database ran a few checks. Yosys could not read the netlist::
+
+    ERROR: Cannot add cell `\clk_delay' because a signal with the same name was already created
+
+The clock hooks had named each new net as its buffer. The hooks now name nets
+apart, and ``pre_final_report.tcl`` renames the 93 nets of this run before
+``6_final.odb`` is written (the SPEF's inner nodes ``NET:N`` also read as pins
+of a same-named instance). On a renamed copy, ``structure``, ``crossings``,
+``placement``, ``macros``, ``size`` and ``lock`` passed. ``grid`` failed on
+33,746 supply pins of cells added after ``global_connect``, which the final
+report connects before it writes ``6_final.odb``.
+
+Flat timing
+-----------
+
+``make flat-timing-firefinch_dfa`` runs ``scripts/flat_timing.tcl`` in sta,
+once for each mode at SS and FF. It links the top's ``6_final.v`` with the
+partition's, reads the top's SPEF and the partition's once for each instance
+with ``read_spef -path``, reads the mode's SDC with the tree built, and fails
+on negative setup or hold slack, on a loaded net without parasitics and on any
+file that it cannot read. Neither final netlist existed while this record was
+written, so it was tried on both levels' clock tree databases, written out
+with estimated parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - SS setup WNS
+     - SS hold WNS
+     - result
+   * - func constraints
+     - +8.9 ps
+     - +8.1 ps
+     - pass
+   * - func constraints with a 700 ps ``clk``
+     - -1100.1 ps
+     - +8.1 ps
+     - FAIL, exit 1
+
+Open
+----
+
+- Detailed routing was started at 09:02 and was still in its first pass
+  (10,350 markers at 60%) when this record was written. Fill, the final
+  report, the GDS, the picture and the sign-off run follow it.
+- The partition has no routed layout, netlist or SPEF yet. The top's GDS can
+  only be streamed with its cell empty (``TOP_EMPTY_PARTITION=1``), and the
+  flat timing and the ``levels`` check cannot run on final data.
+- Some registers on port paths are clocked far from the mean: the first flop
+  of the ``scan_in[8]`` chain arrives 124 ps after it at FF. Sign-off's
+  ``clocks`` check is expected to list them.
+- The SRAMs are clocked 35 to 80 ps after the registers' mean at SS.
+- The register tree carries 193 ps of pads at SS to meet the far partitions.
