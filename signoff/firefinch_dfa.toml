@@ -1,6 +1,13 @@
 include = ["signoff/firefinch_dfa.limits.toml", "flow/firefinch_dfa/power_sources.toml"]
 design = "design.json"
 related_clocks = [["clk", "ctrl_clk"]]
+# The top's drc, lvs and timing sessions run with four partitions flattened in.
+patience = 3
+
+[files]
+synth = "build/topflow/results/asap7/firefinch_dfa/base/1_2_yosys.v"
+odb = "build/topflow/results/asap7/firefinch_dfa/base/6_final.odb"
+gds = "build/topflow/results/asap7/firefinch_dfa/base/6_final.gds"
 
 # The scan ports carry no functional path, since scan_en holds every scan mux.
 [[timing.port]]
@@ -35,9 +42,13 @@ sdc = ["constraints/firefinch_dfa_func.sdc"]
 name = "shift"
 sdc = ["constraints/firefinch_dfa_shift.sdc"]
 
-# The hardened partition; its views join when its own run has written them.
+# The hardened partition: the views that the top was built with, copied from the
+# partition's flow by make abstract-firefinch_dfa, and its routed layout.
 [[macro]]
 name = "lookup_partition"
+lef = "build/topflow/abstract/lookup_partition.lef"
+gds = "build/flow/results/asap7/lookup_partition/base/6_final.gds"
+lib = { slow = "build/topflow/abstract/lookup_partition_slow.lib", typical = "build/topflow/abstract/lookup_partition_typical.lib", fast = "build/topflow/abstract/lookup_partition_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
