@@ -1,4 +1,4 @@
-# Placed top picture
+# Top layout picture
 
 read_db $::env(PICTURE_DB)
 save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
