@@ -172,9 +172,11 @@ with estimated parasitics:
 Open
 ----
 
-- Detailed routing was started at 09:02 and was still in its first pass
-  (10,350 markers at 60%) when this record was written. Fill, the final
-  report, the GDS, the picture and the sign-off run follow it.
+- Detailed routing was still running when this record was written. Its
+  first pass took 41.6 minutes on six threads and left 23,480 markers, most
+  of them end-of-line keep-out and spacing on M2 and M3 (6,855 eolKeepOut on
+  M2, 2,020 shorts on M2), with 635,901 um of wire. Fill, the final report,
+  the GDS, the picture and the sign-off run follow it.
 - The partition has no routed layout, netlist or SPEF yet. The top's GDS can
   only be streamed with its cell empty (``TOP_EMPTY_PARTITION=1``), and the
   flat timing and the ``levels`` check cannot run on final data.
