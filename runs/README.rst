@@ -59,6 +59,26 @@ Each row names its record.
      - not routed
      - 11,588
      - lookup_partition_place.rst
+   * - lookup_partition
+     - three macros MY, 12 contexts, flat synthesis
+     - detailed route, stopped at DRT-0255
+     - +37.8 (global route)
+     - 0
+     - not read
+     - 0
+     - not routed
+     - n/a
+     - lookup_partition_route.rst
+   * - lookup_partition
+     - every macro MX or R180 on the M4 tracks
+     - detailed route, iteration 6
+     - +59.5 (global route)
+     - 0
+     - not read
+     - 0
+     - 3 (iteration 5)
+     - 11,841 (clock tree)
+     - lookup_partition_route.rst
    * - firefinch_dfa
      - four partitions as abstracts, build-only fixes of scan count and SDC
      - placement

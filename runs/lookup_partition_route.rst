@@ -4,102 +4,105 @@ Partition routing
 Global routing of ``lookup_partition`` (``make route-lookup_partition``)
 starts from the clock tree's database, repairs design rules, setup and hold
 on global-route parasitics at both corners, and then routes in detail on
-M2 to M6.
+M2 to M6 with 8 threads.
 
-Global route
-------------
+First floorplan: mirrored macros
+--------------------------------
 
-Global routing met no overflow on the first run, at 25% of the derated
-resources::
-
-    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-    M2              418653        122998           29.38%             0 /  0 /  0
-    M3              558284        233952           41.91%             0 /  0 /  0
-    M4              431396         87156           20.20%             0 /  0 /  0
-    M5              481979        103273           21.43%             0 /  0 /  0
-    M6              371745         24332            6.55%             0 /  0 /  0
-    [INFO GRT-0018] Total wirelength: 402748 um
-
-Repair on global-route parasitics found 7 setup misses (worst -42 ps, on the
-table read data ``u_table_write.cfg_rdata[16]``) and mended them with one Vt
-swap, to +37.8 ps, and added 318 hold buffers for 321 endpoints.
-
-Detailed route: mirrored macros
--------------------------------
-
-Detailed routing stopped in its first iteration, after 3.5 minutes and
-with a peak of 14.8 GB::
+The first floorplan placed way 0 bank 1 and the root table and window of
+lane 1 mirrored about the y axis (MY), so that their pins faced the logic
+column. Global routing met no overflow (25%, 402,748 um) and repair ended at
++37.8 ps. Detailed routing stopped in its first iteration, after 3.5
+minutes::
 
     Failed to find a path between pin g_way\[0\].g_bank\[1\].u_bank.u_macro/rd_out[2] and source aps:
     [ERROR DRT-0255] Maze Route cannot find path of net g_compare\[0\].u_compare.bank1_data\[2\] in worker of routeBox ( 15960 55860 ) ( 19950 59850 ).
 
-All 20 failures are pins of the three macros that the floorplan mirrors
-about the y axis (MY): way 0 bank 1 (11 pins), and the root table and the
-window of lane 1 (4 pins each). Their pins are 24 nm squares on M4 at the
-east edge. The macros placed R0, MX and R180 routed, among them way 1
-bank 1, which lies at the same x as way 0 bank 1 but is turned R180.
+All 20 failures were east-edge pins of the three MY macros. An M5
+obstruction over the pin columns left the same failures, and vias in pins
+from M1 to M4 left every macro pin without an access point (DRT-0073), so
+both were taken out again.
+
+A scratch copy of the flow then placed those three macros R180 at the same
+places. Detailed routing reached their pins but stalled at 1,606 markers
+after iteration 8, 1,626 of 1,677 of them at the west pins of the lane 0
+window (fakeregfile_64x64, R0). The window has 210 pins at 96 nm pitch, and
+at y = 113.72 um none of them lay on an M4 track::
+
+    [WARNING DRT-0419] No routing tracks pass through the center of Term g_lane\[0\].u_window.u_window.u_macro/rdata_out[0]
+
+Cause
+-----
+
+Every M4 pin of the three macro types has its centre 12 nm above a multiple
+of 48 nm from the macro's origin, and the block's M4 tracks lie at 12 nm plus
+a multiple of 48 nm. In R0 a macro's pins are therefore on the tracks only
+when its y is a multiple of 48 nm. MX and R180 count the pins from the top
+edge, so there the condition moves by the macro's height (84 and 42 um are
+multiples of 48 nm, 28 um is not). The outline puts the middle of the column
+at 141.72 um, which is 24 nm off that grid, so every macro placed R0 was off
+the tracks and every one placed MX or R180 was on them:
 
 .. list-table::
    :header-rows: 1
 
    * - macro
-     - orientation
-     - pin edge
-     - M4 pins on tracks
-     - routed
-   * - way 0 bank 0
-     - R0
-     - west
-     - no
-     - yes
-   * - way 0 bank 1
-     - MY
-     - east
-     - no
-     - no
-   * - way 1 bank 0
-     - MX
-     - west
-     - yes
-     - yes
-   * - way 1 bank 1
-     - R180
-     - east
-     - yes
-     - yes
-   * - lane 0 root and window
-     - R0
-     - west
-     - no
-     - yes
-   * - lane 1 root and window
-     - MY
-     - east
-     - no
-     - no
+     - y (um)
+     - R0 or MY
+     - MX or R180
+   * - way 0 banks
+     - 57.72
+     - 24 nm off
+     - on the tracks
+   * - way 1 banks
+     - 141.72
+     - 24 nm off
+     - on the tracks
+   * - root tables
+     - 141.72
+     - 24 nm off
+     - on the tracks
+   * - windows
+     - 113.72
+     - 8 nm off
+     - on the tracks
 
-Two fixes in the flow's own hooks failed:
+Fix
+---
 
-- An M5 obstruction over each macro's pin column, in case the router took
-  the pins through the M5 track that crosses them, left the same 20
-  failures.
-- Vias in pins allowed from M1 to M4 (``VIA_IN_PIN_MIN_LAYER`` and
-  ``VIA_IN_PIN_MAX_LAYER``) left every macro pin without an access point
-  (``[ERROR DRT-0073] No access point for g_lane\[0\].u_root.u_macro/rd_out[0]``).
+``scripts/floorplan.py`` now places the east banks and the lane 0 root and
+window MX, and the west banks and the lane 1 root and window R180. Every bank
+keeps its pins towards the logic, and no macro is mirrored about the y axis.
+After placing each macro, the floorplan hook reads the M4 track grid and the
+macro's M4 pin shapes from the database and moves the macro down onto the
+tracks. At the present outline none has to move::
 
-Both were removed again.
+    [INFO FLW-0803] g_lane\[0\].u_window.u_window.u_macro MX: moved down 0 to the M4 tracks (origin 12, pitch 48)
 
-Trial without mirrored macros
------------------------------
+The same hook, given the lane 0 window and way 0 bank 0 turned R0 on a copy
+of the floorplan, moved them down 8 and 24 nm, as the table predicts. The
+floorplan check now expects the banks MX (east) and R180 (west), and fails on
+a copy with way 0 bank 1 turned MY::
 
-To test the cause, a copy of the flow in a scratch folder placed the three
-MY macros R180 at the same places, with every other setting unchanged. The
-committed floorplan was not changed, since its check holds way 0 bank 1 to
-MY. The trial went through placement (+165.3 ps at SS with ideal clocks),
-the clock tree (+130.7 ps setup at SS, +18.7 and +8.7 ps hold at SS and FF,
-3,481 hold buffers) and global route (no overflow at 24.8%, 395,748 um,
-+103.4 ps after repair, 217 hold buffers). Detailed routing then reached
-every pin of the R180 macros, but stopped converging:
+    check_floorplan: FAIL way 0 bank 1 (g_way\[0\].g_bank\[1\].u_bank.u_macro) is MY, planned R180
+
+With the new floorplan the detailed router reports no pin off the grid
+(no DRT-0418 or DRT-0419, against 342 and 208 in the trial).
+
+Results
+-------
+
+Placement with the new floorplan met setup at +159.5 ps at SS with ideal
+clocks (+165.3 ps in the trial). The clock tree met +121.2 ps setup at SS and
++17.2 and +9.9 ps hold at SS and FF, with 3,909 hold buffers. Global routing
+had no overflow at 25.0% of the resources (399,639 um), found no setup miss
+and added 340 hold buffers for 309 endpoints, leaving +59.5 ps::
+
+    Total          2262159        565952           25.02%             0 /  0 /  0
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0032] Inserted 340 hold buffers.
+
+Detailed routing converged where the trial had stalled:
 
 .. list-table::
    :header-rows: 1
@@ -111,36 +114,48 @@ every pin of the R180 macros, but stopped converging:
      - 3
      - 4
      - 5
-     - 6
-     - 7
-     - 8
-   * - violations
+   * - trial, lane 0 window R0 off the tracks
      - 15,514
      - 4,008
      - 3,361
      - 1,742
      - 1,701
      - 1,677
-     - 1,672
-     - 1,608
-     - 1,606
+   * - every macro MX or R180 on the tracks
+     - 14,731
+     - 2,600
+     - 1,910
+     - 55
+     - 3
+     - 3
 
-It was stopped during iteration 9, 50 minutes in. Of the 1,677 markers
-after iteration 5, 1,626 lay between x = 40 and 45 um and y = 110 and 142
-um, at the west pins of the lane 0 window (fakeregfile_64x64, R0), mostly
-end-of-line keep-out on M4 and M5 (981), spacing (162) and shorts (155).
-That macro has 210 pins at a pitch of 96 nm on its 28 um edge, and placed R0
-at y = 113.72 um none of them lies on an M4 track (DRT-0419 for every one).
-The lane 0 root, also R0 and off the tracks, has its pins at 288 nm and
-routed.
+Iterations 0 to 3 took 14, 17, 15 and 12 minutes on 8 threads, with the top's
+detailed route sharing the machine. The three markers after iteration 5
+(``5_route_drc.rpt-5.rpt``) are M4 spacing, one of them between a hold
+buffer's net and VSS on M3 at (38.95, 75.84) um. The other two lie where the
+way 0 banks meet the way 1 banks. Way 0 bank 0 (MX) and way 0 bank 1 (R180)
+have ``rd_out[0]`` 48 nm below their top edge, and the wire onto that pin
+runs too close to the M4 obstruction of the bank abutting above::
 
-What the floorplan needs
-------------------------
+    violation type: Metal Spacing
+        srcs: inst:g_way\[1\].g_bank\[0\].u_bank.u_macro net:g_compare\[0\].u_compare.bank0_data\[0\]
+        bbox = (83.9360, 141.6720) - (83.9600, 141.7200) on Layer M4
 
-Every macro whose pins face east must be turned R180 rather than MY, and
-the lane 0 window must stand where its M4 pins fall on the tracks (M4
-tracks lie at 12 nm plus a multiple of 48 nm), for example MX in its
-place, as way 1 bank 0 is. Both are changes to ``scripts/floorplan.py`` and
-to the planned orientations in ``scripts/check_floorplan.py``, and were not
-made here. Until then the partition has no routed database, so there is no
-GDS, no final timing and no views from the routed layout.
+The router cannot move a macro, so these two will stay unless the floorplan
+leaves a gap of one M4 pitch or more (a multiple of 48 nm, to keep the pins on
+the tracks) between the two banks of a column. The floorplan check now
+requires the banks to abut, so it would need to change as well. Neither was
+changed here.
+
+Not reached
+-----------
+
+When this record was written, detailed routing was in its stubborn-tiles
+iterations (iteration 6) at 3 markers, and had not yet written
+``5_route.odb``. Fill, GDS, the final timing report, the views from
+``6_final.odb``, the routed picture and the sign-off run were not reached, so
+there are no routed WNS, TNS or hold figures yet. ``signoff/pending`` lists
+every sign-off item that fails for the missing final database. The views in
+``runs/lookup_partition_views.txt`` are still those of the clock tree's
+database of the first floorplan, and were not rewritten. No ECO was written
+or run.
