@@ -71,12 +71,12 @@ Each row names its record.
      - lookup_partition_route.rst
    * - lookup_partition
      - every macro MX or R180 on the M4 tracks
-     - detailed route, iteration 6
+     - detailed route, iteration 25
      - +59.5 (global route)
      - 0
      - not read
      - 0
-     - 3 (iteration 5)
+     - 2 (iteration 25)
      - 11,841 (clock tree)
      - lookup_partition_route.rst
    * - firefinch_dfa
