@@ -14,34 +14,38 @@ record on a second AXI4-Stream. Software loads the table over AXI4-Lite.
 
 **Not signed off.** The RTL is complete at full size: four `lookup_partition`
 instances, the `firefinch_dfa` top and all 39 SRAMs. The testbench passes on
-it, and both levels are placed with setup met at the slow corner. The clock
-trees, routing, GDS and the full sign-off runs are in progress and are not
-reflected in the table yet.
+it with its mutation and coverage bars met. Both levels have clock trees and
+are routed globally without overflow. Detailed routing had not finished at
+either level when these figures were taken, so there is no GDS and no full
+sign-off run yet; every check that needs the routed database stands in
+signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +166 ps worst slack after placement, ideal clocks | runs/lookup_partition_place.rst |
-| core clock, top | 1,111 ps, as above | +102 ps worst slack after placement, ideal clocks | runs/firefinch_dfa_place.rst |
-| control clock | 2,222 ps, synchronous to the core clock | timed with the top's placement | runs/firefinch_dfa_place.rst |
-| scan shift clock | 10,000 ps | shift simulated through all 30 chains, not yet timed | doc/scan.rst |
-| hold at SS and FF | 8 ps uncertainty | not signed off | |
+| core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +59.5 ps setup after global route and repair; +121.2 ps after the clock tree | runs/lookup_partition_route.rst |
+| core clock, top | 1,111 ps, as above | +0.6 ps setup after global route and repair | runs/firefinch_dfa_route.rst |
+| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +17.2 / +9.9 ps after the clock tree; top +22.4 / +7.3 ps after global route | runs/ |
+| control clock | 2,222 ps, synchronous to the core clock | timed with the top, within the figures above | runs/firefinch_dfa_route.rst |
+| scan shift clock | 10,000 ps | shift simulated through all 30 chains; shift timing only in the flow's combined constraints | doc/scan.rst |
 | throughput | at least 1,600 bytes per 1,000 cycles per partition | 1,745 (slowest partition, bench `workload`) | doc/verification.rst |
-| cell list | no cell outside the approved list | none outside, partition and top placed | doc/cell_list.rst |
+| cell list | no cell outside the approved list | none outside, both levels placed | doc/cell_list.rst |
 | SLVT share | at most 25% of instances per level | 10.1% partition, 9.2% top, placed | runs/ |
-| outline | 2:1 die, partition utilization 52%, channels at most 12 um | 541.08 x 270.54 um die, 51.86% partition, 10.75 um channels | runs/firefinch_dfa_place.rst |
-| pins | streams south in bit order, control, clocks and scan west | as specified, checked by the floorplan stop checks | runs/firefinch_dfa_place.rst |
-| layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | as specified in the flow; not yet checked on a routed layout | |
-| static IR drop | 1% partition, 2% top | not run yet | |
+| outline | 2:1 die, partition utilization 52%, channels at most 12 um | 541.08 x 270.54 um die, 51.9% partition, 10.75 um channels | runs/firefinch_dfa_place.rst |
+| pins | streams south in bit order, control, clocks and scan west | as specified, held by the floorplan stop checks | runs/firefinch_dfa_place.rst |
+| layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | global route uses only these | runs/ |
+| static IR drop | 1% partition, 2% top | not run | |
+| DRC, LVS | no error beyond a stock block's | not run; the partition's detailed route was down to 2 markers at its 25th iteration | runs/lookup_partition_route.rst |
 | state loop | a context issues again at most 4 cycles after its last issue | 4 cycles by construction | doc/specification.rst |
 
-The figures come from the runs of commits 3a549d4 (bench) and 1db51c4 (top
-placement) and of the partition RTL at a96ecc2 (partition placement).
+The figures come from the bench run of commit 3a549d4 and from the back-end
+runs of commits 373eaad (top) and 3018687 (partition), whose records name
+each run.
 
 ## What is closed and what is open
 
 Closed:
 
-- the specification, interface and design review in doc/;
+- the specification, interface, integration notes and design review in doc/;
 - the reference model with its tests, and the throughput cycle model
   (1.686 bytes per cycle for the slowest partition, runs/cycle_model.rst);
 - the RTL at full size, with the testbench's ten runs passing, 26 of 30
@@ -49,23 +53,28 @@ Closed:
   lines and 99.7% of branches covered (doc/verification.rst);
 - the cell list derivation and the per-level compliance and Vt report;
 - the constraints of both levels in the functional and shift modes;
-- both levels synthesised and placed on their designed floorplans, with
-  scan chains stitched by location (5 per partition, 9 on `clk` and 1 on
-  `ctrl_clk` at the top);
-- the project's own checks written so far, each seen to fail once on a bad
-  input: the four-state check of the top's control outputs after reset
+- both levels synthesised, placed on their designed floorplans with scan
+  chains stitched by location (5 per partition, 9 on `clk` and 1 on
+  `ctrl_clk` at the top), clock trees built and routed globally;
+- the project's own checks, each seen to fail once on a bad input: the
+  four-state check of the top's control outputs after reset
   (`scripts/xcheck.py`), the scan shift simulation (`scripts/scan_shift.py`),
   the partition floorplan check (`scripts/check_floorplan.py`), the top's
-  scan clock check (`scripts/check_scan_clocks.tcl`), the cell list and cell
-  report scripts.
+  scan clock check (`scripts/check_scan_clocks.tcl`), the flat timing script
+  (`scripts/flat_timing.tcl`), and the cell list and cell report scripts.
 
-Open:
+Open (signoff/pending lists each check with its cause):
 
-- clock trees, routing, GDS and every sign-off check after placement at both
-  levels; the partition's detailed route first stopped on the pins of its
-  mirrored macros (runs/lookup_partition_route.rst);
-- flat timing of the top with the partitions' netlists and parasitics, the
-  IR drop analysis, and the hand-off views;
+- detailed routing, fill and GDS at both levels, and with them every
+  sign-off check on the routed layout (timing with extracted parasitics,
+  DRC, LVS, power and IR drop, equivalence, gate simulation); the
+  partition's last two markers are M4 spacing where a way 0 bank abuts the
+  way 1 bank above it, which needs a gap of one M4 pitch in the floorplan;
+- the partition's views from its routed database, and the top's clock tree
+  rebuilt against them;
+- flat timing of the routed top with the routed partitions (the script runs
+  on the clock-tree databases so far);
+- the hand-off views target.
 
 The RTL is frozen at commit 3a549d4. From there on an RTL change needs a
 reason from a report, a review or a failing test.
@@ -85,6 +94,7 @@ deleted.
 | `make place-firefinch_dfa` | top synthesis, floorplan and placement with the partition's abstract |
 | `make scan-shift-lookup_partition` | scan shift simulation through every partition chain |
 | `make check-scan-clocks-firefinch_dfa` | no top chain mixes `clk` and `ctrl_clk` flops |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff` on each level and the project's own checks |
 
 ## Documents
 
