@@ -28,8 +28,8 @@ signoff/pending.
 | control clock | 2,222 ps, synchronous to the core clock | timed with the top, within the figures above | runs/firefinch_dfa_route.rst |
 | scan shift clock | 10,000 ps | shift simulated through all 30 chains; shift timing only in the flow's combined constraints | doc/scan.rst |
 | throughput | at least 1,600 bytes per 1,000 cycles per partition | 1,745 (slowest partition, bench `workload`) | doc/verification.rst |
-| cell list | no cell outside the approved list | none outside, both levels placed | doc/cell_list.rst |
-| SLVT share | at most 25% of instances per level | 10.1% partition, 9.2% top, placed | runs/ |
+| cell list | no cell outside the approved list | none outside: partition after its clock tree, top after global route (`scripts/cell_report.py`) | doc/cell_list.rst |
+| SLVT share | at most 25% of instances per level | 8.1% partition after its clock tree, 3.6% top after global route | `scripts/cell_report.py` |
 | outline | 2:1 die, partition utilization 52%, channels at most 12 um | 541.08 x 270.54 um die, 51.9% partition, 10.75 um channels | runs/firefinch_dfa_place.rst |
 | pins | streams south in bit order, control, clocks and scan west | as specified, held by the floorplan stop checks | runs/firefinch_dfa_place.rst |
 | layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | global route uses only these | runs/ |
