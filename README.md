@@ -15,10 +15,10 @@ record on a second AXI4-Stream. Software loads the table over AXI4-Lite.
 **Not signed off.** The RTL is complete at full size: four `lookup_partition`
 instances, the `firefinch_dfa` top and all 39 SRAMs. The testbench passes on
 it with its mutation and coverage bars met. Both levels have clock trees and
-are routed globally without overflow. Detailed routing had not finished at
-either level when these figures were taken, so there is no GDS and no full
-sign-off run yet; every check that needs the routed database stands in
-signoff/pending.
+are routed globally without overflow. Detailed routing was stopped at both
+levels before it finished (the partition at 2 markers, the top in its second
+pass), so there is no routed database, no GDS and no full sign-off run yet.
+Every check that needs the routed database stands in signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -34,7 +34,7 @@ signoff/pending.
 | pins | streams south in bit order, control, clocks and scan west | as specified, held by the floorplan stop checks | runs/firefinch_dfa_place.rst |
 | layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | global route uses only these | runs/ |
 | static IR drop | 1% partition, 2% top | not run | |
-| DRC, LVS | no error beyond a stock block's | not run; the partition's detailed route was down to 2 markers at its 25th iteration | runs/lookup_partition_route.rst |
+| DRC, LVS | no error beyond a stock block's | not run; the partition's detailed route was down to 2 markers at its 25th iteration when it was stopped, without a saved database | runs/lookup_partition_route.rst |
 | state loop | a context issues again at most 4 cycles after its last issue | 4 cycles by construction | doc/specification.rst |
 
 The figures come from the bench run of commit 3a549d4 and from the back-end
