@@ -175,8 +175,9 @@ Open
 - Detailed routing was still running when this record was written. Its
   first pass took 41.6 minutes on six threads and left 23,480 markers, most
   of them end-of-line keep-out and spacing on M2 and M3 (6,855 eolKeepOut on
-  M2, 2,020 shorts on M2), with 635,901 um of wire. Fill, the final report,
-  the GDS, the picture and the sign-off run follow it.
+  M2, 2,020 shorts on M2), with 635,901 um of wire. The run was stopped in
+  its second pass and saved no database, so fill, the final report, the GDS,
+  the picture and the sign-off run were not reached.
 - The partition has no routed layout, netlist or SPEF yet. The top's GDS can
   only be streamed with its cell empty (``TOP_EMPTY_PARTITION=1``), and the
   flat timing and the ``levels`` check cannot run on final data.

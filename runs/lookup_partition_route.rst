@@ -152,8 +152,8 @@ Not reached
 
 The M3 marker was gone by iteration 6. The two M4 markers at the bank
 abutments were still there after iteration 25 (``5_route_drc.rpt-25.rpt``),
-when this record was written. Detailed routing was still running its last
-iterations (up to 64) and had not yet written ``5_route.odb``. Fill, GDS, the final timing report, the views from
+when this record was written. The run was then stopped during its 26th
+iteration, with the two markers left, and wrote no ``5_route.odb``. Fill, GDS, the final timing report, the views from
 ``6_final.odb``, the routed picture and the sign-off run were not reached, so
 there are no routed WNS, TNS or hold figures yet. ``signoff/pending`` lists
 every sign-off item that fails for the missing final database. The views in
