@@ -110,7 +110,11 @@ says where that stands.
        above it, lane logic where the address pins meet.
      - placed timing at SS to every bank ``addr_in``, in the partition's
        placement record
-     - closed at placement: 166 to 194 ps at the address pins (runs/lookup_partition_place.rst)
+     - fix replaced: the router cannot reach the pins of MY macros, so the
+       banks are now MX (east) and R180 (west) and way 0's address pins lie
+       about 84 um below the lane logic; placement at SS gives +159.5 ps and
+       global route +59.5 ps after repair (runs/lookup_partition_route.rst),
+       so the P stage still closes
    * - R11
      - medium
      - Partition signal pins on M6 along the south edge, where M6 is
