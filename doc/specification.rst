@@ -72,8 +72,8 @@ The partition is hardened once and placed four times. Its size is set by
 
 Every macro has its signal pins on M4 along one vertical edge, with address,
 enable and clock at the north end in R0 and the read data at the south end.
-Macros are placed R0, MY, MX or R180 only, so the pins stay on a vertical
-edge. The kit's behavioural models of these macros are wrong or missing for
+Macros may be placed R0, MY, MX or R180, which keep the pins on a vertical
+edge; the partition uses MX and R180 only (see Floorplan). The kit's behavioural models of these macros are wrong or missing for
 some types, so the project keeps its own model of each in ``models/``.
 
 Lookup partition
