@@ -38,6 +38,15 @@ Levels
 The partition is hardened once and placed four times. Its size is set by
 ``CONTEXTS_PER_LANE`` in ``firefinch_pkg`` (accepted range 12 to 24).
 
+The planned sizes did not hold at the first synthesis without the cells below
+x1 drive. The partition mapped to 40,703 cells at 16 contexts a lane and to
+33,674 at 12, so ``CONTEXTS_PER_LANE`` is 12, the setting nearest 22,000,
+which the cycle model shows costs no throughput. The top's own logic mapped
+to 44,368 cells, because the packet buffer is allocated per line (a link
+table of 512 entries of 9 bits and a free map of 512 bits, which the cycle
+model needs to reach 1.68 bytes per cycle) and each partition's match records
+pass a four-entry skid buffer of 64 bits.
+
 .. list-table::
    :header-rows: 1
 
