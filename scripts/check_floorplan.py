@@ -118,9 +118,13 @@ def check_macros(block):
     for bank in (0, 1):
         lower = banks[(0, bank)][2]
         upper = banks[(1, bank)][2]
-        if lower.yMax() != upper.yMin():
-            fail(f"bank column {bank}: way 0 ends at {microns(block, lower.yMax()):.3f} um, way 1 starts at {microns(block, upper.yMin()):.3f} um")
-        middle = lower.yMax()
+        # way 0 stands 1 to 10 M4 pitches below way 1, on the same track phase
+        gap = upper.yMin() - lower.yMax()
+        pitch = round(0.048 * block.getDbUnitsPerMicron())
+        if gap < pitch or gap > 10 * pitch or gap % pitch != 0:
+            fail(f"bank column {bank}: way 0 ends at {microns(block, lower.yMax()):.3f} um, way 1 starts at "
+                 f"{microns(block, upper.yMin()):.3f} um, a gap that is not 1 to 10 M4 pitches of 48 nm")
+        middle = upper.yMin()
     if banks[(1, 0)][2].yMax() != core.yMax() or banks[(1, 1)][2].yMax() != core.yMax():
         fail("way 1 banks are not flush with the north core edge")
     west = banks[(0, 1)][2].xMax()

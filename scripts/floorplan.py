@@ -124,6 +124,8 @@ def main():
     parser.add_argument("--tap-distance", type=float, default=25.0)
     parser.add_argument("--halo", type=float, default=2.0)
     parser.add_argument("--min-band", type=float, default=20.0)
+    parser.add_argument("--bank-gap", type=float, default=0.288,
+                        help="space between the way 0 and way 1 banks of a column, a multiple of the 48 nm M4 pitch")
     parser.add_argument("--strap-pitch", type=float, default=5.4)
     parser.add_argument("--strap-offset", type=float, default=0.3, help="centre of the first M5 strap from the core edge")
     parser.add_argument("--strap-width", type=float, default=0.12)
@@ -181,7 +183,7 @@ def main():
     bank = slots[("bank", 0, 0)].getMaster()
     bank_width = um(block, bank.getWidth())
     bank_height = um(block, bank.getHeight())
-    band = height - 2 * bank_height
+    band = height - 2 * bank_height - args.bank_gap
     if band < args.min_band:
         fail(f"south band {band:.1f} um is under {args.min_band} um")
     root = slots[("root", 0)].getMaster()
@@ -194,12 +196,19 @@ def main():
     say(f"south band {band:.1f} um, logic column {column:.1f} um")
 
     # Place banks flush with the west, east and north core edges
+    # The way 0 banks stand one bank gap below the way 1 banks: where they
+    # abutted, the wire onto a way 0 bank's rd_out[0] pin, 48 nm under its top
+    # edge, broke M4 spacing to the obstruction of the bank above, a marker the
+    # detailed router cannot remove.
     # Macros whose pins face east are turned R180, never MY: the detailed router
     # finds no path to the pins of a mirrored macro here (DRT-0255). MX and R180
     # also put the pins on the M4 tracks at the present middle, and the Tcl snaps
     # each macro onto them in case the outline moves.
+    gap_pitches = args.bank_gap / 0.048
+    if abs(gap_pitches - round(gap_pitches)) > 1e-6 or round(gap_pitches) < 1:
+        fail(f"bank gap {args.bank_gap} um is not a positive multiple of the 48 nm M4 pitch")
     bottom = round(MARGIN_Y + band, 3)
-    middle = round(MARGIN_Y + band + bank_height, 3)
+    middle = round(MARGIN_Y + band + bank_height + args.bank_gap, 3)
     east = round(MARGIN_X + width - bank_width, 3)
     places = {
         ("bank", 0, 0): (east, bottom, "MX"),
