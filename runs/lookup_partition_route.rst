@@ -147,16 +147,58 @@ the tracks) between the two banks of a column. The floorplan check now
 requires the banks to abut, so it would need to change as well. Neither was
 changed here.
 
-Not reached
------------
+Gap between the banks
+---------------------
 
-The M3 marker was gone by iteration 6. The two M4 markers at the bank
-abutments were still there after iteration 25 (``5_route_drc.rpt-25.rpt``),
-when this record was written. The run was then stopped during its 26th
-iteration, with the two markers left, and wrote no ``5_route.odb``. Fill, GDS, the final timing report, the views from
-``6_final.odb``, the routed picture and the sign-off run were not reached, so
-there are no routed WNS, TNS or hold figures yet. ``signoff/pending`` lists
-every sign-off item that fails for the missing final database. The views in
-``runs/lookup_partition_views.txt`` are still those of the clock tree's
-database of the first floorplan, and were not rewritten. No ECO was written
-or run.
+Commit 2d75248 moved the way 0 banks down by a gap of 0.288 um (six M4
+pitches, so the pins stay on the tracks) and changed the floorplan check to
+expect a gap of one to ten pitches. The partition was then rebuilt from the
+floorplan (``make place-lookup_partition`` and the stages after it, 8
+threads, the top's detailed route sharing the machine). The floorplan check
+passed at 51.66% utilisation, and placed setup at SS was +161.8 ps, with
++161.8 to +241.7 ps at the macros' address pins (``3_place_timing.rpt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS setup WNS
+     - SS hold WNS
+     - FF hold WNS
+     - notes
+   * - placement, ideal clocks
+     - +161.8 ps
+     -
+     -
+     -
+   * - clock tree, repaired
+     - +152.4 ps
+     - +15.4 ps
+     - +9.8 ps
+     - 3,674 hold buffers
+   * - global route, repaired
+     - +79.3 ps
+     -
+     -
+     - no overflow (29.0% M2, 40.2% M3), 319 hold buffers
+   * - final, extracted
+     - +83.2 ps
+     - +10.5 ps
+     - +2.2 ps
+     - FF setup +284.6 ps
+
+Detailed routing took 64.5 minutes and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 14298.   (iteration 0, 13.7 min)
+    [INFO DRT-0199]   Number of violations = 2594.    (iteration 1, 18.6 min)
+    [INFO DRT-0199]   Number of violations = 1921.    (iteration 2, 17.1 min)
+    [INFO DRT-0199]   Number of violations = 39.      (iteration 3, 8.2 min)
+    [INFO DRT-0199]   Number of violations = 6.       (iterations 4 and 5)
+    [INFO DRT-0199]   Number of violations = 0.       (iteration 6, stubborn tiles)
+
+The six markers left after iteration 5 were M3 spacing between signal wires
+and the VSS via stack, not the bank edges. Fill, the final report and the GDS
+followed (``6_final.odb``, ``6_final.gds``, 12,138 um2 of cells at 54%
+utilisation by the flow's count). The final report's skew line (194 ps
+between a merge register and a context's clock gate) is the tree's gated
+branches against its free ones, and timing passes with it.

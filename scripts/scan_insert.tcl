@@ -90,9 +90,20 @@ proc scan_drive_output { bterm tail } {
   foreach bterm_on_net [$net getBTerms] {
     lappend sinks $bterm_on_net
   }
+  # Drive the port over a buffer of its own, since the last flop also feeds logic
+  set block [ord::get_db_block]
+  set name [$bterm getName]
+  regsub -all {[][]} $name _ stem
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${stem}buffer"]
+  set port_net [odb::dbNet_create $block "${stem}net"]
+  [$buffer findITerm A] connect $tail
+  [$buffer findITerm Y] connect $port_net
+  set location [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$location xMin] [expr { [[$block getCoreArea] yMin] }]
+  $buffer setPlacementStatus PLACED
   foreach sink $sinks {
     $sink disconnect
-    $sink connect $tail
+    $sink connect $port_net
   }
   if { [llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0 } {
     foreach iterm [$net getITerms] {

@@ -62,6 +62,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PARTITION_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PARTITION_FLOW)/post_detail_place.tcl
 export PART_SCAN_CHAIN_LIMIT = 1200
+# Extracted wires put 32 pins up to 21 ps over the 320 ps slew limit at SS
+# when repair worked to the limit itself.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # clock tree
 # LVT clock buffers, since the approved list gives clock cells no SLVT
