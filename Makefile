@@ -17,6 +17,7 @@ PARTITION_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 .PHONY: cell-list synth-lookup_partition floorplan-lookup_partition place-lookup_partition \
   check-floorplan-lookup_partition picture-lookup_partition cts-lookup_partition route-lookup_partition \
   final-lookup_partition abstract-lookup_partition signoff-lookup_partition picture-routed-lookup_partition \
+  eco-lookup_partition \
   clean-lookup_partition
 
 # cell list
@@ -29,7 +30,7 @@ synth-lookup_partition: cell-list
 	grep -m1 -E "^ +[0-9]+ +[0-9.E+]+ cells$$" $(PARTITION_REPORTS)/synth_stat.txt
 
 # partition floorplan, rebuilt with every new outline
-PARTITION_PLACE_HOOKS = $(addprefix flow/lookup_partition/,footprint.tcl pdn.tcl post_floorplan.tcl \
+PARTITION_PLACE_HOOKS = $(addprefix flow/lookup_partition/,footprint.tcl pdn.tcl post_floorplan.tcl keepouts.tcl \
   post_pdn.tcl post_global_place.tcl post_detail_place.tcl) flow/common/checks.tcl
 
 $(PARTITION_WORK)/floorplan.tcl: $(PARTITION_RESULTS)/1_synth.odb flow/lookup_partition/config.mk \
@@ -81,6 +82,17 @@ final-lookup_partition:
 	test -f $(PARTITION_RESULTS)/5_route.odb || $(MAKE) route-lookup_partition
 	$(PARTITION_FLOW) do-finish do-gds
 	cat $(PARTITION_REPORTS)/6_final_slack.rpt
+
+# Timing ECO on the routed partition: parasitics in one session, repair and routing
+# of the changed nets in the next, written in place of the fill stage
+eco-lookup_partition:
+	test -f $(PARTITION_RESULTS)/5_2_route.odb || $(MAKE) route-lookup_partition
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=repair \
+	  ECO_CLOCK_REACH=60 ECO_PRE_ROUTE_TCL=$(CURDIR)/flow/lookup_partition/keepouts.tcl
+	grep -q "^eco: wrote 5_3_fillcell.odb" $(PARTITION_WORK)/logs/asap7/lookup_partition/base/5_4_eco.log
+	$(PARTITION_FLOW) do-5_route do-5_route.sdc
+	grep "^eco:" $(PARTITION_WORK)/logs/asap7/lookup_partition/base/5_4_eco.log
 
 # partition views for the top, one corner in each session
 PARTITION_VIEWS = $(PARTITION_RESULTS)/lookup_partition.lef \
@@ -179,6 +191,7 @@ signoff:
 	$(MAKE) abstract-firefinch_dfa
 	$(MAKE) place-firefinch_dfa
 	$(MAKE) final-firefinch_dfa
+	$(MAKE) handoff-firefinch_dfa
 	$(MAKE) -k $(SIGNOFF_CHECKS)
 	@echo "signoff: every level built and every check passed"
 

@@ -104,7 +104,29 @@ payload stream has 450 ps of the cycle outside the block, the match stream
 Hand-off views
 --------------
 
-The hand-off views (GDS, LEF, Liberty for the slow and fast corners, the
-final netlist, SPEF and the SDC of each mode) will be written by the Makefile
-from the committed files once both levels are routed. That target does not
-exist yet. The current state of each level is in the README.
+``make handoff-firefinch_dfa`` writes the views into ``build/handoff/firefinch_dfa``
+from the routed top, with a ``MANIFEST`` of their checksums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``firefinch_dfa.gds``
+     - layout with the four partitions and the SRAM outlines merged in
+   * - ``firefinch_dfa.lef``
+     - abstract with pins and obstructions
+   * - ``firefinch_dfa_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - timing models, one corner each, written without input drivers and
+       derates, so that you apply your own
+   * - ``firefinch_dfa.v``, ``firefinch_dfa.spef``
+     - routed netlist and its extracted parasitics
+   * - ``firefinch_dfa_func.sdc``, ``firefinch_dfa_shift.sdc``
+     - the constraints of each mode
+   * - ``lookup_partition/``
+     - the partition's netlist, SPEF, LEF, Liberty and constraints, for flat
+       timing with ``read_spef -path`` on each instance
+
+The constraints source the sign-off tool's ``sdc.tcl`` for the port budgets,
+which count from the mean clock arrival at the block's registers. The current
+state of each level is in the README.

@@ -202,3 +202,66 @@ followed (``6_final.odb``, ``6_final.gds``, 12,138 um2 of cells at 54%
 utilisation by the flow's count). The final report's skew line (194 ps
 between a merge register and a context's clock gate) is the tree's gated
 branches against its free ones, and timing passes with it.
+
+Margin keep-outs, scan output buffers and slew margins
+-----------------------------------------------------
+
+The sign-off run on that layout failed only where ``signoff/pending`` still
+listed missing files, and on two real items::
+
+    fail slew/func/SS: 32 pins over; worst _60807_/A2 0.3408 ns (at most 0.32)
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[0]
+
+Its views also differed from the ones that the top was built with: the
+obstruction of every layer began at x = 0.325 um in place of 0.864 um,
+because the router had run five nets up the west die margin around the
+bank there. Commit 27f4a85 therefore added keep-outs on M1 to M6 over the
+west, east and north margins, a ``BUFx2`` between each chain's last flop and
+its ``scan_out`` port (the stitcher had connected ``scan_out[0]`` straight to
+a flop that also feeds logic), and slew and capacitance margins of 20% for
+repair. The partition was rebuilt from the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS setup WNS
+     - SS hold WNS
+     - FF hold WNS
+     - notes
+   * - placement, ideal clocks
+     - +165.0 ps
+     -
+     -
+     - floorplan check passes, 51.66%
+   * - clock tree, repaired
+     - +116.4 ps
+     - +16.8 ps
+     - +9.8 ps
+     - 3,764 hold buffers
+   * - global route, repaired
+     - +104.0 ps
+     -
+     -
+     - no overflow (29.8% M2, 41.0% M3), 218 hold buffers
+   * - final, extracted
+     - +101.5 ps
+     - +5.4 ps
+     - +5.3 ps
+     - FF setup +254.0 ps
+
+Detailed routing took 59.6 minutes. It reached 47 markers at iteration 3
+and then held 2 until iteration 60::
+
+    violation type: Metal Spacing
+        srcs: obstruction: ... net:g_compare\[1\].u_compare.bank1_data\[0\]
+        bbox = (17.5600, 225.6720) - (17.6690, 225.7200) on Layer M4
+
+The way 1 banks are flush with the north core edge, and the wire onto their
+``rd_out[0]`` pin, 48 nm below it, lies within M4 spacing of the north
+keep-out, where there is no metal. ``flow/lookup_partition/post_detail_route.tcl``
+now removes the 18 keep-outs after routing (``POST_DETAIL_ROUTE_TCL``), so
+they steer the router and are not part of the saved layout. For this run the
+same script was applied to the saved ``5_2_route.odb`` before fill and the
+final stage, which is what the hook does inside the routing session. The
+partition's new LEF equals the one that the top was built with.

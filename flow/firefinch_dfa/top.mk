@@ -10,15 +10,17 @@ TOP_ORFS_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 TOP_PARTITION_WORK ?= $(TOP_HOME)/build/flow
 TOP_PARTITION_RESULTS = $(TOP_PARTITION_WORK)/results/asap7/lookup_partition/base
 
-# ORFS on six cores, with the approved cell list and no flop without a scan twin
+# ORFS on eight cores, with the approved cell list and no flop without a scan twin
+TOP_CORES = 8
 TOP_FLOW_MAKE = $(MAKE) -f $(TOP_ORFS_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_HOME)/flow/firefinch_dfa/config.mk \
-  WORK_HOME=$(TOP_WORK) FLOW_HOME=$(TOP_ORFS_HOME) NUM_CORES=6 \
+  WORK_HOME=$(TOP_WORK) FLOW_HOME=$(TOP_ORFS_HOME) NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS="$$(grep -v '^\#' $(TOP_CELL_LIST)/dont_use_cells.txt | tr '\n' ' ') DFFHQx4_ASAP7_75t_*"
 
 .PHONY: cell-list-firefinch_dfa synth-firefinch_dfa abstract-firefinch_dfa floorplan-firefinch_dfa \
   place-firefinch_dfa picture-firefinch_dfa picture-routed-firefinch_dfa congestion-firefinch_dfa clean-firefinch_dfa \
-  cts-firefinch_dfa grt-firefinch_dfa route-firefinch_dfa final-firefinch_dfa flat-timing-firefinch_dfa
+  cts-firefinch_dfa grt-firefinch_dfa route-firefinch_dfa final-firefinch_dfa flat-timing-firefinch_dfa \
+  handoff-firefinch_dfa eco-firefinch_dfa
 
 cell-list-firefinch_dfa:
 	python3 $(TOP_HOME)/scripts/cell_list.py $(TOP_CELL_LIST) --vt LVT RVT SLVT
@@ -102,6 +104,17 @@ route-firefinch_dfa:
 	$(TOP_FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	grep -h "overflow\|violations" $(TOP_LOGS)/5_*.log | tail -4
 
+# Timing ECO on the routed top: parasitics in one session, repair and routing of the
+# changed nets in the next, written in place of the fill stage
+eco-firefinch_dfa:
+	test -f $(TOP_RESULTS)/5_2_route.odb || $(MAKE) -f $(TOP_HOME)/flow/firefinch_dfa/top.mk route-firefinch_dfa
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOME)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOME)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=repair \
+	  ECO_CLOCK_REACH=60
+	grep -q "^eco: wrote 5_3_fillcell.odb" $(TOP_LOGS)/5_4_eco.log
+	$(TOP_FLOW_MAKE) do-5_route do-5_route.sdc
+	grep "^eco:" $(TOP_LOGS)/5_4_eco.log
+
 # Metal fill, final report and GDS with the partition's layout
 final-firefinch_dfa:
 	test -f $(TOP_RESULTS)/5_route.odb || $(MAKE) -f $(TOP_HOME)/flow/firefinch_dfa/top.mk route-firefinch_dfa
@@ -149,3 +162,27 @@ flat-timing-firefinch_dfa:
 
 clean-firefinch_dfa:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_WORK)/congestion
+
+# Hand-off views of the routed top for chip integration, one corner a session
+TOP_HANDOFF = $(TOP_HOME)/build/handoff/firefinch_dfa
+handoff-firefinch_dfa:
+	test -f $(TOP_RESULTS)/6_final.gds || $(MAKE) -f $(TOP_HOME)/flow/firefinch_dfa/top.mk final-firefinch_dfa
+	rm -rf $(TOP_HANDOFF)
+	mkdir -p $(TOP_HANDOFF)/lookup_partition
+	for corner in slow fast typical; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_RESULTS=$(TOP_RESULTS) HANDOFF_ABSTRACT=$(TOP_ABSTRACT) HANDOFF_DIR=$(TOP_HANDOFF) \
+	    HANDOFF_SDC=$(TOP_HOME)/constraints/firefinch_dfa_func.sdc FLOW_HOME=$(TOP_ORFS_HOME) \
+	    openroad -exit -no_init $(TOP_HOME)/flow/firefinch_dfa/handoff.tcl || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/firefinch_dfa.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/firefinch_dfa.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/firefinch_dfa.spef
+	cp $(TOP_HOME)/constraints/firefinch_dfa_func.sdc $(TOP_HOME)/constraints/firefinch_dfa_shift.sdc $(TOP_HANDOFF)/
+	cp $(TOP_PARTITION_RESULTS)/6_final.v $(TOP_HANDOFF)/lookup_partition/lookup_partition.v
+	cp $(TOP_PARTITION_RESULTS)/6_final.spef $(TOP_HANDOFF)/lookup_partition/lookup_partition.spef
+	cp $(TOP_HOME)/constraints/lookup_partition_func.sdc $(TOP_HOME)/constraints/lookup_partition_shift.sdc \
+	  $(TOP_HANDOFF)/lookup_partition/
+	cp $(addprefix $(TOP_ABSTRACT)/,lookup_partition.lef lookup_partition_slow.lib lookup_partition_fast.lib \
+	  lookup_partition_typical.lib) $(TOP_HANDOFF)/lookup_partition/
+	cd $(TOP_HANDOFF) && find . -type f | sort | xargs sha1sum > MANIFEST
+	cat $(TOP_HANDOFF)/MANIFEST

@@ -84,6 +84,7 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export POST_DETAIL_ROUTE_TCL = $(PARTITION_FLOW)/post_detail_route.tcl
 
 # final
 export POST_FINAL_REPORT_TCL = $(PARTITION_FLOW)/post_final_report.tcl
