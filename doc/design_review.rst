@@ -110,11 +110,12 @@ says where that stands.
        above it, lane logic where the address pins meet.
      - placed timing at SS to every bank ``addr_in``, in the partition's
        placement record
-     - fix replaced: the router cannot reach the pins of MY macros, so the
-       banks are now MX (east) and R180 (west) and way 0's address pins lie
-       about 84 um below the lane logic; placement at SS gives +159.5 ps and
-       global route +59.5 ps after repair (runs/lookup_partition_route.rst),
-       so the P stage still closes
+     - closed with a changed fix: the router cannot reach the pins of MY
+       macros, so the banks are MX (east) and R180 (west), with way 0's
+       address pins about 84 um below the lane logic. Placement at SS gives
+       +165.0 to +243.5 ps at the eight macros' address pins (the banks'
+       +201.3 to +226.6 ps), and the routed partition +101.5 ps setup in
+       sign-off (runs/lookup_partition_route.rst)
    * - R11
      - medium
      - Partition signal pins on M6 along the south edge, where M6 is
