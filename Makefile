@@ -1,6 +1,7 @@
 # firefinch-dfa build
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PYTHON ?= python3
 FLOW_CORES = 8
 
