@@ -89,3 +89,43 @@ Each row names its record.
      - not routed
      - 6,109 (own cells)
      - firefinch_dfa_place.rst
+   * - lookup_partition
+     - way 0 banks one gap below way 1 (2d75248)
+     - final and GDS
+     - +83.2 (flow's final report)
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 router markers
+     - 12,138 (flow's design area)
+     - lookup_partition_route.rst
+   * - lookup_partition
+     - margin keep-outs, scan output buffers, slew margins (a58e471)
+     - sign-off, 26 checks pass, clocks and electrical fail
+     - +101.5
+     - 0
+     - +2.2 (SS)
+     - 0
+     - 0 router markers, 0 DRC
+     - 5,269 (sign-off's cell area)
+     - lookup_partition_signoff.rst
+   * - lookup_partition
+     - ECO trial on the routed database
+     - stopped in detailed route, 519 markers after its first pass
+     - +101.5 (before the ECO)
+     - 0
+     - +2.2 (SS, before)
+     - n/a
+     - 519 (first pass)
+     - n/a
+     - lookup_partition_eco.rst
+   * - firefinch_dfa
+     - detailed route on six threads beside the partition's route
+     - killed by the kernel for memory in its third pass
+     - +0.6 (global route)
+     - 0
+     - +7.3 (FF, global route)
+     - 0
+     - 3,879 after the second pass
+     - 8,846 (own cells, global route)
+     - firefinch_dfa_route.rst

@@ -169,18 +169,45 @@ with estimated parasitics:
      - +8.1 ps
      - FAIL, exit 1
 
+Detailed route on the routed partition's views
+----------------------------------------------
+
+The global-route database above was routed in detail again
+(``make route-firefinch_dfa``, six threads). Its first pass left the same
+23,480 markers as before and the second 3,879, in 60 and 73 minutes. In its
+third pass the kernel stopped it::
+
+    Out of memory: Killed process 26245 (openroad.bin) total-vm:18599572kB, anon-rss:18218168kB
+    Command terminated by signal 9
+
+At that moment the partition's detailed route (17.6 GB at its peak) and a
+trial of the ECO stage on a copy of the routed partition (16 GB) ran beside
+it on the machine's 47 GB. The route was started again on eight threads
+(``TOP_CORES = 8``), alone with the partition's lighter steps. It repeats the
+first run's markers pass for pass (23,480, then 12,477 at half of the
+second pass), so the thread count does not change the result. No two
+detailed routes or ECO routes share the machine any more.
+
+The partition's routed views (``make abstract-lookup_partition``, then
+``make abstract-firefinch_dfa``) have the same LEF as the views that the top
+was placed and routed with, and their clock tree paths differ by under 1 ps
+(``min_clock_tree_path`` 238.0 against 237.6 ps at SS, 152.1 against 150.9 ps
+at FF), so the routing goes on against them.
+
 Open
 ----
 
-- Detailed routing was still running when this record was written. Its
-  first pass took 41.6 minutes on six threads and left 23,480 markers, most
+- The detailed route on eight threads was still running when this record
+  was written. The first detailed route's first pass took 41.6 minutes on six threads and left 23,480 markers, most
   of them end-of-line keep-out and spacing on M2 and M3 (6,855 eolKeepOut on
   M2, 2,020 shorts on M2), with 635,901 um of wire. The run was stopped in
   its second pass and saved no database, so fill, the final report, the GDS,
   the picture and the sign-off run were not reached.
-- The partition has no routed layout, netlist or SPEF yet. The top's GDS can
-  only be streamed with its cell empty (``TOP_EMPTY_PARTITION=1``), and the
-  flat timing and the ``levels`` check cannot run on final data.
+- The partition is routed and has its views, netlist and SPEF
+  (``lookup_partition_route.rst``), but its sign-off run fails two checks,
+  so the top's ``levels`` check would stay open.
+- ``scan_out[7]`` is driven by the last flop of its chain, which also feeds
+  logic. The stitcher now adds a port buffer, but this layout predates it.
 - Some registers on port paths are clocked far from the mean: the first flop
   of the ``scan_in[8]`` chain arrives 124 ps after it at FF. Sign-off's
   ``clocks`` check is expected to list them.

@@ -1,0 +1,65 @@
+Partition ECO trials
+====================
+
+``flow/common/eco.tcl`` is meant to mend the last misses on a routed
+database. It extracts parasitics in one session, then in a second one reads
+them at both corners, buffers output ports driven by anything but their own
+buffer and input ports that reach more than one buffer, puts a clock buffer
+beside a register more than ``ECO_CLOCK_REACH`` from its clock driver, runs
+``repair_design`` and hold and setup repair with the approved cells, places
+only new and resized cells, tears up the wires of every net whose pins
+changed or moved, and routes again. It writes ``5_3_fillcell.odb`` in place
+of the fill stage. ``make eco-lookup_partition`` and ``make eco-firefinch_dfa``
+run it.
+
+First trial
+-----------
+
+On a copy of the first routed partition (bank gap, commit 2d75248), four
+threads, with the top's detailed route and the partition's own route on the
+machine::
+
+    eco: before slow setup wns     83.2 ps, hold wns     10.5 ps
+    eco: before fast setup wns    284.6 ps, hold wns      2.2 ps
+    eco: scan_out[0] was driven by SDFHx1_ASAP7_75t_L beside 2 loads, now by scan_out_0_port_buffer
+    [INFO RSZ-0034] Found 5 slew violations.
+    [INFO RSZ-0038] Inserted 7 buffers in 5 nets.
+    eco: 19 new cells, 36 nets to route again
+    [INFO DRT-0199]   Number of violations = 634.
+
+The slack before the repair equals the flow's final report to the tenth of
+a picosecond. The script then locked every cell before repair, so a resized
+cell could overlap its neighbours; it also buffered constant outputs. Both
+were changed (placement is now locked after repair, for unchanged cells only;
+tie-driven ports are skipped), and nets whose pins changed are now found by
+comparing each net's pins before and after, which also covers cloned gates
+and removed buffers. This trial was stopped in its second routing pass
+(471 markers) and then let the machine run out of memory for the top's
+route (``firefinch_dfa_route.rst``).
+
+Second trial
+------------
+
+On the signed-off partition (commit a58e471), eight threads::
+
+    eco: before slow setup wns    101.5 ps, hold wns      5.4 ps
+    eco: scan_in[4] reached 1 loads, now over scan_in_4_port_buffer
+    eco: g_lane\[1\].rm_root\[9\]$_DFF_P_ was 120 um from its clock driver clkbuf_4_11__f_clk_regs, now behind eco_clock_buffer_0
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    eco: 7 new cells, 12 nets to route again
+    [INFO DRT-0199]   Number of violations = 519.
+    Viol/Layer          M1     M2     V2     M3     M4     V4     M5
+    Metal Spacing      170    253      0      2      2      0      0
+
+With seven new cells and no resized one, the router's first pass still
+found 519 markers, 423 of them M1 and M2 spacing, against 0 when the flow
+saved the layout. The cause was not found. One candidate is the margin
+keep-outs, which the ECO adds again before routing (``ECO_PRE_ROUTE_TCL``)
+and which touch the cells' M1 and the M2 rails at the core edge. The run was
+stopped after 11.4 minutes of its first pass and wrote nothing, so the
+partition's layout is the one that sign-off judged.
+
+``repair_design`` found one slew violation where sign-off reports 31 pins
+over 320 ps, so the ECO would not have cleared ``electrical`` either. The
+sign-off items that the ECO was aimed at stay in ``signoff/pending``.

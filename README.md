@@ -10,36 +10,40 @@ record on a second AXI4-Stream. Software loads the table over AXI4-Lite.
 
 ![placed top level](runs/firefinch_dfa_placed.png)
 
+![routed partition](runs/lookup_partition_routed.png)
+
 ## Status
 
-**Not signed off.** The RTL is complete at full size: four `lookup_partition`
-instances, the `firefinch_dfa` top and all 39 SRAMs. The testbench passes on
-it with its mutation and coverage bars met. Both levels have clock trees and
-are routed globally without overflow. Detailed routing was stopped at both
-levels before it finished (the partition at 2 markers, the top in its second
-pass), so there is no routed database, no GDS and no full sign-off run yet.
-Every check that needs the routed database stands in signoff/pending.
+**Not signed off.** The RTL is complete at full size and frozen: four
+`lookup_partition` instances, the `firefinch_dfa` top and all 39 SRAMs. The
+partition is routed to GDS with no router marker, and its sign-off run
+passes 26 checks (timing at every corner, DRC, LVS, IR drop, power,
+equivalence, gate simulation, mutants) and fails two, `electrical` and
+`clocks`, on a few pins (signoff/pending). The top is routed globally without
+overflow on the partition's routed views; its detailed route was running
+when these figures were written, so the top has no GDS and no sign-off run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +59.5 ps setup after global route and repair; +121.2 ps after the clock tree | runs/lookup_partition_route.rst |
+| core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +101.5 ps setup (sign-off, extracted) | runs/lookup_partition_signoff.rst |
 | core clock, top | 1,111 ps, as above | +0.6 ps setup after global route and repair | runs/firefinch_dfa_route.rst |
-| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +17.2 / +9.9 ps after the clock tree; top +22.4 / +7.3 ps after global route | runs/ |
+| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +2.2 / +5.3 ps (sign-off); top +22.4 / +7.3 ps after global route | runs/ |
 | control clock | 2,222 ps, synchronous to the core clock | timed with the top, within the figures above | runs/firefinch_dfa_route.rst |
-| scan shift clock | 10,000 ps | shift simulated through all 30 chains; shift timing only in the flow's combined constraints | doc/scan.rst |
+| scan shift clock | 10,000 ps | partition shift mode +6,598 ps setup at SS; shift simulated through all 5 partition chains on the routed netlist | doc/scan.rst |
 | throughput | at least 1,600 bytes per 1,000 cycles per partition | 1,745 (slowest partition, bench `workload`) | doc/verification.rst |
-| cell list | no cell outside the approved list | none outside: partition after its clock tree, top after global route (`scripts/cell_report.py`) | doc/cell_list.rst |
-| SLVT share | at most 25% of instances per level | 8.1% partition after its clock tree, 3.6% top after global route | `scripts/cell_report.py` |
-| outline | 2:1 die, partition utilization 52%, channels at most 12 um | 541.08 x 270.54 um die, 51.9% partition, 10.75 um channels | runs/firefinch_dfa_place.rst |
+| cell list | no cell outside the approved list | none outside: partition routed, top after global route (`scripts/cell_report.py`) | doc/cell_list.rst |
+| SLVT share | at most 25% of instances per level | 8.0% partition routed, 3.6% top after global route | `scripts/cell_report.py` |
+| outline | 2:1 die, partition utilization 52%, channels at most 12 um | 541.08 x 270.54 um die, 51.7% partition at placement, 10.75 um channels | runs/firefinch_dfa_place.rst |
 | pins | streams south in bit order, control, clocks and scan west | as specified, held by the floorplan stop checks | runs/firefinch_dfa_place.rst |
-| layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | global route uses only these | runs/ |
-| static IR drop | 1% partition, 2% top | not run | |
-| DRC, LVS | no error beyond a stock block's | not run; the partition's detailed route was down to 2 markers at its 25th iteration when it was stopped, without a saved database | runs/lookup_partition_route.rst |
+| layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | partition routed on M2 to M6; top global route within its layers | runs/ |
+| static IR drop | 1% partition, 2% top | partition 0.75% over its own pins; top not run | runs/lookup_partition_signoff.rst |
+| DRC, LVS | no error beyond a stock block's | partition clean (0 router markers, 0 DRC violations, LVS by metal trace); top not run | runs/lookup_partition_signoff.rst |
+| power | reported | partition 42.9 mW at the workload, 37.5 mW of it SRAMs (typical-only views, an estimate) | runs/lookup_partition_signoff.rst |
 | state loop | a context issues again at most 4 cycles after its last issue | 4 cycles by construction | doc/specification.rst |
 
-The figures come from the bench run of commit 3a549d4 and from the back-end
-runs of commits 373eaad (top) and 3018687 (partition), whose records name
-each run.
+The partition's figures come from the sign-off run of commit a58e471
+(runs/signoff.csv), the bench figures from commit 3a549d4, and the top's
+from the back-end run of commit 373eaad, whose records name each run.
 
 ## What is closed and what is open
 
@@ -48,14 +52,17 @@ Closed:
 - the specification, interface, integration notes and design review in doc/;
 - the reference model with its tests, and the throughput cycle model
   (1.686 bytes per cycle for the slowest partition, runs/cycle_model.rst);
-- the RTL at full size, with the testbench's ten runs passing, 26 of 30
-  mutants over all modules and 19 of 20 in control logic caught, and 100% of
-  lines and 99.7% of branches covered (doc/verification.rst);
+- the RTL at full size, with the testbench's ten runs passing, 90% of
+  mutants over all modules and 75% in control logic caught, and 100% of
+  lines and branches covered (partition sign-off run);
 - the cell list derivation and the per-level compliance and Vt report;
 - the constraints of both levels in the functional and shift modes;
-- both levels synthesised, placed on their designed floorplans with scan
-  chains stitched by location (5 per partition, 9 on `clk` and 1 on
-  `ctrl_clk` at the top), clock trees built and routed globally;
+- the partition from synthesis to GDS: floorplan, scan chains, clock tree,
+  routing, fill, views for the top (one corner a session), and 26 sign-off
+  checks passed;
+- the top synthesised, placed on its designed floorplan with scan chains
+  stitched by location (9 on `clk` and 1 on `ctrl_clk`), its clock tree
+  balanced to the partitions, and routed globally;
 - the project's own checks, each seen to fail once on a bad input: the
   four-state check of the top's control outputs after reset
   (`scripts/xcheck.py`), the scan shift simulation (`scripts/scan_shift.py`),
@@ -63,18 +70,32 @@ Closed:
   scan clock check (`scripts/check_scan_clocks.tcl`), the flat timing script
   (`scripts/flat_timing.tcl`), and the cell list and cell report scripts.
 
-Open (signoff/pending lists each check with its cause):
+Open (signoff/pending lists each check with its cause and figure):
 
-- detailed routing, fill and GDS at both levels, and with them every
-  sign-off check on the routed layout (timing with extracted parasitics,
-  DRC, LVS, power and IR drop, equivalence, gate simulation); the
-  partition's last two markers are M4 spacing where a way 0 bank abuts the
-  way 1 bank above it, which needs a gap of one M4 pitch in the floorplan;
-- the partition's views from its routed database, and the top's clock tree
-  rebuilt against them;
-- flat timing of the routed top with the routed partitions (the script runs
-  on the clock-tree databases so far);
-- the hand-off views target.
+- partition `electrical`: 31 pins up to 16 ps over the 320 ps slew limit,
+  and `scan_in[4]` without a port buffer;
+- partition `clocks`: one port register 3.2 ps outside the port skew limit,
+  and one register on a trunk net with 131.8 ps clock slew;
+- the top's detailed route, fill, GDS and every sign-off check on its
+  layout, with the IR analysis that loads each partition at its own power
+  (design review S5); one detailed route of the top was killed by the
+  machine running out of memory (runs/firefinch_dfa_route.rst);
+- `scan_out[7]` of the top is driven by a flop that also feeds logic, as
+  `scan_out[0]` of the partition was before its stitcher added port buffers;
+  the top's current layout predates that change;
+- flat timing of the routed top with the routed partitions, the scan shift
+  simulation and scan clock check on the top's final netlist, the top's cell
+  report, and the hand-off views (`make handoff-firefinch_dfa`, written but
+  not yet run);
+- the ECO stage (`flow/common/eco.tcl`, `make eco-lookup_partition` and
+  `eco-firefinch_dfa`): on the routed partition its detailed route started
+  from 519 markers, mostly M1 and M2 spacing, against 0 before, and was
+  stopped, so no result comes from it;
+- the clock-path slew script of the issue list is not written, because no
+  SDC sets a clock-path slew limit; the sign-off tool's `clocks` check holds
+  clock pins to 60 ps at typical;
+- eight mutants survive at the partition's ports (doc/verification.rst),
+  which need sharper tests.
 
 The RTL is frozen at commit 3a549d4. From there on an RTL change needs a
 reason from a report, a review or a failing test.
@@ -94,6 +115,11 @@ deleted.
 | `make place-firefinch_dfa` | top synthesis, floorplan and placement with the partition's abstract |
 | `make scan-shift-lookup_partition` | scan shift simulation through every partition chain |
 | `make check-scan-clocks-firefinch_dfa` | no top chain mixes `clk` and `ctrl_clk` flops |
+| `make final-lookup_partition` | partition clock tree, routing, fill, final report and GDS from its placement |
+| `make abstract-lookup_partition` | the partition's LEF and Liberty for the top, one corner a session |
+| `make signoff-lookup_partition` | `signoff` on the routed partition |
+| `make eco-lookup_partition`, `make eco-firefinch_dfa` | timing ECO on a routed database (not used for any result yet) |
+| `make handoff-firefinch_dfa` | the top's views for chip integration (doc/integration.rst) |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` on each level and the project's own checks |
 
 ## Documents
