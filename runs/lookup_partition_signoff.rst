@@ -53,8 +53,13 @@ The failures left::
     fail port_skew/func/SS/clk: 0.05875 ns (at most 0.05555), g_compare[1].u_compare.result[57]$_DFF_P_/CLK at 0.3529, mean 0.2942; 1 of 339 port registers over
     fail slew/func/TT: 131.8 ps (at most 60), g_lane[1].rm_root[9]$_DFF_P_/CLK; 1 of 5402 pins over
 
-The repair margins of 20% did not remove the slew misses, which the
-flow's estimates do not see. ``scan_in[4]`` reaches its first flop without
+All 31 slew misses are loads of one net, ``net5979``, which a
+``BUFx6f_ASAP7_75t_L`` (``place5982``) drives into 79 AND2 inputs of the
+way 1 compare (``g_compare[1].u_compare.bank0_data``). The repair margins of
+20% did not split it, since the flow's wire estimates put its slew under
+256 ps, and extraction gives up to 336 ps. A fanout limit in the flow's
+constraints, or a larger margin, would split it in the next build; neither
+was tried. ``scan_in[4]`` reaches its first flop without
 a buffer, and ``g_lane[1].rm_root[9]`` is clocked straight from a trunk net,
 120 um from its driver (``clkbuf_4_11__f_clk_regs``). Among the 339
 registers on port paths, one is clocked 58.8 ps after their mean at SS,
