@@ -54,8 +54,8 @@ The failures left::
     fail slew/func/TT: 131.8 ps (at most 60), g_lane[1].rm_root[9]$_DFF_P_/CLK; 1 of 5402 pins over
 
 All 31 slew misses are loads of one net, ``net5979``, which a
-``BUFx6f_ASAP7_75t_L`` (``place5982``) drives into 79 AND2 inputs of the
-way 1 compare (``g_compare[1].u_compare.bank0_data``). The repair margins of
+``BUFx6f_ASAP7_75t_L`` (``place5982``) drives into 79 loads, AND2 inputs of the
+way 1 compare (``g_compare[1].u_compare.bank0_data``) and one buffer. The repair margins of
 20% did not split it, since the flow's wire estimates put its slew under
 256 ps, and extraction gives up to 336 ps. A fanout limit in the flow's
 constraints, or a larger margin, would split it in the next build; neither
