@@ -129,3 +129,13 @@ Each row names its record.
      - 3,879 after the second pass
      - 8,846 (own cells, global route)
      - firefinch_dfa_route.rst
+   * - firefinch_dfa
+     - detailed route on eight threads with the partition's routed views
+     - final and GDS, partial sign-off (slack, clocks, electrical fail)
+     - -34.5
+     - -354
+     - -4.1 (SS), -4.0 (FF)
+     - 0
+     - 0 router markers
+     - 8,846 (own cells)
+     - firefinch_dfa_route.rst

@@ -8,42 +8,43 @@ lookup partitions, each with two lanes of 12 contexts that walk a DFA held in
 a two-way cuckoo hash table. Every accepting transition leaves as a 64-bit
 record on a second AXI4-Stream. Software loads the table over AXI4-Lite.
 
-![placed top level](runs/firefinch_dfa_placed.png)
-
-![routed partition](runs/lookup_partition_routed.png)
+![routed top level](runs/firefinch_dfa_routed.png)
 
 ## Status
 
 **Not signed off.** The RTL is complete at full size and frozen: four
-`lookup_partition` instances, the `firefinch_dfa` top and all 39 SRAMs. The
-partition is routed to GDS with no router marker, and its sign-off run
+`lookup_partition` instances, the `firefinch_dfa` top and all 39 SRAMs. Both
+levels are routed to GDS with no router marker. The partition's sign-off run
 passes 26 checks (timing at every corner, DRC, LVS, IR drop, power,
 equivalence, gate simulation, mutants) and fails two, `electrical` and
-`clocks`, on a few pins (signoff/pending). The top is routed globally without
-overflow on the partition's routed views; its detailed route was running
-when these figures were written, so the top has no GDS and no sign-off run.
+`clocks`, on a few pins. The routed top misses setup by 34.5 ps, on a path
+whose two registers are clocked 187 ps apart, and hold by 4.1 ps. A partial
+sign-off run on it fails `slack`, `clocks` and `electrical`, and its other
+checks have not run yet. Each open item is in signoff/pending with its
+figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +101.5 ps setup (sign-off, extracted) | runs/lookup_partition_signoff.rst |
-| core clock, top | 1,111 ps, as above | +0.6 ps setup after global route and repair | runs/firefinch_dfa_route.rst |
-| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +2.2 / +5.3 ps (sign-off); top +22.4 / +7.3 ps after global route | runs/ |
+| core clock, top | 1,111 ps, as above | -34.5 ps setup at SS (routed, extracted; 22 endpoints) | runs/firefinch_dfa_route.rst |
+| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +2.2 / +5.3 ps (sign-off); top -4.1 / -4.0 ps (routed, 2 and 17 endpoints) | runs/ |
 | control clock | 2,222 ps, synchronous to the core clock | timed with the top, within the figures above | runs/firefinch_dfa_route.rst |
 | scan shift clock | 10,000 ps | partition shift mode +6,598 ps setup at SS; shift simulated through all 5 partition chains on the routed netlist | doc/scan.rst |
 | throughput | at least 1,600 bytes per 1,000 cycles per partition | 1,745 (slowest partition, bench `workload`) | doc/verification.rst |
-| cell list | no cell outside the approved list | none outside: partition routed, top after global route (`scripts/cell_report.py`) | doc/cell_list.rst |
-| SLVT share | at most 25% of instances per level | 8.0% partition routed, 3.6% top after global route | `scripts/cell_report.py` |
+| cell list | no cell outside the approved list | none outside at either routed level (`scripts/cell_report.py`) | doc/cell_list.rst |
+| SLVT share | at most 25% of instances per level | 8.0% partition, 3.6% top, both routed | `scripts/cell_report.py` |
 | outline | 2:1 die, partition utilization 52%, channels at most 12 um | 541.08 x 270.54 um die, 51.7% partition at placement, 10.75 um channels | runs/firefinch_dfa_place.rst |
 | pins | streams south in bit order, control, clocks and scan west | as specified, held by the floorplan stop checks | runs/firefinch_dfa_place.rst |
-| layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | partition routed on M2 to M6; top global route within its layers | runs/ |
+| layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7 | runs/ |
 | static IR drop | 1% partition, 2% top | partition 0.75% over its own pins; top not run | runs/lookup_partition_signoff.rst |
-| DRC, LVS | no error beyond a stock block's | partition clean (0 router markers, 0 DRC violations, LVS by metal trace); top not run | runs/lookup_partition_signoff.rst |
+| DRC, LVS | no error beyond a stock block's | partition clean (0 router markers, 0 DRC violations, LVS by metal trace); top 0 router markers, DRC and LVS not run | runs/ |
 | power | reported | partition 42.9 mW at the workload, 37.5 mW of it SRAMs (typical-only views, an estimate) | runs/lookup_partition_signoff.rst |
 | state loop | a context issues again at most 4 cycles after its last issue | 4 cycles by construction | doc/specification.rst |
 
 The partition's figures come from the sign-off run of commit a58e471
 (runs/signoff.csv), the bench figures from commit 3a549d4, and the top's
-from the back-end run of commit 373eaad, whose records name each run.
+from its layout placed and routed globally at commit 373eaad and routed in
+detail at commit f46fe16 (runs/firefinch_dfa_route.rst).
 
 ## What is closed and what is open
 
@@ -62,13 +63,16 @@ Closed:
   checks passed;
 - the top synthesised, placed on its designed floorplan with scan chains
   stitched by location (9 on `clk` and 1 on `ctrl_clk`), its clock tree
-  balanced to the partitions, and routed globally;
+  balanced to the partitions, routed with no marker and streamed to GDS with
+  the four routed partitions;
 - the project's own checks, each seen to fail once on a bad input: the
   four-state check of the top's control outputs after reset
   (`scripts/xcheck.py`), the scan shift simulation (`scripts/scan_shift.py`),
   the partition floorplan check (`scripts/check_floorplan.py`), the top's
   scan clock check (`scripts/check_scan_clocks.tcl`), the flat timing script
-  (`scripts/flat_timing.tcl`), and the cell list and cell report scripts.
+  (`scripts/flat_timing.tcl`, run on both routed levels, where it fails on
+  the top's misses), and the cell list and cell report scripts (both routed
+  levels pass).
 
 Open (signoff/pending lists each check with its cause and figure):
 
@@ -76,17 +80,19 @@ Open (signoff/pending lists each check with its cause and figure):
   and `scan_in[4]` without a port buffer;
 - partition `clocks`: one port register 3.2 ps outside the port skew limit,
   and one register on a trunk net with 131.8 ps clock slew;
-- the top's detailed route, fill, GDS and every sign-off check on its
-  layout, with the IR analysis that loads each partition at its own power
-  (design review S5); one detailed route of the top was killed by the
-  machine running out of memory (runs/firefinch_dfa_route.rst);
+- the top's timing: setup -34.5 ps at SS and hold -4.1 ps, port skew
+  81.7 ps against 55.6 ps, both from the spread of its register tree, and
+  128 pins over the slew limit; flat timing of both routed levels shows the
+  same misses;
+- the rest of the top's sign-off run (gate simulation, equivalence,
+  crossings, routing, power, DRC, LVS) and its IR analysis, which loads each
+  partition at its own power (design review S5);
 - `scan_out[7]` of the top is driven by a flop that also feeds logic, as
   `scan_out[0]` of the partition was before its stitcher added port buffers;
   the top's current layout predates that change;
-- flat timing of the routed top with the routed partitions, the scan shift
-  simulation and scan clock check on the top's final netlist, the top's cell
-  report, and the hand-off views (`make handoff-firefinch_dfa`, written but
-  not yet run);
+- the scan shift simulation and scan clock check on the top's final
+  netlist, and the hand-off views (`make handoff-firefinch_dfa`, written
+  but not yet run);
 - the ECO stage (`flow/common/eco.tcl`, `make eco-lookup_partition` and
   `eco-firefinch_dfa`): on the routed partition its detailed route started
   from 519 markers, mostly M1 and M2 spacing, against 0 before, and was
