@@ -234,15 +234,17 @@ Flat timing (``make flat-timing-firefinch_dfa``, both routed netlists with
 their SPEF) agrees: setup -34.5 ps at SS in func, hold -4.0 ps at FF in func
 and -3.6 ps in shift, and shift at SS passes. The script exits with a
 failure, as it should. The top's cell report passes (3.6% SLVT of 65,427
-instances). ``runs/firefinch_dfa_routed.png`` shows the routed top.
+instances). ``make scan-shift-firefinch_dfa`` shifted both patterns through
+all 30 chains of the routed top with its four routed partitions (31,837
+flops, 278 s). ``runs/firefinch_dfa_routed.png`` shows the routed top.
 
 Open
 ----
 
 - The rest of the sign-off run on the routed top (gate simulation,
-  equivalence, crossings, routing, power, IR drop, DRC, LVS), the scan shift
-  simulation and scan clock check on its final netlist, and the hand-off
-  views were not reached in the session.
+  equivalence, crossings, routing, power, IR drop, DRC, LVS), the scan clock
+  check on its final netlist and the hand-off views were not reached in the
+  session.
 - No ECO has run on the top.
 - The register tree carries 193 ps of pads at SS to meet the far
   partitions, and its spread is what fails setup, hold and port skew above.

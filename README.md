@@ -29,7 +29,7 @@ figure.
 | core clock, top | 1,111 ps, as above | -34.5 ps setup at SS (routed, extracted; 22 endpoints) | runs/firefinch_dfa_route.rst |
 | hold, 8 ps uncertainty, SS and FF | no negative slack | partition +2.2 / +5.3 ps (sign-off); top -4.1 / -4.0 ps (routed, 2 and 17 endpoints) | runs/ |
 | control clock | 2,222 ps, synchronous to the core clock | timed with the top, within the figures above | runs/firefinch_dfa_route.rst |
-| scan shift clock | 10,000 ps | partition shift mode +6,598 ps setup at SS; shift simulated through all 5 partition chains on the routed netlist | doc/scan.rst |
+| scan shift clock | 10,000 ps | partition shift mode +6,598 ps setup at SS; shift simulated through all 30 chains of the routed top with its routed partitions (31,837 flops) | doc/scan.rst |
 | throughput | at least 1,600 bytes per 1,000 cycles per partition | 1,745 (slowest partition, bench `workload`) | doc/verification.rst |
 | cell list | no cell outside the approved list | none outside at either routed level (`scripts/cell_report.py`) | doc/cell_list.rst |
 | SLVT share | at most 25% of instances per level | 8.0% partition, 3.6% top, both routed | `scripts/cell_report.py` |
@@ -90,9 +90,9 @@ Open (signoff/pending lists each check with its cause and figure):
 - `scan_out[7]` of the top is driven by a flop that also feeds logic, as
   `scan_out[0]` of the partition was before its stitcher added port buffers;
   the top's current layout predates that change;
-- the scan shift simulation and scan clock check on the top's final
-  netlist, and the hand-off views (`make handoff-firefinch_dfa`, written
-  but not yet run);
+- the scan clock check on the top's final netlist (it ran on the placed
+  top), and the hand-off views (`make handoff-firefinch_dfa`, written but
+  not yet run);
 - the ECO stage (`flow/common/eco.tcl`, `make eco-lookup_partition` and
   `eco-firefinch_dfa`): on the routed partition its detailed route started
   from 519 markers, mostly M1 and M2 spacing, against 0 before, and was
