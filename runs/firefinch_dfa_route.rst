@@ -243,8 +243,8 @@ Open
 
 - The rest of the sign-off run on the routed top (gate simulation,
   equivalence, crossings, routing, power, IR drop, DRC, LVS), the scan clock
-  check on its final netlist and the hand-off views were not reached in the
-  session.
+  check on its final netlist and the hand-off views had not been run when
+  this record was written.
 - No ECO has run on the top.
 - The register tree carries 193 ps of pads at SS to meet the far
   partitions, and its spread is what fails setup, hold and port skew above.
