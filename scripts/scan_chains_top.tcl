@@ -110,7 +110,7 @@ proc scan_stitch_clock { clock first chains stream } {
       set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
     }
     set port [expr { $first + $chain }]
-    set previous [scan_inner_net [[$block findBTerm "scan_in\[$port\]"] getNet] in]
+    set previous [scan_drive_input [$block findBTerm "scan_in\[$port\]"]]
     foreach inst $members {
       [$inst findITerm SI] connect $previous
       set output [$inst findITerm QN]

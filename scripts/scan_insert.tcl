@@ -73,6 +73,33 @@ proc scan_inner_net { net direction } {
   }
 }
 
+# Net that a chain takes from a scan input, behind a buffer of the port's own
+# The inputs carry no logic before stitching, so the flow's port buffering passed them
+# by, and a port that switches needs a buffer.
+proc scan_drive_input { bterm } {
+  set net [scan_inner_net [$bterm getNet] in]
+  if { [llength [$net getBTerms]] == 0 } {
+    return $net
+  }
+  set block [ord::get_db_block]
+  regsub -all {[][]} [$bterm getName] _ stem
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${stem}buffer"]
+  set inner [odb::dbNet_create $block "${stem}net"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  set core [$block getCoreArea]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - 2000) }]
+  set y [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - 2000) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $inner
+}
+
 # Cut a scan output from its tie cell and drive it from the chain's last flop
 proc scan_drive_output { bterm tail } {
   set net [scan_inner_net [$bterm getNet] out]
@@ -159,7 +186,7 @@ proc scan_stitch_chains { limit report } {
     set size [expr { ($count - $first) / ($chains - $chain) }]
     set members [lrange $ordered $first [expr { $first + $size - 1 }]]
     incr first $size
-    set head [scan_inner_net [[$block findBTerm "scan_in\[$chain\]"] getNet] in]
+    set head [scan_drive_input [$block findBTerm "scan_in\[$chain\]"]]
     set previous $head
     foreach member $members {
       set inst [lindex $member 0]
