@@ -9,6 +9,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Fanout
+# The flow's repair splits nets of more than 32 loads. On the first routed partition a
+# net of 79 loads passed the flow's estimates and put 31 pins over the slew limit once
+# extracted. This limit is the flow's own: the sign-off modes set none.
+set_max_fanout 32 [current_design]
+
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

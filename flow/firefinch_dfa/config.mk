@@ -91,9 +91,14 @@ export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # Timing is repaired in POST_CTS_TCL, once the port budgets are read from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
-# The SRAM inputs need 50 ps of hold at every corner. 10 ps more covers the difference
-# between the flow's estimates and the extracted layout.
-export HOLD_SLACK_MARGIN = 10
+# The SRAM inputs need 50 ps of hold at every corner. 15 ps more covers the difference
+# between the flow's estimates and the extracted layout: with 10, the first routed top
+# missed hold by 4.0 ps at FF on 17 scan shift endpoints.
+export HOLD_SLACK_MARGIN = 15
+# Repair works to 80% of the slew and capacitance limits. Without a margin, the first
+# routed top had 128 pins over the 320 ps slew limit at SS once extracted.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # routing: the partitions own M1 to M6 over their area, and the top crosses them on M7
