@@ -452,3 +452,100 @@ proc report_clock_arrivals { stage report } {
   }
   close $stream
 }
+
+# Register instances below a clock cell, through buffers, inverters and clock gates
+proc top_registers_below { inst } {
+  set found {}
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend queue [$iterm getNet]
+    }
+  }
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set cell [$iterm getInst]
+      set master [[$cell getMaster] getName]
+      if { [regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK" } {
+        lappend found [$cell getName]
+      } elseif { [regexp {^(BUF|INV|CKINV|ICG)} $master] } {
+        foreach output [$cell getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Mean clock arrival of the named registers, in ps at each corner
+proc top_registers_mean { names } {
+  set arrivals [cfix_arrivals]
+  set means {}
+  foreach corner $::env(CORNERS) {
+    set sum 0.0
+    set count 0
+    foreach name $names {
+      if { [dict exists $arrivals $name] } {
+        set sum [expr { $sum + [dict get [lindex [dict get $arrivals $name] 1] $corner] }]
+        incr count
+      }
+    }
+    if { $count == 0 } {
+      utl::error FLW 889 "no clock arrival at the registers of a branch at $corner"
+    }
+    lappend means [expr { $sum / $count }]
+  }
+  return $means
+}
+
+# Pad the branches at the root of clk to the latest one's register mean
+# The tree builder gives the ungated registers an H-tree over the whole die and the
+# 602 clock gates a tree of their own, and does not balance the two: on the first
+# routed top the gated registers were clocked up to 187 ps before the ungated ones,
+# which failed setup, hold and port skew.
+proc top_balance_branches {} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm clk] getNet]
+  set branches {}
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set names [top_registers_below $inst]
+    if { [llength $names] == 0 } {
+      continue
+    }
+    lappend branches [list $inst $names]
+  }
+  if { [llength $branches] < 2 } {
+    puts "cts: [llength $branches] branch at the root of clk, nothing to balance"
+    return
+  }
+  estimate_parasitics -placement
+  set latest ""
+  set latest_means {}
+  foreach branch $branches {
+    lassign $branch inst names
+    set means [top_registers_mean $names]
+    puts [format "cts: branch %s, %d registers, mean %s ps" [$inst getName] [llength $names] [top_format $means]]
+    if { $latest eq "" || [lindex $means 0] > [lindex $latest_means 0] } {
+      set latest $inst
+      set latest_means $means
+    }
+  }
+  foreach branch $branches {
+    lassign $branch inst names
+    if { $inst eq $latest } {
+      continue
+    }
+    top_balance_clock "branch [$inst getName]" $inst [list top_registers_mean $names] $latest_means
+  }
+}

@@ -57,6 +57,10 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
+# Balance the ungated register tree and the clock gates' tree against each other
+source $::env(PROJECT_ROOT)/flow/common/clock_fix.tcl
+top_balance_branches
+
 # Feed the partitions where their insertion delay is allowed for
 top_balance_partitions $::partition_clock_pins
 
@@ -70,17 +74,27 @@ detailed_placement
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Move registers off trunk nets and far leaves, and port registers toward their mean
+cfix_rehang_far_registers 60
+cfix_balance_port_registers 25 60 {scan_in* scan_out* scan_en test_mode}
+global_connect
+detailed_placement
+estimate_parasitics -placement
 top_corner_slack "cts before repair" $report
 report_clock_arrivals "cts" $report
 report_partition_balance "cts" $report
 
-# Repair setup and hold, then legalise
+# Repair slew, capacitance and fanout with the flow constraints' fanout limit, then
+# setup and hold, then legalise
 # The default limit of 20% of the instances stopped hold repair at 10,800 buffers with
 # 2.7 ns of hold still to mend, nearly all of it on scan shift paths.
+repair_design_helper
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+cfix_rehang_far_registers 60
 
 foreach port {clk ctrl_clk} {
   top_check_clock_cells [[$block findBTerm $port] getNet]

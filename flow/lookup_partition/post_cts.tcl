@@ -60,14 +60,28 @@ set ::clock_tree_built 1
 source $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Move registers off trunk nets and far leaves, and port registers toward their mean
+# The first routed layout had one register on a trunk net 120 um from its driver
+# (131.8 ps clock slew at TT, limit 60) and one port register 58.8 ps after the port
+# registers' mean (limit 55.6 ps at this period).
+source $::env(PROJECT_ROOT)/flow/common/clock_fix.tcl
+cfix_rehang_far_registers 60
+cfix_balance_port_registers 25 60 {scan_in* scan_out* scan_en test_mode}
+global_connect
+detailed_placement
+estimate_parasitics -placement
 file delete $::env(REPORTS_DIR)/4_cts_slack.rpt
 report_corner_slack "cts before repair" $::env(REPORTS_DIR)/4_cts_slack.rpt
 
-# Repair setup and hold, then legalise
+# Repair slew, capacitance and fanout with the flow constraints' fanout limit, then
+# setup and hold, then legalise
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+cfix_rehang_far_registers 60
 
 check_clock_cells $clock_net
 

@@ -1,0 +1,332 @@
+# Clock tree fixes after the tree is built, shared by both levels
+#
+# The tree builder leaves a few registers on nets far from their driver, some of them
+# trunk nets, whose clock pins then see the trunk's slew; and a few registers on port
+# paths clocked well off the others. These procedures move such a register's clock pin
+# to another net of the same gating domain (the same clock gate, or the ungated tree),
+# or give it a clock buffer of its own. They need the SDC read and clocks propagated.
+
+if { [info commands ::clock_arrival::latencies] eq "" } {
+  source /opt/signoff/sdc.tcl
+}
+
+proc cfix_is_repeater { master } {
+  return [regexp {^(BUF|INV|CKINV)} $master]
+}
+
+proc cfix_is_register { master } {
+  return [regexp {^(SDF|DFF)} $master]
+}
+
+proc cfix_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Name of the net at the top of a net's run of buffers and inverters: a clock gate's
+# output or the clock port's net
+proc cfix_domain { net } {
+  while { 1 } {
+    set driver [cfix_driver $net]
+    if { $driver eq "" || ![cfix_is_repeater [[$driver getMaster] getName]] } {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+    if { $net eq "NULL" } {
+      return ""
+    }
+  }
+}
+
+# Nets driven by a buffer or inverter that clock registers:
+# name -> {net driver_x driver_y domain trunk}, trunk when the net also feeds a repeater
+proc cfix_leaves {} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if { ![cfix_is_register [[$inst getMaster] getName]] } {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if { $clock eq "NULL" || [$clock getNet] eq "NULL" } {
+      continue
+    }
+    set net [$clock getNet]
+    if { [dict exists $leaves [$net getName]] } {
+      continue
+    }
+    set driver [cfix_driver $net]
+    if { $driver eq "" || ![cfix_is_repeater [[$driver getMaster] getName]] } {
+      continue
+    }
+    # A repeater without a load on its output is one of the tree's dummy loads
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![cfix_is_repeater [[$cell getMaster] getName]] } {
+        continue
+      }
+      set output [$cell findITerm Y]
+      if { $output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1 } {
+        set trunk 1
+      }
+    }
+    lassign [$driver getLocation] x y
+    dict set leaves [$net getName] [list $net $x $y [cfix_domain $net] $trunk]
+  }
+  return $leaves
+}
+
+proc cfix_distance { inst x y } {
+  lassign [$inst getLocation] ix iy
+  return [expr { abs($ix - $x) + abs($iy - $y) }]
+}
+
+# Nearest leaf net of a domain within reach of a register, other than the one it is on
+proc cfix_nearest_leaf { leaves inst domain skip reach } {
+  set best ""
+  set best_distance 0
+  dict for {name entry} $leaves {
+    lassign $entry net x y leaf_domain trunk
+    if { $trunk || $leaf_domain ne $domain || $name eq $skip } {
+      continue
+    }
+    set distance [cfix_distance $inst $x $y]
+    if { $distance <= $reach && ($best eq "" || $distance < $best_distance) } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Move each register whose clock driver stands more than reach_um away, or a third of
+# that on a trunk net, to the nearest leaf net of its domain; without one in reach,
+# give it an LVT buffer of its own beside it. Returns the number of registers moved.
+proc cfix_rehang_far_registers { reach_um { prefix cfix } } {
+  set block [ord::get_db_block]
+  set reach [expr { round($reach_um * [$block getDbUnitsPerMicron]) }]
+  set leaves [cfix_leaves]
+  set moved 0
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if { ![cfix_is_register [[$inst getMaster] getName]] } {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if { $clock eq "NULL" || [$clock getNet] eq "NULL" } {
+      continue
+    }
+    set net [$clock getNet]
+    if { ![dict exists $leaves [$net getName]] } {
+      continue
+    }
+    lassign [dict get $leaves [$net getName]] - x y domain trunk
+    set distance [cfix_distance $inst $x $y]
+    if { $distance <= ($trunk ? $reach / 3 : $reach) } {
+      continue
+    }
+    set target [cfix_nearest_leaf $leaves $inst $domain [$net getName] $reach]
+    if { $target ne "" } {
+      $clock disconnect
+      $clock connect $target
+      puts [format "cfix: %s %.1f um from its clock driver%s, moved to %s" [$inst getName] \
+        [expr { double($distance) / [$block getDbUnitsPerMicron] }] [expr { $trunk ? " on a trunk net" : "" }] [$target getName]]
+      incr moved
+    } elseif { $distance > $reach } {
+      set name "${prefix}_clock_buffer_$buffered"
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+      set leaf [odb::dbNet_create $block "${name}_net"]
+      $leaf setSigType CLOCK
+      $clock disconnect
+      $clock connect $leaf
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      puts [format "cfix: %s %.1f um from its clock driver, now behind %s" [$inst getName] \
+        [expr { double($distance) / [$block getDbUnitsPerMicron] }] $name]
+      incr buffered
+    }
+  }
+  puts "cfix: $moved far registers moved to a nearer leaf, $buffered given a clock buffer"
+  return [expr { $moved + $buffered }]
+}
+
+# Registers on the paths of a level's data ports, by instance name
+# Ports whose names match a pattern in skip (scan ports, held by case analysis in the
+# functional mode) are left out.
+proc cfix_port_registers { skip } {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    set keep 1
+    foreach pattern $skip {
+      if { [string match $pattern $name] } {
+        set keep 0
+      }
+    }
+    if { $keep } {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set keep 1
+    foreach pattern $skip {
+      if { [string match $pattern $name] } {
+        set keep 0
+      }
+    }
+    if { $keep } {
+      lappend outputs $port
+    }
+  }
+  set names {}
+  foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
+    lappend names [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+  }
+  foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    lappend names [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+  }
+  set block [ord::get_db_block]
+  set found {}
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" && [cfix_is_register [[$inst getMaster] getName]] } {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# Register clock arrivals: instance name -> {clock {corner ps}}
+proc cfix_arrivals {} {
+  set found [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set name [[sta::sta_to_db_inst [$pin instance]] getName]
+      dict set found $name [list $clock [dict map {corner time} $corners { expr { $time * 1e12 } }]]
+    }
+  }
+  return $found
+}
+
+# Move each port register clocked more than limit_ps off its clock's port-register mean
+# at any corner to the leaf net of its domain within reach_um whose registers come
+# nearest that mean. Returns the number moved.
+proc cfix_balance_port_registers { limit_ps reach_um skip } {
+  set block [ord::get_db_block]
+  set reach [expr { round($reach_um * [$block getDbUnitsPerMicron]) }]
+  estimate_parasitics -placement
+  set arrivals [cfix_arrivals]
+  set registers [cfix_port_registers $skip]
+
+  # Mean at each corner of each clock's port registers
+  set sums [dict create]
+  set counts [dict create]
+  foreach name $registers {
+    if { ![dict exists $arrivals $name] } {
+      continue
+    }
+    lassign [dict get $arrivals $name] clock corners
+    dict incr counts $clock
+    dict for {corner time} $corners {
+      dict set sums $clock $corner [expr { ([dict exists $sums $clock $corner] ? [dict get $sums $clock $corner] : 0.0) + $time }]
+    }
+  }
+  set means [dict create]
+  dict for {clock corners} $sums {
+    dict for {corner sum} $corners {
+      dict set means $clock $corner [expr { $sum / [dict get $counts $clock] }]
+      puts [format "cfix: %d port registers of %s, mean %.1f ps at %s" [dict get $counts $clock] $clock \
+        [dict get $means $clock $corner] $corner]
+    }
+  }
+
+  # Mean arrival of each leaf net's registers
+  set leaves [cfix_leaves]
+  set leaf_sums [dict create]
+  set leaf_counts [dict create]
+  dict for {name entry} $arrivals {
+    lassign $entry clock corners
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    if { $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" } {
+      continue
+    }
+    set net_name [[$clock_pin getNet] getName]
+    dict incr leaf_counts $net_name
+    dict for {corner time} $corners {
+      dict set leaf_sums $net_name $corner [expr { ([dict exists $leaf_sums $net_name $corner] ? [dict get $leaf_sums $net_name $corner] : 0.0) + $time }]
+    }
+  }
+
+  set moved 0
+  set worst 0.0
+  set worst_name ""
+  foreach name $registers {
+    if { ![dict exists $arrivals $name] } {
+      continue
+    }
+    lassign [dict get $arrivals $name] clock corners
+    set error 0.0
+    dict for {corner time} $corners {
+      set error [expr { max($error, abs($time - [dict get $means $clock $corner])) }]
+    }
+    if { $error > $worst } {
+      set worst $error
+      set worst_name $name
+    }
+    if { $error <= $limit_ps } {
+      continue
+    }
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if { ![dict exists $leaves [$net getName]] } {
+      puts [format "cfix: port register %s is %.1f ps off the mean and its clock net has no buffer driver" $name $error]
+      continue
+    }
+    set domain [lindex [dict get $leaves [$net getName]] 3]
+    set best ""
+    set best_error $error
+    dict for {leaf_name entry} $leaves {
+      lassign $entry leaf x y leaf_domain trunk
+      if { $trunk || $leaf_domain ne $domain || $leaf_name eq [$net getName] || ![dict exists $leaf_sums $leaf_name] } {
+        continue
+      }
+      if { [cfix_distance $inst $x $y] > $reach } {
+        continue
+      }
+      set leaf_error 0.0
+      dict for {corner sum} [dict get $leaf_sums $leaf_name] {
+        set mean [expr { $sum / [dict get $leaf_counts $leaf_name] }]
+        set leaf_error [expr { max($leaf_error, abs($mean - [dict get $means $clock $corner])) }]
+      }
+      if { $leaf_error < $best_error - 5.0 } {
+        set best $leaf
+        set best_error $leaf_error
+      }
+    }
+    if { $best eq "" } {
+      puts [format "cfix: port register %s is %.1f ps off the mean, no leaf within %s um comes nearer" $name $error $reach_um]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    puts [format "cfix: port register %s %.1f ps off the mean, moved to %s (its registers %.1f ps off)" \
+      $name $error [$best getName] $best_error]
+    incr moved
+  }
+  puts [format "cfix: %d port registers moved; the worst was %.1f ps off its mean (%s)" $moved $worst $worst_name]
+  estimate_parasitics -placement
+  return $moved
+}
