@@ -30,10 +30,15 @@ STRAPS = [
     ("M5", 0.12, 0.072, 5.4, 0.3),
     ("M6", 0.288, 0.096, 5.4, 0.513),
     ("M7", 0.544, 4.856, 10.8, 2.0),
-    ("M8", 1.6, 10.9, 25.0, 5.0),
+    ("M8", 2.0, 3.0, 10.0, None),
 ]
 BUMP_PITCH = 50.0
-BUMP_STRAP = 1.6
+# M8 and M9 straps at the deck's widest (2 um), a pair every 10 um, with a VDD strap of
+# each layer through every VDD bump and a VSS strap through every VSS bump. With one
+# 1.6 um strap a bump on M9 and a pair every 25 um on M8, the first routed top dropped
+# 41.5 mV (5.9%) at the partitions' supply pins, most of it along those straps.
+BUMP_STRAP = 2.0
+UPPER_PITCH = 10.0
 
 # South edge, west to east; the payload goes in the packet buffer's bit order
 SOUTH_WEST = ["s_axis_tvalid", "s_axis_tready", "s_axis_tlast", "s_axis_tuser", "s_axis_tkeep"]
@@ -408,10 +413,14 @@ def write_tcl(path, roles, places, south, west, bumps, halo, pin_depth, spine, s
         out.write(f"set ::floorplan_spine {{{' '.join(f'{value:.3f}' for value in spine)}}}\n")
         out.write(f"set ::floorplan_halo {halo}\n")
         out.write(f"set ::floorplan_pin_depth {pin_depth:.3f}\n")
-        straps = " ".join(f"{{{layer} {width} {spacing} {pitch} {offset}}}" for layer, width, spacing, pitch, offset in STRAPS)
+        # M8 starts with a VSS strap, whose pair's VDD strap lies on the VDD bumps' rows
+        first_x, first_y = bumps["VDD"][0]
+        m8_offset = (first_y - MARGIN - BUMP_STRAP - (UPPER_PITCH / 2 - BUMP_STRAP)) % UPPER_PITCH
+        straps = " ".join(f"{{{layer} {width} {spacing} {pitch} {m8_offset if offset is None else offset:.3f}}}"
+                          for layer, width, spacing, pitch, offset in STRAPS)
         out.write(f"set ::floorplan_straps {{{straps}}}\n")
-        first = bumps["VDD"][0][0]
-        out.write(f"set ::floorplan_m9 {{{BUMP_STRAP} {BUMP_PITCH / 2 - BUMP_STRAP:.3f} {BUMP_PITCH} {first - MARGIN:.3f}}}\n")
+        out.write(f"set ::floorplan_m9 {{{BUMP_STRAP} {UPPER_PITCH / 2 - BUMP_STRAP:.3f} {UPPER_PITCH} "
+                  f"{(first_x - MARGIN) % UPPER_PITCH:.3f}}}\n")
         for net in ("VDD", "VSS"):
             points = " ".join(f"{{{x:.3f} {y:.3f}}}" for x, y in bumps[net])
             out.write(f"set ::floorplan_bumps({net}) {{{points}}}\n")
