@@ -69,3 +69,65 @@ Not judged here, as the tool's notes say: the macros' timing and power
 rest on their typical-only views and are estimates; the LVS traced metal to
 the cells' pins, since the kit has no LVS deck; the equivalence of 174 of
 17,189 compare points rests on 20,000 random cycles.
+
+Run on the layout of the flow at 06cdbc6
+----------------------------------------
+
+The flow took the fixes that the run above called for: a buffer on each scan
+input (5ee6ae8), a fanout limit of 32 in the flow's constraints (af21f88),
+and ``flow/common/clock_fix.tcl`` after the tree (54a01b7), which moved one
+register 91 um from its driver on a trunk net to a leaf and found no port
+register more than 17 ps off the port registers' mean in the flow's
+estimates. The partition was placed, clock-tree built, routed and streamed
+again from its floorplan (``make`` targets of the Makefile, eight threads;
+the detailed route ended with 2 M4 spacing markers, below). Scan shift passed
+through all 5 chains of the new netlist and failed on each damaged copy.
+
+``signoff run signoff/lookup_partition.toml -j 6 --record``::
+
+    SIGNOFF FAIL lookup_partition (not signed off): 26 passed; failed: electrical; open: clocks;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``electrical`` failed only on its pending row, under which nothing failed any
+more: the slew misses and the unbuffered scan input are gone, and the row was
+removed. The one miss left::
+
+    fail port_skew/func/SS/clk: 0.058587 ns (at most 0.05555), g_compare[1].u_compare.hit[7]$_DFF_P_/CLK at 0.3471, mean 0.2885; 1 of 339 port registers over
+    fail port_skew/func/TT/clk: 0.056758 ns (at most 0.05555), ...
+    fail port_skew/func/FF/clk: 0.056085 ns (at most 0.05555), ...
+
+``hit[7]`` sits 2.2 um from its leaf buffer, ``clkbuf_leaf_53_clk_regs``,
+with ten ``result`` registers of the same compare unit; the whole leaf, in
+the north-west of the way 1 compare, arrives late once extracted, as
+``result[57]`` did in the run before. The flow's estimate after the tree put
+no port register more than 17 ps off the mean, so its 25 ps move threshold
+did not touch it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, SS
+     - +53.6 ps (``cfg_addr_q[1]`` to ``u_table_write.cfg_rdata[12]``, through a
+       buffer tree the fanout limit built)
+   * - hold slack, worst corner
+     - +1.4 ps
+   * - power
+     - 42.9 mW
+   * - router markers, routing check, DRC
+     - 2 (below), routing check passes, DRC passes
+
+The detailed route left two ``Metal Spacing`` markers on M4 between the
+SRAMs' obstruction and the wires into ``bank1_data[0]`` and
+``bank0_data[0]`` of the way 1 compare (x = 17.6 and 83.9 um, y = 225.7 um),
+unchanged over its last 58 iterations. Sign-off's own router check, with
+the fixed wires and the technology LEF's rules, and its DRC pass on that
+layout. A scripted reroute of the two nets on the routed database
+(``flow/lookup_partition/reroute.tcl``, run in a scratch copy) stopped in
+its first pass with ``DRT-1231`` (a pin without access point, on a net it
+had not touched); it is not part of the flow.
+
+The partition's views were written again from this layout, one corner a
+session; its LEF equals the one the top was built with, and the clock tree
+path of the slow view is 235.6 to 320.7 ps (fast 148.6 to 225.8 ps).

@@ -1,0 +1,92 @@
+firefinch_dfa sign-off runs
+===========================
+
+First routed top: every check
+-----------------------------
+
+``signoff run signoff/firefinch_dfa.toml -j 6`` ran every check on the first
+routed top (placed and routed globally at commit 373eaad, routed in detail
+and streamed at commit f46fe16, with the partition's routed views of commit
+a58e471), from the configuration of commit e1616aa. It took 55 minutes, most
+of it in DRC. Its summary line::
+
+    SIGNOFF FAIL firefinch_dfa (not signed off): 16 passed; failed: gatesim, equiv, rtl, crossings,
+    routing, power, drc, lvs, parasitics; open: ir, slack, clocks, electrical, levels, record;
+    not applicable: frozen, antenna, rebuilt
+
+Each of the nine checks listed as failed failed on one item only: a pending
+row written before the check had run, under which nothing failed, for
+example::
+
+    FAIL  drc          3 of 4 items passed, 3283 s
+            fail pending/*: nothing fails under the pending row firefinch_dfa:drc: remove the row
+    FAIL  lvs          7 of 8 items passed, 615 s
+            fail pending/*: nothing fails under the pending row firefinch_dfa:lvs: remove the row
+
+So gate simulation, equivalence, the RTL checks, crossings, routing, power
+(207.3 mW), DRC, LVS and parasitics pass on the routed top, as do placement,
+structure, grid, macros, corners, sdc, constrained, exceptions, bench,
+coverage, mutants, goals and faults. Those pending rows were removed. The
+checks still open on that layout:
+
+- ``slack``, ``clocks``, ``electrical``: as in runs/firefinch_dfa_route.rst
+  (setup -34.5 ps at SS, hold -4.1 ps, port skew 81.7 ps, 128 slew pins,
+  ``scan_out[7]`` without a buffer);
+- ``levels``: the partition's own run fails;
+- ``record``: no recorded run of the top;
+- ``ir``, fed at the plan's bumps with each partition at its own power
+  (42.9 mW)::
+
+      fail drop/VDD: 70.202 % (at most 2), 491 mV at clock_u_partition_0_pad_2 (12.771, 40.77)
+      fail drop/VSS: 3.6097 % (at most 2), 25.3 mV at u_partition_2 (376.848, 154.839)
+
+IR drop on the first routed top
+-------------------------------
+
+The voltage file of the run (``ir/VDD.voltage.csv``) shows two causes.
+
+#. All 1,124 pins below 0.665 V lie on the one rail at y = 40.77 um, the top
+   row under the partitions. The M5 straps stop at 40.253 um (VDD) and
+   40.523 um (VSS), short of the partitions' pin band, so that rail is fed
+   only from the channels beside each partition, about 100 um along an
+   18 nm rail. The partition clock buffers and pads there saw up to 491 mV
+   of drop.
+#. Every other pin drops at least 20 mV, and the partitions' supply pins
+   41.5 mV (VDD, 5.9%) and 25.3 mV (VSS, 3.6%). Each bump fed one 1.6 um M9
+   strap (0.4 ohm a square: 0.25 ohm/um) and the M8 pairs stood 25 um apart,
+   so the current of each 50 x 50 um bump cell ran tens of um along those
+   straps.
+
+The fixes (commit 06cdbc6):
+
+- M8 and M9 straps at the deck's widest, 2 um (M8.W.5 and M9.W.5 allow no
+  more), a VDD/VSS pair every 10 um, with a VDD strap of each layer through
+  every VDD bump and a VSS strap through every VSS bump
+  (``scripts/floorplan_top.py``);
+- the row under each partition whose rail no M5 strap reaches is cut, with
+  its taps and end cells, after the grid is built
+  (``flow/firefinch_dfa/post_pdn.tcl``); on the new floorplan that is the
+  band from 40.523 to 40.816 um.
+
+To judge the grid before routing, OpenROAD's ``analyze_power_grid`` was run
+on the placed databases with the same layer resistances and bump sources as
+sign-off, loading only the partitions (42.9 mW each) and the SRAMs at
+sign-off's powers (a scratch run in build/, not a project check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD worst drop
+     - VSS worst drop
+   * - first routed top's (placed database of 373eaad)
+     - 5.80%
+     - 3.55%
+   * - new (placed database of 06cdbc6)
+     - 1.64%
+     - 1.62%
+
+On the old grid this matches sign-off's figures at the partitions (5.9% and
+3.6%), so the new grid should leave about 0.3% under the 2% limit once the
+standard cells (about 7% of the current) are loaded. Only sign-off's run on
+the routed layout decides it.
