@@ -42,6 +42,22 @@ proc cfix_domain { net } {
   }
 }
 
+# A net that also feeds a repeater with loads of its own; a repeater without a load on
+# its output is one of the tree's dummy loads
+proc cfix_is_trunk { net } {
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![cfix_is_repeater [[$cell getMaster] getName]] } {
+      continue
+    }
+    set output [$cell findITerm Y]
+    if { $output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1 } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Nets driven by a buffer or inverter that clock registers:
 # name -> {net driver_x driver_y domain trunk}, trunk when the net also feeds a repeater
 proc cfix_leaves {} {
@@ -296,24 +312,30 @@ proc cfix_balance_port_registers { limit_ps reach_um skip } {
       continue
     }
     set domain [lindex [dict get $leaves [$net getName]] 3]
+    # Look within reach first, then two and a half times as far
     set best ""
     set best_error $error
-    dict for {leaf_name entry} $leaves {
-      lassign $entry leaf x y leaf_domain trunk
-      if { $trunk || $leaf_domain ne $domain || $leaf_name eq [$net getName] || ![dict exists $leaf_sums $leaf_name] } {
-        continue
+    foreach limit [list $reach [expr { $reach * 5 / 2 }]] {
+      dict for {leaf_name entry} $leaves {
+        lassign $entry leaf x y leaf_domain trunk
+        if { $trunk || $leaf_domain ne $domain || $leaf_name eq [$net getName] || ![dict exists $leaf_sums $leaf_name] } {
+          continue
+        }
+        if { [cfix_distance $inst $x $y] > $limit } {
+          continue
+        }
+        set leaf_error 0.0
+        dict for {corner sum} [dict get $leaf_sums $leaf_name] {
+          set mean [expr { $sum / [dict get $leaf_counts $leaf_name] }]
+          set leaf_error [expr { max($leaf_error, abs($mean - [dict get $means $clock $corner])) }]
+        }
+        if { $leaf_error < $best_error - 5.0 } {
+          set best $leaf
+          set best_error $leaf_error
+        }
       }
-      if { [cfix_distance $inst $x $y] > $reach } {
-        continue
-      }
-      set leaf_error 0.0
-      dict for {corner sum} [dict get $leaf_sums $leaf_name] {
-        set mean [expr { $sum / [dict get $leaf_counts $leaf_name] }]
-        set leaf_error [expr { max($leaf_error, abs($mean - [dict get $means $clock $corner])) }]
-      }
-      if { $leaf_error < $best_error - 5.0 } {
-        set best $leaf
-        set best_error $leaf_error
+      if { $best ne "" } {
+        break
       }
     }
     if { $best eq "" } {
@@ -329,4 +351,57 @@ proc cfix_balance_port_registers { limit_ps reach_um skip } {
   puts [format "cfix: %d port registers moved; the worst was %.1f ps off its mean (%s)" $moved $worst $worst_name]
   estimate_parasitics -placement
   return $moved
+}
+
+# Put delay buffers right before each data pin that still misses hold after repair
+# repair_timing left some scan inputs of registers on late leaves missing hold by up to
+# 96 ps (RSZ-0064), where the launching flop's output also feeds logic. Each such pin
+# gets a chain of RVT buffers of its own, enough for margin_ps of slack at the
+# worst corner, at most max_per_pin of them. Returns the number of buffers added.
+proc cfix_hold_pad_endpoints { step_ps margin_ps max_per_pin max_total prefix } {
+  set block [ord::get_db_block]
+  set added 0
+  for { set round 0 } { $round < 3 } { incr round } {
+    set worst [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                    -slack_max $margin_ps -sort_by_slack] {
+      set pin [$path pin]
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      set name [get_full_name $pin]
+      # The path's slack is in seconds
+      set slack [expr { [$path slack] * 1e12 }]
+      if { ![dict exists $worst $name] || $slack < [dict get $worst $name] } {
+        dict set worst $name $slack
+      }
+    }
+    if { [dict size $worst] == 0 } {
+      break
+    }
+    if { $added + [dict size $worst] > $max_total } {
+      utl::warn FLW 892 "[dict size $worst] pins under $margin_ps ps of hold slack, more than the $max_total buffers allowed; none padded"
+      break
+    }
+    set pins 0
+    dict for {name slack} $worst {
+      set count [expr { min($max_per_pin, int(ceil(($margin_ps - $slack) / $step_ps))) }]
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      if { $iterm eq "NULL" || [[[$iterm getInst] getMaster] getType] eq "BLOCK" } {
+        continue
+      }
+      set location [[$iterm getInst] getLocation]
+      for { set index 0 } { $index < $count } { incr index } {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+          -buffer_name "${prefix}_$added" -net_name "${prefix}_${added}_net" \
+          -location [lmap value $location { expr { $value / double([$block getDbUnitsPerMicron]) } }]
+        incr added
+      }
+      incr pins
+    }
+    puts "cfix: hold round $round, $pins pins under $margin_ps ps of hold slack padded, $added buffers in all"
+    detailed_placement
+    estimate_parasitics -global_routing
+  }
+  return $added
 }

@@ -512,23 +512,32 @@ proc top_registers_mean { names } {
 # which failed setup, hold and port skew.
 proc top_balance_branches {} {
   set block [ord::get_db_block]
-  set port_net [[$block findBTerm clk] getNet]
-  set branches {}
-  foreach iterm [$port_net getITerms] {
-    set inst [$iterm getInst]
-    if { ![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
-      continue
+  set net [[$block findBTerm clk] getNet]
+
+  # Go down the tree's root buffers to the net where it branches
+  while { 1 } {
+    set branches {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+        continue
+      }
+      set names [top_registers_below $inst]
+      if { [llength $names] == 0 } {
+        continue
+      }
+      lappend branches [list $inst $names]
     }
-    set names [top_registers_below $inst]
-    if { [llength $names] == 0 } {
-      continue
+    if { [llength $branches] != 1 } {
+      break
     }
-    lappend branches [list $inst $names]
+    set net [[[lindex $branches 0 0] findITerm Y] getNet]
   }
   if { [llength $branches] < 2 } {
-    puts "cts: [llength $branches] branch at the root of clk, nothing to balance"
+    puts "cts: no branching net below clk, nothing to balance"
     return
   }
+  puts "cts: clk branches at [$net getName] into [llength $branches]"
   estimate_parasitics -placement
   set latest ""
   set latest_means {}
@@ -547,5 +556,130 @@ proc top_balance_branches {} {
       continue
     }
     top_balance_clock "branch [$inst getName]" $inst [list top_registers_mean $names] $latest_means
+  }
+}
+
+# Put count LVT buffers in front of a clock cell's input pin, at the cell
+proc top_pad_input { iterm count name } {
+  set block [ord::get_db_block]
+  set inst [$iterm getInst]
+  for { set index 0 } { $index < $count } { incr index } {
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "${name}_$index"]
+    set net [odb::dbNet_create $block "${name}_${index}_net"]
+    $net setSigType CLOCK
+    $pad setLocation {*}[$inst getLocation]
+    $pad setPlacementStatus PLACED
+    set feed [$iterm getNet]
+    $iterm disconnect
+    [$pad findITerm A] connect $feed
+    [$pad findITerm Y] connect $net
+    $iterm connect $net
+  }
+}
+
+# Raise the early leaves of clk toward a late percentile of its registers' arrivals
+# The stock tree spreads the registers' arrivals over 100 ps between the 5th and 95th
+# percentile (the first routed top: 686 to 786 ps at SS, 667 to 830 ps in all), which
+# failed port skew. Each leaf net, or clock gate driving registers directly, whose
+# registers' mean arrives more than a pad's delay before the target gets whole pads.
+# Trunk nets, which also feed buffers, get none: on the first try a pad there delayed
+# the leaves below it, which had pads of their own, and hold missed by 184 ps.
+proc top_pad_early_leaves { percentile step_ps } {
+  set block [ord::get_db_block]
+  set corner [lindex $::env(CORNERS) 0]
+  estimate_parasitics -placement
+  set arrivals [cfix_arrivals]
+  set all {}
+  set sums [dict create]
+  set counts [dict create]
+  dict for {name entry} $arrivals {
+    lassign $entry clock corners
+    if { $clock ne "clk" } {
+      continue
+    }
+    set time [dict get $corners $corner]
+    lappend all $time
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    dict set sums [$net getName] [expr { ([dict exists $sums [$net getName]] ? [dict get $sums [$net getName]] : 0.0) + $time }]
+    dict incr counts [$net getName]
+  }
+  set sorted [lsort -real $all]
+  set target [lindex $sorted [expr { int([llength $sorted] * $percentile) }]]
+  set padded 0
+  set pads 0
+  dict for {net_name sum} $sums {
+    set mean [expr { $sum / [dict get $counts $net_name] }]
+    set count [expr { int(($target - $mean) / $step_ps + 0.5) }]
+    if { $count <= 0 } {
+      continue
+    }
+    # A pad on a trunk net would delay the leaves below it as well
+    set net [$block findNet $net_name]
+    set driver [cfix_driver $net]
+    if { $driver eq "" || [cfix_is_trunk $net] } {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if { [cfix_is_repeater $master] } {
+      set input [$driver findITerm A]
+    } elseif { [string match ICG* $master] } {
+      set input [$driver findITerm CLK]
+    } else {
+      continue
+    }
+    top_pad_input $input $count "leaf_pad_$padded"
+    incr padded
+    incr pads $count
+  }
+  puts [format "cts: %d clk leaves below the %.0fth percentile (%.1f ps at %s) padded with %d buffers" \
+    $padded [expr { $percentile * 100 }] $target $corner $pads]
+  estimate_parasitics -placement
+  set after {}
+  dict for {name entry} [cfix_arrivals] {
+    lassign $entry clock corners
+    if { $clock eq "clk" } {
+      lappend after [dict get $corners $corner]
+    }
+  }
+  set after [lsort -real $after]
+  set n [llength $after]
+  puts [format "cts: clk registers now %.1f to %.1f ps at %s, 5th to 95th percentile %.1f to %.1f ps" \
+    [lindex $after 0] [lindex $after end] $corner [lindex $after [expr { $n / 20 }]] [lindex $after [expr { $n * 19 / 20 }]]]
+}
+
+# Feed each SRAM's clock buffer from higher up the register tree while its clock pin
+# arrives more than late_ps after the registers' mean at the slow corner
+# After the leaves were padded, the SRAMs, fed two levels above a leaf, were clocked
+# 95 to 150 ps after the registers, and their inputs then missed hold by 118 ps after
+# repair.
+proc top_balance_srams { late_ps } {
+  estimate_parasitics -placement
+  set mean [lindex [top_register_mean clk] 0]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set buffer [cfix_driver [$iterm getNet]]
+    if { $buffer eq "" || ![cfix_is_repeater [[$buffer getMaster] getName]] } {
+      utl::error FLW 891 "[get_full_name $pin] has no clock buffer"
+    }
+    set input [$buffer findITerm A]
+    set moves 0
+    while { 1 } {
+      set arrival [lindex [top_pin_arrival $pin] 0]
+      if { $arrival <= $mean + $late_ps } {
+        break
+      }
+      set feed [$input getNet]
+      set driver [cfix_driver $feed]
+      if { $driver eq "" || ![cfix_is_repeater [[$driver getMaster] getName]] } {
+        break
+      }
+      set parent [[$driver findITerm A] getNet]
+      $input disconnect
+      $input connect $parent
+      estimate_parasitics -placement
+      incr moves
+    }
+    puts [format "cts: SRAM %s fed %d levels higher, arrives %.1f ps against the registers' %.1f ps" \
+      [get_full_name $pin] $moves $arrival $mean]
   }
 }

@@ -8,7 +8,7 @@ export TOP_FLOW
 export DESIGN_NAME = firefinch_dfa
 export DESIGN_NICKNAME = firefinch_dfa
 export PLATFORM = asap7
-export NUM_CORES = 8
+export NUM_CORES = 12
 
 # Synthesis, with the partition as a black box. Its body is left out and replaced by a
 # declaration of its ports that top.mk cuts from the RTL, so that none of its units is read.

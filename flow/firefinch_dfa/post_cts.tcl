@@ -60,6 +60,7 @@ set_propagated_clock [all_clocks]
 # Balance the ungated register tree and the clock gates' tree against each other
 source $::env(PROJECT_ROOT)/flow/common/clock_fix.tcl
 top_balance_branches
+top_pad_early_leaves 0.75 24
 
 # Feed the partitions where their insertion delay is allowed for
 top_balance_partitions $::partition_clock_pins
@@ -68,6 +69,7 @@ top_balance_partitions $::partition_clock_pins
 # Both clocks leave the same source with aligned edges, and their tree of 98 registers
 # is 430 ps shorter than that of clk's 10,000.
 top_balance_control_clock
+top_balance_srams 20
 detailed_placement
 
 # Read the constraints once more, since the port budgets count from the balanced tree

@@ -10,8 +10,8 @@ TOP_ORFS_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 TOP_PARTITION_WORK ?= $(TOP_HOME)/build/flow
 TOP_PARTITION_RESULTS = $(TOP_PARTITION_WORK)/results/asap7/lookup_partition/base
 
-# ORFS on eight cores, with the approved cell list and no flop without a scan twin
-TOP_CORES = 8
+# ORFS on twelve cores, with the approved cell list and no flop without a scan twin
+TOP_CORES = 12
 TOP_FLOW_MAKE = $(MAKE) -f $(TOP_ORFS_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_HOME)/flow/firefinch_dfa/config.mk \
   WORK_HOME=$(TOP_WORK) FLOW_HOME=$(TOP_ORFS_HOME) NUM_CORES=$(TOP_CORES) \
