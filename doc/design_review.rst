@@ -183,5 +183,8 @@ says where that stands.
        sign-off run. The sign-off tool does this for a hardened block that
        the ``[power]`` table does not name, so the top's configuration gives
        ``lookup_partition`` no entry there.
-     - the top's IR analysis (not run yet)
-     - open
+     - the top's IR analysis: on the first routed top it loaded each
+       partition at 42.9 mW and dropped 5.9% (VDD) and 3.6% (VSS) at their
+       supply pins, which the grid of commit 06cdbc6 answers
+       (runs/firefinch_dfa_signoff.rst)
+     - open until sign-off's IR check passes on the top

@@ -139,3 +139,33 @@ Each row names its record.
      - 0 router markers
      - 8,846 (own cells)
      - firefinch_dfa_route.rst
+   * - firefinch_dfa
+     - full sign-off run on the routed top of the row above (e1616aa)
+     - sign-off: DRC, LVS, routing, power, equivalence, gate simulation pass; IR, slack, clocks, electrical open
+     - -34.5
+     - -354
+     - -4.1 (SS), -4.0 (FF)
+     - 0
+     - 0 DRC
+     - 8,846 (own cells)
+     - firefinch_dfa_signoff.rst
+   * - lookup_partition
+     - scan input buffers, fanout limit, clock fixes (flow of 06cdbc6)
+     - sign-off, 26 checks pass, clocks (port skew, 3 ps over) open
+     - +53.6
+     - 0
+     - +1.4
+     - 0
+     - 2 router markers, 0 DRC, routing check passes
+     - 5,296 (sign-off's cell area)
+     - lookup_partition_signoff.rst
+   * - firefinch_dfa
+     - new M8/M9 grid, leaf-padded clock tree (flow of fcd1100)
+     - global route
+     - +0.1
+     - 0
+     - +27.5 (SS), +8.4 (FF)
+     - 0
+     - not routed in detail yet
+     - n/a
+     - firefinch_dfa_route.rst

@@ -250,3 +250,101 @@ Open
   partitions, and its spread is what fails setup, hold and port skew above.
 - The SRAMs are clocked 35 to 80 ps after the registers' mean at SS (clock
   tree stage).
+
+Second build: new grid, balanced clock tree
+-------------------------------------------
+
+The full sign-off run on the routed top (runs/firefinch_dfa_signoff.rst)
+left IR drop, slack, clocks and electrical open. The top was built again
+from its floorplan (flow of commits 5ee6ae8 to fcd1100): the M8/M9 grid and
+the cut rows of 06cdbc6, buffers on the scan inputs, the fanout limit and
+repair margins of af21f88, a hold margin of 15 ps, and the clock tree steps
+below. The partition's new routed views have the same LEF, so the
+floorplan and pins stand. Placement: +100.1 ps at SS with ideal clocks.
+
+A probe of the first routed top's register arrivals (a scratch script in
+build/, at SS, the midpoint of early and late as sign-off measures them)
+showed what failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of the first top
+     - ungated registers (1,933)
+     - gated registers (8,202)
+     - 5th to 95th percentile, all
+   * - clock tree, estimated
+     - 885 to 1,039 ps, mean 920
+     - 785 to 931 ps, mean 875
+     - 833 to 938 ps
+   * - global route, estimated
+     - 808 to 907 ps, mean 840
+     - 735 to 862 ps, mean 804
+     - 751 to 857 ps
+   * - final, extracted
+     - 731 to 830 ps, mean 773
+     - 667 to 801 ps, mean 736
+     - 686 to 786 ps
+
+The two trees' means lay 36 to 45 ps apart, and within each the registers
+spread over 100 ps or more; the stock tree does not balance its leaves more
+closely at this size. ``post_cts.tcl`` now:
+
+#. pads the clock gates' branch at its root to the ungated branch's mean
+   (one pad of 24.7 ps);
+#. pads each leaf net, or clock gate driving registers, whose registers'
+   mean lies below the 75th percentile of all clk registers (572.0 ps at
+   that point), with whole BUFx4 pads; trunk nets get none, since a first
+   try padded one above leaves that had pads of their own and missed hold by
+   184 ps. 793 leaves took 1,100 pads, and the 5th to 95th percentile went
+   from 100 ps to 42 ps (560.8 to 602.6 ps, before the root pads);
+#. feeds the partitions and delays the register tree to them as before (six
+   root pads, partitions 1 and 0 on 12 and 15 pads);
+#. moves each SRAM's clock buffer up the register tree until its pin is
+   within 20 ps of the registers' mean: after the leaf pads the SRAMs came
+   95 to 150 ps late, and their inputs missed hold by 118 ps after repair;
+#. moves registers more than 60 um from their clock driver (20 um on a
+   trunk net) to a nearer leaf, and port registers more than 25 ps off
+   their mean to a leaf nearer it (29 moved; ``u_match_merge.read_held`` was
+   140.7 ps off and the best leaf within 150 um still 99.9 ps off, so it
+   stays an outlier);
+#. repairs slew, fanout, setup and hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS setup WNS
+     - SS hold WNS
+     - FF setup WNS
+     - FF hold WNS
+   * - clock tree, before repair
+     - -87.0 ps
+     - -150.2 ps
+     - +352.3 ps
+     - -122.3 ps
+   * - clock tree, repaired (15,768 hold buffers)
+     - +0.4 ps
+     - -58.1 ps
+     - +309.0 ps
+     - -74.9 ps
+   * - global route, repaired (1,308 hold buffers more)
+     - +0.1 ps
+     - +27.5 ps
+     - +297.3 ps
+     - +8.4 ps
+
+At the tree stage, hold repair stopped with RSZ-0064 on a few scan inputs;
+repair at global route, with global-route parasitics, mended them, and the
+new padding step in ``post_global_route.tcl`` (buffers before each pin left
+under 10 ps of hold) added one buffer. Global route had no overflow (M7
+1.7% used). The partitions' registers and the top's registers on their
+ports, at SS/FF after global route::
+
+    grt u_partition_0: clk pin 502.0/286.3 + insertion 278.1/187.2 = 780.1/473.5 ps, 325 top registers on its ports 817.1/511.4 ps
+    grt u_partition_1: clk pin 507.2/294.6 + insertion 278.1/187.2 = 785.3/481.8 ps, 325 top registers on its ports 803.4/499.4 ps
+    grt u_partition_2: clk pin 530.7/325.6 + insertion 278.1/187.2 = 808.9/512.8 ps, 325 top registers on its ports 819.0/508.2 ps
+    grt u_partition_3: clk pin 542.6/338.5 + insertion 278.1/187.2 = 820.8/525.7 ps, 325 top registers on its ports 822.4/511.1 ps
+
+Detailed routing started from this global route on twelve threads
+(``TOP_CORES = 12``).
