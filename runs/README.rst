@@ -169,3 +169,13 @@ Each row names its record.
      - not routed in detail yet
      - n/a
      - firefinch_dfa_route.rst
+   * - firefinch_dfa
+     - the row above routed in detail on twelve threads, final and GDS
+     - sign-off, 23 checks pass (IR 1.63%); slack, clocks, electrical, placement, LVS wells, levels open
+     - -2.5
+     - -2.5
+     - -5.6 (SS), TT and FF pass
+     - 0
+     - 0 router markers, 0 DRC
+     - 9,179 (sign-off's cell area)
+     - firefinch_dfa_signoff.rst

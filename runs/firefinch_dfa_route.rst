@@ -348,3 +348,37 @@ ports, at SS/FF after global route::
 
 Detailed routing started from this global route on twelve threads
 (``TOP_CORES = 12``).
+
+The detailed route on twelve threads ended clean after 94 minutes
+(22.7 GB at its peak, ``5_2_route.log``)::
+
+    [INFO DRT-0199]   Number of violations = 23114.   (pass 0)
+    [INFO DRT-0199]   Number of violations = 3806.    (pass 1)
+    [INFO DRT-0199]   Number of violations = 2766.    (pass 2)
+    [INFO DRT-0199]   Number of violations = 134.     (pass 3)
+    [INFO DRT-0199]   Number of violations = 0.
+
+Fill, the final report and the GDS with the four routed partitions (the
+partition's views of its 06cdbc6 layout) followed. The final report::
+
+    final slow  setup wns     -2.5 tns       -2.5 ps
+    final slow  hold  wns    -10.7 tns      -23.2 ps
+    final fast  setup wns    290.8 tns        0.0 ps
+    final fast  hold  wns     -1.7 tns       -1.7 ps
+    final u_partition_0: clk pin 472.3/271.6 + insertion 278.1/187.2 = 750.4/458.8 ps, 325 top registers on its ports 738.7/462.1 ps
+    final u_partition_1: clk pin 489.9/289.4 + insertion 278.1/187.2 = 768.1/476.6 ps, 325 top registers on its ports 726.4/450.8 ps
+    final u_partition_2: clk pin 525.1/329.3 + insertion 278.1/187.2 = 803.2/516.5 ps, 325 top registers on its ports 737.5/456.3 ps
+    final u_partition_3: clk pin 548.7/351.5 + insertion 278.1/187.2 = 826.9/538.7 ps, 325 top registers on its ports 742.2/460.5 ps
+
+Setup at SS went from -34.5 ps on the first routed top to -2.5 ps. Once
+extracted, the east partitions' registers see the clock 60 to 85 ps after the
+top's registers on their ports, against under 20 ps in the estimates: the
+repeater chain along the strip lengthens more than the register tree.
+
+Flat timing of both routed levels (``make flat-timing-firefinch_dfa``):
+func at SS setup -14.3 ps, hold -4.2 ps (fails, as the script should on a
+miss); func at FF and shift at SS and FF pass. Scan shift passed through all
+30 chains of the routed top with its routed partitions (253 s), the scan
+clock check passed (10 chains, each on one clock), the cell report passed
+(3.38% SLVT), and ``make handoff-firefinch_dfa`` wrote the hand-off views.
+``runs/firefinch_dfa_routed.png`` shows this layout.

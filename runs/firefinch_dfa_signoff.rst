@@ -90,3 +90,43 @@ On the old grid this matches sign-off's figures at the partitions (5.9% and
 3.6%), so the new grid should leave about 0.3% under the 2% limit once the
 standard cells (about 7% of the current) are loaded. Only sign-off's run on
 the routed layout decides it.
+
+Second build: every check
+-------------------------
+
+``signoff run signoff/firefinch_dfa.toml -j 11 --record`` on the second
+routed top (flow of commit fcd1100, with the partition's layout of the flow
+at 06cdbc6 and its views), recorded in runs/signoff.csv. It took 30 minutes
+for DRC and 26 in all before it::
+
+    SIGNOFF FAIL firefinch_dfa (not signed off): 23 passed; failed: placement, ir, lvs, record;
+    open: slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt
+
+``ir`` and ``record`` failed only on their pending rows, under which nothing
+failed any more; both rows were removed. The IR drop, fed at the plan's
+bumps with each partition at its own power, is 1.63% (11.4 mV) on VDD and on
+VSS against the 2% limit, from 70.2% and 3.6% on the first routed top. DRC
+passes with the 2 um M8 and M9 straps, as do routing, power (207.4 mW),
+equivalence, gate simulation, crossings, parasitics, macros and grid.
+
+The misses, each in signoff/pending:
+
+- ``slack``: setup -2.5 ps at SS on one endpoint
+  (``u_match_merge.g_skid[3].u_skid.count[0]`` to ``stage_data[51]``), hold
+  -5.6 ps at SS on three (``scan_in[12]`` to ``u_partition_0/scan_in[2]``);
+  against -34.5 ps setup on 22 endpoints and -4.1 ps hold before;
+- ``clocks``: port skew 126.3 ps at SS (17 of 392 port registers over,
+  worst ``u_ingress.write_data[246]``), and five clock pins over 60 ps of slew
+  at TT (worst ``u_ingress.write_data[22]``, 112.7 ps). The port register
+  step moved registers to leaves up to 150 um away when none within 60 um
+  came nearer the mean, and those wires are long; the step helps no
+  register whose whole neighbourhood is late;
+- ``electrical``: 34 pins over the 320 ps slew limit at SS (worst 400 ps),
+  from 128; ``scan_out[7]`` now has its buffer;
+- ``placement`` and ``lvs``: the row cut under the partitions left two row
+  pieces of about 7 um in the channels between partitions 0 and 1 and
+  between 2 and 3, with no tap; 16 cells were placed there
+  (``fail taps``), and their n-wells reach no tap (``fail wells``). The
+  flow now keeps only row pieces of 50 um or more (commit after this
+  record); the top has not been built with it;
+- ``levels``: the partition's run fails its port skew by 3 ps.

@@ -122,8 +122,11 @@ foreach row [$block getRows] {
   foreach span $free {
     lassign $span a b
     set first [expr { $origin + (($a - $origin + $width - 1) / $width) * $width }]
+    # A piece in a channel between partitions (about 7 um) has no tap of its own, and
+    # the second routed top failed sign-off's tap check on 16 cells placed there; keep
+    # only pieces wide enough to hold taps (the flow's taps stand 25 um apart)
     set count [expr { ($b - $first) / $width }]
-    if { $count < 10 } {
+    if { $count * $width < 50 * $dbu } {
       continue
     }
     odb::dbRow_create $block "${name}_part$pieces" $site $first $y $orient $direction $count $width

@@ -14,37 +14,33 @@ record on a second AXI4-Stream. Software loads the table over AXI4-Lite.
 
 **Not signed off.** The RTL is complete at full size and frozen: four
 `lookup_partition` instances, the `firefinch_dfa` top and all 39 SRAMs. Both
-levels are routed to GDS with no router marker. The partition's sign-off run
-passes 26 checks (timing at every corner, DRC, LVS, IR drop, power,
-equivalence, gate simulation, mutants) and fails two, `electrical` and
-`clocks`, on a few pins. The routed top misses setup by 34.5 ps, on a path
-whose two registers are clocked 187 ps apart, and hold by 4.1 ps. A partial
-sign-off run on it fails `slack`, `clocks` and `electrical`, and its other
-checks have not run yet. Each open item is in signoff/pending with its
-figure.
+levels are routed to GDS. The partition's sign-off run passes 26 checks
+(timing at every corner, electrical, DRC, LVS, routing, IR drop, power,
+equivalence, gate simulation, mutants) and misses one item: one port
+register is clocked 58.6 ps after the port registers' mean, 3 ps over the
+limit. The top, rebuilt on a new power grid with a balanced clock tree, passes 23 sign-off checks, among them DRC, routing, IR drop (1.63% against 2%), power, equivalence and gate simulation. It misses setup by 2.5 ps on one endpoint and hold by 5.6 ps on three, port skew (126 ps against 56 ps) and clock slew on five registers, the slew limit on 34 pins, and a tap for 16 cells in two short row pieces (the placement check, and the well check of LVS). Each open item is in signoff/pending with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +101.5 ps setup (sign-off, extracted) | runs/lookup_partition_signoff.rst |
-| core clock, top | 1,111 ps, as above | -34.5 ps setup at SS (routed, extracted; 22 endpoints) | runs/firefinch_dfa_route.rst |
-| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +2.2 / +5.3 ps (sign-off); top -4.1 / -4.0 ps (routed, 2 and 17 endpoints) | runs/ |
-| control clock | 2,222 ps, synchronous to the core clock | timed with the top, within the figures above | runs/firefinch_dfa_route.rst |
-| scan shift clock | 10,000 ps | partition shift mode +6,598 ps setup at SS; shift simulated through all 30 chains of the routed top with its routed partitions (31,837 flops) | doc/scan.rst |
+| core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +53.6 ps setup (sign-off, extracted) | runs/lookup_partition_signoff.rst |
+| core clock, top | 1,111 ps, as above | -2.5 ps setup at SS (sign-off, extracted; 1 endpoint) | runs/firefinch_dfa_signoff.rst |
+| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +1.4 ps (sign-off, worst corner); top -5.6 ps at SS on 3 scan input endpoints, TT and FF pass (sign-off) | runs/ |
+| control clock | 2,222 ps, synchronous to the core clock | timed with the top, within the figures above | runs/firefinch_dfa_signoff.rst |
+| scan shift clock | 10,000 ps | partition shift mode passes at every corner; top shift mode passes at SS and FF (flat timing); shift simulated through all 30 chains of the routed top with its routed partitions (31,837 flops) | doc/scan.rst |
 | throughput | at least 1,600 bytes per 1,000 cycles per partition | 1,745 (slowest partition, bench `workload`) | doc/verification.rst |
 | cell list | no cell outside the approved list | none outside at either routed level (`scripts/cell_report.py`) | doc/cell_list.rst |
-| SLVT share | at most 25% of instances per level | 8.0% partition, 3.6% top, both routed | `scripts/cell_report.py` |
+| SLVT share | at most 25% of instances per level | 7.95% partition, 3.38% top, both routed | `scripts/cell_report.py` |
 | outline | 2:1 die, partition utilization 52%, channels at most 12 um | 541.08 x 270.54 um die, 51.7% partition at placement, 10.75 um channels | runs/firefinch_dfa_place.rst |
 | pins | streams south in bit order, control, clocks and scan west | as specified, held by the floorplan stop checks | runs/firefinch_dfa_place.rst |
-| layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7 | runs/ |
-| static IR drop | 1% partition, 2% top | partition 0.75% over its own pins; top not run | runs/lookup_partition_signoff.rst |
-| DRC, LVS | no error beyond a stock block's | partition clean (0 router markers, 0 DRC violations, LVS by metal trace); top 0 router markers, DRC and LVS not run | runs/ |
-| power | reported | partition 42.9 mW at the workload, 37.5 mW of it SRAMs (typical-only views, an estimate) | runs/lookup_partition_signoff.rst |
+| layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7, M8 and M9 straps of 2 um a pair every 10 um | runs/ |
+| static IR drop | 1% partition, 2% top | partition 0.75% (5.3 mV) over its own pins; top 1.63% (11.4 mV) on VDD and VSS, fed at the plan's bumps with each partition at its own power | runs/ |
+| DRC, LVS | no error beyond a stock block's | partition DRC and LVS pass; top DRC passes; LVS fails only its well check, on two short row pieces with no tap | runs/ |
+| power | reported | partition 42.9 mW at the workload, most of it SRAMs (typical-only views, an estimate); top 207.4 mW at the workload | runs/ |
 | state loop | a context issues again at most 4 cycles after its last issue | 4 cycles by construction | doc/specification.rst |
 
-The partition's figures come from the sign-off run of commit a58e471
-(runs/signoff.csv), the bench figures from commit 3a549d4, and the top's
-from its layout placed and routed globally at commit 373eaad and routed in
-detail at commit f46fe16 (runs/firefinch_dfa_route.rst).
+The partition's figures come from the sign-off run on the layout of the
+flow at commit 06cdbc6 (runs/signoff.csv), the bench figures from commit
+3a549d4, and the top's from its second build, the flow of commit fcd1100 from floorplan to GDS with the partition's layout of the flow at 06cdbc6 (runs/firefinch_dfa_route.rst, runs/firefinch_dfa_signoff.rst, runs/signoff.csv).
 
 ## What is closed and what is open
 
@@ -55,48 +51,54 @@ Closed:
   (1.686 bytes per cycle for the slowest partition, runs/cycle_model.rst);
 - the RTL at full size, with the testbench's ten runs passing, 90% of
   mutants over all modules and 75% in control logic caught, and 100% of
-  lines and branches covered (partition sign-off run);
+  lines and branches covered (sign-off runs);
 - the cell list derivation and the per-level compliance and Vt report;
 - the constraints of both levels in the functional and shift modes;
-- the partition from synthesis to GDS: floorplan, scan chains, clock tree,
-  routing, fill, views for the top (one corner a session), and 26 sign-off
-  checks passed;
-- the top synthesised, placed on its designed floorplan with scan chains
-  stitched by location (9 on `clk` and 1 on `ctrl_clk`), its clock tree
-  balanced to the partitions, routed with no marker and streamed to GDS with
-  the four routed partitions;
+- the partition from synthesis to GDS: floorplan, scan chains with a buffer
+  at every scan port, clock tree, routing, fill, views for the top (one
+  corner a session), and 26 sign-off checks passed;
+- the top from synthesis to GDS on its designed floorplan, with scan chains
+  stitched by location (9 on `clk`, 1 on `ctrl_clk`), a grid fed at the
+  plan's bumps, a clock tree balanced between its gated and ungated
+  branches, its leaves, its SRAMs and the partitions, and the four routed
+  partitions merged into its GDS;
+- a full sign-off run on the first routed top, in which DRC, LVS, routing,
+  power, equivalence, gate simulation and crossings passed
+  (runs/firefinch_dfa_signoff.rst);
 - the project's own checks, each seen to fail once on a bad input: the
   four-state check of the top's control outputs after reset
   (`scripts/xcheck.py`), the scan shift simulation (`scripts/scan_shift.py`),
   the partition floorplan check (`scripts/check_floorplan.py`), the top's
   scan clock check (`scripts/check_scan_clocks.tcl`), the flat timing script
-  (`scripts/flat_timing.tcl`, run on both routed levels, where it fails on
-  the top's misses), and the cell list and cell report scripts (both routed
-  levels pass).
+  (`scripts/flat_timing.tcl`), and the cell list and cell report scripts.
 
 Open (signoff/pending lists each check with its cause and figure):
 
-- partition `electrical`: 31 pins up to 16 ps over the 320 ps slew limit,
-  and `scan_in[4]` without a port buffer;
-- partition `clocks`: one port register 3.2 ps outside the port skew limit,
-  and one register on a trunk net with 131.8 ps clock slew;
-- the top's timing: setup -34.5 ps at SS and hold -4.1 ps, port skew
-  81.7 ps against 55.6 ps, both from the spread of its register tree, and
-  128 pins over the slew limit; flat timing of both routed levels shows the
-  same misses;
-- the rest of the top's sign-off run (gate simulation, equivalence,
-  crossings, routing, power, DRC, LVS) and its IR analysis, which loads each
-  partition at its own power (design review S5);
-- `scan_out[7]` of the top is driven by a flop that also feeds logic, as
-  `scan_out[0]` of the partition was before its stitcher added port buffers;
-  the top's current layout predates that change;
-- the scan clock check on the top's final netlist (it ran on the placed
-  top), and the hand-off views (`make handoff-firefinch_dfa`, written but
-  not yet run);
-- the ECO stage (`flow/common/eco.tcl`, `make eco-lookup_partition` and
-  `eco-firefinch_dfa`): on the routed partition its detailed route started
-  from 519 markers, mostly M1 and M2 spacing, against 0 before, and was
-  stopped, so no result comes from it;
+- partition `clocks`: `g_compare[1].u_compare.hit[7]` is clocked 58.6 ps
+  after the port registers' mean at SS (limit 55.6 ps); its whole leaf net
+  arrives late once extracted, while the flow's estimate after the tree put
+  no port register more than 17 ps off, so the flow's 25 ps move threshold
+  did not reach it;
+- the partition's router left two M4 spacing markers at two SRAM data pins,
+  which sign-off's routing check and DRC pass; a scripted reroute of the
+  two nets stopped with DRT-1231 and is not part of the flow;
+- the top's timing: setup -2.5 ps at SS on one endpoint and hold -5.6 ps
+  on three scan input paths; flat timing of both routed levels shows -14.3 ps
+  setup and -4.2 ps hold at SS in the functional mode; no ECO has run;
+- the top's `clocks`: port skew 126.3 ps at SS against 55.6 ps (17 of 392
+  port registers), and five clock pins over 60 ps of slew at TT, where the
+  port register step moved registers to leaves up to 150 um away;
+- the top's `electrical`: 34 pins over the 320 ps slew limit at SS;
+- the top's `placement` and LVS well check: 16 cells in two 7 um row pieces
+  left in the channels between partitions by the row cut under them; the
+  flow now keeps no row piece under 50 um, and the top has not been built
+  with that change;
+- the top's `levels` check, which waits for the partition's own pass;
+- `make signoff` has not been run from a clean checkout end to end: each
+  level was built stage by stage with the same targets and scripts;
+- the ECO stage (`flow/common/eco.tcl`) and the reroute stage are not used
+  for any result: detailed routing on a routed database did not converge
+  (519 markers) or stopped with DRT-1231;
 - the clock-path slew script of the issue list is not written, because no
   SDC sets a clock-path slew limit; the sign-off tool's `clocks` check holds
   clock pins to 60 ps at typical;
@@ -124,7 +126,7 @@ deleted.
 | `make final-lookup_partition` | partition clock tree, routing, fill, final report and GDS from its placement |
 | `make abstract-lookup_partition` | the partition's LEF and Liberty for the top, one corner a session |
 | `make signoff-lookup_partition` | `signoff` on the routed partition |
-| `make eco-lookup_partition`, `make eco-firefinch_dfa` | timing ECO on a routed database (not used for any result yet) |
+| `make eco-lookup_partition`, `make eco-firefinch_dfa` | timing ECO on a routed database (not used for any result) |
 | `make handoff-firefinch_dfa` | the top's views for chip integration (doc/integration.rst) |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` on each level and the project's own checks |
 
