@@ -123,9 +123,16 @@ from the routed top, with a ``MANIFEST`` of their checksums:
      - routed netlist and its extracted parasitics
    * - ``firefinch_dfa_func.sdc``, ``firefinch_dfa_shift.sdc``
      - the constraints of each mode
+   * - ``firefinch_dfa_model.sdc``
+     - the functional constraints the timing models were written from
+       (without ``set_driving_cell`` and ``set_timing_derate``)
    * - ``lookup_partition/``
      - the partition's netlist, SPEF, LEF, Liberty and constraints, for flat
        timing with ``read_spef -path`` on each instance
+
+The target ran on the second routed top (runs/firefinch_dfa_route.rst) and
+wrote every file above; the views carry that layout's open items, which the
+README lists.
 
 The constraints source the sign-off tool's ``sdc.tcl`` for the port budgets,
 which count from the mean clock arrival at the block's registers. The current

@@ -130,3 +130,7 @@ The misses, each in signoff/pending:
   flow now keeps only row pieces of 50 um or more (commit after this
   record); the top has not been built with it;
 - ``levels``: the partition's run fails its port skew by 3 ps.
+
+A floorplan run of the top with that change, in a scratch folder, cut the
+same four bands and kept one row piece, in the spine (``pdn: 19 taps and end
+cells removed, 4 bands, 1 row pieces kept``), against three before.
