@@ -218,6 +218,11 @@ chain, and the top run 3,558 cycles and 2,414 bits. Icarus
 simulation, so Verilator is the default. Icarus has four states, so its pass
 also shows that no compared bit was unknown. The top was not run in Icarus.
 
+The same targets ran on the routed layouts (``6_final.odb``): the partition
+of the flow at commit 06cdbc6, with a buffer on each scan input, passed its
+5 chains (58 s) and failed on each damaged copy; the second routed top with
+its routed partitions passed all 30 chains (253 s; records in runs/).
+
 Failing inputs
 --------------
 
