@@ -174,12 +174,14 @@ cell-report-firefinch_dfa:
 	$(PYTHON) scripts/cell_report.py firefinch_dfa $(TOP_RESULTS)/6_final.odb $(TOP_CELL_LIST)/approved_cells.txt
 
 # Every level from a clean checkout to GDS, then the sign-off command and the
-# project's own checks. The builds run in order; the checks all run, and the
-# target fails at the end if any of them failed.
-SIGNOFF_CHECKS = signoff-lookup_partition signoff-firefinch_dfa xcheck \
-  check-floorplan-placed-lookup_partition scan-shift-lookup_partition scan-shift-faults-lookup_partition \
-  scan-shift-firefinch_dfa check-scan-clocks-firefinch_dfa cell-report-lookup_partition \
+# project's own checks. The builds run in order, and the partition's checks run beside
+# the top's build, their output in build/signoff/partition_checks.log; the checks all
+# run, and the target fails at the end if a build or any check failed.
+PARTITION_CHECKS = signoff-lookup_partition check-floorplan-placed-lookup_partition scan-shift-lookup_partition \
+  scan-shift-faults-lookup_partition cell-report-lookup_partition
+TOP_CHECKS = signoff-firefinch_dfa xcheck scan-shift-firefinch_dfa check-scan-clocks-firefinch_dfa \
   cell-report-firefinch_dfa flat-timing-firefinch_dfa
+SIGNOFF_CHECKS = $(PARTITION_CHECKS) $(TOP_CHECKS)
 
 check-floorplan-placed-lookup_partition:
 	openroad -python -exit scripts/check_floorplan.py --db $(PARTITION_RESULTS)/3_place.odb \
@@ -190,11 +192,18 @@ signoff:
 	$(MAKE) final-lookup_partition
 	$(MAKE) abstract-lookup_partition
 	$(MAKE) abstract-firefinch_dfa
-	$(MAKE) place-firefinch_dfa
-	$(MAKE) final-firefinch_dfa
-	$(MAKE) handoff-firefinch_dfa
-	$(MAKE) -k $(SIGNOFF_CHECKS)
+	mkdir -p build/signoff
+	rm -f build/signoff/partition_checks.log build/signoff/partition_checks.rc
+	( $(MAKE) -k $(PARTITION_CHECKS) > build/signoff/partition_checks.log 2>&1; \
+	  echo $$? > build/signoff/partition_checks.rc ) & \
+	top=0; { $(MAKE) place-firefinch_dfa && $(MAKE) final-firefinch_dfa && $(MAKE) handoff-firefinch_dfa; } || top=1; \
+	wait; cat build/signoff/partition_checks.log; \
+	checks=0; $(MAKE) -k $(TOP_CHECKS) || checks=1; \
+	test "$$(cat build/signoff/partition_checks.rc)" = 0 || { echo "signoff: a partition check failed"; checks=1; }; \
+	test $$top = 0 || echo "signoff: the top's build failed"; \
+	test $$top = 0 && test $$checks = 0
 	@echo "signoff: every level built and every check passed"
 
+# The top's sign-off runs alone, on twelve cores
 signoff-firefinch_dfa:
-	signoff run signoff/firefinch_dfa.toml -j 8 --out build/signoff/firefinch_dfa
+	signoff run signoff/firefinch_dfa.toml -j 12 --out build/signoff/firefinch_dfa

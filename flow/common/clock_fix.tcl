@@ -238,8 +238,9 @@ proc cfix_arrivals {} {
 
 # Move each port register clocked more than limit_ps off its clock's port-register mean
 # at any corner to the leaf net of its domain within reach_um whose registers come
-# nearest that mean. Returns the number moved.
-proc cfix_balance_port_registers { limit_ps reach_um skip } {
+# nearest that mean; with no such leaf in reach, within far_factor times reach. Returns
+# the number moved.
+proc cfix_balance_port_registers { limit_ps reach_um skip { far_factor 2.5 } } {
   set block [ord::get_db_block]
   set reach [expr { round($reach_um * [$block getDbUnitsPerMicron]) }]
   estimate_parasitics -placement
@@ -312,10 +313,10 @@ proc cfix_balance_port_registers { limit_ps reach_um skip } {
       continue
     }
     set domain [lindex [dict get $leaves [$net getName]] 3]
-    # Look within reach first, then two and a half times as far
+    # Look within reach first, then far_factor times as far
     set best ""
     set best_error $error
-    foreach limit [list $reach [expr { $reach * 5 / 2 }]] {
+    foreach limit [lsort -unique -integer [list $reach [expr { round($reach * $far_factor) }]]] {
       dict for {leaf_name entry} $leaves {
         lassign $entry leaf x y leaf_domain trunk
         if { $trunk || $leaf_domain ne $domain || $leaf_name eq [$net getName] || ![dict exists $leaf_sums $leaf_name] } {
@@ -357,49 +358,87 @@ proc cfix_balance_port_registers { limit_ps reach_um skip } {
 # repair_timing left some scan inputs of registers on late leaves missing hold by up to
 # 96 ps (RSZ-0064), where the launching flop's output also feeds logic. Each such pin
 # gets a chain of RVT buffers of its own, enough for margin_ps of slack at the
-# worst corner, at most max_per_pin of them. Returns the number of buffers added.
-proc cfix_hold_pad_endpoints { step_ps margin_ps max_per_pin max_total prefix } {
+# worst corner, at most max_per_pin of them. A hardened block's input pin reached
+# from an input port of the level gets port_margin_ps instead, its buffers beside the
+# net's driver: the top's scan inputs into a partition lost 52 ps of hold from global
+# route to the extracted layout (port budgets follow a register's clock pin). Returns
+# the number of buffers added.
+proc cfix_hold_pad_endpoints { step_ps margin_ps max_per_pin max_total prefix { port_margin_ps "" } } {
   set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  if { $port_margin_ps eq "" } {
+    set port_margin_ps $margin_ps
+  }
+  set search_margin [expr { max($margin_ps, $port_margin_ps) }]
   set added 0
   for { set round 0 } { $round < 3 } { incr round } {
     set worst [dict create]
+    set wanted [dict create]
     foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-                    -slack_max $margin_ps -sort_by_slack] {
+                    -slack_max $search_margin -sort_by_slack] {
       set pin [$path pin]
       if { [get_property $pin is_port] } {
         continue
       }
       set name [get_full_name $pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" } {
+        continue
+      }
+      set margin $margin_ps
+      if { [[[$iterm getInst] getMaster] getType] eq "BLOCK" } {
+        # Only a port's path into the block takes the block margin; any other
+        # path into it is left to repair_timing
+        if { ![get_property [get_property $path startpoint] is_port] } {
+          continue
+        }
+        set margin $port_margin_ps
+      }
       # The path's slack is in seconds
       set slack [expr { [$path slack] * 1e12 }]
+      if { $slack >= $margin } {
+        continue
+      }
       if { ![dict exists $worst $name] || $slack < [dict get $worst $name] } {
         dict set worst $name $slack
+        dict set wanted $name $margin
       }
     }
     if { [dict size $worst] == 0 } {
       break
     }
     if { $added + [dict size $worst] > $max_total } {
-      utl::warn FLW 892 "[dict size $worst] pins under $margin_ps ps of hold slack, more than the $max_total buffers allowed; none padded"
+      utl::warn FLW 892 "[dict size $worst] pins under their hold margin, more than the $max_total buffers allowed; none padded"
       break
     }
     set pins 0
     dict for {name slack} $worst {
-      set count [expr { min($max_per_pin, int(ceil(($margin_ps - $slack) / $step_ps))) }]
+      set margin [dict get $wanted $name]
+      set count [expr { min($max_per_pin, int(ceil(($margin - $slack) / $step_ps))) }]
       set iterm [sta::sta_to_db_pin [get_pins $name]]
-      if { $iterm eq "NULL" || [[[$iterm getInst] getMaster] getType] eq "BLOCK" } {
-        continue
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] getType] eq "BLOCK" } {
+        # Beside the net's driver: a location on the block's edge stops the legaliser
+        # with a floating-point exception
+        set driver [cfix_driver [$iterm getNet]]
+        if { $driver eq "" } {
+          utl::warn FLW 893 "$name is driven by no cell; not padded"
+          continue
+        }
+        set location [$driver getLocation]
+      } else {
+        set location [$inst getLocation]
       }
-      set location [[$iterm getInst] getLocation]
       for { set index 0 } { $index < $count } { incr index } {
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
           -buffer_name "${prefix}_$added" -net_name "${prefix}_${added}_net" \
-          -location [lmap value $location { expr { $value / double([$block getDbUnitsPerMicron]) } }]
+          -location [lmap value $location { expr { $value / double($units) } }]
         incr added
       }
+      puts [format "cfix: %s %.1f ps of hold, %d buffers for %s ps" $name $slack $count $margin]
       incr pins
     }
-    puts "cfix: hold round $round, $pins pins under $margin_ps ps of hold slack padded, $added buffers in all"
+    puts "cfix: hold round $round, $pins pins under their hold margin padded, $added buffers in all"
     detailed_placement
     estimate_parasitics -global_routing
   }

@@ -95,10 +95,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # between the flow's estimates and the extracted layout: with 10, the first routed top
 # missed hold by 4.0 ps at FF on 17 scan shift endpoints.
 export HOLD_SLACK_MARGIN = 15
-# Repair works to 80% of the slew and capacitance limits. Without a margin, the first
-# routed top had 128 pins over the 320 ps slew limit at SS once extracted.
-export SLEW_MARGIN = 20
+# Repair works to 65% of the slew limit and 80% of the capacitance limit. Without a
+# margin, the first routed top had 128 pins over the 320 ps slew limit at SS once
+# extracted; with 20%, the second had 34, whose drivers read 270 to 290 ps at global
+# route and up to 400 ps extracted (a factor of 1.4 on the south strip's nets).
+export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
+# Setup is repaired to 15 ps: the second build met setup by 0.1 ps at global route and
+# missed it by 2.5 ps once extracted.
+export SETUP_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 
 # routing: the partitions own M1 to M6 over their area, and the top crosses them on M7

@@ -77,9 +77,11 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Move registers off trunk nets and far leaves, and port registers toward their mean
+# Move registers off trunk nets and far leaves, and port registers toward their mean,
+# within 60 um only: the second build moved 31 of them to leaves up to 150 um away, and
+# once extracted the worst came 126 ps after the mean with 113 ps of clock slew
 cfix_rehang_far_registers 60
-cfix_balance_port_registers 25 60 {scan_in* scan_out* scan_en test_mode}
+cfix_balance_port_registers 25 60 {scan_in* scan_out* scan_en test_mode} 1
 global_connect
 detailed_placement
 estimate_parasitics -placement
