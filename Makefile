@@ -18,7 +18,7 @@ PARTITION_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 .PHONY: cell-list synth-lookup_partition floorplan-lookup_partition place-lookup_partition \
   check-floorplan-lookup_partition picture-lookup_partition cts-lookup_partition route-lookup_partition \
   final-lookup_partition abstract-lookup_partition signoff-lookup_partition picture-routed-lookup_partition \
-  eco-lookup_partition \
+  eco-lookup_partition clock-eco-lookup_partition \
   clean-lookup_partition
 
 # cell list
@@ -94,6 +94,18 @@ eco-lookup_partition:
 	grep -q "^eco: wrote 5_3_fillcell.odb" $(PARTITION_WORK)/logs/asap7/lookup_partition/base/5_4_eco.log
 	$(PARTITION_FLOW) do-5_route do-5_route.sdc
 	grep "^eco:" $(PARTITION_WORK)/logs/asap7/lookup_partition/base/5_4_eco.log
+
+# Port register clock ECO on the routed partition (a tried stage, not part of make signoff):
+# parasitics in one session, the moves and routing of the changed clock nets in the next
+clock-eco-lookup_partition:
+	test -f $(PARTITION_RESULTS)/5_2_route.odb || $(MAKE) route-lookup_partition
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_eco \
+	  CLOCK_ECO_LIMIT=45 CLOCK_ECO_REACH=40 CLOCK_ECO_SKIP="scan_in* scan_en test_mode" \
+	  CLOCK_ECO_LOG=$(PARTITION_WORK)/logs/asap7/lookup_partition/base/5_4_clock_eco.log \
+	  ECO_PRE_ROUTE_TCL=$(CURDIR)/flow/lookup_partition/keepouts.tcl
+	grep -q "^clock_eco: wrote 5_3_fillcell.odb" $(PARTITION_WORK)/logs/asap7/lookup_partition/base/5_4_clock_eco.log
+	$(PARTITION_FLOW) do-5_route do-5_route.sdc
 
 # partition views for the top, one corner in each session
 PARTITION_VIEWS = $(PARTITION_RESULTS)/lookup_partition.lef \

@@ -63,3 +63,47 @@ partition's layout is the one that sign-off judged.
 ``repair_design`` found one slew violation where sign-off reports 31 pins
 over 320 ps, so the ECO would not have cleared ``electrical`` either. The
 sign-off items that the ECO was aimed at stay in ``signoff/pending``.
+
+Clock ECO trial
+---------------
+
+``flow/common/clock_eco.tcl`` (``make clock-eco-lookup_partition``) aims at
+the partition's one port skew miss. It reads the routed layout's extracted
+parasitics, takes the port registers' mean arrival of each clock, moves every
+port register more than 45 ps off it to the nearest leaf net within 40 um
+whose registers come nearer the mean, tears up the changed clock nets and
+routes them again. Where the router stops with DRT-1231, it tears up the net
+of the pin that lost its access point and tries again.
+
+On a copy of the partition of the flow at 06cdbc6, four threads, with the
+release run's detailed route beside it::
+
+    clock_eco: before slow setup wns     53.6 ps, hold wns      2.4 ps
+    clock_eco: 336 port registers of clk, mean 286.2 ps at slow
+    clock_eco: g_compare\[1\].u_compare.hit\[7\]$_DFF_P_ +60.8 ps off the mean
+    clock_eco: fill_data_q\[38\]$_DFF_P_ +25.7 ps off the mean
+    clock_eco: g_compare\[1\].u_compare.hit\[7\]$_DFF_P_ 60.8 ps off the mean, moved from clknet_leaf_53_clk_regs to clknet_leaf_77_clk_regs (its registers 19.6 ps off)
+    [ERROR DRT-1231] Pin u_stash.g_entry\[3\].entry_q\[26\]$_DFF_P_/SE does not have access point
+    clock_eco: attempt 0 stopped with DRT-1231, 1 more nets torn up
+    [INFO DRT-0199]   Number of violations = 884.
+    Viol/Layer          M1     M2     V2     M3     M4
+    Metal Spacing      312    519      0      5      4
+    [INFO DRT-0199]   Number of violations = 852.
+
+The extracted figures agree with sign-off's (``hit[7]`` 60.8 ps off the mean
+here, 58.6 ps there), and they show the cause of the miss: the flow's port
+register step leaves out the chain-end registers that drive ``scan_out``
+(its skip list names ``scan_out*``), while sign-off counts them, and
+``hit[7]`` is one. With ``scan_out`` counted, 336 port registers were found
+against sign-off's 339, and no other was more than 25.7 ps off.
+
+The move itself was found. The router, however, stopped with DRT-1231 on
+the same pin as in the reroute trial after its 17-minute first pass; with
+that net torn up as well, its first pass found 884 markers (831 M1 and M2
+spacing) against the 2 that the flow saved, and the second pass 852. The
+run was stopped there after 48 minutes, for the memory of the release run's
+routes, and wrote nothing. The incremental route in a new session does not
+converge on this layout; the next trial is to tear up every wire, keep the
+global routes, and route the whole partition again. The flow's port register
+step should also count the ``scan_out`` chain ends, which changes the whole
+partition build and has not been run.
