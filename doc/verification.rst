@@ -76,6 +76,33 @@ packets seen there. The bench's random packets often end on byte ``FF``, which
 no table entry holds and whose root entry accepts, so most packets show their
 partition.
 
+The last phase of the ``order`` run checks the picker's issue order, as the
+firefinch-dfa specification gives it under State loop. It sends tracer packets
+of 16 bytes that start in a state that no table entry holds and scan bytes
+whose root entries accept and lead back to that state. Every lookup of a
+tracer packet therefore sends a record, and a partition's records show its
+lookups in issue order, lane 0 before lane 1 within a cycle. A tracer packet
+needs only its first window half, so it never waits for a refill. The bench
+keeps each lane's tracer packets in the order of their last lookup, which is
+the order in which their contexts became ready again, and checks two rules:
+
+- A lane issues its oldest ready context, except in a cycle in which the other
+  lane of its partition issues a lookup too; then at least one of the two is
+  the oldest of its lane. A packet's first lookup follows a prime pass that
+  shows no record, so it is not judged.
+- While the other lane has a tracer packet with bytes left, a lane issues at
+  most eight lookups in a row, because lane priority alternates every cycle.
+  The other lane's context is in flight for at most four of them and then
+  waits at most one.
+
+The specification says that the picker finds the oldest context of each class
+but not which class a lane takes when it issues alone. The bench reads it as
+the class of the lane's oldest ready context, which is what the ready order is
+kept for, and likewise for the priority lane when the lanes can pair in either
+way. The tracers run first over bytes of both banks (160 packets, which hold
+every context of every lane) and then over bytes of one bank (64 packets),
+where the lanes never pair and only lane priority decides.
+
 Runs
 ----
 
@@ -155,11 +182,12 @@ Runs
      - sixteen flows with a long first packet A1, a second A2 that must wait,
        and a third A3 sent either early or just after A1's last record; then
        100 packets of 120 bytes on distinct flows, back to back, each ending
-       on the marker byte
+       on the marker byte; then 224 tracer packets of 16 bytes
      - scan order A1, A2, A3 through the saved states' effect on the records;
        a record with the right sequence number from every packet of the
-       crowd
-     - deferred queue order, every context of every lane busy at once
+       crowd; the issue order of every tracer lookup
+     - deferred queue order, every context of every lane busy at once, picker
+       order and lane priority
 
 Only uncut packets are held to all their records. A packet that a core reset
 cuts, or whose beats were still arriving, need only give a prefix of its
@@ -203,10 +231,12 @@ observed failure.
 Mutation and coverage
 ---------------------
 
-You run both checks through sign-off::
+You run both checks through sign-off, and the partition's mutants through its
+own configuration::
 
     signoff run signoff/firefinch_dfa.toml --only mutants -j 6
     signoff run signoff/firefinch_dfa.toml --only coverage -j 6
+    signoff run signoff/lookup_partition.toml --only mutants -j 6
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +250,12 @@ You run both checks through sign-off::
    * - mutants in control logic
      - 19 of 20 caught (95%)
      - 70%
+   * - partition mutants drawn over all modules
+     - 30 of 30 caught (100%)
+     - 85%
+   * - partition mutants in control logic
+     - 16 of 20 caught (80%)
+     - 70%
    * - lines
      - 954 of 954 (100%)
      - 90%
@@ -230,7 +266,7 @@ You run both checks through sign-off::
 The branch that is missed is the ``test_mode`` arm of the reset
 synchroniser's bypass, because the bench holds ``test_mode`` at 0.
 
-Four mutants that survived the earlier bench are caught by the checks added
+Seven mutants that survived earlier benches are caught by the checks added
 for them:
 
 .. list-table::
@@ -249,6 +285,14 @@ for them:
    * - ``context_file.sv``: the reset test of context 8's sequence register
        inverted in partition 3, lane 1
      - the crowd (``order``)
+   * - ``age_matrix.sv:69``: lane 1's ``a_first`` stuck at 0, so the lane
+       takes bank 1 first whatever the age
+     - the issue order in both banks (``order``)
+   * - ``age_matrix.sv:65``: ``oldest_any`` of lane 1, context 9 stuck at 0
+     - the issue order in both banks (``order``)
+   * - ``issue_picker.sv:37``: ``priority_lane`` inverted, which also stops
+       the register from toggling, so lane 1 keeps priority
+     - the issue order in one bank (``order``)
 
 The remaining survivors change nothing that the specification lets you
 observe at the top's ports:
@@ -263,7 +307,9 @@ observe at the top's ports:
        that entry 0 itself is issued. Its flow was woken by its own done
        record, and any newer packet of that flow is deferred behind it, so the
        flow is never busy when the entry's flow record returns. The entry is
-       then removed, and the removal overwrites the flag.
+       then removed, and the removal overwrites the flag. In any other cycle
+       the inverted bit clears a flag that is already clear, because a set
+       flag on entry 0 makes entry 0 the one issued.
    * - ``context_file.sv:205``, ``refill_clear[1]`` stuck at 0 (partition 2,
        lane 1, context 4)
      - Half 1 stays marked filled while its refill is outstanding, which shows
@@ -272,13 +318,17 @@ observe at the top's ports:
        copy of the bench that read the contexts' signals (not kept in the
        repository) saw refills of at most 29 cycles in the workload, stalls,
        updates and order runs, and in the workload, stalls and order runs no
-       context ever reached a half whose refill was outstanding. The packet buffer serves a refill in every cycle that
-       the ingress does not write the same macro, so no traffic at the ports
-       holds a refill back that long.
+       context ever reached a half whose refill was outstanding. The
+       partition grants refill requests to its contexts in turn, and a wait
+       of 64 cycles would need most of the other 23 contexts of partition 2
+       to hold requests while this one scans alone at full rate, with the
+       ingress writing and the other partitions reading the same buffer
+       macro. The bench's traffic does not build that, and no directed case
+       can aim it at this one context of 96.
    * - ``match_merge.sv:127``, ``fifo_count[6]`` stuck at 0 in
        ``fifo_count != 128``
-     - The compare changes only for counts of 192 and above, and the count
-       never exceeds 128. The mutant is equivalent.
+     - The compare changes only at a count of 192, and the count never
+       exceeds 128. The mutant is equivalent.
    * - ``reset_sync.sv:17``, ``stage1_n`` stuck at 1 in the control reset
        synchroniser
      - The control domain leaves reset on the third ``ctrl_clk`` edge after
@@ -294,11 +344,45 @@ observe at the top's ports:
        registers them beside ``fill_req_valid`` and queues them only with it,
        and the specification gives the fields a meaning only with the valid.
 
+The partition's own mutation run (``signoff/lookup_partition.toml``) draws
+from ``lookup_partition`` as the top's bench tests it in place. Its four
+survivors show nothing at the top's ports either:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``lookup_partition.sv:564``, ``request_lane == lane`` inverted for
+       lane 0's refill arbiter; ``lookup_partition.sv:590``, ``request_turn``
+       stuck at 1; ``round_robin_arbiter.sv:35``, lane 0's refill arbiter
+       advancing in every cycle
+     - Each changes only which context's refill request leaves the partition
+       first: lane 1's requests go before lane 0's, or lane 0's round-robin
+       pointer moves at other times. Every request is still sent with the
+       same fields, and the partition sends one every two cycles, four times
+       what its two lanes ask for while they scan. The interface gives no
+       order among requests, so only the cycle at which a context starts or
+       resumes scanning moves. The workload's slowest partition scans 1,721,
+       1,732 and 1,722 bytes per 1,000 cycles under the three mutants, against
+       1,745 without them and the 1,600 required.
+   * - ``table_write.sv:144``, ``cfg_valid`` stuck at 1 in the load of
+       ``M0[2]``
+     - The row loads from the registered ``cfg_wdata`` whenever the bus holds
+       a write to ``M0[2]``, with or without ``cfg_valid``. The top changes
+       ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` only in the cycle in
+       which it raises ``cfg_valid`` and holds them in between, so an extra
+       load repeats the data of the write just taken. Before the first access
+       the bus holds its power-up value, and every table load writes the
+       masks before it sets ``CTRL.enable``. The partition interface gives the
+       fields a meaning only with the pulse.
+
 Run times
 ---------
 
-The ten runs take 26.5 s of simulation together, measured as Verilator's CPU
-time in the sign-off bench run:
+The ten runs take 28.0 s of simulation together, measured as Verilator's CPU
+time in the sign-off bench run. The issue order phase adds 7,782 cycles to the
+``order`` run, which makes the ten runs 1.6% longer in cycles:
 
 .. list-table::
    :header-rows: 1
@@ -308,10 +392,10 @@ time in the sign-off bench run:
      - seconds
    * - ``+test=workload``
      - 98,946
-     - 5.4
+     - 5.6
    * - ``+test=directed``
      - 25,728
-     - 1.3
+     - 1.5
    * - ``+test=ordering``
      - 20,144
      - 1.0
@@ -320,22 +404,22 @@ time in the sign-off bench run:
      - 2.4
    * - ``+test=core_reset +seed=2``
      - 52,498
-     - 2.7
+     - 2.8
    * - ``+test=ctrl_reset +seed=3``
      - 39,146
      - 2.1
    * - ``+test=both_reset +seed=4``
      - 43,732
-     - 2.4
+     - 2.5
    * - ``+test=updates +seed=5``
      - 55,102
-     - 3.1
+     - 3.3
    * - ``+test=hash +seed=6``
      - 74,700
-     - 4.0
+     - 4.2
    * - ``+test=order +seed=7``
-     - 42,304
-     - 2.2
+     - 50,086
+     - 2.7
 
 What is not checked
 -------------------

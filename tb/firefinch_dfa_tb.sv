@@ -327,6 +327,7 @@ module firefinch_dfa_tb;
   bit pk_arrived [MAX_PACKETS];
   bit pk_evaluated [MAX_PACKETS];
   bit pk_cut [MAX_PACKETS];
+  bit pk_tracer [MAX_PACKETS];
   logic [15:0] pk_seq [MAX_PACKETS];
   int pk_record_base [MAX_PACKETS];
   int pk_record_count [MAX_PACKETS];
@@ -402,6 +403,7 @@ module firefinch_dfa_tb;
     pk_record_next[packet] = 0;
     pk_partition[packet] = -1;
     pk_lane[packet] = -1;
+    pk_tracer[packet] = 1'b0;
     return packet;
   endfunction
 
@@ -589,6 +591,91 @@ module firefinch_dfa_tb;
     end
   end
 
+  // issue order
+  // Every lookup of a tracer packet accepts, so the records of a partition show
+  // its lookups in issue order, lane 0 before lane 1 within a cycle. The bench
+  // keeps each lane's tracer packets in the order of their last lookup, which is
+  // the order in which their contexts became ready again.
+  int issue_queue [8][$];
+  bit issue_held [4];
+  int issue_held_packet [4];
+  int issue_held_oldest [4];
+  int issue_last_lane [4];
+  int issue_run [4];
+  int issue_longest_run = 0;
+  int issue_lookups = 0;
+
+  // The other lane's context is in flight for at most four of a lane's lookups
+  // in a row and then waits at most one, so eight leaves a margin.
+  localparam int ISSUE_RUN_LIMIT = 8;
+
+  function automatic void issue_late(input int packet, input int slot, input int oldest);
+    fail($sformatf("partition %0d lane %0d: packet %0d (seq %0d) issued while the older packet %0d (seq %0d) waited",
+                   slot / 2, slot % 2, packet, pk_seq[packet], oldest, pk_seq[oldest]));
+  endfunction
+
+  // A lane picks its oldest ready context unless the other lane issues a
+  // lookup in the same cycle, when at least one of the two is its lane's oldest.
+  function automatic void issue_order(input int packet, input logic [63:0] record);
+    int part;
+    int lane;
+    int slot;
+    int oldest;
+
+    part = int'(record[25:24]);
+    lane = int'(record[23]);
+    slot = 2 * part + lane;
+    issue_lookups = issue_lookups + 1;
+
+    // find the lane's oldest
+    // A packet's first lookup follows a prime pass that shows no record, so it is not judged.
+    oldest = packet;
+    if (pk_record_next[packet] != 0 && issue_queue[slot].size() != 0)
+      oldest = issue_queue[slot][0];
+    foreach (issue_queue[slot][i])
+      if (issue_queue[slot][i] == packet) begin
+        issue_queue[slot].delete(i);
+        break;
+      end
+    if (pk_record_next[packet] + 1 < pk_record_count[packet])
+      issue_queue[slot].push_back(packet);
+
+    // judge the pick, pairing lane 0 with a lane 1 lookup right behind it
+    if (lane == 0) begin
+      if (issue_held[part] && issue_held_oldest[part] != issue_held_packet[part])
+        issue_late(issue_held_packet[part], 2 * part, issue_held_oldest[part]);
+      issue_held[part] = 1'b1;
+      issue_held_packet[part] = packet;
+      issue_held_oldest[part] = oldest;
+    end else if (issue_held[part]) begin
+      if (issue_held_oldest[part] != issue_held_packet[part] && oldest != packet)
+        issue_late(packet, slot, oldest);
+      issue_held[part] = 1'b0;
+    end else if (oldest != packet) begin
+      issue_late(packet, slot, oldest);
+    end
+
+    // bound the runs of one lane, since lane priority alternates every cycle
+    issue_run[part] = lane == issue_last_lane[part] ? issue_run[part] + 1 : 1;
+    issue_last_lane[part] = lane;
+    if (issue_queue[slot ^ 1].size() != 0) begin
+      if (issue_run[part] > issue_longest_run)
+        issue_longest_run = issue_run[part];
+      if (issue_run[part] == ISSUE_RUN_LIMIT + 1)
+        fail($sformatf("partition %0d lane %0d: %0d lookups in a row while packet %0d waits in lane %0d", part, lane,
+                       issue_run[part], issue_queue[slot ^ 1][0], 1 - lane));
+    end
+  endfunction
+
+  function automatic void issue_flush();
+    for (int part = 0; part < 4; part++) begin
+      if (issue_held[part] && issue_held_oldest[part] != issue_held_packet[part])
+        issue_late(issue_held_packet[part], 2 * part, issue_held_oldest[part]);
+      issue_held[part] = 1'b0;
+      issue_run[part] = 0;
+    end
+  endfunction
+
   // match stream
   int ready_percent = 100;
   int ready_low_cycles = 0;
@@ -618,6 +705,8 @@ module firefinch_dfa_tb;
       packet = seq_owner[record[15:0]];
       if (record[22:16] != 0)
         fail($sformatf("record %h has reserved bits set", record));
+      if (packet >= 0 && pk_evaluated[packet] && pk_tracer[packet] && pk_record_next[packet] < pk_record_count[packet])
+        issue_order(packet, record);
       if (packet < 0) begin
         fail($sformatf("record %h has a sequence number that no packet holds", record));
       end else if (!pk_evaluated[packet]) begin

@@ -809,6 +809,73 @@
     send_crowd(100, 120);
     wait_drained("crowd");
     check_counters("crowd");
+
+    run_issue_order();
+  endtask
+
+  // issue order
+  // Tracer packets start in a state that no table entry holds and scan bytes
+  // whose root entries accept and lead back to that state. They are 16 bytes
+  // long, so each needs only its first window half and never waits for a refill.
+  localparam logic [10:0] TRACER_STATE = 11'd2000;
+  localparam int TRACER_GROUP = 15;
+
+  task automatic send_tracers(input int count, input logic [7:0] values [$], input int first_flow);
+    logic [7:0] payload [$];
+    int packet;
+
+    for (int i = 0; i < count; i++) begin
+      payload.delete();
+      for (int j = 0; j < 16; j++)
+        payload.push_back(values[random_below(values.size())]);
+      packet = new_packet(12'(first_flow + i), 4'(TRACER_GROUP), 1'b1, payload, 32'hFFFF_FFFF, -1);
+      pk_tracer[packet] = 1'b1;
+    end
+    tx_limit = packet_count;
+  endtask
+
+  task automatic run_issue_order();
+    logic [7:0] bank_values [2][$];
+    logic [7:0] both_banks [$];
+    logic [8:0] h0;
+    bit fresh;
+
+    // pick four bytes of each bank outside the alphabet
+    for (int value = 0; value < 256; value++) begin
+      fresh = 8'(value) != MARKER && key_copies({TRACER_STATE, 8'(value)}) == 0;
+      foreach (alphabet[i])
+        if (alphabet[i] == 8'(value))
+          fresh = 1'b0;
+      h0 = hash0({TRACER_STATE, 8'(value)});
+      if (fresh && bank_values[h0[8]].size() < 4)
+        bank_values[h0[8]].push_back(8'(value));
+    end
+    if (bank_values[0].size() < 4 || bank_values[1].size() < 4) begin
+      fail("bench: too few tracer bytes in one bank");
+      return;
+    end
+
+    // point their root entries back at the state, accepting
+    for (int bank = 0; bank < 2; bank++)
+      foreach (bank_values[bank][i]) begin
+        ref_root[bank_values[bank][i]] = {19'h0, TRACER_STATE, 1'b1, 1'b1};
+        write_register(root_address(bank_values[bank][i]), ref_root[bank_values[bank][i]]);
+        both_banks.push_back(bank_values[bank][i]);
+      end
+
+    // start the tracer group in its state
+    ref_start[TRACER_GROUP] = TRACER_STATE;
+    write_register(START_BASE + 16'(4 * TRACER_GROUP), 32'(TRACER_STATE));
+    $display("issue order: tracer bytes %p at cycle %0d", both_banks, clk_cycle);
+
+    // send both banks, then one bank, where only lane priority decides
+    send_tracers(160, both_banks, 3200);
+    wait_drained("issue order in both banks");
+    send_tracers(64, bank_values[0], 3600);
+    wait_drained("issue order in one bank");
+    issue_flush();
+    $display("issue order: %0d lookups checked, longest run of one lane %0d", issue_lookups, issue_longest_run);
+    check_counters("issue order");
   endtask
 
   // workload and directed cases
