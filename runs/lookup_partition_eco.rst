@@ -105,5 +105,14 @@ run was stopped there after 48 minutes, for the memory of the release run's
 routes, and wrote nothing. The incremental route in a new session does not
 converge on this layout; the next trial is to tear up every wire, keep the
 global routes, and route the whole partition again. The flow's port register
-step should also count the ``scan_out`` chain ends, which changes the whole
-partition build and has not been run.
+step should also count the ``scan_out`` chain ends. A trial of the tree stage
+alone on the partition's placement (two threads, the skip list without
+``scan_out*``, not committed) found it at the tree's estimate and moved it::
+
+    cfix: 336 port registers of clk, mean 322.9 ps at slow
+    cfix: port register g_compare\[1\].u_compare.hit\[7\]$_DFF_P_ 32.2 ps off the mean, moved to clknet_leaf_51_clk_regs (its registers 13.3 ps off)
+    cts slow  setup wns     83.0 tns        0.0 ps
+    cts slow  hold  wns     16.8 tns        0.0 ps
+
+That change rebuilds the partition from its tree, and the top after it, and
+has not been routed.
