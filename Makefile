@@ -213,8 +213,12 @@ signoff:
 	checks=0; $(MAKE) -k $(TOP_CHECKS) || checks=1; \
 	test "$$(cat build/signoff/partition_checks.rc)" = 0 || { echo "signoff: a partition check failed"; checks=1; }; \
 	test $$top = 0 || echo "signoff: the top's build failed"; \
-	test $$top = 0 && test $$checks = 0
-	@echo "signoff: every level built and every check passed"
+	verdicts=0; for level in lookup_partition firefinch_dfa; do \
+	  verdict=$$($(PYTHON) -c "import json; print(json.load(open('build/signoff/$$level/report.json'))['verdict'])" 2>/dev/null); \
+	  echo "signoff: $$level SIGNOFF $${verdict:-missing}"; test "$$verdict" = PASS || verdicts=1; \
+	done; \
+	test $$top = 0 && test $$checks = 0 && test $$verdicts = 0
+	@echo "signoff: every level built, SIGNOFF PASS at both levels, and every check passed"
 
 # The top's sign-off runs alone, on twelve cores
 signoff-firefinch_dfa:
