@@ -131,3 +131,30 @@ had not touched); it is not part of the flow.
 The partition's views were written again from this layout, one corner a
 session; its LEF equals the one the top was built with, and the clock tree
 path of the slow view is 235.6 to 320.7 ps (fast 148.6 to 225.8 ps).
+
+Release run
+-----------
+
+``make signoff`` from a clean checkout of commit 5fde9a1 rebuilt the
+partition from synthesis, with the flow of 06cdbc6 unchanged, on eight
+threads. Its routed database, netlist, LEF and Liberty views are byte for
+byte those of the build above (SHA-1 of ``5_2_route.odb``, ``6_final.v``
+and the views equal), so the flow repeats exactly at a fixed thread count.
+Its sign-off run gave the same figures::
+
+    SIGNOFF OPEN lookup_partition (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The floorplan check, the scan shift simulation (5 chains, 5,402 flops), the
+three damaged copies of the scan netlist (each fails) and the cell report
+(7.95% SLVT, no cell outside the list) passed in the same run.
+
+The cause of the one miss is now known. The flow's port register step
+(``cfix_balance_port_registers`` in ``flow/lookup_partition/post_cts.tcl``)
+skips every register on a ``scan_out`` path, while sign-off counts the
+chain-end registers that drive ``scan_out`` as port registers in the
+functional mode (339 registers against the flow's 332). ``hit[7]`` ends
+chain 4, so the step never looked at it; its estimate after the tree was
+32.2 ps off the mean, over the step's 25 ps threshold. A trial of the tree
+stage with ``scan_out`` chain ends counted moved it (runs/lookup_partition_eco.rst);
+that change needs a rebuild of the partition from its tree and of the top.
+

@@ -49,9 +49,11 @@ Closed:
 - the specification, interface, integration notes and design review in doc/;
 - the reference model with its tests, and the throughput cycle model
   (1.686 bytes per cycle for the slowest partition, runs/cycle_model.rst);
-- the RTL at full size, with the testbench's ten runs passing, 90% of
-  mutants over all modules and 75% in control logic caught, and 100% of
-  lines and branches covered (sign-off runs);
+- the RTL at full size, with the testbench's ten runs passing and 100% of
+  lines covered; at the top 26 of 30 mutants over all modules and 19 of 20
+  in control logic are caught, at the partition 30 of 30 and 16 of 20, and
+  each survivor is shown unobservable at the ports in doc/verification.rst
+  (sign-off runs of the bench of commit cce8e16);
 - the cell list derivation and the per-level compliance and Vt report;
 - the constraints of both levels in the functional and shift modes;
 - the partition from synthesis to GDS: floorplan, scan chains with a buffer
@@ -75,10 +77,11 @@ Closed:
 Open (signoff/pending lists each check with its cause and figure):
 
 - partition `clocks`: `g_compare[1].u_compare.hit[7]` is clocked 58.6 ps
-  after the port registers' mean at SS (limit 55.6 ps); its whole leaf net
-  arrives late once extracted, while the flow's estimate after the tree put
-  no port register more than 17 ps off, so the flow's 25 ps move threshold
-  did not reach it;
+  after the port registers' mean at SS (limit 55.6 ps). The flow's port
+  register step skips the chain-end registers on `scan_out`, which sign-off
+  counts, and `hit[7]` ends a chain; a trial of the tree stage that counts
+  them moved it, and needs a rebuild of both levels
+  (runs/lookup_partition_signoff.rst);
 - the partition's router left two M4 spacing markers at two SRAM data pins,
   which sign-off's routing check and DRC pass; a scripted reroute of the
   two nets stopped with DRT-1231 and is not part of the flow;
@@ -102,8 +105,9 @@ Open (signoff/pending lists each check with its cause and figure):
 - the clock-path slew script of the issue list is not written, because no
   SDC sets a clock-path slew limit; the sign-off tool's `clocks` check holds
   clock pins to 60 ps at typical;
-- eight mutants survive at the partition's ports (doc/verification.rst),
-  which need sharper tests.
+- the refill request arbiter's order and one `cfg_valid` load in the
+  partition, and four places at the top, leave mutants alive that change
+  nothing the specification lets the ports show (doc/verification.rst).
 
 The RTL is frozen at commit 3a549d4. From there on an RTL change needs a
 reason from a report, a review or a failing test.
@@ -127,6 +131,7 @@ deleted.
 | `make abstract-lookup_partition` | the partition's LEF and Liberty for the top, one corner a session |
 | `make signoff-lookup_partition` | `signoff` on the routed partition |
 | `make eco-lookup_partition`, `make eco-firefinch_dfa` | timing ECO on a routed database (not used for any result) |
+| `make clock-eco-lookup_partition` | port register clock ECO on the routed partition (not used for any result) |
 | `make handoff-firefinch_dfa` | the top's views for chip integration (doc/integration.rst) |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` on each level and the project's own checks |
 
