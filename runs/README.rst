@@ -179,3 +179,23 @@ Each row names its record.
      - 0 router markers, 0 DRC
      - 9,179 (sign-off's cell area)
      - firefinch_dfa_signoff.rst
+   * - lookup_partition
+     - release run, ``make signoff`` from a clean checkout of 5fde9a1
+     - sign-off, 28 checks pass, clocks (port skew, 3 ps over) open; same layout as the row above
+     - +53.6
+     - 0
+     - +1.4
+     - 0
+     - 2 router markers, 0 DRC, routing check passes
+     - 5,296 (sign-off's cell area)
+     - lookup_partition_signoff.rst
+   * - firefinch_dfa
+     - release run, third build (flow of 5fde9a1)
+     - stopped in detailed route at 19 markers (unlegalised buffers from the global-route repair)
+     - +15.4 (global route)
+     - 0
+     - +27.1 (SS), +15.0 (FF), global route
+     - 0
+     - 19 after twelve passes
+     - n/a
+     - firefinch_dfa_route.rst

@@ -382,3 +382,47 @@ miss); func at FF and shift at SS and FF pass. Scan shift passed through all
 clock check passed (10 chains, each on one clock), the cell report passed
 (3.38% SLVT), and ``make handoff-firefinch_dfa`` wrote the hand-off views.
 ``runs/firefinch_dfa_routed.png`` shows this layout.
+
+Release run: third build, stopped in detailed route
+---------------------------------------------------
+
+``make signoff`` from a clean checkout of commit 5fde9a1 rebuilt the
+partition (the same layout as before, runs/lookup_partition_signoff.rst) and
+then the top with that commit's flow: a slew margin of 35%, a setup margin
+of 15 ps, port registers moved within 60 um only, and a second repair of
+slew, setup and hold at global route, after the stage's own hold repair,
+with 60 ps of hold padding for top ports into a partition. Twelve threads.
+The tree and global route gave::
+
+    cts slow  setup wns     18.9 tns        0.0 ps
+    cts slow  hold  wns    -29.2 tns     -233.6 ps
+    cfix: 4 port registers moved; the worst was 88.2 ps off its mean (u_match_merge.read_held$_SDFF_PN0_)
+    grt slow  setup wns     15.4 tns        0.0 ps
+    grt slow  hold  wns     27.1 tns        0.0 ps
+    grt fast  setup wns    261.0 tns        0.0 ps
+    grt fast  hold  wns     15.0 tns        0.0 ps
+
+against +0.1 ps setup and +8.4 ps hold at FF in the second build, with no
+global-route overflow (15.26% of the resources used). No port path into a
+partition read under 60 ps of hold here, so no pad was added.
+
+Detailed route then went from 24,781 markers to 19 in six passes and stayed
+at 19 for the next six (its last two stubborn-tile passes 11 and 16 minutes
+each). The run was stopped after 2 hours 17 minutes of detailed route, and
+the top's checks did not run. The markers were M1 shorts and spacing
+around hold buffers in the south strip (x = 179 to 363 um, y = 6 to 40 um)::
+
+    violation type: Short
+        srcs: net:net31542 inst:hold32939
+    Viol/Layer          M1     M2
+    Metal Spacing        7      2
+    Short                6      0
+
+``check_placement -verbose`` on that run's ``5_1_grt.odb`` showed the cause:
+the second repair at global route inserts its buffers (``hold32933`` to
+``hold32957``, ``rebuffer32938``) without legalising them, and 17 of them
+overlap other cells. The hook now runs ``detailed_placement`` and
+``check_placement -verbose`` after that repair; on the same database that
+legalised every cell with at most 3.6 um of displacement and a clean
+check. The top has not been built with it, so its figures stay those of the
+second build above.

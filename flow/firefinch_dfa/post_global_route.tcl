@@ -17,6 +17,13 @@ global_route -start_incremental
 repair_design_helper
 estimate_parasitics -global_routing
 repair_timing_helper
+
+# Legalise the new buffers
+# Without this, the release run's new buffers overlapped their neighbours and left
+# 19 M1 shorts and spacing markers that detailed routing could not clear.
+detailed_placement
+check_placement -verbose
+
 # Pad the data pins that repair could not bring to hold; a partition's pins fed from a
 # top input port get 60 ps. In the second build, scan_in[12] to u_partition_0/scan_in[2]
 # read +46.4 ps of hold here at SS and -5.6 ps once extracted: the input delay's
