@@ -186,5 +186,6 @@ says where that stands.
      - the top's IR analysis: on the first routed top it loaded each
        partition at 42.9 mW and dropped 5.9% (VDD) and 3.6% (VSS) at their
        supply pins, which the grid of commit 06cdbc6 answers
-       (runs/firefinch_dfa_signoff.rst)
-     - open until sign-off's IR check passes on the top
+       (runs/firefinch_dfa_signoff.rst); on the second routed top, with
+       that grid, sign-off's IR check passed at 1.63% (11.4 mV)
+     - closed

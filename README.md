@@ -14,11 +14,12 @@ record on a second AXI4-Stream. Software loads the table over AXI4-Lite.
 
 **Not signed off.** The RTL is complete at full size and frozen: four
 `lookup_partition` instances, the `firefinch_dfa` top and all 39 SRAMs. Both
-levels are routed to GDS. The partition's sign-off run passes 26 checks
-(timing at every corner, electrical, DRC, LVS, routing, IR drop, power,
-equivalence, gate simulation, mutants) and misses one item: one port
-register is clocked 58.6 ps after the port registers' mean, 3 ps over the
-limit. The top, rebuilt on a new power grid with a balanced clock tree, passes 23 sign-off checks, among them DRC, routing, IR drop (1.63% against 2%), power, equivalence and gate simulation. It misses setup by 2.5 ps on one endpoint and hold by 5.6 ps on three, port skew (126 ps against 56 ps) and clock slew on five registers, the slew limit on 34 pins, and a tap for 16 cells in two short row pieces (the placement check, and the well check of LVS). Each open item is in signoff/pending with its figure.
+levels are routed to GDS. The partition's sign-off run, repeated from a clean checkout by
+`make signoff`, passes 28 checks (timing at every corner, electrical, DRC,
+LVS, routing, IR drop, power, equivalence, gate simulation, mutants) and
+misses one item: one port register, the end of a scan chain that the flow's
+port register step leaves out, is clocked 58.6 ps after the port
+registers' mean, 3 ps over the limit. The top, rebuilt on a new power grid with a balanced clock tree, passes 23 sign-off checks, among them DRC, routing, IR drop (1.63% against 2%), power, equivalence and gate simulation. It misses setup by 2.5 ps on one endpoint and hold by 5.6 ps on three, port skew (126 ps against 56 ps) and clock slew on five registers, the slew limit on 34 pins, and a tap for 16 cells in two short row pieces (the placement check, and the well check of LVS). Each open item is in signoff/pending with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,7 +40,8 @@ limit. The top, rebuilt on a new power grid with a balanced clock tree, passes 2
 | state loop | a context issues again at most 4 cycles after its last issue | 4 cycles by construction | doc/specification.rst |
 
 The partition's figures come from the sign-off run on the layout of the
-flow at commit 06cdbc6 (runs/signoff.csv), the bench figures from commit
+flow at commit 06cdbc6 (runs/signoff.csv), which the release run of
+`make signoff` at commit 5fde9a1 rebuilt byte for byte and judged the same, the bench figures from commit
 3a549d4, and the top's from its second build, the flow of commit fcd1100 from floorplan to GDS with the partition's layout of the flow at 06cdbc6 (runs/firefinch_dfa_route.rst, runs/firefinch_dfa_signoff.rst, runs/signoff.csv).
 
 ## What is closed and what is open
@@ -58,7 +60,7 @@ Closed:
 - the constraints of both levels in the functional and shift modes;
 - the partition from synthesis to GDS: floorplan, scan chains with a buffer
   at every scan port, clock tree, routing, fill, views for the top (one
-  corner a session), and 26 sign-off checks passed;
+  corner a session), and 28 sign-off checks passed;
 - the top from synthesis to GDS on its designed floorplan, with scan chains
   stitched by location (9 on `clk`, 1 on `ctrl_clk`), a grid fed at the
   plan's bumps, a clock tree balanced between its gated and ungated
@@ -97,8 +99,15 @@ Open (signoff/pending lists each check with its cause and figure):
   flow now keeps no row piece under 50 um, and the top has not been built
   with that change;
 - the top's `levels` check, which waits for the partition's own pass;
-- `make signoff` has not been run from a clean checkout end to end: each
-  level was built stage by stage with the same targets and scripts;
+- `make signoff` has not yet finished from a clean checkout. Its first run
+  (commit 5fde9a1) rebuilt the partition byte for byte, ran its sign-off
+  (28 pass, `clocks` open) and its own checks, and built the top to global
+  route with +15.4 ps setup and +15.0 ps hold. The top's detailed route
+  then stalled at 19 M1 markers, because the flow's second repair at
+  global route left 17 buffers overlapping other cells; the flow now
+  legalises them (commit 2efe118), and the top has not been rebuilt with it
+  (runs/firefinch_dfa_route.rst). The top's figures here are still those of
+  its second build;
 - the ECO stage (`flow/common/eco.tcl`) and the reroute stage are not used
   for any result: detailed routing on a routed database did not converge
   (519 markers) or stopped with DRT-1231;
