@@ -81,7 +81,9 @@ estimate_parasitics -placement
 # within 60 um only: the second build moved 31 of them to leaves up to 150 um away, and
 # once extracted the worst came 126 ps after the mean with 113 ps of clock slew
 cfix_rehang_far_registers 60
-cfix_balance_port_registers 25 60 {scan_in* scan_out* scan_en test_mode} 1
+# The chain-end registers on scan_out count: sign-off's port skew check reads them
+# (the release run's partition missed on hit[7], which ends chain 4).
+cfix_balance_port_registers 25 60 {scan_in* scan_en test_mode} 1
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -67,7 +67,9 @@ estimate_parasitics -placement
 # registers' mean (limit 55.6 ps at this period).
 source $::env(PROJECT_ROOT)/flow/common/clock_fix.tcl
 cfix_rehang_far_registers 60
-cfix_balance_port_registers 25 60 {scan_in* scan_out* scan_en test_mode}
+# The chain-end registers on scan_out count: sign-off's port skew check reads them
+# (the release run's partition missed on hit[7], which ends chain 4).
+cfix_balance_port_registers 25 60 {scan_in* scan_en test_mode}
 global_connect
 detailed_placement
 estimate_parasitics -placement
