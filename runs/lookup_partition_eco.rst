@@ -116,3 +116,27 @@ alone on the partition's placement (two threads, the skip list without
 
 That change rebuilds the partition from its tree, and the top after it, and
 has not been routed.
+
+Unchanged reload trial
+----------------------
+
+To separate the ECO's edits from the router, the routed partition of the
+flow at 06cdbc6 (``5_2_route.odb``) was read into a new OpenROAD session with
+nothing changed and given ``detailed_route -droute_end_iter 1`` at four
+threads (``read_db``, ``set_thread_count 4``, ``detailed_route``; no
+Liberty, no global route)::
+
+    Completing 30% with 168 violations.
+    Completing 70% with 264 violations.
+    Completing 80% with 387 violations.
+    [ERROR DRT-1231] Pin u_stash.g_entry\[3\].entry_q\[26\]$_DFF_P_/SE does not have access point
+
+The router finds hundreds of markers and the same missing access point on a
+layout that it saved with two markers, so neither the ECO's edits nor the
+margin keep-outs cause them: in a new session the router's first pass
+rips up and routes the saved wires again, and the pin access it computes
+around them differs from the one that routed them. An ECO on this layout
+therefore costs about a full detailed route (55 minutes at eight threads);
+the trial left to run is to destroy every wire, keep the global routes and
+route the whole partition again. The trial was stopped by the error after
+12.5 minutes and wrote nothing.
