@@ -158,3 +158,62 @@ chain 4, so the step never looked at it; its estimate after the tree was
 stage with ``scan_out`` chain ends counted moved it (runs/lookup_partition_eco.rst);
 that change needs a rebuild of the partition from its tree and of the top.
 
+
+Second release run: SIGNOFF PASS
+--------------------------------
+
+The flow's port register step now counts the chain-end registers on
+``scan_out`` (commit 66fdbbd). ``make signoff`` from a clean checkout of
+66fdbbd rebuilt the partition from synthesis on eight threads. At the tree
+the step found 336 port registers and moved ``hit[7]``, 32.2 ps off their
+mean, to ``clknet_leaf_51_clk_regs``; the detailed route ended with the
+same 2 M4 markers at the SRAM data pins as before. SHA-1 of the routed
+database ``9de9072``, of the GDS ``8d514a0``, of the netlist ``af15ab6``.
+
+The run's own sign-off of the partition gave::
+
+    FAIL  clocks       10 of 11 items passed, 226 s
+            fail pending/*: nothing fails under the pending row lookup_partition:clocks: remove the row
+    SIGNOFF FAIL lookup_partition (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+so every check passed and only the list of open items was out of date. The
+row was removed (commit 3f823a3), with the top's ``levels`` row, which waits
+on this one, and sign-off was run again on the same build
+(``signoff run signoff/lookup_partition.toml -j 4 --out build/signoff/lookup_partition``
+in the release checkout)::
+
+    SIGNOFF PASS lookup_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, SS / TT / FF
+     - +48.0 / +209.9 / +264.9 ps (SS: ``cfg_addr_q[1]`` to ``u_table_write.cfg_rdata[12]``)
+   * - hold slack, SS / TT / FF
+     - +5.2 / +5.8 / +0.5 ps (FF: ``cfg_addr[8]`` to ``cfg_addr_q[8]``)
+   * - port skew, SS / TT / FF (limit 55.6 ps)
+     - 37.9 / 35.0 / 33.6 ps, worst ``hit[7]``, 0 of 339 over
+   * - clock slew at TT (limit 60 ps), clock skew, latency
+     - 46.9 ps, 68.0 ps, 287.7 ps (SS)
+   * - slew at SS (limit 320 ps)
+     - 0 pins over, worst 274.2 ps
+   * - power, of which SRAMs
+     - 42.85 mW, 37.45 mW
+   * - static IR drop (limit 1%)
+     - 0.75%, 5.3 mV
+   * - placed cells, utilisation, cell area
+     - 38,789, 54.2%, 5,296.5 um2
+   * - router check, DRC violations
+     - 0, 0
+
+The same run's floorplan check (51.70% utilisation, 5 chains of 1,080 to
+1,081 flops), scan shift through all 5 chains of the routed netlist, the
+three damaged copies (open, crossed and enable, each fails) and the cell
+report (7.94% SLVT, no cell outside the list) passed.
+
+Hold at FF is +0.5 ps on an input port path (``cfg_addr[8]``); sign-off
+passes it, and the margin is thin. Flat timing of the top reads hold inside
+a partition a few picoseconds worse than the partition alone, so the flat
+run of this build is the one to read for it (``firefinch_dfa_signoff.rst``).
