@@ -199,3 +199,13 @@ Each row names its record.
      - 19 after twelve passes
      - n/a
      - firefinch_dfa_route.rst
+   * - lookup_partition
+     - second release run, ``make signoff`` from a clean checkout of 66fdbbd (port register step counts the ``scan_out`` chain ends)
+     - SIGNOFF PASS, 29 checks, after the stale pending row was removed
+     - +48.0
+     - 0
+     - +0.5 (FF)
+     - 0
+     - 2 router markers, 0 DRC, routing check passes
+     - 5,296 (sign-off's cell area)
+     - lookup_partition_signoff.rst

@@ -14,23 +14,23 @@ record on a second AXI4-Stream. Software loads the table over AXI4-Lite.
 
 **Not signed off.** The RTL is complete at full size and frozen: four
 `lookup_partition` instances, the `firefinch_dfa` top and all 39 SRAMs. Both
-levels are routed to GDS. The partition's sign-off run, repeated from a clean checkout by
-`make signoff`, passes 28 checks (timing at every corner, electrical, DRC,
-LVS, routing, IR drop, power, equivalence, gate simulation, mutants) and
-misses one item: one port register, the end of a scan chain that the flow's
-port register step leaves out, is clocked 58.6 ps after the port
-registers' mean, 3 ps over the limit. The top, rebuilt on a new power grid with a balanced clock tree, passes 23 sign-off checks, among them DRC, routing, IR drop (1.63% against 2%), power, equivalence and gate simulation. It misses setup by 2.5 ps on one endpoint and hold by 5.6 ps on three, port skew (126 ps against 56 ps) and clock slew on five registers, the slew limit on 34 pins, and a tap for 16 cells in two short row pieces (the placement check, and the well check of LVS). Each open item is in signoff/pending with its figure.
+levels are routed to GDS. `lookup_partition` is signed off: `make signoff` from a clean
+checkout of commit 66fdbbd rebuilt it from synthesis, and sign-off gave SIGNOFF PASS with
+29 checks passed (timing at every corner in both modes, clocks, electrical, DRC, LVS,
+routing, IR drop, power, equivalence, gate simulation, coverage, mutants), once the
+list of open items no longer named the port skew miss that the rebuild fixed.
+The top, rebuilt on a new power grid with a balanced clock tree, passes 23 sign-off checks, among them DRC, routing, IR drop (1.63% against 2%), power, equivalence and gate simulation. It misses setup by 2.5 ps on one endpoint and hold by 5.6 ps on three, port skew (126 ps against 56 ps) and clock slew on five registers, the slew limit on 34 pins, and a tap for 16 cells in two short row pieces (the placement check, and the well check of LVS). Each open item is in signoff/pending with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +53.6 ps setup (sign-off, extracted) | runs/lookup_partition_signoff.rst |
+| core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +48.0 ps setup (sign-off, extracted) | runs/lookup_partition_signoff.rst |
 | core clock, top | 1,111 ps, as above | -2.5 ps setup at SS (sign-off, extracted; 1 endpoint) | runs/firefinch_dfa_signoff.rst |
-| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +1.4 ps (sign-off, worst corner); top -5.6 ps at SS on 3 scan input endpoints, TT and FF pass (sign-off) | runs/ |
+| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +0.5 ps at FF (sign-off, worst corner); top -5.6 ps at SS on 3 scan input endpoints, TT and FF pass (sign-off) | runs/ |
 | control clock | 2,222 ps, synchronous to the core clock | timed with the top, within the figures above | runs/firefinch_dfa_signoff.rst |
 | scan shift clock | 10,000 ps | partition shift mode passes at every corner; top shift mode passes at SS and FF (flat timing); shift simulated through all 30 chains of the routed top with its routed partitions (31,837 flops) | doc/scan.rst |
 | throughput | at least 1,600 bytes per 1,000 cycles per partition | 1,745 (slowest partition, bench `workload`) | doc/verification.rst |
 | cell list | no cell outside the approved list | none outside at either routed level (`scripts/cell_report.py`) | doc/cell_list.rst |
-| SLVT share | at most 25% of instances per level | 7.95% partition, 3.38% top, both routed | `scripts/cell_report.py` |
+| SLVT share | at most 25% of instances per level | 7.94% partition, 3.38% top, both routed | `scripts/cell_report.py` |
 | outline | 2:1 die, partition utilization 52%, channels at most 12 um | 541.08 x 270.54 um die, 51.7% partition at placement, 10.75 um channels | runs/firefinch_dfa_place.rst |
 | pins | streams south in bit order, control, clocks and scan west | as specified, held by the floorplan stop checks | runs/firefinch_dfa_place.rst |
 | layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7, M8 and M9 straps of 2 um a pair every 10 um | runs/ |
@@ -39,9 +39,9 @@ registers' mean, 3 ps over the limit. The top, rebuilt on a new power grid with 
 | power | reported | partition 42.9 mW at the workload, most of it SRAMs (typical-only views, an estimate); top 207.4 mW at the workload | runs/ |
 | state loop | a context issues again at most 4 cycles after its last issue | 4 cycles by construction | doc/specification.rst |
 
-The partition's figures come from the sign-off run on the layout of the
-flow at commit 06cdbc6 (runs/signoff.csv), which the release run of
-`make signoff` at commit 5fde9a1 rebuilt byte for byte and judged the same, the bench figures from commit
+The partition's figures come from the sign-off run on the layout that
+`make signoff` rebuilt from a clean checkout of commit 66fdbbd
+(runs/lookup_partition_signoff.rst), the bench figures from commit
 3a549d4, and the top's from its second build, the flow of commit fcd1100 from floorplan to GDS with the partition's layout of the flow at 06cdbc6 (runs/firefinch_dfa_route.rst, runs/firefinch_dfa_signoff.rst, runs/signoff.csv).
 
 ## What is closed and what is open
@@ -60,7 +60,10 @@ Closed:
 - the constraints of both levels in the functional and shift modes;
 - the partition from synthesis to GDS: floorplan, scan chains with a buffer
   at every scan port, clock tree, routing, fill, views for the top (one
-  corner a session), and 28 sign-off checks passed;
+  corner a session), and SIGNOFF PASS with 29 checks, rebuilt by `make signoff`
+  from a clean checkout of commit 66fdbbd, with its floorplan check, scan shift,
+  damaged scan copies and cell report passing in the same run
+  (runs/lookup_partition_signoff.rst);
 - the top from synthesis to GDS on its designed floorplan, with scan chains
   stitched by location (9 on `clk`, 1 on `ctrl_clk`), a grid fed at the
   plan's bumps, a clock tree balanced between its gated and ungated
@@ -78,12 +81,6 @@ Closed:
 
 Open (signoff/pending lists each check with its cause and figure):
 
-- partition `clocks`: `g_compare[1].u_compare.hit[7]` is clocked 58.6 ps
-  after the port registers' mean at SS (limit 55.6 ps). The flow's port
-  register step skips the chain-end registers on `scan_out`, which sign-off
-  counts, and `hit[7]` ends a chain; a trial of the tree stage that counts
-  them moved it, and needs a rebuild of both levels
-  (runs/lookup_partition_signoff.rst);
 - the partition's router left two M4 spacing markers at two SRAM data pins,
   which sign-off's routing check and DRC pass; a scripted reroute of the
   two nets stopped with DRT-1231 and is not part of the flow;
