@@ -426,3 +426,29 @@ overlap other cells. The hook now runs ``detailed_placement`` and
 legalised every cell with at most 3.6 um of displacement and a clean
 check. The top has not been built with it, so its figures stay those of the
 second build above.
+
+Second release run: fourth build
+--------------------------------
+
+``make signoff`` from a clean checkout of commit 66fdbbd rebuilt the
+partition (now SIGNOFF PASS, runs/lookup_partition_signoff.rst) and then the
+top with that commit's flow: the third build's settings, the global-route
+hook's buffers legalised (2efe118), and the port register step counting the
+chain ends on ``scan_out``. Twelve threads. The tree and global route gave::
+
+    cfix: 5 port registers moved; the worst was 155.4 ps off its mean (u_match_merge.read_held$_SDFF_PN0_)
+    cfix: port register u_match_merge.read_pointer\[6\]$_SDFFE_PN0P_ is 152.0 ps off the mean, no leaf within 60 um comes nearer
+    cts slow  setup wns     -2.0 tns       -2.0 ps
+    cts slow  hold  wns   -115.9 tns  -13987.8 ps
+    grt slow  setup wns     15.8 tns        0.0 ps
+    grt slow  hold  wns     18.5 tns        0.0 ps
+    grt fast  setup wns    306.4 tns        0.0 ps
+    grt fast  hold  wns     13.7 tns        0.0 ps
+
+with no global-route overflow (15.05% of the resources used). The tree
+stage's hold misses were left to the global-route stage, whose second
+repair added 442 hold buffers and legalised them. Two port registers of
+the match merge unit, ``read_held`` and ``read_pointer[6]``, stood 150 ps off
+the port registers' mean at the tree's estimate with no leaf within 60 um
+nearer; the second build's extraction put them 100 ps off, so the top's
+``clocks`` check is expected to miss on them.
