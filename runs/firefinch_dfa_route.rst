@@ -452,3 +452,9 @@ the match merge unit, ``read_held`` and ``read_pointer[6]``, stood 150 ps off
 the port registers' mean at the tree's estimate with no leaf within 60 um
 nearer; the second build's extraction put them 100 ps off, so the top's
 ``clocks`` check is expected to miss on them.
+
+Detailed route took 1 h 41 min on twelve threads (24,542 markers after the
+first pass, 4,188, 3,172, 157, 7, then 2 from the sixth pass to the 64th):
+two M6 markers between ``net11039`` and a partition's obstruction at
+(326.07, 107.22) um, which sign-off's routing check also reports. Final,
+GDS and hand-off followed; runs/firefinch_dfa_signoff.rst has the sign-off.

@@ -134,3 +134,87 @@ The misses, each in signoff/pending:
 A floorplan run of the top with that change, in a scratch folder, cut the
 same four bands and kept one row piece, in the spine (``pdn: 19 taps and end
 cells removed, 4 bands, 1 row pieces kept``), against three before.
+
+Fourth build: second release run
+--------------------------------
+
+``make signoff`` from a clean checkout of commit 66fdbbd, with the pending
+list of commit 1bb899a (rows of the partition's port skew, the top's
+``levels``, ``placement`` and LVS wells removed before the top's sign-off
+started; see below), built the top from synthesis to GDS on twelve threads
+(detailed route 1 h 41 min, 24,542 markers after the first pass, 2 from the
+sixth pass to the 64th) and ran ``signoff run signoff/firefinch_dfa.toml -j 12``
+(29 minutes)::
+
+    SIGNOFF FAIL firefinch_dfa (not signed off): 27 passed; failed: routing; open: slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt
+
+``levels`` passes on the partition's SIGNOFF PASS; ``placement`` and LVS
+pass, with no row piece under 13 um left in the channels; DRC, IR drop
+(1.63%, 11.4 mV), power (207.8 mW), equivalence, gate simulation, crossings,
+mutants, coverage, macros, grid, corners and ``record`` pass. Setup passes at
+every corner (+2.5 ps at SS, on ``u_match_merge``). The misses:
+
+- ``routing`` (not on the list when the run started, so the verdict is FAIL):
+  two M6 markers, end-of-line and spacing, between ``net11039`` and a
+  partition's obstruction at (326.07, 107.22) um. The detailed router held
+  them from its sixth pass to its last; the flow has no working ECO route
+  (runs/lookup_partition_eco.rst), so they stand;
+- ``slack``: hold -10.3 ps at SS on three endpoints, worst ``scan_in[9]``
+  to ``u_control_regs.s_axil_rdata[7]/SI``, -6.3 ps at TT, -2.9 ps at FF
+  (``s_axis_tdata[254]`` to ``u_ingress.write_data[254]/D``), in both modes.
+  ``scan_in[9]`` feeds the ``ctrl_clk`` chain: sign-off's report measures
+  the port's input delay from a ``clk`` register's clock pin (0.695 ns at
+  SS) and the ``ctrl_clk`` register captures at 0.820 ns, 125 ps later,
+  which five buffers on the path do not cover; the flow's port hold padding
+  (60 ps) covers only a partition's pins, not top registers;
+- ``clocks``: port skew 105.0 ps at SS (2 of 392 port registers over),
+  ``u_match_merge.read_held`` and ``read_pointer[6]``. Both are placed at
+  y = 251 um beside the match FIFO SRAM whose ``ce_in`` they drive, 230 um
+  north of their port ``m_axis_tready`` on the south edge. At the tree's
+  estimate they stood 150 ps off the port registers' mean, and the tree
+  stage found no leaf within 60 um that came nearer (``no leaf within 60 um
+  comes nearer``); in the second build's extracted layout their leaf,
+  ``clkbuf_leaf_6_clk_regs``, came after nine ``BUFx12`` stages of the
+  register tree. A placement that keeps them near their port, or a tap
+  higher in the tree, is the next thing to try. Clock slew
+  passes (54.2 ps at TT, limit 60). The third build's 17 late registers on
+  ``u_ingress.write_data`` are within the limit;
+- ``electrical``: one pin over the 320 ps slew limit at SS
+  (``place10897/Y``, 329.2 ps), against 34 in the second build.
+
+The project's own checks in the same run: the four-state check passed (416
+cycles, no unknown control output), scan shift passed through all 30
+chains (31,837 flops, 259 s), the scan clock check passed (10 chains, each
+on one clock). The cell report **failed**::
+
+    SLVT         2550    3.59%
+    FAIL: SDFHx1_ASAP7_75t_SL (1 instances) is outside the approved list
+
+The cell is ``u_packet_buffer.u_allocated.read_pointer[0]``. The stock
+floorplan stage's setup repair, run with this build's 15 ps setup margin,
+made ten threshold swaps (``VTSwapSpeed``), one of them this flop to
+``DFFHQNx1_ASAP7_75t_SL``, which the flow lists in ``DONT_USE_CELLS``; the
+flow's scan swap then kept the flop's threshold (``SDFHx1_ASAP7_75t_SL``).
+Sign-off's own cell checks did not flag it. The flat timing script failed,
+as it should on a miss: functional mode hold -8.5 ps at SS and -0.7 ps at
+FF, setup +2.5 ps at SS; shift mode passes at both corners.
+
+Pending list. The partition's own run in ``make signoff`` read the list of
+commit 66fdbbd, whose ``lookup_partition:clocks`` row then had nothing under
+it, and gave SIGNOFF FAIL for that alone; the row and the top's ``levels``
+row were removed (3f823a3) and the partition's sign-off rerun on the same
+build gave SIGNOFF PASS (runs/lookup_partition_signoff.rst). The top's
+``placement`` and ``lvs`` rows were removed (1bb899a) before its sign-off
+started, after a row count on the placed top showed the two 7 um row pieces
+gone. After the run, the ``slack``, ``clocks`` and ``electrical`` rows took
+this build's figures and a ``routing`` row was added; no sign-off run has
+read that list yet. ``make signoff`` ended with::
+
+    signoff: a partition check failed
+    signoff: lookup_partition SIGNOFF PASS
+    signoff: firefinch_dfa SIGNOFF FAIL
+
+where the failed partition check is the partition's first sign-off run
+(pending row), and the top's checks that failed are its sign-off, the cell
+report and flat timing.
