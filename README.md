@@ -19,30 +19,39 @@ checkout of commit 66fdbbd rebuilt it from synthesis, and sign-off gave SIGNOFF 
 29 checks passed (timing at every corner in both modes, clocks, electrical, DRC, LVS,
 routing, IR drop, power, equivalence, gate simulation, coverage, mutants), once the
 list of open items no longer named the port skew miss that the rebuild fixed.
-The top, rebuilt on a new power grid with a balanced clock tree, passes 23 sign-off checks, among them DRC, routing, IR drop (1.63% against 2%), power, equivalence and gate simulation. It misses setup by 2.5 ps on one endpoint and hold by 5.6 ps on three, port skew (126 ps against 56 ps) and clock slew on five registers, the slew limit on 34 pins, and a tap for 16 cells in two short row pieces (the placement check, and the well check of LVS). Each open item is in signoff/pending with its figure.
+The top, rebuilt in the same run, is not signed off: its sign-off gave
+SIGNOFF FAIL with 27 checks passed (DRC, LVS, placement, IR drop 1.63% against 2%,
+power, equivalence, gate simulation, levels, record among them). It fails
+`routing` on two M6 router markers beside a partition, and misses hold by
+10.3 ps at SS on three endpoints (setup passes, +2.5 ps), port skew on two
+registers (105 ps against 56 ps) and the slew limit on one pin (329 ps against
+320 ps). The project's cell report fails on one SLVT scan flop outside the
+approved list, and flat timing fails on the same hold misses. Each open
+sign-off item is in signoff/pending with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +48.0 ps setup (sign-off, extracted) | runs/lookup_partition_signoff.rst |
-| core clock, top | 1,111 ps, as above | -2.5 ps setup at SS (sign-off, extracted; 1 endpoint) | runs/firefinch_dfa_signoff.rst |
-| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +0.5 ps at FF (sign-off, worst corner); top -5.6 ps at SS on 3 scan input endpoints, TT and FF pass (sign-off) | runs/ |
+| core clock, top | 1,111 ps, as above | +2.5 ps setup at SS (sign-off, extracted) | runs/firefinch_dfa_signoff.rst |
+| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +0.5 ps at FF (sign-off, worst corner); top -10.3 ps at SS (3 endpoints), -6.3 ps at TT, -2.9 ps at FF (sign-off); flat timing -8.5 ps at SS | runs/ |
 | control clock | 2,222 ps, synchronous to the core clock | timed with the top, within the figures above | runs/firefinch_dfa_signoff.rst |
 | scan shift clock | 10,000 ps | partition shift mode passes at every corner; top shift mode passes at SS and FF (flat timing); shift simulated through all 30 chains of the routed top with its routed partitions (31,837 flops) | doc/scan.rst |
 | throughput | at least 1,600 bytes per 1,000 cycles per partition | 1,745 (slowest partition, bench `workload`) | doc/verification.rst |
-| cell list | no cell outside the approved list | none outside at either routed level (`scripts/cell_report.py`) | doc/cell_list.rst |
-| SLVT share | at most 25% of instances per level | 7.94% partition, 3.38% top, both routed | `scripts/cell_report.py` |
+| cell list | no cell outside the approved list | none outside at the routed partition; one `SDFHx1_ASAP7_75t_SL` at the routed top (`scripts/cell_report.py`) | doc/cell_list.rst |
+| SLVT share | at most 25% of instances per level | 7.94% partition, 3.59% top, both routed | `scripts/cell_report.py` |
 | outline | 2:1 die, partition utilization 52%, channels at most 12 um | 541.08 x 270.54 um die, 51.7% partition at placement, 10.75 um channels | runs/firefinch_dfa_place.rst |
 | pins | streams south in bit order, control, clocks and scan west | as specified, held by the floorplan stop checks | runs/firefinch_dfa_place.rst |
 | layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7, M8 and M9 straps of 2 um a pair every 10 um | runs/ |
 | static IR drop | 1% partition, 2% top | partition 0.75% (5.3 mV) over its own pins; top 1.63% (11.4 mV) on VDD and VSS, fed at the plan's bumps with each partition at its own power | runs/ |
-| DRC, LVS | no error beyond a stock block's | partition DRC and LVS pass; top DRC passes; LVS fails only its well check, on two short row pieces with no tap | runs/ |
-| power | reported | partition 42.9 mW at the workload, most of it SRAMs (typical-only views, an estimate); top 207.4 mW at the workload | runs/ |
+| DRC, LVS | no error beyond a stock block's | DRC and LVS pass at both levels; the top's routing check fails on two M6 router markers | runs/ |
+| power | reported | partition 42.9 mW at the workload, most of it SRAMs (typical-only views, an estimate); top 207.8 mW at the workload | runs/ |
 | state loop | a context issues again at most 4 cycles after its last issue | 4 cycles by construction | doc/specification.rst |
 
 The partition's figures come from the sign-off run on the layout that
 `make signoff` rebuilt from a clean checkout of commit 66fdbbd
 (runs/lookup_partition_signoff.rst), the bench figures from commit
-3a549d4, and the top's from its second build, the flow of commit fcd1100 from floorplan to GDS with the partition's layout of the flow at 06cdbc6 (runs/firefinch_dfa_route.rst, runs/firefinch_dfa_signoff.rst, runs/signoff.csv).
+3a549d4, and the top's from the same run of `make signoff` at commit 66fdbbd,
+its fourth build (runs/firefinch_dfa_route.rst, runs/firefinch_dfa_signoff.rst).
 
 ## What is closed and what is open
 
@@ -69,8 +78,9 @@ Closed:
   plan's bumps, a clock tree balanced between its gated and ungated
   branches, its leaves, its SRAMs and the partitions, and the four routed
   partitions merged into its GDS;
-- a full sign-off run on the first routed top, in which DRC, LVS, routing,
-  power, equivalence, gate simulation and crossings passed
+- a full sign-off run on the top's fourth build, from a clean checkout by
+  `make signoff`, in which 27 checks passed, among them DRC, LVS, placement,
+  IR drop, power, equivalence, gate simulation, crossings and levels
   (runs/firefinch_dfa_signoff.rst);
 - the project's own checks, each seen to fail once on a bad input: the
   four-state check of the top's control outputs after reset
@@ -84,32 +94,36 @@ Open (signoff/pending lists each check with its cause and figure):
 - the partition's router left two M4 spacing markers at two SRAM data pins,
   which sign-off's routing check and DRC pass; a scripted reroute of the
   two nets stopped with DRT-1231 and is not part of the flow;
-- the top's timing: setup -2.5 ps at SS on one endpoint and hold -5.6 ps
-  on three scan input paths; flat timing of both routed levels shows -14.3 ps
-  setup and -4.2 ps hold at SS in the functional mode; no ECO has run;
-- the top's `clocks`: port skew 126.3 ps at SS against 55.6 ps (17 of 392
-  port registers), and five clock pins over 60 ps of slew at TT, where the
-  port register step moved registers to leaves up to 150 um away;
-- the top's `electrical`: 34 pins over the 320 ps slew limit at SS;
-- the top's `placement` and LVS well check: 16 cells in two 7 um row pieces
-  left in the channels between partitions by the row cut under them; the
-  flow now keeps no row piece under 50 um, and the top has not been built
-  with that change;
-- the top's `levels` check, which waits for the partition's own pass;
-- `make signoff` has not yet finished from a clean checkout. Its first run
-  (commit 5fde9a1) rebuilt the partition byte for byte, ran its sign-off
-  (28 pass, `clocks` open) and its own checks, and built the top to global
-  route with +15.4 ps setup and +15.0 ps hold. The top's detailed route
-  then stalled at 19 M1 markers, because the flow's second repair at
-  global route left 17 buffers overlapping other cells; the flow now
-  legalises them (commit 2efe118), and the top has not been rebuilt with it
-  (runs/firefinch_dfa_route.rst). The top's figures here are still those of
-  its second build;
+- the top's `routing`: two M6 markers (end-of-line and spacing) between
+  `net11039` and a partition's obstruction at (326.07, 107.22) um, which the
+  detailed router held from its sixth pass to its last; this row was added
+  after the release run, whose verdict it made FAIL;
+- the top's `slack`: hold -10.3 ps at SS on three endpoints (worst
+  `scan_in[9]` into the `ctrl_clk` chain, whose first register captures
+  125 ps after the `clk` register the port's budget is measured from),
+  -6.3 ps at TT, -2.9 ps at FF; flat timing of both routed levels reads
+  -8.5 ps at SS and -0.7 ps at FF; no ECO has run;
+- the top's `clocks`: port skew 105.0 ps at SS against 55.6 ps on two
+  registers, `u_match_merge.read_held` and `read_pointer[6]`, placed beside
+  the match FIFO SRAM 230 um north of their port, where no leaf within
+  60 um comes nearer the mean;
+- the top's `electrical`: one pin over the 320 ps slew limit at SS (329 ps);
+- the top's cell report: one scan flop, `u_packet_buffer.u_allocated.read_pointer[0]`,
+  is `SDFHx1_ASAP7_75t_SL`, outside the approved list. The stock floorplan
+  repair swapped its flop to a threshold that `DONT_USE_CELLS` bars, and the
+  flow's scan swap kept it; the flow does not yet stop on it;
+- `make signoff` from a clean checkout (commit 66fdbbd) ran every stage and
+  check at both levels and ended with a failure: the partition's first
+  sign-off run failed only on a pending row that no longer had a miss under
+  it (removed, then SIGNOFF PASS on the same build), the top's sign-off
+  failed on `routing`, and the top's cell report and flat timing failed;
 - the ECO stage (`flow/common/eco.tcl`) and the reroute stage are not used
-  for any result: detailed routing on a routed database did not converge
-  (519 markers) or stopped with DRT-1231;
-- the clock-path slew script of the issue list is not written, because no
-  SDC sets a clock-path slew limit; the sign-off tool's `clocks` check holds
+  for any result: the detailed router, given a routed partition in a new
+  session, finds hundreds of markers and stops with DRT-1231 even with
+  nothing changed (runs/lookup_partition_eco.rst), so an ECO costs a full
+  detailed route; the partition's hold at FF is +0.5 ps, a thin margin;
+- no clock-path slew script is written, because no SDC sets a clock-path
+  slew limit; the sign-off tool's `clocks` check holds
   clock pins to 60 ps at typical;
 - the refill request arbiter's order and one `cfg_valid` load in the
   partition, and four places at the top, leave mutants alive that change
