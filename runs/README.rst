@@ -209,3 +209,13 @@ Each row names its record.
      - 2 router markers, 0 DRC, routing check passes
      - 5,296 (sign-off's cell area)
      - lookup_partition_signoff.rst
+   * - firefinch_dfa
+     - second release run, fourth build (flow of 66fdbbd, legalised global-route repair, ``scan_out`` chain ends counted)
+     - sign-off: 27 checks pass; routing fails (2 router markers); slack (hold), clocks (port skew, 2 registers), electrical (1 pin) open
+     - +2.5
+     - 0
+     - -10.3 (SS), -2.9 (FF)
+     - 0
+     - 2 router markers, 0 DRC, routing check fails on them
+     - 9,318 (sign-off's cell area)
+     - firefinch_dfa_signoff.rst
