@@ -41,6 +41,13 @@ proc scan_swap_top_flops {} {
       }
       continue
     }
+    # No SLVT flop is on the approved list; the stock floorplan repair's threshold swap
+    # can still leave one (the fourth top build had DFFHQNx1_ASAP7_75t_SL), so its
+    # twin takes LVT
+    if { $vt eq "SL" } {
+      puts "scan: [$inst getName] is a $master, given an LVT twin"
+      set vt L
+    }
     set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
     if { $twin eq "NULL" } {
       utl::error FLW 853 "no SDFHx${drive}_ASAP7_75t_$vt for $name"

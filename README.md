@@ -111,7 +111,9 @@ Open (signoff/pending lists each check with its cause and figure):
 - the top's cell report: one scan flop, `u_packet_buffer.u_allocated.read_pointer[0]`,
   is `SDFHx1_ASAP7_75t_SL`, outside the approved list. The stock floorplan
   repair swapped its flop to a threshold that `DONT_USE_CELLS` bars, and the
-  flow's scan swap kept it; the flow does not yet stop on it;
+  flow's scan swap kept it. The scan swap now gives an SLVT flop an LVT twin
+  (commit after 66fdbbd, tried on the synthesized netlists of both levels
+  with one flop planted as SLVT); no build has run with it;
 - `make signoff` from a clean checkout (commit 66fdbbd) ran every stage and
   check at both levels and ended with a failure: the partition's first
   sign-off run failed only on a pending row that no longer had a miss under
