@@ -55,10 +55,18 @@ set_output_delay {*}$control -min 0 $responses
 # The chains carry nothing in functional mode, but their end flops are timed at the core
 # period. 100 ps each way leave most of the cycle to the wire between a partition's scan
 # pins and the west edge.
-set_input_delay {*}$core -max 100 [get_ports scan_in]
-set_input_delay {*}$core -min 0 [get_ports scan_in]
-set_output_delay {*}$core -max 100 [get_ports scan_out]
-set_output_delay {*}$core -min 0 [get_ports scan_out]
+# Chain 9 (the first after the package's TOP_CLK_SCAN_CHAINS = 9) carries the ctrl_clk
+# flops, so its ports count from ctrl_clk; every other chain's ports count from clk.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29]}]
+set_input_delay {*}$core -max 100 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 100 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$control -max 100 [get_ports {scan_in[9]}]
+set_input_delay {*}$control -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$control -max 100 [get_ports {scan_out[9]}]
+set_output_delay {*}$control -min 0 [get_ports {scan_out[9]}]
 
 # Asynchronous resets
 # rst_n and ctrl_rst_n are asserted at any time and reach only their reset synchronisers.

@@ -218,3 +218,30 @@ read that list yet. ``make signoff`` ended with::
 where the failed partition check is the partition's first sign-off run
 (pending row), and the top's checks that failed are its sign-off, the cell
 report and flat timing.
+
+Scan chain 9 on ``ctrl_clk``
+----------------------------
+
+The top's SDCs counted every ``scan_in`` and ``scan_out`` port from ``clk``,
+but chain 9 carries the ``ctrl_clk`` flops, so sign-off measured
+``scan_in[9]``'s hold against a ``clk`` register 125 ps ahead of the
+``ctrl_clk`` register that captures it. The functional, shift and flow SDCs
+now count chain 9's ports from ``ctrl_clk``. ``signoff run
+signoff/firefinch_dfa.toml --only slack,sdc,constrained,exceptions,crossings,clocks -j 3``
+with those SDCs on the fourth build's layout (a scratch copy of the
+checkout, reading the release build)::
+
+    OPEN  slack        38 of 42 items passed, 181 s
+            fail hold/func/SS: -0.008537 ns (at least 0), u_config_bridge.response_code[0]$_SDFFCE_PN0P_/QN to u_control_regs.s_axil_bresp[0]$_SDFF_PP0_/D; 2 of 22762 endpoints miss
+            fail hold/func/FF: -0.002916 ns (at least 0), s_axis_tdata[254] to u_ingress.write_data[254]$_DFF_P_/D; 3 of 22762 endpoints miss
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  crossings    5 of 5 items passed
+    OPEN  clocks       13 of 16 items passed
+
+The ``scan_in[9]`` miss is gone and TT passes; the misses left are two
+``clk`` to ``ctrl_clk`` paths from the configuration bridge into the control
+registers (-8.5 ps at SS, also the worst path of flat timing) and three at
+FF on the payload input (-2.9 ps). The layout was not rebuilt with the new
+SDCs, and no full sign-off run has read them.

@@ -102,7 +102,11 @@ Open (signoff/pending lists each check with its cause and figure):
   `scan_in[9]` into the `ctrl_clk` chain, whose first register captures
   125 ps after the `clk` register the port's budget is measured from),
   -6.3 ps at TT, -2.9 ps at FF; flat timing of both routed levels reads
-  -8.5 ps at SS and -0.7 ps at FF; no ECO has run;
+  -8.5 ps at SS and -0.7 ps at FF; no ECO has run. The SDCs now count chain
+  9's scan ports from `ctrl_clk`; sign-off's timing checks with them on the
+  same layout leave hold -8.5 ps at SS (two `clk` to `ctrl_clk` paths from
+  the configuration bridge) and -2.9 ps at FF, TT passing
+  (runs/firefinch_dfa_signoff.rst); no build has used them;
 - the top's `clocks`: port skew 105.0 ps at SS against 55.6 ps on two
   registers, `u_match_merge.read_held` and `read_pointer[6]`, placed beside
   the match FIFO SRAM 230 um north of their port, where no leaf within
