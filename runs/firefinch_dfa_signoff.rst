@@ -208,8 +208,15 @@ build gave SIGNOFF PASS (runs/lookup_partition_signoff.rst). The top's
 ``placement`` and ``lvs`` rows were removed (1bb899a) before its sign-off
 started, after a row count on the placed top showed the two 7 um row pieces
 gone. After the run, the ``slack``, ``clocks`` and ``electrical`` rows took
-this build's figures and a ``routing`` row was added; no sign-off run has
-read that list yet. ``make signoff`` ended with::
+this build's figures and a ``routing`` row was added (2b65ccb). A second
+full sign-off of the same build with that list (``signoff run
+signoff/firefinch_dfa.toml -j 12 --out build/signoff/firefinch_dfa_rerun``
+in the release checkout, 31 minutes) gave::
+
+    SIGNOFF OPEN firefinch_dfa (not signed off): 27 passed; open: routing, slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt
+
+so every miss of the top's sign-off is on the list with its figure. ``make signoff`` ended with::
 
     signoff: a partition check failed
     signoff: lookup_partition SIGNOFF PASS

@@ -20,7 +20,8 @@ checkout of commit 66fdbbd rebuilt it from synthesis, and sign-off gave SIGNOFF 
 routing, IR drop, power, equivalence, gate simulation, coverage, mutants), once the
 list of open items no longer named the port skew miss that the rebuild fixed.
 The top, rebuilt in the same run, is not signed off: its sign-off gave
-SIGNOFF FAIL with 27 checks passed (DRC, LVS, placement, IR drop 1.63% against 2%,
+SIGNOFF FAIL, and SIGNOFF OPEN once the list of open items named its new
+router markers (a second full run on the same build), with 27 checks passed (DRC, LVS, placement, IR drop 1.63% against 2%,
 power, equivalence, gate simulation, levels, record among them). It fails
 `routing` on two M6 router markers beside a partition, and misses hold by
 10.3 ps at SS on three endpoints (setup passes, +2.5 ps), port skew on two
@@ -97,7 +98,8 @@ Open (signoff/pending lists each check with its cause and figure):
 - the top's `routing`: two M6 markers (end-of-line and spacing) between
   `net11039` and a partition's obstruction at (326.07, 107.22) um, which the
   detailed router held from its sixth pass to its last; this row was added
-  after the release run, whose verdict it made FAIL;
+  after the release run, whose verdict it made FAIL, and a second full
+  sign-off of the same build then gave SIGNOFF OPEN with the four rows;
 - the top's `slack`: hold -10.3 ps at SS on three endpoints (worst
   `scan_in[9]` into the `ctrl_clk` chain, whose first register captures
   125 ps after the `clk` register the port's budget is measured from),
