@@ -211,7 +211,7 @@ Each row names its record.
      - lookup_partition_signoff.rst
    * - firefinch_dfa
      - second release run, fourth build (flow of 66fdbbd, legalised global-route repair, ``scan_out`` chain ends counted)
-     - sign-off: 27 checks pass; routing fails (2 router markers); slack (hold), clocks (port skew, 2 registers), electrical (1 pin) open
+     - sign-off: 27 checks pass; routing fails (2 router markers; SIGNOFF OPEN once listed); slack (hold), clocks (port skew, 2 registers), electrical (1 pin) open
      - +2.5
      - 0
      - -10.3 (SS), -2.9 (FF)
