@@ -12,7 +12,7 @@ record on a second AXI4-Stream. Software loads the table over AXI4-Lite.
 
 ## Status
 
-**Not signed off.** The RTL is complete at full size and frozen: four
+**The block is not signed off; its partition is.** The RTL is complete at full size and frozen: four
 `lookup_partition` instances, the `firefinch_dfa` top and all 39 SRAMs. Both
 levels are routed to GDS. `lookup_partition` is signed off: `make signoff` from a clean
 checkout of commit 66fdbbd rebuilt it from synthesis, and sign-off gave SIGNOFF PASS with
