@@ -95,3 +95,49 @@ proc check_supplies { stage } {
   }
   puts "check: VDD and VSS reach every [expr { $stage eq "floorplan" ? "macro" : "instance" }]"
 }
+
+# Stop on any standard cell outside the approved list
+# The fourth top build's stock floorplan repair swapped one flop to SLVT, which no list
+# approves, and nothing stopped it before the final cell report. This runs after each
+# stage that can change cells. The list is scripts/cell_list.py's approved_cells.txt
+# in the flow's work folder; a missing or empty list stops the flow too.
+proc check_approved_cells { stage { path "" } } {
+  if { $path eq "" } {
+    set path $::env(WORK_HOME)/cell_list/approved_cells.txt
+  }
+  if { [catch { open $path } stream] } {
+    utl::error FLW 894 "$stage: cannot read the approved cell list $path"
+  }
+  set approved [dict create]
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if { $line ne "" && ![string match "#*" $line] } {
+      dict set approved $line 1
+    }
+  }
+  close $stream
+  if { [dict size $approved] == 0 } {
+    utl::error FLW 895 "$stage: the approved cell list $path is empty"
+  }
+  set outside [dict create]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] eq "BLOCK" } {
+      continue
+    }
+    incr count
+    set name [$master getName]
+    if { ![dict exists $approved $name] } {
+      dict lappend outside $name [$inst getName]
+    }
+  }
+  if { [dict size $outside] > 0 } {
+    set listed {}
+    dict for {name insts} $outside {
+      lappend listed "$name ([llength $insts]: [lindex $insts 0])"
+    }
+    utl::error FLW 896 "$stage: cells outside the approved list: [join $listed {, }]"
+  }
+  puts "check: $stage: all $count standard cells are on the approved list"
+}

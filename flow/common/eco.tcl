@@ -246,5 +246,7 @@ if { [env_var_exists_and_non_empty FILL_CELLS] } {
 global_connect
 check_placement
 eco_report after
+source $::env(PROJECT_ROOT)/flow/common/checks.tcl
+check_approved_cells "eco"
 write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 puts "eco: wrote 5_3_fillcell.odb"

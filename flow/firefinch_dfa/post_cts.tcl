@@ -105,6 +105,8 @@ cfix_rehang_far_registers 60
 foreach port {clk ctrl_clk} {
   top_check_clock_cells [[$block findBTerm $port] getNet]
 }
+source $::env(PROJECT_ROOT)/flow/common/checks.tcl
+check_approved_cells "clock tree and repair"
 
 # Report the slack at each corner, the balance and the tree
 top_corner_slack "cts" $report

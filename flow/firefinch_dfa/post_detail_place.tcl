@@ -9,6 +9,7 @@ check_macro_placement
 check_top_floorplan
 check_supplies place
 check_supply_pins
+check_approved_cells "placement repair"
 
 # Report setup at the slow corner
 estimate_parasitics -placement

@@ -1,4 +1,7 @@
 # Scan flops
 
+source $::env(PROJECT_ROOT)/flow/common/checks.tcl
+check_approved_cells "floorplan repair"
 source $::env(PROJECT_ROOT)/scripts/scan_chains_top.tcl
 scan_swap_top_flops
+check_approved_cells "scan swap"

@@ -34,4 +34,6 @@ cfix_hold_pad_endpoints 12 10 10 3000 grt_hold_pad 60
 global_route -end_incremental
 estimate_parasitics -global_routing
 top_corner_slack "grt" $report
+source $::env(PROJECT_ROOT)/flow/common/checks.tcl
+check_approved_cells "global route repair"
 report_partition_balance "grt" $report

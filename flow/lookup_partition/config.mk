@@ -77,13 +77,17 @@ export POST_CTS_TCL = $(PARTITION_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The SRAM inputs need 50 ps of hold at every corner, and most scan shift paths pass
 # hold at the fast corner by under 20 ps. A margin of 20 put 4,200 of those in repair
-# and stopped it at the buffer limit (RSZ-0060); 10 covers the difference between
-# the flow's estimates and the extracted layout.
-export HOLD_SLACK_MARGIN = 10
+# and stopped it at the buffer limit (RSZ-0060) at the default 20% of instances;
+# the buffer limit is now 40% (post_cts.tcl). 10 left the release run's partition
+# +0.5 ps of hold at FF on its own, and flat timing of the top read hold inside the
+# partitions a few ps worse than the partition alone (-0.7 ps at FF), so 5 ps more
+# are kept for that.
+export HOLD_SLACK_MARGIN = 15
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export POST_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW)/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PARTITION_FLOW)/post_detail_route.tcl
 
 # final

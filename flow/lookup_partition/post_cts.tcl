@@ -79,13 +79,15 @@ report_corner_slack "cts before repair" $::env(REPORTS_DIR)/4_cts_slack.rpt
 # Repair slew, capacitance and fanout with the flow constraints' fanout limit, then
 # setup and hold, then legalise
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 cfix_rehang_far_registers 60
 
 check_clock_cells $clock_net
+source $::env(PROJECT_ROOT)/flow/common/checks.tcl
+check_approved_cells "clock tree and repair"
 
 # Report the slack at each corner and the tree
 report_corner_slack "cts" $::env(REPORTS_DIR)/4_cts_slack.rpt

@@ -5,6 +5,7 @@ check_sdc_matches $::env(PARTITION_SDC)
 check_constrained $::env(REPORTS_DIR)/3_check_setup.rpt
 check_macro_placement
 check_supplies placement
+check_approved_cells "placement repair"
 
 # Report setup at the slow corner
 estimate_parasitics -placement
