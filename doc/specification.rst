@@ -332,6 +332,13 @@ Budgets
      - 25% of standard-cell instances at each level, 20% planned
    * - throughput
      - each partition at least 1.6 bytes per cycle on the workload run
+   * - top cells
+     - at most 88,000, twice the top's own logic at its first synthesis
+       (44,368 cells)
+   * - outline
+     - at most 23,100 um2 for the partition and 147,100 um2 for the top, the
+       outlines that 52% utilization gave at the first full build with room
+       for one row or site of snapping (the RTL is frozen)
 
 The workload is an IMIX-like mix, 7:4:1 of 64, 576 and 1,500-byte packets,
 over at least 512 flows. The 16 KB buffer holds the unscanned payload of about

@@ -61,6 +61,18 @@ source $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Reorder the chains along the built tree
+# Stitched by location at placement, the release run's partition had 942 of 5,397
+# chain links on one leaf and carried about 3,700 hold buffers, mostly on shift paths.
+source $::env(PROJECT_ROOT)/scripts/scan_reorder.tcl
+set chain_count 0
+while { [$block findBTerm "scan_in\[$chain_count\]"] ne "NULL" } {
+  incr chain_count
+}
+file delete $::env(REPORTS_DIR)/4_scan_chains.rpt
+scan_reorder_chains clk 0 $chain_count {sync} $::env(REPORTS_DIR)/4_scan_chains.rpt clk
+global_connect
+
 # Move registers off trunk nets and far leaves, and port registers toward their mean
 # The first routed layout had one register on a trunk net 120 um from its driver
 # (131.8 ps clock slew at TT, limit 60) and one port register 58.8 ps after the port
