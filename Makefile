@@ -170,11 +170,12 @@ ci: model-test bench xcheck check-floorplan-lookup_partition scan-shift-lookup_p
 
 # scan shift simulation
 include flow/common/scan.mk
+include flow/common/views.mk
 
 # no chain of the top mixes clk and ctrl_clk flops
 check-scan-clocks-firefinch_dfa:
 	SCAN_CHECK_LIBS="$$($(TOP_FLOW_MAKE) print-LIB_FILES 2>/dev/null | sed -n 's/^LIB_FILES: //p')" \
-	  SCAN_CHECK_DB=$(TOP_RESULTS)/3_place.odb SCAN_CHECK_SDC=$(CURDIR)/constraints/firefinch_dfa_func.sdc \
+	  SCAN_CHECK_DB=$(TOP_RESULTS)/6_final.odb SCAN_CHECK_SDC=$(CURDIR)/constraints/firefinch_dfa_func.sdc \
 	  SCAN_CHECK_PACKAGE=$(CURDIR)/rtl/firefinch_pkg.sv \
 	  openroad -exit -no_init scripts/check_scan_clocks.tcl
 
@@ -185,14 +186,21 @@ cell-report-lookup_partition:
 cell-report-firefinch_dfa:
 	$(PYTHON) scripts/cell_report.py firefinch_dfa $(TOP_RESULTS)/6_final.odb $(TOP_CELL_LIST)/approved_cells.txt
 
+# hold buffers of each level's final layout, and those on scan shift paths
+hold-buffers-lookup_partition:
+	HOLD_COUNT_DB=$(PARTITION_RESULTS)/6_final.odb openroad -exit -no_init scripts/hold_buffers.tcl
+
+hold-buffers-firefinch_dfa:
+	HOLD_COUNT_DB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_init scripts/hold_buffers.tcl
+
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks. The builds run in order, and the partition's checks run beside
 # the top's build, their output in build/signoff/partition_checks.log; the checks all
 # run, and the target fails at the end if a build or any check failed.
 PARTITION_CHECKS = signoff-lookup_partition check-floorplan-placed-lookup_partition scan-shift-lookup_partition \
-  scan-shift-faults-lookup_partition cell-report-lookup_partition
+  scan-shift-faults-lookup_partition cell-report-lookup_partition hold-buffers-lookup_partition
 TOP_CHECKS = signoff-firefinch_dfa xcheck scan-shift-firefinch_dfa check-scan-clocks-firefinch_dfa \
-  cell-report-firefinch_dfa flat-timing-firefinch_dfa
+  cell-report-firefinch_dfa flat-timing-firefinch_dfa hold-buffers-firefinch_dfa check-views-firefinch_dfa
 SIGNOFF_CHECKS = $(PARTITION_CHECKS) $(TOP_CHECKS)
 
 check-floorplan-placed-lookup_partition:
@@ -219,6 +227,12 @@ signoff:
 	done; \
 	test $$top = 0 && test $$checks = 0 && test $$verdicts = 0
 	@echo "signoff: every level built, SIGNOFF PASS at both levels, and every check passed"
+
+# Hand-off views of both levels from their final databases, and their checks
+.PHONY: handoff
+handoff:
+	$(MAKE) handoff-firefinch_dfa
+	$(MAKE) check-views-firefinch_dfa
 
 # The top's sign-off runs alone, on twelve cores
 signoff-firefinch_dfa:

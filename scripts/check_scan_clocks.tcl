@@ -54,7 +54,7 @@ proc next_scan_inputs { net } {
       set master [[$inst getMaster] getName]
       if { [[$iterm getMTerm] getName] == "SI" } {
         lappend found $inst
-      } elseif { [string match "BUF*" $master] || [string match "INV*" $master] } {
+      } elseif { [string match "BUF*" $master] || [string match "INV*" $master] || [string match "HB*" $master] } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
             lappend frontier [$output getNet]

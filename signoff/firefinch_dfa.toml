@@ -88,7 +88,7 @@ says = "XCHECK FAIL"
 
 [[fault]]
 name = "scan_mixed_clocks"
-build = "FAULT_DB_IN=build/topflow/results/asap7/firefinch_dfa/base/3_place.odb FAULT_DB_OUT=build/topflow/results/asap7/firefinch_dfa/base/3_place.odb openroad -exit -no_init tests/faults/scan_mixed_clocks.tcl"
+build = "FAULT_DB_IN=build/topflow/results/asap7/firefinch_dfa/base/6_final.odb FAULT_DB_OUT=build/topflow/results/asap7/firefinch_dfa/base/6_final.odb openroad -exit -no_init tests/faults/scan_mixed_clocks.tcl"
 command = "make check-scan-clocks-firefinch_dfa"
 says = "mixes clk and ctrl_clk"
-needs = ["build/topflow/results/asap7/firefinch_dfa/base/3_place.odb"]
+needs = ["build/topflow/results/asap7/firefinch_dfa/base/6_final.odb"]

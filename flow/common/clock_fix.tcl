@@ -361,9 +361,11 @@ proc cfix_balance_port_registers { limit_ps reach_um skip { far_factor 2.5 } } {
 # worst corner, at most max_per_pin of them. A hardened block's input pin reached
 # from an input port of the level gets port_margin_ps instead, its buffers beside the
 # net's driver: the top's scan inputs into a partition lost 52 ps of hold from global
-# route to the extracted layout (port budgets follow a register's clock pin). Returns
-# the number of buffers added.
-proc cfix_hold_pad_endpoints { step_ps margin_ps max_per_pin max_total prefix { port_margin_ps "" } } {
+# route to the extracted layout (port budgets follow a register's clock pin). path_args
+# narrows the search, for example to the paths from some ports. Returns the number of
+# buffers added.
+proc cfix_hold_pad_endpoints { step_ps margin_ps max_per_pin max_total prefix { port_margin_ps "" } \
+                               { path_args {} } } {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   if { $port_margin_ps eq "" } {
@@ -375,7 +377,7 @@ proc cfix_hold_pad_endpoints { step_ps margin_ps max_per_pin max_total prefix { 
     set worst [dict create]
     set wanted [dict create]
     foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-                    -slack_max $search_margin -sort_by_slack] {
+                    -slack_max $search_margin -sort_by_slack {*}$path_args] {
       set pin [$path pin]
       if { [get_property $pin is_port] } {
         continue

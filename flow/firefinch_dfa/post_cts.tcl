@@ -77,6 +77,18 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Reorder the chains along the built tree, each clock's own
+# Stitched by location at placement, the fourth build had 1,645 of 10,124 clk chain
+# links on one leaf and carried 16,759 hold buffers, mostly on shift paths.
+source $::env(PROJECT_ROOT)/scripts/scan_chains_top.tcl
+source $::env(PROJECT_ROOT)/scripts/scan_reorder.tcl
+set clk_chains [package_value TOP_CLK_SCAN_CHAINS]
+set ctrl_chains [package_value TOP_CTRL_SCAN_CHAINS]
+file delete $::env(REPORTS_DIR)/4_scan_chains.rpt
+scan_reorder_chains clk 0 $clk_chains {_reset\.} $::env(REPORTS_DIR)/4_scan_chains.rpt clk
+scan_reorder_chains ctrl_clk $clk_chains $ctrl_chains {_reset\.} $::env(REPORTS_DIR)/4_scan_chains.rpt ctrl_clk
+global_connect
+
 # Move registers off trunk nets and far leaves, and port registers toward their mean,
 # within 60 um only: the second build moved 31 of them to leaves up to 150 um away, and
 # once extracted the worst came 126 ps after the mean with 113 ps of clock slew

@@ -1,5 +1,54 @@
-# Scan chains
+# Match stream port registers and scan chains
 
+source $::env(FLOORPLAN_TCL)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strip [expr { round($::floorplan_strip * $dbu) }]
+set core [$block getCoreArea]
+
+# Move the match stream's port registers into the strip below their pins
+# The fourth build placed u_match_merge.read_held, which takes m_axis_tready, beside
+# the match FIFO SRAM 230 um north of its pin. Every leaf of the tree there came late,
+# and it missed port skew by 49 ps. A register of the merge unit on the stream that
+# the placer leaves above the strip goes to the strip's middle, under the mean of the
+# stream's pins. The core reset synchroniser, which m_axis_tvalid also reads, stays.
+set stream_inputs [get_ports m_axis_tready]
+set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata[*]}]
+set registers {}
+foreach pin [get_fanout -from $stream_inputs -flat -endpoints_only] {
+  lappend registers [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+}
+foreach pin [get_fanin -to $stream_outputs -flat -startpoints_only] {
+  if { ![get_property $pin is_port] } {
+    lappend registers [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  }
+}
+set pin_x 0
+set pin_count 0
+foreach port [concat $stream_inputs $stream_outputs] {
+  set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+  set pin_x [expr { $pin_x + ([$box xMin] + [$box xMax]) / 2 }]
+  incr pin_count
+}
+set target_x [expr { $pin_x / $pin_count }]
+set target_y [expr { ([$core yMin] + $strip) / 2 }]
+set moved 0
+foreach inst [lsort -unique $registers] {
+  if { ![string match u_match_merge.* [$inst getName]] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if { $y + [[$inst getMaster] getHeight] <= $strip } {
+    continue
+  }
+  $inst setLocation $target_x $target_y
+  puts [format "place: %s moved from (%.1f, %.1f) into the strip" [$inst getName] \
+    [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+  incr moved
+}
+puts "place: [llength [lsort -unique $registers]] match stream port registers, $moved moved into the strip"
+
+# Scan chains
 source $::env(PROJECT_ROOT)/scripts/scan_chains_top.tcl
 scan_stitch_top_chains $::env(REPORTS_DIR)/3_scan_chains.rpt
 estimate_parasitics -placement

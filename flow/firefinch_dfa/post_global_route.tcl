@@ -18,6 +18,43 @@ repair_design_helper
 estimate_parasitics -global_routing
 repair_timing_helper
 
+# Size up buffers that drive a partition pin 100 um away or more, at over 150 ps
+# Such a net crosses a partition on M7, where no buffer can stand. In the fourth build
+# place10897 (BUFx3) drove cfg_wdata[26] of partitions 2 and 3 over 220 um. It read
+# 215 ps on that build's routed database with placement estimates, under the flow's
+# 208 ps target, and 329 ps against the 320 ps limit once extracted.
+estimate_parasitics -global_routing
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sized 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "lookup_partition" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set driver [cfix_driver $net]
+    if { $driver eq "" || ![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(L|R|SL)$} [[$driver getMaster] getName] -> drive vt] } {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if { $drive >= 12 || abs($pin_x - $driver_x) + abs($pin_y - $driver_y) < 100 * $dbu } {
+      continue
+    }
+    set output [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"]
+    if { [get_property $output slew_max] < 150 } {
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+    incr sized
+  }
+}
+puts "grt: $sized buffers driving distant partition pins sized to BUFx12f"
+
 # Legalise the new buffers
 # Without this, the release run's new buffers overlapped their neighbours and left
 # 19 M1 shorts and spacing markers that detailed routing could not clear.
@@ -31,6 +68,24 @@ check_placement -verbose
 # on the routed tree, the partition's clock pin only 31 ps earlier.
 estimate_parasitics -global_routing
 cfix_hold_pad_endpoints 12 10 10 3000 grt_hold_pad 60
+
+# Keep more hold at input ports and from clk to ctrl_clk
+# With the fourth build's layout and the current constraints, s_axis_tdata[254] to
+# u_ingress.write_data[254] missed hold by 2.9 ps at FF once extracted. Two paths from
+# the configuration bridge (clk) to the control registers (ctrl_clk) missed by 8.5 ps
+# at SS. The estimates here put the clk register tree 81 ps late at SS against the
+# extracted layout and the ctrl_clk tree 23 ps late (run record "Clock arrivals:
+# global-route estimates against the extracted top"), so clk launches about 58 ps
+# earlier against ctrl_clk than the estimate says. Paths from ctrl_clk to clk gain as
+# much, and need no more than the stage's margin.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if { ![regexp {^(scan_en|test_mode|rst_n|ctrl_rst_n)$} [get_full_name $port]] } {
+    lappend data_inputs $port
+  }
+}
+cfix_hold_pad_endpoints 12 20 10 1000 grt_input_pad 60 [list -from $data_inputs]
+cfix_hold_pad_endpoints 12 70 10 500 grt_crossing_pad 60 [list -from [get_clocks clk] -to [get_clocks ctrl_clk]]
 global_route -end_incremental
 estimate_parasitics -global_routing
 top_corner_slack "grt" $report

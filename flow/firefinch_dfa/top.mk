@@ -184,5 +184,5 @@ handoff-firefinch_dfa:
 	  $(TOP_HANDOFF)/lookup_partition/
 	cp $(addprefix $(TOP_ABSTRACT)/,lookup_partition.lef lookup_partition_slow.lib lookup_partition_fast.lib \
 	  lookup_partition_typical.lib) $(TOP_HANDOFF)/lookup_partition/
-	cd $(TOP_HANDOFF) && find . -type f | sort | xargs sha1sum > MANIFEST
+	cd $(TOP_HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha1sum > MANIFEST.tmp && mv MANIFEST.tmp MANIFEST
 	cat $(TOP_HANDOFF)/MANIFEST
