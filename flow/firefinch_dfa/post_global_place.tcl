@@ -1,6 +1,7 @@
 # Match stream port registers and scan chains
 
 source $::env(FLOORPLAN_TCL)
+source $::env(PROJECT_ROOT)/flow/common/clock_fix.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strip [expr { round($::floorplan_strip * $dbu) }]
@@ -45,8 +46,25 @@ foreach inst [lsort -unique $registers] {
   puts [format "place: %s moved from (%.1f, %.1f) into the strip" [$inst getName] \
     [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
   incr moved
+
+  # Move the gates between the stream's input and this register with it
+  # Left behind, they made the path from m_axis_tready run north to them and back,
+  # 40.7 ps short after the trial build's clock-tree repair.
+  set input_cone [get_cells -of_objects [get_fanout -from $stream_inputs -flat]]
+  foreach cell [get_cells -of_objects [get_fanin -to [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] -flat]] {
+    set gate [sta::sta_to_db_inst $cell]
+    if { $gate eq $inst || [lsearch -exact $input_cone $cell] < 0 || [cfix_is_register [[$gate getMaster] getName]] } {
+      continue
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    if { $gate_y + [[$gate getMaster] getHeight] > $strip } {
+      $gate setLocation $target_x $target_y
+      puts "place: [$gate getName] moved with it"
+      incr moved
+    }
+  }
 }
-puts "place: [llength [lsort -unique $registers]] match stream port registers, $moved moved into the strip"
+puts "place: [llength [lsort -unique $registers]] match stream port registers, $moved cells moved into the strip"
 
 # Scan chains
 source $::env(PROJECT_ROOT)/scripts/scan_chains_top.tcl
