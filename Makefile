@@ -200,7 +200,8 @@ hold-buffers-firefinch_dfa:
 PARTITION_CHECKS = signoff-lookup_partition check-floorplan-placed-lookup_partition scan-shift-lookup_partition \
   scan-shift-faults-lookup_partition cell-report-lookup_partition hold-buffers-lookup_partition
 TOP_CHECKS = signoff-firefinch_dfa xcheck scan-shift-firefinch_dfa check-scan-clocks-firefinch_dfa \
-  cell-report-firefinch_dfa flat-timing-firefinch_dfa hold-buffers-firefinch_dfa check-views-firefinch_dfa
+  cell-report-firefinch_dfa flat-timing-firefinch_dfa partition-ports-firefinch_dfa hold-buffers-firefinch_dfa \
+  check-views-firefinch_dfa
 SIGNOFF_CHECKS = $(PARTITION_CHECKS) $(TOP_CHECKS)
 
 check-floorplan-placed-lookup_partition:

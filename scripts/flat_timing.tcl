@@ -117,6 +117,19 @@ proc run_flat {} {
       set failed 1
     }
   }
+
+  # Report hold across the partitions' ports, to set against the top's timing on the partition views
+  foreach direction {input output} {
+    set pins [get_pins -of_objects $partitions -filter "direction == $direction"]
+    set paths [find_timing_paths -path_delay min -through $pins -group_path_count 1 -endpoint_path_count 1]
+    if { [llength $paths] != 1 } {
+      error "no hold path through the partitions' $direction pins"
+    }
+    set line [format "%-6s %-5s hold through partition %-6s pins %9s ps" $mode $corner $direction \
+      [sta::format_time [[lindex $paths 0] slack] 1]]
+    say $line
+    puts $report $line
+  }
   close $report
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $::env(FLAT_REPORT)
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $::env(FLAT_REPORT)

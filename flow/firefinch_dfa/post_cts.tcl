@@ -109,6 +109,43 @@ report_partition_balance "cts" $report
 # 2.7 ns of hold still to mend, nearly all of it on scan shift paths.
 repair_design_helper
 repair_timing_helper -max_buffer_percent 40
+
+# Size up buffers that drive a partition pin 100 um away or more, at over 150 ps
+# Such a net crosses a partition on M7, where no buffer can stand. In the fourth build
+# place10897 (BUFx3) drove cfg_wdata[26] of partitions 2 and 3 over 220 um. It read
+# 215 ps on that build's routed database with placement estimates, under the flow's
+# 208 ps target, and 329 ps against the 320 ps limit once extracted. The swaps go
+# round the resizer, which is why they are made here: at global route the next
+# estimate stopped with EST-0104 (inconsistent parasitics state).
+set sized 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "lookup_partition" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set driver [cfix_driver $net]
+    if { $driver eq "" || ![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(L|R|SL)$} [[$driver getMaster] getName] -> drive vt] } {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if { $drive >= 12 || abs($pin_x - $driver_x) + abs($pin_y - $driver_y) < 100 * $dbu } {
+      continue
+    }
+    set output [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"]
+    if { [get_property $output slew_max] < 150 } {
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+    incr sized
+  }
+}
+puts "cts: $sized buffers driving distant partition pins sized to BUFx12f"
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

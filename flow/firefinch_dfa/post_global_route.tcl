@@ -18,43 +18,6 @@ repair_design_helper
 estimate_parasitics -global_routing
 repair_timing_helper
 
-# Size up buffers that drive a partition pin 100 um away or more, at over 150 ps
-# Such a net crosses a partition on M7, where no buffer can stand. In the fourth build
-# place10897 (BUFx3) drove cfg_wdata[26] of partitions 2 and 3 over 220 um. It read
-# 215 ps on that build's routed database with placement estimates, under the flow's
-# 208 ps target, and 329 ps against the 320 ps limit once extracted.
-estimate_parasitics -global_routing
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set sized 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ne "lookup_partition" } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { [$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-      continue
-    }
-    set driver [cfix_driver $net]
-    if { $driver eq "" || ![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(L|R|SL)$} [[$driver getMaster] getName] -> drive vt] } {
-      continue
-    }
-    lassign [$driver getLocation] driver_x driver_y
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    if { $drive >= 12 || abs($pin_x - $driver_x) + abs($pin_y - $driver_y) < 100 * $dbu } {
-      continue
-    }
-    set output [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"]
-    if { [get_property $output slew_max] < 150 } {
-      continue
-    }
-    $driver swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
-    incr sized
-  }
-}
-puts "grt: $sized buffers driving distant partition pins sized to BUFx12f"
-
 # Legalise the new buffers
 # Without this, the release run's new buffers overlapped their neighbours and left
 # 19 M1 shorts and spacing markers that detailed routing could not clear.
@@ -86,6 +49,15 @@ foreach port [all_inputs -no_clocks] {
 }
 cfix_hold_pad_endpoints 12 20 10 1000 grt_input_pad 60 [list -from $data_inputs]
 cfix_hold_pad_endpoints 12 70 10 500 grt_crossing_pad 60 [list -from [get_clocks clk] -to [get_clocks ctrl_clk]]
+
+# Keep more hold on paths out of the partitions
+# The partition's timing view reads clock to output later than the partition's own
+# layout gives it in flat timing: on the release run, hold from u_partition_1's
+# cfg_rdata[8] to u_config_bridge.rdata_in[1][8] read +42.6 ps at FF on the views and
+# +0.9 ps flat. The views now leave out the output load, which takes about 20 ps of
+# that away, and these paths keep 30 ps.
+set partition_outputs [get_pins -of_objects [get_cells u_partition_*] -filter "direction == output"]
+cfix_hold_pad_endpoints 12 30 10 1500 grt_partition_pad 60 [list -through $partition_outputs]
 global_route -end_incremental
 estimate_parasitics -global_routing
 top_corner_slack "grt" $report

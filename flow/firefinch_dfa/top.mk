@@ -20,7 +20,7 @@ TOP_FLOW_MAKE = $(MAKE) -f $(TOP_ORFS_HOME)/Makefile \
 .PHONY: cell-list-firefinch_dfa synth-firefinch_dfa abstract-firefinch_dfa floorplan-firefinch_dfa \
   place-firefinch_dfa picture-firefinch_dfa picture-routed-firefinch_dfa congestion-firefinch_dfa clean-firefinch_dfa \
   cts-firefinch_dfa grt-firefinch_dfa route-firefinch_dfa final-firefinch_dfa flat-timing-firefinch_dfa \
-  handoff-firefinch_dfa eco-firefinch_dfa
+  handoff-firefinch_dfa eco-firefinch_dfa partition-ports-firefinch_dfa
 
 cell-list-firefinch_dfa:
 	python3 $(TOP_HOME)/scripts/cell_list.py $(TOP_CELL_LIST) --vt LVT RVT SLVT
@@ -159,6 +159,20 @@ flat-timing-firefinch_dfa:
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h "^flat: \(pass\|FAIL\|error\|[a-z]* *\(slow\|fast\) \)" $(TOP_FLAT)/*.log; \
 	test $$status -eq 0 && echo "flat: every mode and corner passes" || { echo "flat: FAIL"; exit 1; }
+
+# Hold into and out of the partitions on their timing views, against flat timing of the
+# same layout (flat-timing-firefinch_dfa first), in the functional mode at SS and FF
+partition-ports-firefinch_dfa:
+	pids=; for corner in slow fast; do \
+	  PORTS_MODE=func PORTS_CORNER=$$corner PORTS_ABSTRACT=$(TOP_ABSTRACT) PORTS_TOP=$(TOP_RESULTS) \
+	    PORTS_SDC=$(TOP_HOME)/constraints/firefinch_dfa_func.sdc FLOW_HOME=$(TOP_ORFS_HOME) \
+	    sta -no_init -no_splash -exit $(TOP_HOME)/scripts/partition_port_hold.tcl > $(TOP_FLAT)/ports_func_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(TOP_FLAT)/ports_func_slow.log $(TOP_FLAT)/ports_func_fast.log | grep "^ports:"; test $$status -eq 0
+	python3 $(TOP_HOME)/scripts/compare_port_hold.py --flat $(TOP_FLAT)/func_slow.log $(TOP_FLAT)/func_fast.log \
+	  --views $(TOP_FLAT)/ports_func_slow.log $(TOP_FLAT)/ports_func_fast.log
 
 clean-firefinch_dfa:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_WORK)/congestion
