@@ -217,3 +217,61 @@ Hold at FF is +0.5 ps on an input port path (``cfg_addr[8]``); sign-off
 passes it, and the margin is thin. Flat timing of the top reads hold inside
 a partition a few picoseconds worse than the partition alone, so the flat
 run of this build is the one to read for it (``firefinch_dfa_signoff.rst``).
+
+Rebuild with hold margin and reordered chains (flow of 6ef547f)
+----------------------------------------------------------------
+
+The partition was rebuilt from synthesis with ``make place-lookup_partition``,
+``final-lookup_partition`` and ``abstract-lookup_partition`` on the flow of
+commit 6ef547f (the RTL unchanged). Three changes reached it: a hold margin of
+15 ps in place of 10 (with the buffer limit at 40% of instances), chains
+reordered along the built tree before the clock-tree repair, and the stop
+check on unapproved cells after each stage. Its timing views leave out the
+output load as well as the input driver (commit 13770c0, in place before the
+views were written).
+
+Sign-off on that build, run with ``--record``, gave::
+
+    SIGNOFF PASS lookup_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A run before it, without ``--record``, gave the same 28 passes and failed
+only ``record`` (cell area 5,107.9 against 5,296.1 um2, setup 29.0 against
+53.6 ps), which is what moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run (66fdbbd)
+     - rebuild (6ef547f)
+   * - setup slack, SS
+     - +48.0 ps
+     - +29.0 ps (``u_match_queue.read_pointer[1]`` to ``scan_out[4]``)
+   * - hold slack, SS / TT / FF
+     - +5.2 / +5.8 / +0.5 ps
+     - +17.2 / +11.8 / +6.5 ps (FF: ``cfg_addr[8]`` to ``cfg_addr_q[8]``)
+   * - port skew, worst corner (limit 55.6 ps)
+     - 37.9 ps
+     - 46.0 ps
+   * - clock slew, skew, latency
+     - 46.9 ps, 68.0 ps, 287.7 ps
+     - 31.9 ps, 76.3 ps, 290.4 ps
+   * - hold buffers, on shift paths
+     - 4,282, 3,130
+     - 1,681, 182
+   * - placed cells, cell area
+     - 38,789, 5,296.5 um2
+     - 36,200, 5,107.9 um2
+   * - SLVT share
+     - 7.94%
+     - 8.52%
+   * - power, static IR drop
+     - 42.85 mW, 0.75%
+     - 42.85 mW, 0.75%
+   * - router check, DRC violations
+     - 2 router markers (passed), 0
+     - 0, 0
+
+In the same build the floorplan check (51.70% utilisation, 5,402 flops on 5
+chains), scan shift through all 5 chains, the three damaged copies (each
+fails) and the cell report (no cell outside the list) passed.
