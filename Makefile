@@ -171,6 +171,7 @@ ci: model-test bench xcheck check-floorplan-lookup_partition scan-shift-lookup_p
 # scan shift simulation
 include flow/common/scan.mk
 include flow/common/views.mk
+include flow/common/eco.mk
 
 # no chain of the top mixes clk and ctrl_clk flops
 check-scan-clocks-firefinch_dfa:
