@@ -81,7 +81,8 @@
    "+test=both_reset +seed=4",
    "+test=updates +seed=5",
    "+test=hash +seed=6",
-   "+test=order +seed=7"
+   "+test=order +seed=7",
+   "+test=reset_sweep +seed=8 +verilator+rand+reset+2"
   ],
   "timescale": "1ns/1ps"
  },

@@ -161,3 +161,17 @@ flop ``DFFHQNx1_ASAP7_75t_SL``. The report failed on it with the flop outside
 the list and SLVT at 33.33%. ``tests/faults/slvt_flop.sh`` turns one flop of a
 real netlist into its SLVT flavour. On a trial synthesis of the partition the
 report then failed on that flop, and it passed on the netlist as synthesised.
+
+Flow stop check
+---------------
+
+The flow also checks every standard cell of the database against
+``approved_cells.txt`` after each stage that can change cells: the
+floorplan repair, the scan swap, placement repair, the clock tree and its
+repair, global-route repair and the ECO stage. A cell outside the list stops
+the stage with FLW-0896, which names the cell, its count and one instance.
+The check failed on a placed partition with one scan flop planted as
+``SDFHx1_ASAP7_75t_SL``, and in a trial of the top's flow it stopped the
+floorplan, whose stock repair had swapped a flop to
+``DFFHQNx1_ASAP7_75t_SL`` although ``DONT_USE_CELLS`` bars it. The top's
+floorplan repair therefore runs without threshold swaps.

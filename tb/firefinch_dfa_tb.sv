@@ -514,6 +514,7 @@ module firefinch_dfa_tb;
         pk_cut[packet] = pk_cut[packet] || pk_record_next[packet] != pk_record_count[packet];
     eval_queue.delete();
     hold_eval = 1'b0;
+    lane_clear();
   endfunction
 
   function automatic void core_reset_released();
@@ -528,6 +529,7 @@ module firefinch_dfa_tb;
     count_oversize = 0;
     count_malformed = 0;
     count_dropped = 0;
+    lane_clear();
   endfunction
 
   // payload driver
@@ -676,6 +678,31 @@ module firefinch_dfa_tb;
     end
   endfunction
 
+  // lane occupancy
+  // A packet holds one context of its lane from its first record to its last,
+  // and a partition's records keep their order, so the packets open in a lane
+  // at any record of its partition can never outnumber the lane's contexts.
+  int lane_open [8];
+  int lane_open_most = 0;
+
+  function automatic void lane_clear();
+    for (int slot = 0; slot < 8; slot++)
+      lane_open[slot] = 0;
+  endfunction
+
+  function automatic void lane_opened(input int packet);
+    int slot;
+
+    slot = 2 * pk_partition[packet] + pk_lane[packet];
+    lane_open[slot] = lane_open[slot] + 1;
+    if (lane_open[slot] > lane_open_most)
+      lane_open_most = lane_open[slot];
+    if (lane_open[slot] > CONTEXTS_PER_LANE)
+      fail($sformatf("partition %0d lane %0d: packet %0d (seq %0d) is the %0dth packet open in a lane of %0d contexts",
+                     pk_partition[packet], pk_lane[packet], packet, pk_seq[packet], lane_open[slot],
+                     CONTEXTS_PER_LANE));
+  endfunction
+
   // match stream
   int ready_percent = 100;
   int ready_low_cycles = 0;
@@ -724,11 +751,14 @@ module firefinch_dfa_tb;
         if (pk_partition[packet] < 0) begin
           pk_partition[packet] = int'(record[25:24]);
           pk_lane[packet] = int'(record[23]);
+          lane_opened(packet);
         end else if (pk_partition[packet] != int'(record[25:24]) || pk_lane[packet] != int'(record[23])) begin
           fail($sformatf("record %h of packet %0d moved from partition %0d lane %0d",
                          record, packet, pk_partition[packet], pk_lane[packet]));
         end
         pk_record_next[packet] = pk_record_next[packet] + 1;
+        if (pk_record_next[packet] == pk_record_count[packet])
+          lane_open[2 * pk_partition[packet] + pk_lane[packet]] -= 1;
       end
     end
 
@@ -816,6 +846,7 @@ module firefinch_dfa_tb;
   // reset cuts returns with cut set and leaves its valids low.
   int axil_ready_percent = 100;
   longint access_cycle = 0;
+  longint response_cycle = 0;
 
   task automatic axil_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                             output logic [1:0] response, output bit cut);
@@ -857,6 +888,7 @@ module firefinch_dfa_tb;
         end
         if (sample_b) begin
           response = sample_bresp;
+          response_cycle = clk_cycle;
           break;
         end
         s_axil_bready <= chance(axil_ready_percent);
@@ -900,6 +932,7 @@ module firefinch_dfa_tb;
         if (sample_r) begin
           response = sample_rresp;
           data = sample_rdata;
+          response_cycle = clk_cycle;
           break;
         end
         s_axil_rready <= chance(axil_ready_percent);
@@ -1290,12 +1323,20 @@ module firefinch_dfa_tb;
 
   // Compare every counter with the bench's counts since the last core reset.
   // A partition's bytes are exact when every packet showed its partition in a
-  // record; otherwise they are bounded by the packets seen there.
+  // record. Otherwise what a partition counts beyond the packets seen there
+  // must be made of whole packets that showed no record.
   task automatic check_counters(input string phase);
     logic [31:0] bytes [4];
     longint known [4];
     longint unknown;
     longint total;
+    longint excess;
+    int unknown_lengths [$];
+    logic [63:0] reachable [];
+    logic [63:0] moved;
+    int words;
+    int shift_words;
+    int shift_bits;
 
     for (int part = 0; part < 4; part++)
       known[part] = 0;
@@ -1303,18 +1344,42 @@ module firefinch_dfa_tb;
     for (int packet = 0; packet < packet_count; packet++)
       if (pk_arrived[packet] && !pk_cut[packet] && pk_length[packet] != 0 && pk_seq[packet] < 16'(next_seq) &&
           seq_owner[pk_seq[packet]] == packet) begin
-        if (pk_partition[packet] >= 0)
+        if (pk_partition[packet] >= 0) begin
           known[pk_partition[packet]] = known[pk_partition[packet]] + pk_length[packet];
-        else
+        end else begin
           unknown = unknown + pk_length[packet];
+          unknown_lengths.push_back(pk_length[packet]);
+        end
       end
+
+    // find every sum of whole packets without a record, one bit a sum
+    words = int'(unknown / 64) + 2;
+    reachable = new[words];
+    foreach (reachable[w])
+      reachable[w] = '0;
+    reachable[0][0] = 1'b1;
+    foreach (unknown_lengths[i]) begin
+      shift_words = unknown_lengths[i] / 64;
+      shift_bits = unknown_lengths[i] % 64;
+      for (int w = words - 1; w >= shift_words; w--) begin
+        moved = reachable[w - shift_words] << shift_bits;
+        if (shift_bits != 0 && w > shift_words)
+          moved = moved | (reachable[w - shift_words - 1] >> (64 - shift_bits));
+        reachable[w] = reachable[w] | moved;
+      end
+    end
+
     total = 0;
     for (int part = 0; part < 4; part++) begin
       read_register(BYTES_BASE + 16'(4 * part), bytes[part]);
       total = total + bytes[part];
-      if (bytes[part] < 32'(known[part]) || bytes[part] > 32'(known[part] + unknown))
+      excess = longint'(bytes[part]) - known[part];
+      if (excess < 0 || excess > unknown)
         fail($sformatf("%s: BYTES[%0d] reads %0d, expected %0d plus up to %0d", phase, part, bytes[part],
                        known[part], unknown));
+      else if (!reachable[excess / 64][excess % 64])
+        fail($sformatf("%s: BYTES[%0d] reads %0d, %0d over the packets seen there, which no set of the %0d packets without a record adds up to",
+                       phase, part, bytes[part], excess, unknown_lengths.size()));
     end
     if (32'(total) != 32'(count_bytes))
       fail($sformatf("%s: BYTES add up to %0d, expected %0d", phase, total, count_bytes));
@@ -1325,6 +1390,8 @@ module firefinch_dfa_tb;
     $display("%s counters: bytes %0d (%0d %0d %0d %0d), packets %0d, matches %0d, oversize %0d, malformed %0d",
              phase, total, bytes[0], bytes[1], bytes[2], bytes[3], count_packets, count_records, count_oversize,
              count_malformed);
+    $display("%s partitions: %0d bytes of %0d packets without a record, at most %0d packets open in one lane",
+             phase, unknown, unknown_lengths.size(), lane_open_most);
   endtask
 
   // resets
@@ -1386,6 +1453,42 @@ module firefinch_dfa_tb;
       hw_stage[slot] = 32'hxxxx_xxxx;
   endtask
 
+  // Start from the registers' power-up values with both resets at their
+  // minimum lengths. The run must be given +verilator+rand+reset+2, and two
+  // unreset output registers show whether it was.
+  task automatic power_up_minimum();
+    logic [95:0] start_state;
+
+    #0.1;
+    start_state = {m_axis_tdata, s_axil_rdata};
+    if (start_state == '0 || start_state == '1)
+      fail($sformatf("registers start at %h, not from a random state", start_state));
+    else
+      $display("random start: m_axis_tdata %h, s_axil_rdata %h", m_axis_tdata, s_axil_rdata);
+    rst_n = 1'b0;
+    ctrl_rst_n = 1'b0;
+    core_reset_asserted();
+    core_assert_cycle = 0;
+    fork
+      begin
+        repeat (16) @(posedge clk);
+        #(period_ns * (0.1 + 0.8 * real'(random_below(1000)) / 1000.0));
+        rst_n = 1'b1;
+        core_release_cycle = clk_cycle;
+      end
+      begin
+        repeat (8) @(posedge ctrl_clk);
+        #(period_ns * (0.1 + 0.8 * real'(random_below(1000)) / 1000.0));
+        ctrl_rst_n = 1'b1;
+      end
+    join
+    core_reset_released();
+    $display("both resets released at cycle %0d after their minimum lengths", clk_cycle);
+    @(posedge ctrl_clk);
+    for (int slot = 0; slot < SLOTS; slot++)
+      hw_stage[slot] = 32'hxxxx_xxxx;
+  endtask
+
   task automatic enable();
     write_register(CTRL, 32'h1);
   endtask
@@ -1411,7 +1514,10 @@ module firefinch_dfa_tb;
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
     void'(random32());
     $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-    power_up();
+    if (test_name == "reset_sweep")
+      power_up_minimum();
+    else
+      power_up();
     case (test_name)
       "workload": run_workload();
       "directed": run_directed();
@@ -1423,6 +1529,7 @@ module firefinch_dfa_tb;
       "updates": run_updates();
       "hash": run_hash();
       "order": run_order();
+      "reset_sweep": run_reset_sweep();
       default: fail({"unknown test ", test_name});
     endcase
     $display("run %s finished at cycle %0d with %0d errors", test_name, clk_cycle, errors);

@@ -880,3 +880,166 @@
 
   // workload and directed cases
   `include "firefinch_dfa_tb_cases.svh"
+
+  // reset sweep
+  // Each access is repeated with a minimum-length reset asserted in one clk
+  // cycle after another, from six cycles before the request is presented to
+  // the cycle that takes its response. A domain enters reset three of its edges
+  // after the assertion, so the reset takes hold at every step of the crossing
+  // to clk and back to ctrl_clk.
+  localparam int SWEEP_GROUP = 13;
+  localparam int SWEEP_LEAD = 6;
+  localparam int NO_RESET = -1000;
+
+  string sweep_names [4] = '{"register write", "bucket write", "table read", "register read"};
+
+  task automatic sweep_reset(input bit control);
+    if (control)
+      ctrl_reset(8);
+    else
+      core_reset(16);
+  endtask
+
+  // Issue one access of the given kind, with a reset the given number of clk
+  // cycles after the request is presented, and check its outcome.
+  task automatic sweep_access(input int kind, input bit control, input int delay, output longint length,
+                              output logic [1:0] response, output bit cut);
+    logic [31:0] old_entries [SLOTS];
+    logic [31:0] new_entries [SLOTS];
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [15:0] address;
+    longint start;
+    int row;
+    int slot;
+    string when;
+
+    // prepare the access
+    when = delay == NO_RESET ? "without a reset" : $sformatf("with a reset %0d cycles in", delay);
+    row = random_below(256);
+    address = START_BASE + 16'(4 * SWEEP_GROUP);
+    previous = 32'(ref_start[SWEEP_GROUP]);
+    value = 32'(random32() & 32'h7FF);
+    expected = previous;
+    if (kind == 1) begin
+      do begin
+        row = random_below(256);
+        slot = free_slot(1, 1, row);
+      end while (slot < 0);
+      for (int i = 0; i < SLOTS; i++) begin
+        old_entries[i] = ref_bucket[slot_index(1, 1, row, i)];
+        new_entries[i] = old_entries[i];
+      end
+      new_entries[slot] = probe_entry();
+      for (int i = 0; i < SLOTS; i++) begin
+        write_register(stage_address(i), new_entries[i]);
+        hw_stage[i] = new_entries[i];
+      end
+      address = bucket_address(1, 1, row);
+    end else if (kind == 2) begin
+      expected = ref_root[row];
+      write_register(stage_address(0), ~expected);
+      hw_stage[0] = ~expected;
+      address = root_address(row);
+    end
+
+    // run it against the reset
+    @(posedge ctrl_clk);
+    start = clk_cycle + SWEEP_LEAD;
+    fork
+      begin
+        wait_cycles(SWEEP_LEAD);
+        if (kind < 2)
+          axil_write(address, kind == 0 ? value : 32'h0, 4'hF, response, cut);
+        else
+          axil_read(address, data, response, cut);
+      end
+      if (delay != NO_RESET) begin
+        wait_cycles(SWEEP_LEAD + delay);
+        sweep_reset(control);
+      end
+    join
+    length = response_cycle - start;
+    if (delay != NO_RESET && !control) begin
+      wait (rst_n);
+      wait_cycles(40);
+    end
+    @(posedge ctrl_clk);
+
+    // judge the response
+    if (!cut && response != OKAY && response != SLVERR)
+      fail($sformatf("%s: answered %b %s", sweep_names[kind], response, when));
+    if (!cut && kind >= 2 && response == OKAY && (data & 32'h1FFE) != (expected & 32'h1FFE))
+      fail($sformatf("%s of %h answered OKAY with %h, expected %h, %s", sweep_names[kind], address,
+                     data, expected, when));
+    if (!cut && kind >= 2 && response == SLVERR && data != 0)
+      fail($sformatf("%s of %h answered SLVERR with data %h, %s", sweep_names[kind], address, data, when));
+
+    // check the effect with fresh accesses
+    case (kind)
+      0: begin
+        read_register(address, data);
+        if (!cut && response == OKAY && data[10:0] != value[10:0])
+          fail($sformatf("START_STATE[%0d] reads %h after a write of %h answered OKAY, %s", SWEEP_GROUP, data,
+                         value, when));
+        else if (!cut && response != OKAY && data[10:0] != previous[10:0])
+          fail($sformatf("START_STATE[%0d] reads %h after a write of %h answered %b, %s", SWEEP_GROUP, data,
+                         value, response, when));
+        else if (data[10:0] != previous[10:0] && data[10:0] != value[10:0])
+          fail($sformatf("START_STATE[%0d] reads %h, neither %h nor %h, %s", SWEEP_GROUP, data,
+                         previous, value, when));
+        ref_start[SWEEP_GROUP] = data[10:0];
+      end
+      1: settle_bucket(1, 1, row, old_entries, new_entries, !cut && response == OKAY, 1'b1,
+                       {"bucket write ", when});
+      default: begin
+        if (kind == 3)
+          expected = previous;
+        check_register(address, kind == 2 ? 32'h1FFE : 32'h7FF, expected,
+                       $sformatf("%s %s", sweep_names[kind], when));
+      end
+    endcase
+  endtask
+
+  task automatic sweep_transfer(input int kind, input bit control);
+    longint length;
+    longint ignored;
+    logic [1:0] response;
+    bit cut;
+    int answers [3];
+
+    sweep_access(kind, control, NO_RESET, length, response, cut);
+    if (cut || response != OKAY)
+      fail($sformatf("%s without a reset answered %b", sweep_names[kind], response));
+    answers = '{0, 0, 0};
+    for (int delay = -SWEEP_LEAD; delay <= length; delay++) begin
+      sweep_access(kind, control, delay, ignored, response, cut);
+      answers[cut ? 2 : response == OKAY ? 0 : 1] += 1;
+    end
+    $display("%s reset in %0d cycles around the %0d of a %s: %0d OKAY, %0d SLVERR, %0d cut, at cycle %0d",
+             control ? "control" : "core", length + 1 + SWEEP_LEAD, length + 1, sweep_names[kind], answers[0],
+             answers[1], answers[2], clk_cycle);
+  endtask
+
+  task automatic run_reset_sweep();
+    group_limit = 8;
+    random_table(48, 12, 60, 6);
+    random_flows(40);
+    load_table();
+    enable();
+    send_random(60, 1, 300, 30);
+    wait_drained("after the minimum-length power-up");
+    check_counters("after the minimum-length power-up");
+
+    for (int control = 0; control < 2; control++)
+      for (int kind = 0; kind < 4; kind++)
+        sweep_transfer(kind, 1'(control));
+    check_after_core_reset("reset sweep");
+
+    enable();
+    send_random(60, 1, 300, 30);
+    wait_drained("after the reset sweep");
+    check_counters("after the reset sweep");
+  endtask
