@@ -235,7 +235,7 @@ Runs
        before a request is presented to the cycle that takes its response,
        for a ``START_STATE`` write, a bucket write, a ``ROOT`` read and a
        ``START_STATE`` read; traffic before and after
-     - the start state is neither all zeros nor all ones; each swept access
+     - the start state is not all zeros; each swept access
        answers OKAY or SLVERR, or is cut; a write answered OKAY took effect,
        a register write answered SLVERR did not, a bucket holds the old or the
        new entries whole; a read answers OKAY with the entry or SLVERR with
@@ -277,7 +277,10 @@ You run the bench through sign-off, which builds it with Verilator
 The ``reset_sweep`` entry carries ``+verilator+rand+reset+2``, which makes the
 Verilator build start every register and memory from random contents. The run
 checks two unreset output registers at time 0 and fails if they read all
-zeros or all ones, so the entry cannot lose the option unnoticed.
+zeros, Verilator's start without the option, so the entry cannot lose it
+unnoticed. All ones is allowed, because sign-off's gate simulation also runs
+every bench run from all ones (the first top sign-off with this run failed it
+there).
 
 Each run prints its progress and ends with ``BENCH PASS``, or prints each miss
 as ``ERROR cycle N`` with the first wrong record and then ``BENCH FAIL``. The

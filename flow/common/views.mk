@@ -79,7 +79,7 @@ check-views-liberty:
 check-views-timing:
 	$(call views_run,{ $(VIEWS_CHECK) timing $(addprefix --liberty ,$(VIEWS_LIBERTY)) \
 	    $(addprefix --partition-liberty ,$(VIEWS_PARTITION_LIBERTY)) --netlist $(VIEWS_NETLIST) --spef $(VIEWS_SPEF) \
-	    --module $(VIEWS_TOP) --sdc $(VIEWS_MODEL_SDC) --flow-home $(VIEWS_FLOW_HOME) --macros $(VIEWS_MACROS) \
+	    --module $(VIEWS_TOP) --sdc $(VIEWS_DIR)/$(VIEWS_TOP)_func.sdc --flow-home $(VIEWS_FLOW_HOME) --macros $(VIEWS_MACROS) \
 	    --corners $(VIEWS_CORNERS) --inputs $(VIEWS_INPUTS) --outputs $(VIEWS_OUTPUTS) --work $(VIEWS_OUT)/timing; top=$$?; \
 	  $(VIEWS_CHECK) timing $(addprefix --liberty ,$(VIEWS_PARTITION_LIBERTY)) --netlist $(VIEWS_PARTITION_NETLIST) \
 	    --spef $(VIEWS_PARTITION_SPEF) --module $(VIEWS_PARTITION) --sdc $(VIEWS_PARTITION_SDC) \

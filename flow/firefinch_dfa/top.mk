@@ -130,6 +130,7 @@ picture-firefinch_dfa:
 picture-routed-firefinch_dfa:
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(TOP_RESULTS)/6_final.odb PICTURE=$(TOP_WORK)/firefinch_dfa_routed.png \
 	  openroad -exit -no_init $(TOP_HOME)/flow/firefinch_dfa/picture.tcl
+	convert $(TOP_WORK)/firefinch_dfa_routed.png -resize 1000x $(TOP_WORK)/firefinch_dfa_routed_small.png
 
 # Global route of the placed top and the load on the south strip
 congestion-firefinch_dfa:
@@ -198,5 +199,5 @@ handoff-firefinch_dfa:
 	  $(TOP_HANDOFF)/lookup_partition/
 	cp $(addprefix $(TOP_ABSTRACT)/,lookup_partition.lef lookup_partition_slow.lib lookup_partition_fast.lib \
 	  lookup_partition_typical.lib) $(TOP_HANDOFF)/lookup_partition/
-	cd $(TOP_HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha1sum > MANIFEST.tmp && mv MANIFEST.tmp MANIFEST
+	cd $(TOP_HANDOFF) && find . -type f ! -name 'MANIFEST*' | sort | xargs sha1sum > MANIFEST.tmp && mv MANIFEST.tmp MANIFEST
 	cat $(TOP_HANDOFF)/MANIFEST
