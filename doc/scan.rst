@@ -8,7 +8,13 @@ flow. After the floorplan, each ``DFFHQN`` flop is swapped for its ``SDFH``
 twin with ``SE`` on ``scan_en``. After global placement, the scan flops are
 ordered in a serpentine over bands 10 um tall and split into chains of equal
 length, each running from a ``scan_in`` port to the ``scan_out`` port of the
-same index. An ``SDFH`` flop has only a ``QN`` output, so every stage of a
+same index. Once the clock tree is built, and before timing repair,
+``scripts/scan_reorder.tcl`` stitches each clock's chains again in the order
+of a walk down that clock's tree, nearest branch first, so that consecutive
+flops share a leaf or a low branch and their shift paths need few hold
+buffers. Each chain keeps its ports, its length and its clock, and a chain
+that would end on a reset synchroniser starts with it. The chains of the
+final layout are in ``4_scan_chains.rpt`` of each level's reports. An ``SDFH`` flop has only a ``QN`` output, so every stage of a
 chain inverts. Every clock gate is an ``ICGx1`` with its ``SE`` pin on
 ``test_mode``, so the gated clocks run whenever ``test_mode`` is high.
 

@@ -219,3 +219,23 @@ Each row names its record.
      - 2 router markers, 0 DRC, routing check fails on them
      - 9,318 (sign-off's cell area)
      - firefinch_dfa_signoff.rst
+   * - lookup_partition
+     - rebuild with 15 ps hold margin and chains reordered along the tree (flow of 6ef547f)
+     - sign-off: SIGNOFF PASS, 28 checks (``--record``)
+     - +29.0
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 5,108 (sign-off's cell area)
+     - lookup_partition_signoff.rst
+   * - firefinch_dfa
+     - trial of the fifth build's flow (``build/topx``, six threads, the release run's partition views)
+     - global route; stopped after it, as planned
+     - +15.7
+     - 0
+     - +15.0 (FF)
+     - 0
+     - not routed
+     - n/a (59,734 cells, 8,887 hold buffers)
+     - closure_classes.rst

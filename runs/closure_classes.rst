@@ -1,0 +1,291 @@
+Closure by class: fifth top build and second partition rebuild
+===============================================================
+
+The release run of 66fdbbd left the partition signed off and the top open on
+hold, port skew, one slew pin and two router markers, with the cell report
+and flat timing failing. Each class below was traced to its cause on that
+run's databases, fixed in the flow, and tried on a trial top build
+(``build/topx``, six threads, the release run's partition views) through
+placement, the clock tree and global route before the real builds started.
+The figures after the fixes come from the builds named in each table.
+
+Cell list
+---------
+
+The fourth top build's floorplan repair swapped
+``u_packet_buffer.u_allocated.read_pointer[0]`` to
+``DFFHQNx1_ASAP7_75t_SL``, which the cell list does not approve, and the scan
+swap kept its Vt. Nothing stopped it before the final cell report. The flow
+now checks every standard cell against ``approved_cells.txt`` after the
+floorplan repair, the scan swap, placement repair, the clock tree and its
+repair, global-route repair and the ECO (``check_approved_cells`` in the
+common flow checks, error FLW-0896).
+
+The check failed once on a planted SLVT flop (the release run's placed
+partition, one ``SDFHx1_ASAP7_75t_L`` swapped to ``_SL`` in a scratch
+session)::
+
+    check: good: all 36034 standard cells are on the approved list
+    [ERROR FLW-0896] planted: cells outside the approved list: SDFHx1_ASAP7_75t_SL (1: cfg_addr_q\[0\]$_DFF_P_)
+
+It then failed on a real one. The trial top build stopped at its floorplan::
+
+    [ERROR FLW-0896] floorplan repair: cells outside the approved list: DFFHQNx1_ASAP7_75t_SL (1: u_packet_buffer.u_allocated.read_pointer\[0\]$_SDFFE_PN0P_)
+
+``DFFHQNx1_ASAP7_75t_SL`` is in ``DONT_USE_CELLS``, and the stock floorplan
+repair's ``vt_swap`` move ignores that. The top's floorplan now repairs with
+``SKIP_VT_SWAP`` set for that stage only (later repairs keep their threshold
+swaps, and the check after each of them passed). The partition's floorplan
+repair had made no such swap, so its flow is unchanged there. The scan swap
+still gives an SLVT flop an LVT twin, as a second guard.
+
+Scan chain order and hold buffers
+---------------------------------
+
+Chains were stitched by location after global placement, before the tree
+exists. Neighbours in a chain then hang on branches that part high in a tree
+of about 770 ps, and the shift path between them needs hold buffers. Counted
+on the release run's final databases (``make hold-buffers-LEVEL``)::
+
+    hold buffers: 19936 in all, 12808 on scan shift paths (10229 scan inputs)     (top)
+    hold buffers: 4282 in all, 3130 on scan shift paths (5402 scan inputs)        (partition)
+
+After the tree is built and balanced, and before timing repair, each clock's
+chains are now stitched again in the order of a walk down that clock's tree,
+nearest branch first (``scripts/scan_reorder.tcl``). Each chain keeps its
+ports, its length and its clock, and a chain that would end on a reset
+synchroniser starts with it. Buffers that only served the old links are
+removed.
+
+Measured on the trial build and the partition rebuild:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - top, ``clk`` links on one leaf
+     - 1,656 of 10,124 (31,551 um of links)
+     - 8,496 of 10,124 (27,624 um)
+   * - top, ``ctrl_clk`` links on one leaf
+     - 32 of 95
+     - 86 of 95
+   * - top hold buffers after the clock-tree repair, all (on shift paths)
+     - 11,794 (8,394), release run
+     - 7,309 (1,129), trial build
+   * - partition, links on one leaf
+     - 941 of 5,397 (18,492 um)
+     - 4,737 of 5,397 (23,608 um)
+   * - partition hold buffers inserted by the clock-tree repair
+     - 3,890, release run (10 ps margin)
+     - 1,600 (15 ps margin)
+
+The release run's partition had 3,130 hold buffers on shift paths; its
+rebuild with the reordered chains has 182, and 1,681 hold buffers in all
+against 4,282, with 36,063 standard cells without fill and tap against
+38,652 (``make hold-buffers-lookup_partition`` on each ``6_final.odb``).
+
+Match stream port skew
+----------------------
+
+In the fourth build ``u_match_merge.read_held``, which takes
+``m_axis_tready``, was placed beside the match FIFO SRAM, 230 um north of its
+pin, where every leaf of the tree came late, and sign-off's port skew read
+105.0 ps against 55.6 ps (``read_pointer[6]``, the other register over, ended
+a scan chain on ``scan_out``). The placer put it there because its next
+state also reads the FIFO's count. After global placement the flow now moves
+every register of ``u_match_merge`` that takes an input of the match stream
+or drives one of its outputs, and that lies above the south strip, to the
+strip's middle under the mean of the stream's pins, together with the gates
+between the stream's input and that register. In the trial build only
+``read_held`` was above the strip::
+
+    place: u_match_merge.read_held$_SDFF_PN0_ moved from (278.7, 237.7) into the strip
+    place: place11479 moved with it
+    place: _74198_ moved with it
+
+Moved alone, without its gates, ``read_held`` cost 40.7 ps of setup after the
+clock-tree repair, because the path from ``m_axis_tready`` ran north to the
+gates and back. With the gates the trial build's worst setup there was
+-7.7 ps, and +15.7 ps after global route. The flow's port register step then
+hung ``read_held`` on a leaf near the mean (42.4 ps off before, 16.7 ps after).
+
+Hold inside the partition and the partition's views
+---------------------------------------------------
+
+The release run's partition passed hold by +0.5 ps at FF on its own, and
+flat timing of the top read hold a few ps worse inside it. The partition is
+rebuilt with a hold margin of 15 ps (was 10) and passes by +6.5 ps at FF
+(record in ``lookup_partition_signoff.rst``).
+
+Its timing views were already written from the functional constraints
+without ``set_driving_cell`` and the derates. A check of the release run's
+views against ``sta`` on the same layout found every clock-to-output table
+4 to 14 ps late, because the views carried the constraints' 5 fF output load
+as well. The views are now written without ``set_load`` too. The new
+``partition-ports-firefinch_dfa`` target sets the top's hold on the partition
+views against flat timing through the same pins (``scripts/flat_timing.tcl``
+now reports it). On the release run's layouts::
+
+    ports: mode   corner pins      views     flat flat - views
+    ports: func   fast   input       9.8      4.3         -5.5
+    ports: func   fast   output     42.6      0.9        -41.7
+    ports: func   slow   input      10.0      8.9         -1.1
+    ports: func   slow   output     99.5     41.5        -58.0
+
+Into the partitions the two agree within 6 ps, the check's tolerance (it
+failed as it should with a tolerance of 1 ps). Out of the partitions they do
+not. The worst path at FF, from ``u_partition_1``'s
+``u_table_write.cfg_rdata[8]`` to ``u_config_bridge.rdata_in[1][8]``, reads
++0.9 ps flat. Alone, the partition puts 43 ps of wire delay between its output
+buffer and the pin with the 5 fF load, where flat timing, with the top's wire
+behind the pin, gives a few ps, and the view's output pin carries a
+capacitance of 12 to 20 fF. The view therefore reads clock to output 20 to
+40 ps late, which makes hold out of the partitions look better at the top
+than it is. Global route now keeps 30 ps of hold on every path out of a
+partition. The check judges the input side only; the output side is printed
+and listed as open.
+
+Routing
+-------
+
+The fourth build's router held two M6 markers from its sixth pass to its last
+(end-of-line and spacing, ``net11039`` at 326.07, 107.22 um). The top blocks
+M1 to M6 over each partition, and that blockage ended flush with the
+partition's edge. A buffer's input pin stood 0.05 um west of partition 2, and
+the router dropped from an M7 track 0.06 um west of the edge through an M6
+landing that lay within end-of-line spacing of the blockage. On M4 to M6 the
+blockage now reaches 0.2 um past the west and east edges, so no landing can
+stand there (the pins on the south edge are untouched). The fifth build's
+detailed route ended clean in its seventh pass::
+
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off's routing check then had nothing under its pending row.
+
+Slew
+----
+
+The fourth build's one pin over the 320 ps limit was ``place10897/Y``, a
+BUFx3 that drove ``cfg_wdata[26]`` of partitions 2 and 3 over 220 um. Such a
+net crosses a partition on M7, where no buffer can stand. The driver read
+215 ps with placement estimates, under the flow's target of 208 ps after
+margin, and 329 ps extracted. After the clock-tree repair the flow now sizes
+every buffer that drives a partition pin 100 um or more away at over 150 ps
+up to ``BUFx12f`` (186 in the fifth build). Sign-off found no pin over the
+limit at any corner. Doing the same at global route stopped the flow with
+EST-0104 (inconsistent parasitics state), because the swaps bypass the
+resizer inside its incremental window, so it is done at the clock-tree stage.
+
+Hold
+----
+
+Global route now pads input-port paths to 20 ps, ``clk`` to ``ctrl_clk``
+paths to 70 ps and every path out of a partition to 30 ps. In the fifth build
+no ``clk`` to ``ctrl_clk`` path was under 70 ps there, 2 input-port pins and
+526 pins fed from partitions were padded (618 pads with the stage's own 71).
+Sign-off and flat timing of the fifth build pass hold in every mode at every
+corner (flat timing: +5.0 ps at FF, +7.7 ps at SS in the functional mode).
+
+Hold buffers in all, and those on shift paths, on each final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth build (66fdbbd)
+     - fifth build (3ee3385)
+   * - hold buffers, on shift paths
+     - 19,936, 12,808
+     - 10,095, 1,158
+   * - standard cells without fill and tap
+     - 71,052
+     - 60,869
+   * - SLVT share (cell report)
+     - 3.59%
+     - 4.11%
+
+Setup at SS
+-----------
+
+The fifth build misses setup at SS by 31.1 ps on four endpoints (TNS
+-59.9 ps), where global route read +6.7 ps and the fourth build met it by
+2.5 ps. The worst path runs from ``u_match_merge.g_skid[1].u_skid.count[0]``
+to ``u_match_merge.stage_data[4]``::
+
+    0.8639 ^ u_match_merge.g_skid[1].u_skid.count[0]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+    1.7994 ^ u_match_merge.stage_data[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+    1.7953 ^ u_match_merge.stage_data[4]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)   (1,111 ps later)
+              -0.0311   slack (VIOLATED)
+
+The capture clock comes through the stage register's clock gate
+(``u_stage_gate``) 684 ps after the port, the launching counter's leaf 864 ps
+after it. At global route the register tree is estimated about 80 ps late
+against the extracted layout (run record "Clock arrivals: global-route
+estimates against the extracted top"), and a gated branch moves differently
+from a leaf, so the 180 ps between them was not seen. The other endpoints are
+``stage_data[7]`` (-8.2 ps) and two ``u_packet_buffer.g_fill[*].next[2]``
+registers (-13.4 and -7.2 ps). This is the first class for the next round:
+balance the match merge unit's gated branch against the skid buffers' leaves
+after the tree, or repair setup with margin on paths between a gated branch
+and a free one, and close the rest by the ECO stage.
+
+Hand-off views
+--------------
+
+``make handoff-firefinch_dfa`` wrote the views of the fifth build and
+``make check-views-firefinch_dfa`` checked them. The first check failed on
+two faults of the flow, both fixed and checked again: the MANIFEST listed its
+own temporary file, and the top's timing check read the output load from the
+model SDC, which now has none. Every view then passed but one arc. The top's
+timing view gives ``m_axis_tvalid`` a clock to output 5.4 to 11.2 ps away from
+``sta`` on the same netlist and SPEF, against a tolerance of 5 ps. The
+partition's views pass within 5 ps at every corner.
+
+Top sign-off of the fifth build
+-------------------------------
+
+The first full sign-off of the fifth build gave::
+
+    SIGNOFF FAIL firefinch_dfa (not signed off): 25 passed; failed: gatesim, routing, clocks, electrical, record; open: slack; not applicable: frozen, antenna, rebuilt
+
+``routing``, ``clocks`` and ``electrical`` failed only because their pending
+rows had nothing left under them (``nothing fails under the pending row ...:
+remove the row``), so the rows were removed. ``gatesim`` failed on the new
+reset sweep run, whose guard against a lost random start also refused the
+all-ones start of sign-off's gate simulation; the guard now refuses only all
+zeros, and bench and gate simulation then passed (15 and 22 items,
+``--only bench,gatesim``). ``record`` failed because the figures moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - fourth build (66fdbbd)
+     - fifth build (3ee3385)
+   * - setup slack SS / TT / FF
+     - +2.5 ps / n/a / n/a
+     - -31.1 / +186.6 / +254.1 ps
+   * - hold slack SS / TT / FF
+     - -10.3 / -6.3 / -2.9 ps
+     - +7.7 / +15.4 / +4.6 ps
+   * - port skew (limit 55.6 ps)
+     - 105.0 ps
+     - 49.5 ps
+   * - pins over the slew limit
+     - 1 (329.2 ps)
+     - 0
+   * - router markers, DRC violations
+     - 2, 0
+     - 0, 0
+   * - placed cells, cell area
+     - n/a, 9,318 um2
+     - 60,882, 8,599.6 um2
+   * - static IR drop, power
+     - 1.63%, 207.8 mW
+     - 1.63%, 207.1 mW
+   * - clock skew, clock slew
+     - n/a
+     - 197.1 ps, 47.6 ps
