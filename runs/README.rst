@@ -239,3 +239,13 @@ Each row names its record.
      - not routed
      - n/a (59,734 cells, 8,887 hold buffers)
      - closure_classes.rst
+   * - firefinch_dfa
+     - fifth build (floorplan and placement on 178bcc5, the rest on 3ee3385; rebuilt partition's views)
+     - sign-off: SIGNOFF OPEN, 29 checks (``--record``), slack open (setup at SS)
+     - -31.1
+     - -59.9
+     - +4.6 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 8,600 (sign-off's cell area)
+     - closure_classes.rst

@@ -289,3 +289,16 @@ zeros, and bench and gate simulation then passed (15 and 22 items,
    * - clock skew, clock slew
      - n/a
      - 197.1 ps, 47.6 ps
+
+Sign-off again on the same build, with the rows removed and the bench fixed,
+run with ``--record``::
+
+    SIGNOFF OPEN firefinch_dfa (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, record
+
+In the same build the project's checks gave: four-state check, scan shift
+through all 30 chains (306 s), scan clock check on ``6_final.odb`` and the
+cell report pass; flat timing fails on setup at SS only; the partition port
+comparison fails at SS (12.7 ps against 6 ps); the view checks pass but for
+``m_axis_tvalid``'s clock to output. None of these builds came from one
+``make signoff`` of a clean checkout; each stage ran once, in order, in one
+work area, on the commits named.

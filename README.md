@@ -23,7 +23,10 @@ floorplan check, scan shift, damaged scan copies and cell report passed.
 
 The top's fifth build (floorplan and placement on the flow of 178bcc5, the
 rest on 3ee3385, on the rebuilt partition's views) is not signed off. Its
-sign-off gave SIGNOFF_TOP_VERDICT. Routing ends with no router marker, port
+sign-off, run with `--record`, gave SIGNOFF OPEN with 29 checks passed and only
+`slack` open (a first run failed on a fault of the new bench run in gate
+simulation, since fixed, and on pending rows for misses that the build had
+closed). Routing ends with no router marker, port
 skew, slew, hold, DRC, LVS, IR drop and power pass, and the one miss is setup
 at SS: -31.1 ps on four endpoints, where a gated branch of the match merge
 unit captures 180 ps before the launching leaf. Flat timing fails on the
