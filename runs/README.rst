@@ -249,3 +249,13 @@ Each row names its record.
      - 0 router markers, 0 DRC
      - 8,600 (sign-off's cell area)
      - closure_classes.rst
+   * - lookup_partition
+     - ECO stage, 20 hold buffers on the release run's routed partition (copy in ``build/ecowork``, commit 808d397)
+     - sign-off's layout and timing checks: 8 pass (routing, DRC, LVS, slack, clocks, electrical, placement, parasitics)
+     - +49.9
+     - 0
+     - +7.1 (FF; +0.5 before)
+     - 0
+     - 0 router markers, 0 DRC
+     - 5,298 (sign-off's cell area)
+     - lookup_partition_eco.rst

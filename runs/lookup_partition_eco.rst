@@ -158,6 +158,12 @@ copy described above.
      - 15 min
      - 899 at 30% of the first pass
      - stopped (SIGTERM) for the same reason
+   * - 20 hold buffers, third run (six threads, the machine otherwise
+       running only the top's clock tree and global route)
+     - 46.7 min, 42.6 of them in the router, 18.0 GB at the peak
+     - 2569, 558, then 2 to the last pass. 0 left, and 2 against keep-outs
+     - routed clean; final report and sign-off's layout and timing checks
+       pass (below)
 
 The unchanged layout's passes and end::
 
@@ -208,13 +214,59 @@ The target holds each figure to 1 ps of the report before, and failed::
     eco: fast hold wns -1.2 ps before, -1.2 ps after
     eco: final slack moved by more than 1.0 ps, or a figure is missing
 
-The planted change was not routed to the end. Its first attempt followed
-the unchanged run closely (2569 markers after the first pass against 2420,
-2035 at 30% of the second against 1968) until it was terminated, and the
-second was terminated in its first pass. Two short sessions of the stage that
-followed were terminated within 18 seconds as well, while the top's detailed route took
-19 GB on twelve threads. No route was started again, since the memory
-available stayed under 22 GB.
+The planted change's first two attempts were terminated to free memory for
+the top's detailed route. The third ran to the end
+(``make PARTITION_WORK=build/ecowork FLOW_CORES=6 eco-hold-lookup_partition
+ECO_HOLD_BUFFERS=20`` on commit 808d397, then ``final-lookup_partition`` on
+the same copy). The stage put a buffer in front of each of the 20 endpoints
+with the least hold, the worst being ``cfg_addr_q[8]`` at -1.2 ps at FF::
+
+    eco: before fast setup wns    263.1 ps, hold wns     -1.2 ps
+    eco: cfg_addr_q[8]$_DFF_P_/D had -1.2 ps of hold, now behind eco_hold_buffer_0
+    eco: 20 hold buffers added
+    eco: 20 new cells, 40 nets changed
+    eco: 815 markers on 239 nets read back, 279 nets to route
+    eco: detailed route, attempt 1
+    eco: 0 router markers, 2 more against the margin keep-outs
+    eco: wrote 5_3_fillcell.odb
+
+The 2 against keep-outs are the same two as before. There was no DRT-1231.
+Sign-off ran on the result with the layout and timing checks
+(``signoff run signoff/lookup_partition.toml -D work=build/ecowork --only
+placement,routing,antenna,drc,lvs,parasitics,slack,electrical,clocks``)::
+
+    SIGNOFF PARTIAL lookup_partition (not signed off): 8 passed; not applicable: antenna
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run
+     - 20 hold buffers through the stage
+   * - router markers, those against keep-outs aside
+     - 0
+     - 0
+   * - flow's final report, setup SS / FF (ps)
+     - 48.0 / 263.1
+     - 49.9 / 262.9
+   * - flow's final report, hold SS / FF (ps)
+     - 1.7 / -1.2
+     - 21.4 / 7.1
+   * - sign-off setup / hold slack (ps)
+     - 48.0 / 0.5
+     - 49.9 / 7.1
+   * - sign-off cell area
+     - 5,296 um2
+     - 5,297.9 um2
+   * - sign-off DRC, LVS, routing, clocks, electrical
+     - pass
+     - pass
+
+So the stage changes a routed partition and routes it clean, and the
+change did what it was for: hold at FF went from +0.5 ps to +7.1 ps at
+sign-off. The copy is the release run's partition, not the current one,
+and the other sign-off checks (bench, gate simulation, equivalence, power,
+IR and the rest) were not run on it.
 
 Checks
 ------
@@ -235,8 +287,9 @@ router count disagree).
 Open
 ----
 
-* The planted hold buffers are not routed. That run is the next one, on a
-  machine with the memory free.
+* No ECO is part of ``make signoff``. The partition needs none at present
+  (it passes with 6.5 ps of hold at FF), and a stage that runs only when the
+  routed layout misses has not been written.
 * The slack of the unchanged layout moves by up to 2.2 ps. Tearing up only
   the marked pieces, not whole nets, might keep it. Not tried.
 * Each ECO costs full router passes over the partition, 75 minutes on three

@@ -1,10 +1,14 @@
 include = "signoff/lookup_partition.limits.toml"
 design = "designs/lookup_partition.json"
 
+# The flow's work area; an ECO's copy is judged with -D work=build/ecowork
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/lookup_partition/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/lookup_partition/base/6_final.odb"
-gds = "build/flow/results/asap7/lookup_partition/base/6_final.gds"
+synth = "$work/results/asap7/lookup_partition/base/1_2_yosys.v"
+odb = "$work/results/asap7/lookup_partition/base/6_final.odb"
+gds = "$work/results/asap7/lookup_partition/base/6_final.gds"
 
 # Every partition port is registered on both sides, so the cycle is split
 # between the top's launch and wire and the partition's own capture.
