@@ -372,11 +372,14 @@ for them:
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Five of the top's mutants survive the bench. Two were taken to a proof and
-one was proved. ``tests/mutants/prove.py`` repeats each proof from the RTL::
+Five of the top's mutants survive the bench. Two were taken to a proof. One
+was proved, and the other was proved for every input sequence that holds
+``test_mode`` low but differs with it high. ``tests/mutants/prove.py``
+repeats each proof from the RTL::
 
     python3 tests/mutants/prove.py match_merge_fifo_count --out build/proofs
     python3 tests/mutants/prove.py partition_fill_word --out build/proofs --seconds 2400
+    python3 tests/mutants/prove.py partition_fill_word_split --out build/proofs
 
 The script rebuilds the mutant as sign-off describes it, in a copy of the
 mutated file or, for a mutant that sign-off put into one instance, on the
@@ -390,6 +393,13 @@ outputs and its read data is one free input to both sides, so the result
 holds for any memory contents. It prints ``PROOF PASS`` or ``PROOF FAIL``. A
 proof at the ports of ``match_merge``, which stands once in the top, covers
 the top's ports too, because the rest of the top is the same on both sides.
+
+A split proof runs its parts in turn and passes only if each part passes.
+Its parts can wrap both sides before the miter: a masked output is compared
+only while a valid output has a given level, a relaxed input is a free input
+of the mutated side while a valid input has a given level, and a tied input
+is held at a constant on both sides. A part may also read the top with its
+hierarchy and list every instance port and top port on given wire bits.
 
 .. list-table::
    :header-rows: 1
@@ -406,15 +416,56 @@ the top's ports too, because the rest of the top is the same on both sides.
        never exceeds 128.
    * - ``lookup_partition.sv:599``, ``|request_taken`` stuck at 1 in the
        load of ``fill_req_word`` (partition 1)
-     - surviving, not proved
+     - proved equivalent with ``test_mode`` low; not equivalent with
+       ``test_mode`` high
      - ``prove.py partition_fill_word --seconds 2400`` built the miter at the
        top's ports (113,154 latches, 859,018 AND nodes) on the working tree
        of commit e4e2e37. BMC found no difference in 20 cycles, and
        ``dprove`` ended at its 2,400 s limit without a result, so the script
-       printed ``PROOF FAIL``. The argument stands unproved. The partition's
-       ``fill_req_`` fields load in every cycle, not only with a request, and
-       the top registers them beside ``fill_req_valid`` and queues them only
-       with it.
+       printed ``PROOF FAIL``.
+
+       ``prove.py partition_fill_word_split`` gave ``PROOF PASS`` in 517 s on
+       the working tree of commit 808d397, from three parts that each printed
+       ``PROOF PASS``:
+
+       - ``partition_fill_word_fanout`` (8 s) reads the top with its
+         hierarchy. Bits 3:2 of ``fill_req_word`` meet two ports only, the
+         output of ``u_partition_1`` and the input of ``u_packet_buffer``.
+         Neither module can take parameters from the top.
+       - ``partition_fill_word_ports`` (88 s) puts the mutant into
+         ``lookup_partition`` read on its own (20,584 latches, 166,724 AND
+         nodes). ``dprove``: networks are equivalent, with every output and
+         macro pin compared in every cycle and ``fill_req_word`` compared
+         while ``fill_req_valid`` is high.
+       - ``partition_fill_word_buffer`` (421 s) reads ``packet_buffer`` twice,
+         gives the second copy a free ``fill_req_word[3:2]`` in every cycle
+         in which ``fill_req_valid[1]`` is low, and holds ``test_mode`` low on
+         both (19,377 latches, 120,862 AND nodes). ``dprove``: networks are
+         equivalent, found by PDR after induction left it undecided.
+
+       The mutant's partition therefore matches the original at its ports
+       except in ``fill_req_word`` while ``fill_req_valid`` is low, and the
+       buffer, the only reader, gives the same outputs whatever the field
+       holds then. All other logic of the top is the same on both sides, so
+       no input sequence that holds ``test_mode`` low tells the tops apart.
+       The result rests on the same start of zeros, clock model and free
+       macro read data as the other proofs.
+
+       Test mode opens the clock gates of the buffer's request queue
+       entries, so every entry takes ``request_in``, field included, in every
+       cycle. The mutant's field falls to 0 in the cycle after a request
+       while the original holds it, so a queued request can leave with
+       another word. ``prove.py partition_fill_word_buffer_test_mode``, the
+       buffer part with ``test_mode`` free, prints ``PROOF FAIL``:
+       ``dprove`` finds a difference at the buffer's ports in frame 54.
+       A debug copy of the bench (not kept in the repository) raised
+       ``test_mode`` for one ``clk`` cycle in every cycle after 65,000 that
+       is a multiple of 101, with partition 1 built once as the original and
+       once as the mutant. Both runs fail the bench, as test mode upsets the
+       whole core, and after 19 pulses ``s_axis_tready`` differs in cycle
+       66,877, with every earlier port value and pulse the same. Without the
+       pulses the two port traces match over all 98,947 cycles of
+       ``workload``.
    * - ``dispatcher.sv:337``, bit 0 of ``~wake_match`` inverted
      - surviving, not proved
      - The change keeps the wake flag of deferred entry 0 set in the cycle
@@ -429,23 +480,47 @@ the top's ports too, because the rest of the top is the same on both sides.
    * - ``context_file.sv:205``, ``refill_clear[1]`` stuck at 0 (partition 2,
        lane 1, context 4)
      - surviving, no test reaches it
-     - Half 1 stays marked filled while its refill is outstanding, which
-       shows only if the context reaches half 1 before the refill lands, at
-       least 64 cycles after the request. A debug copy of the bench (not kept
-       in the repository) measured every refill from request to last word.
-       The longest were 20 cycles in ``stalls`` and 22 cycles under a directed
-       load built for this mutant: 96 packets of up to 2,000 bytes that hold
-       every context, then 300 to 600 packets of 40 to 100 bytes sent back to
-       back, so that dispatch requests, refills and ingress writes meet on
-       both buffer macros. No lookup ever reached a half still being refilled.
-       Ingress writes take the buffer macros alternately in pairs of lines,
-       because the line allocator alternates between two groups of lines, so
-       a macro is never written more than two cycles in a row, and the fill
-       path serves a partition every two cycles. Holding one refill for 64
-       cycles needs a free map that leaves only lines of one macro free for
-       64 beats, which the stimulus did not build. The directed load is not
-       in the bench, because it catches nothing and would cost about 3 s of
-       the 40 s budget.
+     - Half 1 stays marked filled while its refill is outstanding, which shows
+       only if the context reaches half 1 before the refill lands. The
+       earliest is 61 cycles after the request, for a context whose every byte
+       takes one trip round the 4-cycle lookup loop, which leaves room for at
+       most four active contexts in its lane. With twelve it takes about 190
+       cycles. A refill waits for its partition's turn on the fill path, one
+       grant in two cycles shared round robin with the other partitions on the
+       same buffer macro, and for ingress writes to that macro, which go
+       first. Writes follow the line allocator, which takes the lowest free
+       line of the two lowest groups with free lines in turn. One macro is
+       written for many cycles in a row only if the free lines at the front of
+       the free map all lie in that macro.
+
+       A debug copy of the RTL and bench in a build folder, not kept in the
+       repository, measured each refill from request to last word, each
+       context's time from request to the lookup that reads the half, and the
+       runs of ingress writes to one macro. In ``stalls``, ``workload``,
+       ``order`` and ``updates`` the longest runs were 6 to 10 cycles and the
+       longest refills 20 to 29 cycles. The other seven runs were not
+       measured.
+
+       A directed load then held refills longer. With ``m_axis_tready`` held
+       low, eight packets of 40 marker bytes stall lookups in every partition,
+       and 88 packets of 96 bytes are dispatched during the stall. Most of
+       these take one reused line and two fresh ones, and 60 of them get their
+       second line in macro 1. Three packets of 2,048 bytes held in the
+       dispatcher take most of the remaining lines. After the release the 88
+       contexts free their second lines at about the same time, and four more
+       packets of 2,048 bytes, sent 460 to 520 cycles after the release, write
+       macro 1 for 37 to 52 cycles in a row. Over the two delays a head of
+       partition 2 waited up to 62 cycles, a half-1 refill (partition 2, lane
+       0, context 5) took 71 cycles and a half-0 refill took 107. Those
+       contexts share their lanes with eleven others, though. The one with the
+       71-cycle refill reached half 1 only 194 cycles after its request, and
+       no context reached a half still being refilled.
+
+       To leave a fast context 4 alone in lane 1 of partition 2, some of the
+       88 packets have to be short. That changed the line pattern, and the
+       longest write run fell to 5 cycles. The mutant, applied to all 96
+       contexts, passed the directed load at both release delays. The load is
+       not in the bench.
    * - ``reset_sync.sv:17``, ``stage1_n`` stuck at 1 in the control reset
        synchroniser
      - surviving, not equivalent
@@ -491,7 +566,9 @@ Checks seen failing once
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each check added with the reset sweep and the partition and lane fields, and
-the proof script, was run once on a bad input in a scratch copy and failed:
+the proof script, was run once on a bad input in a scratch copy and failed.
+The parts of the split proof take their bad inputs from the script's
+``control_`` entries:
 
 .. list-table::
    :header-rows: 1
@@ -521,6 +598,26 @@ the proof script, was run once on a bad input in a scratch copy and failed:
    * - ``prove.py``
      - the mutant of ``match_merge.sv:127`` replaced by an inverted compare
      - ``dprove``: output asserted in frame 5, networks are not equivalent,
+       ``PROOF FAIL``
+   * - ``prove.py partition_fill_word_fanout``
+     - ``control_fanout_disp_lane``: ``disp_lane`` named with one reader,
+       ``u_partition_1``
+     - four readers listed, ``u_partition_0`` to ``u_partition_3``,
+       ``PROOF FAIL``
+   * - ``prove.py partition_fill_word_ports``
+     - ``control_ports_mask_low``: ``fill_req_word`` compared while
+       ``fill_req_valid`` is low
+     - ``dprove``: output asserted in frame 15, networks are not equivalent,
+       ``PROOF FAIL``
+   * - ``prove.py partition_fill_word_ports``
+     - ``control_ports_word_inverted``: a mutant that loads the inverted word
+       with a request
+     - ``dprove``: output asserted in frame 13, networks are not equivalent,
+       ``PROOF FAIL``
+   * - ``prove.py partition_fill_word_buffer``
+     - ``control_buffer_relax_high``: the field free while
+       ``fill_req_valid[1]`` is high
+     - ``dprove``: output asserted in frame 7, networks are not equivalent,
        ``PROOF FAIL``
 
 Run times

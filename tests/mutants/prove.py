@@ -3,6 +3,7 @@
 import argparse
 import json
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -37,6 +38,77 @@ MUTANTS = {
         "old": "if (|request_taken) begin",
         "register": "u_partition_1.fill_req_word",
     },
+
+    # split proof of partition_fill_word, its two parts and their controls
+    "partition_fill_word_split": {
+        "parts": ["partition_fill_word_fanout", "partition_fill_word_ports", "partition_fill_word_buffer"],
+    },
+    "partition_fill_word_fanout": {
+        "top": "firefinch_dfa",
+        "file": "rtl/firefinch_dfa.sv",
+        "line": 422,
+        "old": ".fill_req_word    (fill_req_word[1*2 +: 2]),",
+        "fanout": {"wire": "fill_req_word", "bits": [2, 3],
+                   "driver": ("u_partition_1", "fill_req_word"), "reader": ("u_packet_buffer", "fill_req_word")},
+    },
+    "partition_fill_word_ports": {
+        "top": "lookup_partition",
+        "file": "rtl/lookup_partition.sv",
+        "line": 599,
+        "old": "if (|request_taken) begin",
+        "register": "fill_req_word",
+        "mask": {"port": "fill_req_word", "valid": "fill_req_valid", "level": 1},
+    },
+    # Test mode opens the clock gate of every request queue entry, so the queues
+    # take request_in in every cycle. The buffer part is proved with test_mode
+    # low; partition_fill_word_buffer_test_mode leaves it free and fails.
+    "partition_fill_word_buffer": {
+        "top": "packet_buffer",
+        "file": "rtl/packet_buffer.sv",
+        "line": 181,
+        "old": "fill_req_word[p*2 +: 2]",
+        "relax": {"port": "fill_req_word", "low": 2, "width": 2, "valid": "fill_req_valid", "bit": 1, "level": 0},
+        "tie": {"test_mode": "1'b0"},
+    },
+    "partition_fill_word_buffer_test_mode": {
+        "top": "packet_buffer",
+        "file": "rtl/packet_buffer.sv",
+        "line": 181,
+        "old": "fill_req_word[p*2 +: 2]",
+        "relax": {"port": "fill_req_word", "low": 2, "width": 2, "valid": "fill_req_valid", "bit": 1, "level": 0},
+    },
+    "control_fanout_disp_lane": {
+        "top": "firefinch_dfa",
+        "file": "rtl/firefinch_dfa.sv",
+        "line": 422,
+        "old": ".fill_req_word    (fill_req_word[1*2 +: 2]),",
+        "fanout": {"wire": "disp_lane", "bits": [0],
+                   "driver": ("u_dispatcher", "disp_lane"), "reader": ("u_partition_1", "disp_lane")},
+    },
+    "control_ports_mask_low": {
+        "top": "lookup_partition",
+        "file": "rtl/lookup_partition.sv",
+        "line": 599,
+        "old": "if (|request_taken) begin",
+        "register": "fill_req_word",
+        "mask": {"port": "fill_req_word", "valid": "fill_req_valid", "level": 0},
+    },
+    "control_ports_word_inverted": {
+        "top": "lookup_partition",
+        "file": "rtl/lookup_partition.sv",
+        "line": 604,
+        "old": "fill_req_word <= request_word[0] | request_word[1];",
+        "new": "fill_req_word <= ~(request_word[0] | request_word[1]);",
+        "mask": {"port": "fill_req_word", "valid": "fill_req_valid", "level": 1},
+    },
+    "control_buffer_relax_high": {
+        "top": "packet_buffer",
+        "file": "rtl/packet_buffer.sv",
+        "line": 181,
+        "old": "fill_req_word[p*2 +: 2]",
+        "relax": {"port": "fill_req_word", "low": 2, "width": 2, "valid": "fill_req_valid", "bit": 1, "level": 1},
+        "tie": {"test_mode": "1'b0"},
+    },
 }
 
 
@@ -57,16 +129,17 @@ def check_source(spec):
         sys.exit(f"prove: {spec['file']}:{spec['line']} no longer holds {spec['old']!r}")
 
 
-def read_script(top, files):
+def read_script(top, files, flatten=True):
     # read the RTL as sign-off does, with the macros as boxes and the clock gate as its cell
     names = " ".join(str(path) for path in files)
+    keep = "" if flatten else "--keep-hierarchy "
     return (f"read_verilog -sv -lib {HERE / 'boxes.v'}\n"
             f"read_verilog -sv {HERE / 'cells.v'}\n"
-            f"read_slang --top {top} --single-unit --compat vcs --ignore-timing --ignore-assertions "
+            f"read_slang --top {top} {keep}--single-unit --compat vcs --ignore-timing --ignore-assertions "
             f"--unroll-limit 100000 -I{ROOT / 'rtl'} {names}\n"
             f"hierarchy -top {top}\n"
-            "proc\n"
-            "flatten\n"
+            "proc\n" +
+            ("flatten\n" if flatten else "") +
             "opt_clean\n")
 
 
@@ -92,20 +165,103 @@ def build_side(side, files, top, work, mutation=""):
     return run(["yosys", "-q", "-s", script.name], work / f"{side}.log", work)
 
 
-def main():
-    parser = argparse.ArgumentParser(description="prove a surviving mutant equivalent at a module's ports")
-    parser.add_argument("mutant", choices=sorted(MUTANTS))
-    parser.add_argument("--out", default="build/proofs", help="folder for the work files")
-    parser.add_argument("--seconds", type=int, default=1800, help="time limit of the prover")
-    args = parser.parse_args()
+def read_ports(path, module):
+    # ports of one module in an RTLIL file, as (name, direction, width)
+    ports = []
+    inside = False
+    for line in path.read_text().split("\n"):
+        words = line.split()
+        if words[:1] == ["module"]:
+            inside = words[1] == "\\" + module
+        elif words[:1] == ["end"]:
+            inside = False
+        elif inside and words[:1] == ["wire"] and ("input" in words or "output" in words):
+            width = int(words[words.index("width") + 1]) if "width" in words else 1
+            ports.append((words[-1][1:], "input" if "input" in words else "output", width))
+    return ports
 
-    spec = MUTANTS[args.mutant]
-    work = (ROOT / args.out / args.mutant).resolve()
-    if work.exists():
-        shutil.rmtree(work)
-    work.mkdir(parents=True)
-    start = time.time()
-    check_source(spec)
+
+def escape(name):
+    return name if name.replace("_", "a").isalnum() and not name[0].isdigit() else f"\\{name} "
+
+
+def write_wrappers(spec, work):
+    # Wrap each side so that the miter compares what the split proof needs: a
+    # masked output is compared only while its valid has the given level, and a
+    # relaxed input is a free input on the mutated side while its valid has the
+    # given level.
+    mask = spec.get("mask")
+    relax = spec.get("relax")
+    tie = spec.get("tie", {})
+    text = []
+    for side in ("gold", "gate"):
+        ports = read_ports(work / f"{side}.il", side)
+        widths = {name: width for name, _, width in ports}
+        declarations = [f"  {direction} [{width - 1}:0] {escape(name)}" for name, direction, width in ports]
+        if relax:
+            declarations.append(f"  input [{relax['width'] - 1}:0] {relax['port']}_free")
+        connections = []
+        body = []
+        for name, _, width in ports:
+            if tie and name in tie:
+                connections.append(f"    .{escape(name)}({tie[name]})")
+            elif mask and name == mask["port"]:
+                connections.append(f"    .{escape(name)}({name}_core)")
+                body.append(f"  wire [{width - 1}:0] {name}_core;")
+                body.append(f"  assign {name} = ({mask['valid']} == 1'b{mask['level']}) ? {name}_core : '0;")
+            elif relax and side == "gate" and name == relax["port"]:
+                low, high = relax["low"], relax["low"] + relax["width"]
+                field = f"{name}[{high - 1}:{low}]"
+                valid = f"{relax['valid']}[{relax['bit']}]"
+                parts = [f"{name}[{width - 1}:{high}]"] if high < width else []
+                parts.append(f"(({valid} == 1'b{relax['level']}) ? {name}_free : {field})")
+                parts += [f"{name}[{low - 1}:0]"] if low > 0 else []
+                connections.append(f"    .{escape(name)}({name}_core)")
+                body.append(f"  wire [{width - 1}:0] {name}_core = {{{', '.join(parts)}}};")
+            else:
+                connections.append(f"    .{escape(name)}({escape(name)})")
+        if mask and mask["valid"] not in widths:
+            sys.exit(f"prove: {side} has no port {mask['valid']}")
+        text.append(f"module {side}_wrap (\n" + ",\n".join(declarations) + "\n);\n")
+        text += body
+        text.append(f"  {side} core (\n" + ",\n".join(connections) + "\n  );\nendmodule\n")
+    (work / "wrap.v").write_text("\n".join(text) + "\n")
+
+
+def check_fanout(spec, files, work):
+    # Read the top with its hierarchy and list every cell port and top port on
+    # the named wire bits. The split proof needs one driver and one reader, each
+    # an instance without parameters, so that the module read on its own is the
+    # instance.
+    fanout = spec["fanout"]
+    (work / "fanout.ys").write_text(read_script(spec["top"], files, flatten=False) + "write_json fanout.json\n")
+    if run(["yosys", "-q", "-s", "fanout.ys"], work / "fanout.log", work) != 0:
+        sys.exit(f"prove: reading the design failed, see {work / 'fanout.log'}")
+    module = json.loads((work / "fanout.json").read_text())["modules"][spec["top"]]
+    wire = module["netnames"][fanout["wire"]]["bits"]
+    bits = {wire[i] for i in fanout["bits"]}
+
+    found = []
+    for cell_name, cell in module["cells"].items():
+        for port, connection in cell["connections"].items():
+            if bits & set(connection):
+                direction = cell.get("port_directions", {}).get(port, "unknown")
+                found.append((cell_name, cell["type"], port, direction, bool(cell.get("parameters"))))
+                print(f"prove: {fanout['wire']} bits {fanout['bits']} on {cell_name}.{port} "
+                      f"({cell['type']}, {direction})", flush=True)
+    for port, info in module["ports"].items():
+        if bits & set(info["bits"]):
+            found.append((port, "port", port, info["direction"], False))
+            print(f"prove: {fanout['wire']} bits {fanout['bits']} on port {port}", flush=True)
+
+    driver, reader = fanout["driver"], fanout["reader"]
+    expected = sorted([(driver[0], "output", driver[1]), (reader[0], "input", reader[1])])
+    seen = sorted((cell, direction, port) for cell, _, port, direction, _ in found)
+    plain = all(not parameters for _, _, _, _, parameters in found)
+    return seen == expected and plain
+
+
+def build_and_prove(name, spec, work, seconds):
     files = design_files()
 
     # rebuild the mutant
@@ -117,11 +273,13 @@ def main():
         text[spec["line"] - 1] = text[spec["line"] - 1].replace(spec["old"], spec["new"])
         mutated.write_text("\n".join(text))
         gate_files = [mutated if path == ROOT / spec["file"] else path for path in files]
-        print(f"prove: {args.mutant}: {spec['file']}:{spec['line']} becomes {spec['new']!r}", flush=True)
-    else:
+        print(f"prove: {name}: {spec['file']}:{spec['line']} becomes {spec['new']!r}", flush=True)
+    elif "register" in spec:
         cell = find_load_mux(spec, files, work)
         mutation = f"mutate -mode const1 -module {spec['top']} -cell {cell} -port S -portbit 0\n"
-        print(f"prove: {args.mutant}: select of {cell}, which loads {spec['register']}, stuck at 1", flush=True)
+        print(f"prove: {name}: select of {cell}, which loads {spec['register']}, stuck at 1", flush=True)
+    else:
+        print(f"prove: {name}: both sides read the same RTL of {spec['top']}", flush=True)
 
     # build both sides and the miter
     # The macros become ports: their pins are compared and their read data is one
@@ -130,10 +288,25 @@ def main():
         sys.exit(f"prove: reading the original design failed, see {work / 'gold.log'}")
     if build_side("gate", gate_files, spec["top"], work, mutation) != 0:
         sys.exit(f"prove: reading the mutated design failed, see {work / 'gate.log'}")
+    wrapped = any(key in spec for key in ("mask", "relax", "tie"))
+    if wrapped:
+        write_wrappers(spec, work)
+    if "mask" in spec:
+        mask = spec["mask"]
+        print(f"prove: {name}: {mask['port']} compared only while {mask['valid']} is {mask['level']}", flush=True)
+    if "relax" in spec:
+        relax = spec["relax"]
+        field = f"{relax['port']}[{relax['low'] + relax['width'] - 1}:{relax['low']}]"
+        print(f"prove: {name}: {field} free on the mutated side while {relax['valid']}[{relax['bit']}] "
+              f"is {relax['level']}", flush=True)
+    for port, value in spec.get("tie", {}).items():
+        print(f"prove: {name}: {port} held at {value} on both sides", flush=True)
+    sides = "gold_wrap gate_wrap" if wrapped else "gold gate"
     (work / "miter.ys").write_text(
         "read_rtlil gold.il\n"
-        "read_rtlil gate.il\n"
-        "miter -equiv -flatten -make_assert -ignore_gold_x gold gate miter\n"
+        "read_rtlil gate.il\n" +
+        ("read_verilog -sv wrap.v\n" if wrapped else "") +
+        f"miter -equiv -flatten -make_assert -ignore_gold_x {sides} miter\n"
         "hierarchy -top miter\n"
         "memory_map\n"
         "opt_clean\n"
@@ -151,14 +324,57 @@ def main():
         sys.exit(f"prove: building the miter failed, see {work / 'miter.log'}")
 
     # prove that no input sequence from a start of zeros tells the two apart
-    code = run(["timeout", str(args.seconds + 60), "yosys-abc", "-c",
-                f"read_aiger miter.aig; print_stats; dprove -v -T {args.seconds}"], work / "abc.log", work)
+    code = run(["timeout", str(seconds + 60), "yosys-abc", "-c",
+                f"read_aiger miter.aig; print_stats; dprove -v -T {seconds}"], work / "abc.log", work)
     text = (work / "abc.log").read_text()
-    proved = code == 0 and "Networks are equivalent" in text
+    for line in text.split("\n"):
+        line = re.sub(r"\x1b\[[0-9;]*m", "", line)
+        if line.startswith("miter "):
+            print(f"prove: {name}: {' '.join(line.split())}", flush=True)
     if "not equivalent" in text.lower():
-        print(f"prove: {args.mutant}: the prover found an input sequence that tells the two apart", flush=True)
-    print(f"prove: {args.mutant}: {'proved' if proved else 'not proved'} in {time.time() - start:.0f} s", flush=True)
-    print(f"PROOF {'PASS' if proved else 'FAIL'} {args.mutant}")
+        print(f"prove: {name}: the prover found an input sequence that tells the two apart", flush=True)
+    return code == 0 and "Networks are equivalent" in text
+
+
+def prove(name, out, seconds):
+    spec = MUTANTS[name]
+    work = (ROOT / out / name).resolve()
+    if work.exists():
+        shutil.rmtree(work)
+    work.mkdir(parents=True)
+    start = time.time()
+    check_source(spec)
+    if "fanout" in spec:
+        proved = check_fanout(spec, design_files(), work)
+        verdict = "holds" if proved else "does not hold"
+        print(f"prove: {name}: single reader {verdict} in {time.time() - start:.0f} s", flush=True)
+    else:
+        proved = build_and_prove(name, spec, work, seconds)
+        print(f"prove: {name}: {'proved' if proved else 'not proved'} in {time.time() - start:.0f} s", flush=True)
+    print(f"PROOF {'PASS' if proved else 'FAIL'} {name}", flush=True)
+    return proved
+
+
+def main():
+    parser = argparse.ArgumentParser(description="prove a surviving mutant equivalent at a module's ports")
+    parser.add_argument("mutant", choices=sorted(MUTANTS))
+    parser.add_argument("--out", default="build/proofs", help="folder for the work files")
+    parser.add_argument("--seconds", type=int, default=1800, help="time limit of the prover")
+    args = parser.parse_args()
+
+    # A split proof passes only if every part passes.
+    spec = MUTANTS[args.mutant]
+    if "parts" not in spec:
+        return 0 if prove(args.mutant, args.out, args.seconds) else 1
+    start = time.time()
+    results = []
+    for part in spec["parts"]:
+        print(f"prove: {args.mutant}: part {part}", flush=True)
+        results.append(prove(part, args.out, args.seconds))
+    proved = all(results)
+    print(f"prove: {args.mutant}: {sum(results)} of {len(results)} parts pass in {time.time() - start:.0f} s",
+          flush=True)
+    print(f"PROOF {'PASS' if proved else 'FAIL'} {args.mutant}", flush=True)
     return 0 if proved else 1
 
 

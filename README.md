@@ -121,8 +121,10 @@ Open (signoff/pending lists each with its figure):
   interface's rule that an error response has no effect; the bench accepts
   it, and doc/verification.rst lists it as a known miss;
 - four surviving mutants at the top and four in the partition, argued
-  unobservable at the ports in doc/verification.rst; the proof of the
-  partition's `fill_req_word` survivor timed out;
+  unobservable at the ports in doc/verification.rst; the partition's
+  `fill_req_word` survivor is proved equivalent at the top's ports only
+  while `test_mode` is low, and a bench copy with test mode pulses tells it
+  apart;
 - `make signoff` from a clean checkout has not run on the current flow, and
   release 1.0 is not made.
 
