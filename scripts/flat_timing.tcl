@@ -119,9 +119,22 @@ proc run_flat {} {
   }
 
   # Report hold across the partitions' ports, to set against the top's timing on the partition views
+  # Paths into the partitions start at the top's own registers. An input port's budget
+  # counts from the register at the clock's mean arrival, which here may be a partition's
+  # and on the views cannot be, so port paths would differ by that alone.
+  set top_registers {}
+  foreach pin [all_registers -clock_pins] {
+    if { ![string match u_partition_* [get_full_name $pin]] } {
+      lappend top_registers $pin
+    }
+  }
   foreach direction {input output} {
     set pins [get_pins -of_objects $partitions -filter "direction == $direction"]
-    set paths [find_timing_paths -path_delay min -through $pins -group_path_count 1 -endpoint_path_count 1]
+    if { $direction eq "input" } {
+      set paths [find_timing_paths -path_delay min -from $top_registers -through $pins -group_path_count 1 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -path_delay min -through $pins -group_path_count 1 -endpoint_path_count 1]
+    }
     if { [llength $paths] != 1 } {
       error "no hold path through the partitions' $direction pins"
     }

@@ -51,11 +51,13 @@ proc run_ports {} {
     error "[llength $partitions] partition instances, not 4"
   }
 
-  # Report the worst hold into and out of the partitions
+  # Report the worst hold into and out of the partitions, into them from the top's registers
+  # Input port budgets count from the register at the clock's mean arrival, which flat
+  # timing may find inside a partition, so port paths are left out on both sides.
   foreach direction {input output} {
     set pins [get_pins -of_objects $partitions -filter "direction == $direction"]
     if { $direction eq "input" } {
-      set paths [find_timing_paths -path_delay min -to $pins -group_path_count 1 -endpoint_path_count 1]
+      set paths [find_timing_paths -path_delay min -from [all_registers -clock_pins] -to $pins -group_path_count 1 -endpoint_path_count 1]
     } else {
       set paths [find_timing_paths -path_delay min -through $pins -group_path_count 1 -endpoint_path_count 1]
     }
