@@ -175,3 +175,57 @@ The check failed on a placed partition with one scan flop planted as
 floorplan, whose stock repair had swapped a flop to
 ``DFFHQNx1_ASAP7_75t_SL`` although ``DONT_USE_CELLS`` bars it. The top's
 floorplan repair therefore runs without threshold swaps.
+
+Final layouts
+-------------
+
+``make cell-report-lookup_partition`` and ``make cell-report-firefinch_dfa``
+run the report on each level's ``6_final.odb``. The figures below come from
+the partition built on the flow of commit 6ef547f and the top's sixth build
+(flow of commit 808d397 with a setup margin of 50 ps, placement from the
+fifth build), the layouts that sign-off judged. Both reports pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - standard cells
+     - LVT
+     - RVT
+     - SLVT
+     - cell types, all approved
+   * - ``lookup_partition``
+     - 36,200
+     - 10,033 (27.72%)
+     - 23,082 (63.76%)
+     - 3,085 (8.52%)
+     - 140
+   * - ``firefinch_dfa``
+     - 60,931
+     - 20,289 (33.30%)
+     - 38,053 (62.45%)
+     - 2,589 (4.25%)
+     - 145
+
+The top's report begins::
+
+    Cell report for firefinch_dfa: /work/main/build/topflow/results/asap7/firefinch_dfa/base/6_final.odb
+
+    Vt      instances  percent
+    LVT         20289   33.30%
+    RVT         38053   62.45%
+    SLVT         2589    4.25%
+    all         60931
+
+    cell                              instances approved
+    AND2x2_ASAP7_75t_L                        9 yes
+    AND2x2_ASAP7_75t_R                     2603 yes
+    ...
+    lookup_partition                          4
+
+    cell_report firefinch_dfa: PASS
+
+The most used cells at the top are the scan flop ``SDFHx1_ASAP7_75t_L``
+(10,229) and ``BUFx2_ASAP7_75t_R`` (10,051). ``make hold-buffers-firefinch_dfa``
+counts 10,119 hold buffers in the same layout. The counts leave out tap, fill
+and decap cells, which the report lists apart.

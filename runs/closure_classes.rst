@@ -147,6 +147,24 @@ than it is. Global route now keeps 30 ps of hold on every path out of a
 partition. The check judges the input side only; the output side is printed
 and listed as open.
 
+On the fifth build the input side failed at SS, 34.8 ps on the views against
+47.5 ps flat. Both worst paths came from ``scan_in[16]`` and ``scan_in[11]``,
+whose input delay counts from the register at ``clk``'s mean arrival
+(``at_mean_arrival`` in the functional constraints). On the views that
+register is a top register (``u_match_merge.g_skid[3].u_skid.g_entry[2].value[1]``,
+698.7 ps), and flat timing, which also sees the partitions' registers, picks
+one inside ``u_partition_1`` (711.4 ps). The 12.7 ps were those 12.65 ps of
+reference, not the views. Both sides now take paths into the partitions from
+the top's own registers only; the port paths stay in sign-off's and flat
+timing's hold. On the same layouts::
+
+    ports: mode   corner pins      views     flat flat - views
+    ports: func   fast   input      27.1     31.2          4.1
+    ports: func   fast   output     63.1     49.9        -13.2
+    ports: func   slow   input      82.6     86.5          3.9
+    ports: func   slow   output    182.0    153.8        -28.2
+    ports: pass, hold into the partitions within 6.0 ps of flat timing
+
 Routing
 -------
 
@@ -227,10 +245,71 @@ against the extracted layout (run record "Clock arrivals: global-route
 estimates against the extracted top"), and a gated branch moves differently
 from a leaf, so the 180 ps between them was not seen. The other endpoints are
 ``stage_data[7]`` (-8.2 ps) and two ``u_packet_buffer.g_fill[*].next[2]``
-registers (-13.4 and -7.2 ps). This is the first class for the next round:
-balance the match merge unit's gated branch against the skid buffers' leaves
-after the tree, or repair setup with margin on paths between a gated branch
-and a free one, and close the rest by the ECO stage.
+registers (-13.4 and -7.2 ps).
+
+To find where the estimate went wrong, every ``clk`` register's arrival and
+every endpoint within 120 ps of setup at SS were read from the fifth build's
+``4_cts.odb`` (placement estimates), ``5_1_grt.odb`` (global-route
+estimates) and ``6_final.odb`` with sign-off's SS parasitics, each in a
+session of its own. The skew on the worst path hardly moved between the
+stages. The capture leaves behind ``u_stage_gate`` came 86 ps before the
+launching leaf (``clknet_leaf_141_clk_regs``) at global route and 80 ps
+before it once extracted. The data paths moved instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (679 endpoints within 120 ps at both stages)
+     - extracted minus global route
+   * - median
+     - +14.4 ps
+   * - 10th percentile
+     - -10.1 ps
+   * - worst (``stage_data[4]``)
+     - -48.4 ps
+
+So the extracted layout is better than the estimate on most paths, and up
+to 48 ps worse on a tail that runs over high-fanout nets (``place9426``
+drives 32 loads on the worst path, and the fill pointers' paths run through
+the packet buffer's issue logic). The repair at global route stopped at the
+flow's 15 ps of margin, and the tail then missed. The sixth build repairs
+setup to 50 ps (``SETUP_SLACK_MARGIN``), which covers the measured tail, at
+the tree and at global route. Nothing else changed: it restarts from the
+fifth build's placement (``build/topflow6``, flow of 808d397 with that one
+setting).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route
+     - fifth build (15 ps)
+     - sixth build (50 ps)
+   * - setup SS after the stage's repair
+     - -21.0 ps
+     - +34.5 ps
+   * - setup SS at the end of the stage
+     - +6.7 ps
+     - +50.1 ps
+   * - hold SS / FF
+     - +31.7 / +15.0 ps
+     - +30.6 / +15.0 ps
+   * - standard cells
+     - 66,255
+     - 66,304
+   * - hold buffers inserted after the tree
+     - 7,555
+     - 4,747
+   * - global-route overflow
+     - 0
+     - 0
+
+In the sixth build the repair after the tree worked on 46 endpoints under
+the margin (102 gates resized, 13 buffers) and the one at global route on 93
+(232 gates resized, 145 of them to another Vt, and 5 buffers). Fewer hold
+buffers went in after the tree (4,747 against 7,555) for the same hold at
+the end of that stage (+27.2 ps at SS, +13.5 ps at FF in both builds). Why
+was not looked into. Global route added about as many as before (1,835
+against 1,767).
 
 Hand-off views
 --------------
@@ -243,6 +322,18 @@ model SDC, which now has none. Every view then passed but one arc. The top's
 timing view gives ``m_axis_tvalid`` a clock to output 5.4 to 11.2 ps away from
 ``sta`` on the same netlist and SPEF, against a tolerance of 5 ps. The
 partition's views pass within 5 ps at every corner.
+
+The worst path to ``m_axis_tvalid`` runs from the core reset synchroniser
+(``u_core_reset.rst_sync_n``) through ``_71994_`` (NOR2x1) and the port buffer
+``output493`` (BUFx2), which stands 30 um from its pin at (319.8, 0.0) um; the
+other port buffers checked stand within 10 um of theirs. At SS, ``sta`` with
+5.76 fF on the pin gives 1,203.3 ps, 17 ps more than with none, and the view's
+table rises only 4 ps over the same range (1,188.2 ps unloaded, 1,192.1 ps at
+5.76 fF), so the model leaves out most of what the load costs behind the long
+port wire. A view written the same way from constraints that keep the 5 fF
+load reads 1,207.2 ps at 5.76 fF, 3.9 ps over ``sta``. The likely fix is in
+the layout, a port buffer beside each output pin, so that no long wire is
+left between them. It was not built.
 
 Top sign-off of the fifth build
 -------------------------------

@@ -1,18 +1,18 @@
 name,figure,value
 firefinch_dfa,bench_partition_bytes_per_kcycle,1745
-firefinch_dfa,cell_area_um2,8599.65
+firefinch_dfa,cell_area_um2,8604.81
 firefinch_dfa,core_area_um2,144635
 firefinch_dfa,die_area_um2,146384
 firefinch_dfa,excepted_endpoints,24
 firefinch_dfa,exceptions,8
-firefinch_dfa,hold_slack_ns,0.004588
+firefinch_dfa,hold_slack_ns,0.010001
 firefinch_dfa,max_delays_ns,1.111
 firefinch_dfa,period_ns,1.111
-firefinch_dfa,power_mw,207.143
-firefinch_dfa,setup_slack_ns,-0.031145
+firefinch_dfa,power_mw,207.152
+firefinch_dfa,setup_slack_ns,0.015592
 firefinch_dfa,synth_cells,44368
 firefinch_dfa,timed_endpoints,45808
-firefinch_dfa,wire_length_um,620521
+firefinch_dfa,wire_length_um,623693
 lookup_partition,bench_partition_bytes_per_kcycle,1745
 lookup_partition,cell_area_um2,5107.93
 lookup_partition,core_area_um2,22444.2

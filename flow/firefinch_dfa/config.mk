@@ -101,9 +101,14 @@ export HOLD_SLACK_MARGIN = 15
 # route and up to 400 ps extracted (a factor of 1.4 on the south strip's nets).
 export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
-# Setup is repaired to 15 ps: the second build met setup by 0.1 ps at global route and
-# missed it by 2.5 ps once extracted.
-export SETUP_SLACK_MARGIN = 15
+# Setup is repaired to 50 ps. The second build met setup by 0.1 ps at global route and
+# missed it by 2.5 ps once extracted; with 15 ps, the fifth build's four worst endpoints
+# read +15.7 to +27.5 ps at global route and -31.1 to -7.2 ps at sign-off. Over its 679
+# endpoints within 120 ps at both stages the extracted slack came out 14.4 ps better than
+# the global-route estimate at the median, and up to 48.4 ps worse on the tail: the
+# match merge's staging registers and the packet buffer's fill pointers, reached over
+# high-fanout nets (run record "Closure by class", Setup at SS).
+export SETUP_SLACK_MARGIN = 50
 export SKIP_REPORT_METRICS = 1
 
 # routing: the partitions own M1 to M6 over their area, and the top crosses them on M7
