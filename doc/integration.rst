@@ -8,12 +8,15 @@ writes. This note is for you if you place it in a chip. The ports, registers
 and ordering rules are in *firefinch-dfa interface*, and the structure is in
 *firefinch-dfa specification*.
 
-The figures here come from the release run, in which ``make signoff`` rebuilt
-both levels from a clean checkout of commit 66fdbbd. Its routed top and routed
-partition are the latest layouts, and its hand-off views are the ones
-described here. Figures marked "release run" belong to that layout and will
-change with the next build. That top is not signed off, and its open items
-are listed under Status in the README.
+The figures here come from the sixth build of the top, routed on the
+partition that the flow of commit 6ef547f built. The sixth build took its
+placement from the fifth build and ran every later step on the flow of
+commit 808d397 with a setup margin of 50 ps. These are the latest layouts,
+and the hand-off views written from them are the ones described here. They
+were not made by a clean ``make signoff`` run, and the release run of a clean
+checkout is still to come. Figures marked "sixth build" belong to that layout
+and will change with the next build. Sign-off passes on the sixth build and
+on its partition.
 
 Clocks
 ------
@@ -41,13 +44,15 @@ synchronous to ``clk`` in this way is not supported. The insertion delay of
 your divider must be balanced against ``clk`` at the block's ports within the
 clock uncertainty of 30 ps for setup and 8 ps for hold.
 
-The block's own clock trees start at its ports. In the release run at SS,
-``clk`` reaches the partitions' clock pins 431 to 510 ps after its port and
-the top's registers up to 823 ps after it, and ``ctrl_clk`` reaches its 98
-registers 758 to 778 ps after its port. The port budgets below count from the
-mean clock arrival at the block's registers, so your registers on the other
-end of a port must be clocked as late, or you time the ports with the timing
-models, which count from the clock ports.
+The block's own clock trees start at its ports. In the sixth build at SS,
+without derate, ``clk`` reaches the partitions' clock pins 432 to 494 ps after
+its port and the top's registers 673 to 874 ps after it, and ``ctrl_clk``
+reaches its 98 registers 755 to 775 ps after its port. The figure of the
+top's registers is an estimate, because their tree also drives the SRAMs'
+clock pins. The port budgets below count from the mean clock arrival at the
+block's registers, so your registers on the other end of a port must be
+clocked as late, or you time the ports with the timing models, which count
+from the clock ports.
 
 Resets
 ------
@@ -109,7 +114,7 @@ The signal pins sit on two edges, in the order that the floorplan generator
 records beside the flow. The payload bits follow the packet buffer's bit
 order, which puts ``s_axis_tdata[0]`` at the west end. Positions are pin
 centres along the edge from the die's south-west corner, read from the
-release run's routed database. South pins are 0.024 um wide and 0.2 um deep
+sixth build's routed database. South pins are 0.024 um wide and 0.2 um deep
 on M5, at a pitch of 0.24 um that skips each pair of M5 supply straps every
 5.4 um. West pins are 0.024 um tall and 0.2 um deep on M4, at a pitch of
 0.192 um. Buses run from bit 0 upwards.
@@ -175,7 +180,7 @@ supply pins to its cells, so the two add.
 
    * - level
      - allowed static drop
-     - release run
+     - sixth build (estimate)
    * - top
      - 2% (14 mV of 0.7 V)
      - 1.63% (11.4 mV)
@@ -186,6 +191,9 @@ supply pins to its cells, so the two add.
      - 3%
      - within 2.38%
 
+The top's figure comes from the sign-off of the sixth build and the
+partition's from the sign-off of its partition. Both rest on the power
+figures, and so on the SRAMs' typical views, which makes them estimates.
 Your package and grid up to the bumps come on top of the 3%.
 
 Outline and keep-outs
@@ -198,10 +206,11 @@ partitions stand 1.1 um inside the west and east edges, and the SRAMs and
 partitions have placement halos of 2 um.
 
 The GDS carries those halos as placement blockage shapes on layer 31/0, which
-is not in the kit's layer map. They reach 0.896 um beyond the west and east
-edges and 0.806 um beyond the north edge (release run), so drop that layer
-when you merge the block. The GDS cells of the SRAMs are empty, because the
-kit has no layout for them. You replace them with your SRAMs' layouts, which
+is not in the kit's layer map. In the sixth build they stay inside the
+outline, 1.08 um from the west, east and north edges, and the LEF's
+obstructions end at the outline. Drop that layer when you merge the block.
+The GDS cells of the SRAMs are empty, because the kit has no layout for
+them. You replace them with your SRAMs' layouts, which
 must match the kit's abstracts: ``fakeram7_256x256``, ``fakeram_256x64`` and
 ``fakeram7_128x64`` at the top, ``fakeram_256x128``, ``fakeram7_256x32`` and
 ``fakeregfile_64x64`` in each partition.
@@ -221,7 +230,7 @@ Scan
    * - 10 + 5p to 14 + 5p
      - the five chains of partition ``u_partition_p``
 
-Chains hold at most 1,200 flops, and the release run's routed top shifted
+Chains hold at most 1,200 flops, and the sixth build's routed top shifted
 31,837 flops through its 30 chains. Every scan flop is an ASAP7 ``SDFHx*``
 with an inverting output, so each chain inverts once per flop. Hold
 ``test_mode`` and ``scan_en`` at 1 while shifting and ``test_mode`` at 1 during
@@ -232,9 +241,9 @@ Shift ``clk`` and ``ctrl_clk`` at 100 MHz. The shift constraints time both
 clocks with aligned edges and give the tester 2,000 ps in and out on every
 port, ``scan_in[9]`` and ``scan_out[9]`` from ``ctrl_clk`` and the other scan
 ports from ``clk``. Flops on the two clocks sit on separate chains, so the
-tester may skew the two clock edges. The release run's views count chain 9's
-ports from ``clk``, and the constraints changed after that run. The chains
-and the shift test are described in *Scan chains and the shift test*.
+tester may skew the two clock edges. The sixth build's views count chain 9's
+ports from ``ctrl_clk`` as well. The chains and the shift test are described
+in *Scan chains and the shift test*.
 
 Timing views
 ------------
@@ -260,31 +269,33 @@ corner's cells:
 
 The SRAMs have typical views only, so every figure that rests on them is an
 estimate at SS and FF. No port arc of either model rests on them, because the
-paths behind every port arc start or end at a flop or a partition pin, never
-at an SRAM (release run, timed at SS). What rests on the SRAMs is the block's internal
-timing, which the sign-off and flat timing derate by 10% on the SRAMs against
-5% on the cells, the power figures, and the SRAMs' clock pin loads inside the
-clock tree figures.
+paths behind every port arc start or end at a flop, a clock gate or a
+partition pin, never at an SRAM (sixth build, timed at SS). What rests on the
+SRAMs is the block's internal timing, which the sign-off and flat timing
+derate by 10% on the SRAMs against 5% on the cells, the power figures, and
+the SRAMs' clock pin loads inside the clock tree figures.
 
 Read the models with these caveats:
 
 - The models were written from the functional constraints without
-  ``set_driving_cell`` and ``set_timing_derate``. Input arcs assume an ideal
-  edge at the port, and no derate is applied, so you apply your own, with
-  twice the cell derate on the SRAMs as the functional constraints do.
+  ``set_driving_cell``, ``set_load`` and ``set_timing_derate``. Input arcs
+  assume an ideal edge at the port, and no derate is applied, so you apply
+  your own, with twice the cell derate on the SRAMs as the functional
+  constraints do.
 - Arcs are taken from the clock ports with no source latency, so the block's
   clock trees lie inside them. At SS every input's setup figure is negative
-  and its hold figure lies between 147 and 652 ps (release run).
-- The clock-to-output tables carry the 5 fF that the model's constraints put
-  on every output, on top of the table's load. At a given load they read 4.4
-  to 14.4 ps later than the layout (release run, all corners), and within
-  3.4 ps of the layout with the 5 fF added. That is pessimistic for setup and
-  optimistic for hold at your end. The partition's models carry the same
-  5 fF.
+  and its hold figure lies between 237 and 607 ps (sixth build).
+- The clock-to-output tables hold the delay at the table's load alone. At a
+  given load they read within 2.5 ps of the layout (sixth build, all
+  corners), except ``m_axis_tvalid``, whose port buffer stands 29 um from its
+  pin. Its tables read 7.5 to 16.9 ps earlier than the layout, which is
+  optimistic for setup and pessimistic for hold at your end. The partition's
+  models carry no output load either and read within 0.02 ps of its layout.
 - The clock tree path figures of ``clk`` are those of the timer's latency
-  report, which pairs a register for the minimum with a partition's clock pin
-  for the maximum. At SS the minimum rise (665 ps) exceeds the maximum
-  (510 ps). Take the insertion delays from the Clocks section instead.
+  report, which mixes the partitions' clock pins with the registers. At SS
+  the minimum rise (432 ps) is a partition's clock pin and the maximum
+  (874 ps) a register (sixth build). Take the insertion delays from the
+  Clocks section instead.
 - ``scan_en`` and ``test_mode`` are held at 0 and have no arcs, so the models
   cover functional mode only. Time shift mode flat, from the netlist, the
   SPEF and the shift constraints.
@@ -293,10 +304,10 @@ Read the models with these caveats:
 - ``VDD`` and ``VSS`` appear as plain input pins without timing, not as power
   pins.
 - The partition's views were written the same way, one corner a session from
-  its functional constraints without ``set_driving_cell``, from its routed
-  database and SPEF. They are in the hand-off for flat timing with
-  ``read_spef -path`` on each instance, and you don't need them to place the
-  block.
+  its functional constraints without ``set_driving_cell``, ``set_load`` and
+  ``set_timing_derate``, from its routed database and SPEF. They are in the
+  hand-off for flat timing with ``read_spef -path`` on each instance, and you
+  don't need them to place the block.
 
 Hand-off views
 --------------
@@ -324,9 +335,8 @@ from the routed top, with a ``MANIFEST`` of their checksums:
    * - ``lookup_partition/``
      - the partition's netlist, SPEF, LEF, Liberty and constraints
 
-The ``MANIFEST`` lists itself with the checksum of an empty file, so
-``sha1sum -c MANIFEST`` reports that one line as failed. Every other line
-holds.
+The ``MANIFEST`` lists the 18 other files, and ``sha1sum -c MANIFEST`` in
+that folder passes on every line (sixth build).
 
 Checking the views
 ------------------
@@ -353,10 +363,10 @@ largest setup and hold figures, and the sampled outputs ``s_axis_tready``,
 
    * - check
      - compared
-     - release run
+     - sixth build
    * - ``files``
      - Every view present and not empty, and every ``MANIFEST`` checksum.
-     - FAIL. The ``MANIFEST`` lists itself.
+     - PASS
    * - ``lef``
      - Each level's size, pin names, directions, uses and pin shapes against
        its routed database. The top's pin edges and order against the pin
@@ -366,7 +376,7 @@ largest setup and hold figures, and the sampled outputs ``s_axis_tready``,
      - Top cell, bounding box and outline against the die, every macro's
        place and orientation, every pin shape and label. The partition cell
        must hold layout and match its outline.
-     - FAIL. Layer 31/0 reaches beyond the die.
+     - PASS
    * - ``liberty``
      - Each level's pins, directions and buses against its netlist at every
        corner. Setup and hold arcs on every timed input, a clock arc on every
@@ -377,9 +387,9 @@ largest setup and hold figures, and the sampled outputs ``s_axis_tready``,
      - Each level's clock tree paths, setup and hold of sampled inputs and
        clock to output of sampled outputs against sta on its netlist and
        SPEF, one corner a session.
-     - FAIL. Clock to output reads 4.4 to 14.4 ps late at the top and 6.5
-       to 14.2 ps late in the partition. Inputs and clock trees agree within
-       0.01 ps.
+     - FAIL. Clock to output of ``m_axis_tvalid`` reads 7.5 to 16.9 ps early
+       at the top. The other sampled outputs agree within 2.5 ps, and inputs
+       and clock trees within 0.01 ps. The partition passes.
    * - ``spef``
      - Each level's design name, ports and nets against its netlist. Every
        net with two connections or more must be present once.
@@ -388,7 +398,7 @@ largest setup and hold figures, and the sampled outputs ``s_axis_tready``,
      - The four constraint files against their sources and every port they
        name against the netlists. The model's constraints against the
        functional ones.
-     - PASS against the constraints of commit 66fdbbd
+     - PASS
 
 The checks don't cover the layout inside the GDS beyond pins and macro
 places (DRC and LVS are sign-off's), the LEF's obstructions beyond their

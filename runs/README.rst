@@ -259,3 +259,23 @@ Each row names its record.
      - 0 router markers, 0 DRC
      - 5,298 (sign-off's cell area)
      - lookup_partition_eco.rst
+   * - firefinch_dfa
+     - sixth build: fifth build's placement, setup margin 50 ps at the tree and global route (flow of ccd41f2)
+     - global route
+     - +50.1
+     - 0
+     - +30.6 (SS), +15.0 (FF)
+     - 0
+     - not routed yet
+     - n/a (66,304 cells with taps)
+     - closure_classes.rst
+   * - firefinch_dfa
+     - sixth build, routed in detail on twelve threads, final and GDS
+     - sign-off: SIGNOFF PASS, 31 checks (a first run with ``--record`` failed only on a stale pending row)
+     - +15.6
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 8,605 (sign-off's cell area)
+     - closure_classes.rst

@@ -1,5 +1,5 @@
-Closure by class: fifth top build and second partition rebuild
-===============================================================
+Closure by class: fifth and sixth top builds, second partition rebuild
+======================================================================
 
 The release run of 66fdbbd left the partition signed off and the top open on
 hold, port skew, one slew pin and two router markers, with the cell report
@@ -393,3 +393,87 @@ comparison fails at SS (12.7 ps against 6 ps); the view checks pass but for
 ``m_axis_tvalid``'s clock to output. None of these builds came from one
 ``make signoff`` of a clean checkout; each stage ran once, in order, in one
 work area, on the commits named.
+
+Top sign-off of the sixth build
+-------------------------------
+
+The sixth build (``build/topflow``, placement of the fifth build, the rest on
+the flow of 808d397 with the setup margin of 50 ps, committed as ccd41f2)
+routed in detail in 95 minutes on twelve threads and ended with no marker.
+Its final report read::
+
+    final slow  setup wns     15.6 tns        0.0 ps
+    final slow  hold  wns     19.2 tns        0.0 ps
+    final fast  setup wns    234.7 tns        0.0 ps
+    final fast  hold  wns     10.0 tns        0.0 ps
+
+The first sign-off, run with ``--record``, failed on ``slack`` alone, and
+only because the pending row for setup at SS had nothing left under it
+(``nothing fails under the pending row firefinch_dfa:slack: remove the
+row``). The rows for setup, flat timing and the partition port comparison
+were removed, and sign-off ran again without ``--record``::
+
+    SIGNOFF PASS firefinch_dfa: 31 passed; not applicable: frozen, antenna, rebuilt
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - fifth build (3ee3385)
+     - sixth build (ccd41f2)
+   * - setup slack SS / TT / FF
+     - -31.1 / +186.6 / +254.1 ps
+     - +15.6 / +176.8 / +231.8 ps
+   * - hold slack SS / TT / FF
+     - +7.7 / +15.4 / +4.6 ps
+     - +19.2 / +18.3 / +10.0 ps
+   * - port skew (limit 55.6 ps)
+     - 49.5 ps
+     - 45.9 ps
+   * - clock skew, clock slew
+     - 197.1 ps, 47.6 ps
+     - 174.7 ps, 47.6 ps
+   * - router markers, DRC violations
+     - 0, 0
+     - 0, 0
+   * - placed cells, cell area
+     - 60,882, 8,599.6 um2
+     - 60,931, 8,604.8 um2
+   * - static IR drop, power
+     - 1.63%, 207.1 mW
+     - 1.63%, 207.2 mW
+
+The project's checks on the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing (``make flat-timing-firefinch_dfa``)
+     - pass: functional mode setup +15.6 ps at SS and +234.3 ps at FF, hold
+       +19.2 ps at SS and +10.0 ps at FF; shift mode passes at both corners
+   * - partition port comparison
+     - pass: into the partitions 0.2 ps apart at SS and 2.9 ps at FF; out of
+       them the views read 24.4 ps (SS) and 12.9 ps (FF) better than flat
+       timing, printed and not judged
+   * - cell report
+     - pass: 60,931 standard cells, SLVT 4.25%
+   * - hold buffers
+     - 10,119, 1,158 of them on scan shift paths
+   * - scan shift through all 30 chains
+     - pass (196 s)
+   * - scan clock check, four-state check
+     - pass
+   * - hand-off views (``make handoff``)
+     - files, LEF, GDS, Liberty, SPEF and SDC pass, and the partition's
+       timing views; the top's timing view fails on ``m_axis_tvalid`` only,
+       7.5 to 16.9 ps early (SS 16.9 ps, TT 11.3 ps, FF 8.2 ps), with
+       ``output493`` 29 um from its pin as in the fifth build
+
+Neither build came from one ``make signoff`` of a clean checkout. The sixth
+build's placement is the fifth build's, whose floorplan step repaired setup
+with the old margin of 15 ps. ORFS's floorplan step reads
+``SETUP_SLACK_MARGIN`` too, so the flow of ccd41f2 run from synthesis repairs
+the floorplan to 50 ps and will not give the same placement. That rebuild
+has not run.
