@@ -279,3 +279,13 @@ Each row names its record.
      - 0 router markers, 0 DRC
      - 8,605 (sign-off's cell area)
      - closure_classes.rst
+   * - firefinch_dfa
+     - trial: port buffers moved beside their pins after global placement (``build/topx2``, fifth build's floorplan)
+     - placement; stopped there, as planned
+     - +49.5 (ideal clocks)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - n/a
+     - closure_classes.rst

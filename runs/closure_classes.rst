@@ -333,7 +333,43 @@ table rises only 4 ps over the same range (1,188.2 ps unloaded, 1,192.1 ps at
 port wire. A view written the same way from constraints that keep the 5 fF
 load reads 1,207.2 ps at 5.76 fF, 3.9 ps over ``sta``. The likely fix is in
 the layout, a port buffer beside each output pin, so that no long wire is
-left between them. It was not built.
+left between them.
+
+The placer pulls each port buffer toward its logic. On the fifth build's
+placement (``3_place.odb``), 145 of the 552 single-load port buffers stood
+more than 10 um from their pins, 113 more than 20 um, the payload inputs
+``s_axis_tdata[241]`` to ``[248]`` up to 140 um. The flow now moves every
+port buffer more than 5 um from its pin to the core edge beside it after
+global placement, and detailed placement legalises it
+(``post_global_place.tcl``). A trial from the fifth build's floorplan
+(``build/topx2``, eight threads, through detailed placement) moved 181
+buffers::
+
+    place: 181 port buffers moved beside their pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at placement
+     - fifth build
+     - trial
+   * - port buffers over 10 um / over 20 um from their pins
+     - 145 / 113
+     - 10 / 0
+   * - median distance, worst
+     - 2.5 um, 140.3 um (``s_axis_tdata[241]``)
+     - 1.8 um, 13.9 um (``scan_out[8]``)
+   * - ``output493`` to ``m_axis_tvalid``
+     - 34.7 um
+     - 1.6 um
+   * - worst setup slack, ideal clocks
+     - +61.7 ps
+     - +49.5 ps (``u_core_reset.rst_sync_n`` to ``m_axis_tvalid``)
+
+The long wire now hangs on ``_71994_`` (NOR2x1), the gate before the buffer,
+inside the block, where both ``sta`` and the view see it. The trial was not
+taken past placement, so the view check has not run on such a layout. The
+sixth build, which passed sign-off, has the old placement.
 
 Top sign-off of the fifth build
 -------------------------------

@@ -66,6 +66,41 @@ foreach inst [lsort -unique $registers] {
 }
 puts "place: [llength [lsort -unique $registers]] match stream port registers, $moved cells moved into the strip"
 
+# Put each port buffer beside its pin
+# The placer pulls a port buffer toward its logic. In the sixth build output493 stood
+# 29 um from m_axis_tvalid, and the top's timing view, whose tables leave out most of
+# what the load costs behind such a wire, read that output's clock to output 17 ps
+# early at SS. A buffer more than 5 um from its pin goes to the core edge next to it.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$bterm getBPins]] == 0 } {
+    continue
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] != 1 } {
+    continue
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  if { ![regexp {^BUF} [[$buffer getMaster] getName]] } {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  lassign [$buffer getLocation] x y
+  if { abs($x - $pin_x) + abs($y - $pin_y) <= 5 * $dbu } {
+    continue
+  }
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set new_x [expr { min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width) }]
+  set new_y [expr { min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height) }]
+  $buffer setLocation $new_x $new_y
+  incr port_buffers
+}
+puts "place: $port_buffers port buffers moved beside their pins"
+
 # Scan chains
 source $::env(PROJECT_ROOT)/scripts/scan_chains_top.tcl
 scan_stitch_top_chains $::env(REPORTS_DIR)/3_scan_chains.rpt

@@ -119,8 +119,10 @@ Open (signoff/pending lists the project check with its figure):
 - the top's timing view gives `m_axis_tvalid` a clock to output 7.5 to
   16.9 ps earlier than `sta` on the same layout (tolerance 5 ps). Its port
   buffer stands 29 um from the pin, and the view's tables rise only 4 ps for
-  the load where `sta` rises 17 ps; a port buffer beside the pin is the
-  likely fix, not built;
+  the load where `sta` rises 17 ps. The flow now puts every port buffer
+  beside its pin after global placement (a placement trial left none more
+  than 14 um away, against 140 um before), which no routed build has yet
+  used;
 - hold out of the partitions reads 13 to 24 ps better on the partition views
   than in flat timing (the views put 12 to 20 fF on their output pins);
   global route keeps 30 ps on every path out of a partition, and flat timing
