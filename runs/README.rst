@@ -280,12 +280,12 @@ Each row names its record.
      - 8,605 (sign-off's cell area)
      - closure_classes.rst
    * - firefinch_dfa
-     - trial: port buffers moved beside their pins after global placement (``build/topx2``, fifth build's floorplan)
-     - placement; stopped there, as planned
-     - +49.5 (ideal clocks)
+     - trial: port buffers moved beside their pins after global placement (``build/topx2``, fifth build's floorplan, flow of 8b6e9c0)
+     - global route; stopped there, as planned
+     - +50.0 (+49.5 at placement, ideal clocks)
      - 0
-     - not timed
-     - not routed
-     - not routed
-     - n/a
+     - +32.4 (SS), +15.0 (FF)
+     - 0
+     - not routed in detail
+     - n/a (65,785 cells with taps)
      - closure_classes.rst

@@ -367,9 +367,28 @@ buffers::
      - +49.5 ps (``u_core_reset.rst_sync_n`` to ``m_axis_tvalid``)
 
 The long wire now hangs on ``_71994_`` (NOR2x1), the gate before the buffer,
-inside the block, where both ``sta`` and the view see it. The trial was not
-taken past placement, so the view check has not run on such a layout. The
-sixth build, which passed sign-off, has the old placement.
+inside the block, where both ``sta`` and the view see it. The trial went on
+through the clock tree and global route on the flow of 8b6e9c0 (twelve
+threads) and was stopped there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route
+     - sixth build
+     - trial
+   * - setup SS after the stage's repair, at its end
+     - +34.5, +50.1 ps
+     - +35.5, +50.0 ps
+   * - hold SS / FF at the end
+     - +30.6 / +15.0 ps
+     - +32.4 / +15.0 ps
+   * - standard cells, overflow
+     - 66,304, 0
+     - 65,785, 0
+
+It was not routed in detail, so the view check has not run on such a layout.
+The sixth build, which passed sign-off, has the old placement.
 
 Top sign-off of the fifth build
 -------------------------------

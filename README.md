@@ -27,7 +27,7 @@ The top's sixth build took the fifth build's placement and ran the clock
 tree, routing and final steps on the flow of commit 808d397 with the setup
 margin of commit ccd41f2 (50 ps), on the partition's views. The flow of
 ccd41f2 also repairs the floorplan to that margin, so a rebuild from
-synthesis will not repeat this placement exactly. Its sign-off gave
+synthesis will not repeat this placement exactly. The sixth build's sign-off gave
 **SIGNOFF PASS, 31 checks passed** (`record` among them, against the figures
 that a first run wrote with `--record`; that first run failed only because
 the pending row for setup had nothing left under it). Flat timing of the top
@@ -37,7 +37,9 @@ chains, the scan clock check and the four-state check pass. The view checks
 pass but for one arc: the top's timing view reads `m_axis_tvalid`'s clock to
 output 7.5 to 16.9 ps earlier than `sta` on the same layout (tolerance 5 ps),
 with its port buffer 29 um from the pin. That is the one row in
-signoff/pending.
+signoff/pending. Since commit 8b6e9c0 the flow places every port buffer
+beside its pin; a trial of it met setup by 50.0 ps at global route with no
+overflow, and no build has yet routed it in detail.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -121,8 +123,8 @@ Open (signoff/pending lists the project check with its figure):
   buffer stands 29 um from the pin, and the view's tables rise only 4 ps for
   the load where `sta` rises 17 ps. The flow now puts every port buffer
   beside its pin after global placement (a placement trial left none more
-  than 14 um away, against 140 um before), which no routed build has yet
-  used;
+  than 14 um away, against 140 um before, and met setup and hold at global
+  route), which no build has yet routed in detail;
 - hold out of the partitions reads 13 to 24 ps better on the partition views
   than in flat timing (the views put 12 to 20 fF on their output pins);
   global route keeps 30 ps on every path out of a partition, and flat timing
