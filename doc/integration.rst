@@ -289,7 +289,9 @@ Read the models with these caveats:
   given load they read within 2.5 ps of the layout (sixth build, all
   corners), except ``m_axis_tvalid``, whose port buffer stands 29 um from its
   pin. Its tables read 7.5 to 16.9 ps earlier than the layout, which is
-  optimistic for setup and pessimistic for hold at your end. The partition's
+  optimistic for setup and pessimistic for hold at your end. Add 17 ps to
+  that arc at SS until a build with the port buffers beside their pins
+  replaces these views. The partition's
   models carry no output load either and read within 0.02 ps of its layout.
 - The clock tree path figures of ``clk`` are those of the timer's latency
   report, which mixes the partitions' clock pins with the registers. At SS
