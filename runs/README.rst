@@ -289,3 +289,13 @@ Each row names its record.
      - not routed in detail
      - n/a (65,785 cells with taps)
      - closure_classes.rst
+   * - lookup_partition
+     - sign-off again on the layout of 6ef547f with the configuration of e29ac28 (work area as a variable)
+     - SIGNOFF PASS, 29 checks (``record`` passes)
+     - +29.0
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 5,108 (sign-off's cell area)
+     - lookup_partition_signoff.rst

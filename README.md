@@ -20,8 +20,10 @@ signed off as a whole:** those layouts were built stage by stage, not by one
 39 SRAMs. Both levels are routed to GDS.
 
 `lookup_partition`, rebuilt from synthesis on the flow of commit 6ef547f,
-gave SIGNOFF PASS with 28 checks passed, and its floorplan check, scan shift,
-damaged scan copies and cell report passed.
+gave SIGNOFF PASS with 28 checks passed (`--record`), and its floorplan
+check, scan shift, damaged scan copies and cell report passed. Sign-off ran
+again on the same layout with the configuration of commit e29ac28 and gave
+SIGNOFF PASS with 29 checks passed, `record` among them.
 
 The top's sixth build took the fifth build's placement and ran the clock
 tree, routing and final steps on the flow of commit 808d397 with the setup
