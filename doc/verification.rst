@@ -372,14 +372,15 @@ for them:
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Five of the top's mutants survive the bench. Two were taken to a proof. One
-was proved, and the other was proved for every input sequence that holds
-``test_mode`` low but differs with it high. ``tests/mutants/prove.py``
-repeats each proof from the RTL::
+Five of the top's mutants survive the bench. Three were taken to a proof.
+One was proved, and the other two were proved for every input sequence that
+holds ``test_mode`` low, one of them differing with it high.
+``tests/mutants/prove.py`` repeats each proof from the RTL::
 
     python3 tests/mutants/prove.py match_merge_fifo_count --out build/proofs
     python3 tests/mutants/prove.py partition_fill_word --out build/proofs --seconds 2400
     python3 tests/mutants/prove.py partition_fill_word_split --out build/proofs
+    python3 tests/mutants/prove.py dispatcher_wake_memories --out build/proofs
 
 The script rebuilds the mutant as sign-off describes it, in a copy of the
 mutated file or, for a mutant that sign-off put into one instance, on the
@@ -467,16 +468,38 @@ hierarchy and list every instance port and top port on given wire bits.
        pulses the two port traces match over all 98,947 cycles of
        ``workload``.
    * - ``dispatcher.sv:337``, bit 0 of ``~wake_match`` inverted
-     - surviving, not proved
+     - proved equivalent while ``test_mode`` is low
      - The change keeps the wake flag of deferred entry 0 set in the cycle
-       that entry 0 itself is issued. Its flow was woken by its own done
-       record, and any newer packet of that flow is deferred behind it, so
-       the flow is never busy when the entry's flow record returns, and the
-       removal overwrites the flag. The argument rests on the flow records in
-       the flow table's four 256x64 macros. With the macros cut to free read
-       data, as the proof script cuts them, a woken flow could read busy and
-       the mutant would differ, so the script cannot prove it. No proof that
-       carries the macros' 65,536 bits on each side was run.
+       that entry 0 itself is issued. Whether that matters depends on the
+       flow records in the flow table's four 256x64 macros, so the proof with
+       free read data cannot decide it.
+
+       ``prove.py dispatcher_wake_memories`` reads the dispatcher and the
+       flow table wired as in the top (``tests/mutants/flow_dispatch.sv``),
+       once as the original and once as the mutant, and SBY (yosys-smtbmc
+       with Yices) proves them equal by 2-step induction. The four macros
+       are ``models/fakeram_256x64.sv``, kept as memories that the solver
+       holds as arrays. Both sides read one copy of each, which the original
+       writes, and the run asserts in every cycle that the mutant drives the
+       same macro pins, so the shared copy holds what the mutant's own
+       macros would. Both sides start in one state, either all flops at zero
+       or any state with ``rst_n`` low in the first cycle, and the macro
+       contents start free. ``test_mode`` is held low and every other input
+       is free in every cycle, which allows more than the top can drive. The
+       clock gates become flop enables.
+
+       The same run proves the invariants that carry the induction
+       (``tests/mutants/wake_invariants.svh``): every output, macro pin and
+       flop of the mutant equals the original's, except bit 0 of
+       ``deferred_wake``, which may be set in the mutant only while entry
+       0's own flow update is in flight. That update reads its record idle,
+       because a woken entry's flow record is idle unless its done update
+       is in flight, and no other update of a woken flow can be issued.
+       Without the invariants on woken entries the induction fails. The run
+       printed ``PROOF PASS`` in 223 s on the working tree of commit
+       f5b8673. With ``test_mode`` free the question was not decided: BMC
+       without the invariants found no difference in 10 cycles and stopped
+       at its 2,000 s limit in the 11th.
    * - ``context_file.sv:205``, ``refill_clear[1]`` stuck at 0 (partition 2,
        lane 1, context 4)
      - surviving, no test reaches it
@@ -599,6 +622,14 @@ The parts of the split proof take their bad inputs from the script's
      - the mutant of ``match_merge.sv:127`` replaced by an inverted compare
      - ``dprove``: output asserted in frame 5, networks are not equivalent,
        ``PROOF FAIL``
+   * - ``prove.py dispatcher_wake_memories``
+     - ``control_wake_memories_first_only``: the wake flags cleared for entry
+       0 only, compared at the outputs and macro pins without invariants
+     - SBY base case: ``descriptor_take`` differs in step 14, ``PROOF FAIL``
+       (645 s)
+   * - ``prove.py dispatcher_wake_memories --seconds 20``
+     - the same proof with too little time
+     - SBY status ``TIMEOUT``, ``PROOF FAIL``, exit code 1
    * - ``prove.py partition_fill_word_fanout``
      - ``control_fanout_disp_lane``: ``disp_lane`` named with one reader,
        ``u_partition_1``

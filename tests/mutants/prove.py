@@ -12,6 +12,41 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = pathlib.Path(__file__).resolve().parent
 
+# Dispatcher and flow table with the flow table's macros, and the state that
+# the invariants of the wake proof name
+WAKE_MEMORIES = {
+    "extra": ["tests/mutants/flow_dispatch.sv"],
+    "package": "rtl/firefinch_pkg.sv",
+    "model": "models/fakeram_256x64.sv",
+    "module": "fakeram_256x64",
+    "cells": [f"u_flow_table.g_macro[{m}].u_sram.u_macro" for m in range(4)],
+    "tie": {"test_mode": "1'b0"},
+    "reset": "rst_n",
+    "invariants": "tests/mutants/wake_invariants.svh",
+    "watch": {
+        "waiting": "u_dispatcher.waiting",
+        "source": "u_dispatcher.source",
+        "source_index": "u_dispatcher.source_index",
+        "update_valid": "u_dispatcher.update_valid",
+        "update_complete": "u_dispatcher.update_complete",
+        "update_flow": "u_dispatcher.update_flow",
+        "deferred_valid": "u_dispatcher.deferred_valid",
+        "deferred_wake": "u_dispatcher.deferred_wake",
+        "deferred_count": "u_dispatcher.deferred_count",
+        **{f"entry_{k}": f"u_dispatcher.g_deferred[{k}].value" for k in range(8)},
+        "read_pending": "u_flow_table.read_pending",
+        "write_pending": "u_flow_table.write_pending",
+        "write_word": "u_flow_table.write_word",
+        "result_valid": "u_flow_table.result_valid",
+        "result_busy": "u_flow_table.result_busy",
+        "sweep_active": "u_flow_table.sweep_active",
+    },
+    "watch_gate": {"gate_wake": "u_dispatcher.deferred_wake"},
+    # compared by the invariants instead
+    "loose": ["u_dispatcher.deferred_wake"],
+    "depth": 2,
+}
+
 # Each mutant names the module whose ports the proof compares and the line that
 # sign-off mutated. A mutant of a module that stands once is rebuilt in a copy
 # of its file; one that sign-off placed in a single instance is rebuilt in the
@@ -100,6 +135,29 @@ MUTANTS = {
         "old": "fill_req_word <= request_word[0] | request_word[1];",
         "new": "fill_req_word <= ~(request_word[0] | request_word[1]);",
         "mask": {"port": "fill_req_word", "valid": "fill_req_valid", "level": 1},
+    },
+    # The flow records decide this mutant, so the flow table's macros are
+    # modelled: both sides share one model of each macro, written by the
+    # original, and the proof asserts that the mutant drives the same pins.
+    "dispatcher_wake_memories": {
+        "top": "flow_dispatch",
+        "file": "rtl/dispatcher.sv",
+        "line": 337,
+        "old": "deferred_wake <= deferred_wake & ~wake_match;",
+        "new": "deferred_wake <= deferred_wake & (~wake_match ^ 8'd1);",
+        "memories": WAKE_MEMORIES,
+    },
+    # A deferred update that clears the wake flag of entry 0 only leaves a
+    # newer entry of the same flow woken, which then reads its flow busy.
+    # Compared at the outputs and macro pins only, without invariants, so
+    # that the base case has to find a real difference.
+    "control_wake_memories_first_only": {
+        "top": "flow_dispatch",
+        "file": "rtl/dispatcher.sv",
+        "line": 337,
+        "old": "deferred_wake <= deferred_wake & ~wake_match;",
+        "new": "deferred_wake <= deferred_wake & ~(wake_match & 8'd1);",
+        "memories": {**WAKE_MEMORIES, "invariants": None, "depth": 20},
     },
     "control_buffer_relax_high": {
         "top": "packet_buffer",
@@ -336,6 +394,234 @@ def build_and_prove(name, spec, work, seconds):
     return code == 0 and "Networks are equivalent" in text
 
 
+def sanitize(name):
+    return re.sub(r"[^A-Za-z0-9_]", "_", name)
+
+
+def build_memory_side(side, files, top, memories, work):
+    # The clock gate cell, a latch and an AND gate, becomes the enable of the
+    # flops behind it, as the single clock of the SMT model needs. The macros
+    # become ports and every flop an output.
+    script = work / f"{side}.ys"
+    script.write_text(read_script(top, files) +
+                      "formalff -declockgate\n"
+                      "memory\n"
+                      "opt_clean\n"
+                      "select -assert-none t:$dlatch t:$adlatch t:$dlatchsr t:$_DLATCH*\n"
+                      f"expose -evert t:{memories['module']}\n"
+                      "expose -dff\n"
+                      f"hierarchy -top {top}\n"
+                      "delete =A:blackbox\n"
+                      f"rename {top} {side}\n"
+                      f"write_rtlil {side}.il\n")
+    return run(["yosys", "-q", "-s", script.name], work / f"{side}.log", work)
+
+
+def write_harness(memories, work, related):
+    # Both sides take the same inputs and share one model of each macro, which
+    # the original drives. The outputs and the mutant's macro pins are compared
+    # in every cycle; while the pins agree, the shared model holds what the
+    # mutant's own macros would hold. With related states every flop of the
+    # mutant equals the original's, except those that the invariants compare.
+    ports = read_ports(work / "gold.il", "gold")
+    if ports != read_ports(work / "gate.il", "gate"):
+        sys.exit("prove: the two sides have different ports")
+    cells = memories["cells"]
+    tie = memories.get("tie", {})
+    pins = {f"{cell}.{pin}" for cell in cells for pin in ("clk", "ce_in", "we_in", "addr_in", "wd_in", "rd_out")}
+    widths = {name: width for name, _, width in ports}
+    inputs = [(name, width) for name, direction, width in ports
+              if direction == "input" and name not in pins and name not in tie]
+    outputs = [name for name, direction, _ in ports if direction == "output" and "." not in name]
+    states = [name for name, direction, _ in ports if direction == "output" and "." in name and name not in pins]
+
+    lines = ["// Original and mutant on one model of the macros", "",
+             "module memory_miter ("]
+    lines.append(",\n".join(f"  input logic [{width - 1}:0] {sanitize(name)}"
+                            for name, width in inputs + [("zero_start", 1)]))
+    lines += [");", ""]
+    for name, direction, width in ports:
+        if not (direction == "input" and name not in pins):
+            lines.append(f"  logic [{width - 1}:0] gold_{sanitize(name)};")
+            lines.append(f"  logic [{width - 1}:0] gate_{sanitize(name)};")
+    for side in ("gold", "gate"):
+        connections = []
+        for name, direction, _ in ports:
+            if name in tie:
+                value = tie[name]
+            elif direction == "input" and name not in pins:
+                value = sanitize(name)
+            else:
+                value = f"{side}_{sanitize(name)}"
+            connections.append(f"    .{escape(name)}({value})")
+        lines += ["", f"  {side} u_{side} (", ",\n".join(connections), "  );"]
+
+    lines += ["", "  // macros, driven by the original"]
+    for m, cell in enumerate(cells):
+        pin = {p: f"gold_{sanitize(f'{cell}.{p}')}" for p in ("clk", "ce_in", "we_in", "addr_in", "wd_in")}
+        read = sanitize(f"{cell}.rd_out")
+        lines += [f"  logic [63:0] macro_read_{m};",
+                  f"  {memories['module']} u_macro_{m} (",
+                  ",\n".join(f"    .{p}({pin[p]})" for p in ("clk", "ce_in", "we_in", "addr_in", "wd_in")) + ",",
+                  f"    .rd_out(macro_read_{m})",
+                  "  );",
+                  f"  assign gold_{read} = macro_read_{m};",
+                  f"  assign gate_{read} = macro_read_{m};"]
+
+    lines += ["", "  // watched state"]
+    for alias, name in memories.get("watch", {}).items():
+        lines.append(f"  wire [{widths[name] - 1}:0] {alias} = gold_{sanitize(name)};")
+    for alias, name in memories.get("watch_gate", {}).items():
+        lines.append(f"  wire [{widths[name] - 1}:0] {alias} = gate_{sanitize(name)};")
+
+    # Both sides start in one state: every flop at zero, as in the other
+    # proofs, or any state that the first cycle resets. The invariants hold
+    # from the second cycle.
+    reset = memories["reset"]
+    lines += ["", "  // first cycle",
+              "  logic started = 1'b0;",
+              "  always_ff @(posedge clk) begin",
+              "    started <= 1'b1;",
+              "  end",
+              "  always_comb begin",
+              "    if (!started) begin",
+              "      if (zero_start) begin"]
+    lines += [f"        assume (gold_{sanitize(name)} == '0);" for name in states]
+    lines += ["      end else begin",
+              f"        assume ({sanitize(reset)} == 1'b0);",
+              "      end"]
+    lines += [f"      assume (gate_{sanitize(name)} == gold_{sanitize(name)});" for name in states]
+    lines += ["    end", "  end"]
+
+    compared = outputs + [name for name in pins if not name.endswith(".rd_out")]
+    if related:
+        compared += [name for name in states if name not in memories.get("loose", [])]
+    lines += ["", "  // compare", "  always_comb begin"]
+    lines += [f"    assert (gate_{sanitize(name)} == gold_{sanitize(name)});" for name in compared]
+    lines.append("  end")
+    if related:
+        lines += ["", f"`include \"{pathlib.Path(memories['invariants']).name}\"", ""]
+    lines += ["endmodule", ""]
+    (work / "memory_miter.sv").write_text("\n".join(lines))
+    return len(outputs), len(compared) - len(outputs)
+
+
+def check_flops(work, side):
+    # Every flop must be a port, so that the start and the compare cover it,
+    # and must take the ungated clock.
+    text = (work / f"{side}.il").read_text()
+    ports = set(re.findall(r"wire (?:width \d+ )?(?:output|input) \d+ (\S+)", text))
+    flops = []
+    clocks = set()
+    kind = None
+    for line in text.split("\n"):
+        words = line.split()
+        if words[:1] == ["cell"]:
+            kind = words[1]
+        elif words[:2] == ["connect", "\\Q"] and kind:
+            flops.append((kind, " ".join(words[2:])))
+        elif words[:2] == ["connect", "\\CLK"] and kind:
+            clocks.add(" ".join(words[2:]))
+        elif words[:1] == ["end"]:
+            kind = None
+    if not flops or any(kind not in ("$dff", "$dffe") for kind, _ in flops):
+        sys.exit(f"prove: {side} has flops of other kinds than $dff and $dffe")
+    if clocks != {"\\clk"}:
+        sys.exit(f"prove: {side} has flops on clocks {sorted(clocks)}")
+    hidden = [signal for _, signal in flops if signal not in ports]
+    if hidden:
+        sys.exit(f"prove: {side} has flops that are not ports: {hidden[:5]}")
+    widths = {name: width for name, _, width in read_ports(work / f"{side}.il", side)}
+    return sum(widths[signal[1:]] for _, signal in flops)
+
+
+def sby_status(work):
+    status = work / "miter" / "status"
+    return status.read_text().split()[0] if status.exists() else "ERROR"
+
+
+def prove_memories(name, spec, work, seconds):
+    memories = spec["memories"]
+    related = bool(memories.get("invariants"))
+    files = design_files() + [ROOT / path for path in memories["extra"]]
+
+    # rebuild the mutant
+    mutated = work / pathlib.Path(spec["file"]).name
+    text = (ROOT / spec["file"]).read_text().split("\n")
+    text[spec["line"] - 1] = text[spec["line"] - 1].replace(spec["old"], spec["new"])
+    mutated.write_text("\n".join(text))
+    gate_files = [mutated if path == ROOT / spec["file"] else path for path in files]
+    print(f"prove: {name}: {spec['file']}:{spec['line']} becomes {spec['new']!r}", flush=True)
+
+    # both sides
+    if build_memory_side("gold", files, spec["top"], memories, work) != 0:
+        sys.exit(f"prove: reading the original design failed, see {work / 'gold.log'}")
+    if build_memory_side("gate", gate_files, spec["top"], memories, work) != 0:
+        sys.exit(f"prove: reading the mutated design failed, see {work / 'gate.log'}")
+    flops = check_flops(work, "gold")
+    if check_flops(work, "gate") != flops:
+        sys.exit("prove: the two sides have different flops")
+    outputs, others = write_harness(memories, work, related)
+    print(f"prove: {name}: {outputs} outputs and {others} macro pins and flops compared, "
+          f"{len(memories['cells'])} macros of {memories['module']} shared", flush=True)
+    print(f"prove: {name}: both sides start in one state of their {flops} flop bits, all zero or reset "
+          f"by {memories['reset']} in the first cycle, and the macro contents start free", flush=True)
+    for port, value in memories.get("tie", {}).items():
+        print(f"prove: {name}: {port} held at {value} on both sides", flush=True)
+    if related:
+        print(f"prove: {name}: invariants from {memories['invariants']}", flush=True)
+    else:
+        print(f"prove: {name}: no invariants, flops of the two sides not related", flush=True)
+
+    # The miter keeps each macro as one memory, which the SMT solver holds as
+    # an array.
+    if related:
+        shutil.copy(ROOT / memories["invariants"], work)
+    (work / "miter.ys").write_text(
+        "read_rtlil gold.il\n"
+        "read_rtlil gate.il\n"
+        f"read_slang --top memory_miter --single-unit -I{work} "
+        f"{ROOT / memories['package']} {ROOT / memories['model']} memory_miter.sv\n"
+        "hierarchy -top memory_miter\n"
+        "proc\n"
+        "flatten\n"
+        "setundef -zero -undriven\n"
+        "memory -nomap\n"
+        "opt_clean\n"
+        "select -assert-none t:$dlatch t:$adlatch t:$dlatchsr t:$_DLATCH*\n"
+        f"select -assert-count {len(memories['cells'])} t:$mem_v2\n"
+        "stat\n"
+        "write_rtlil miter.il\n")
+    if run(["yosys", "-s", "miter.ys"], work / "miter.log", work) != 0:
+        sys.exit(f"prove: building the miter failed, see {work / 'miter.log'}")
+
+    (work / "miter.sby").write_text(
+        "[options]\n"
+        "mode prove\n"
+        f"depth {memories['depth']}\n"
+        f"timeout {seconds}\n"
+        "\n[engines]\n"
+        "smtbmc yices\n"
+        "\n[script]\n"
+        "read_rtlil miter.il\n"
+        "prep -top memory_miter\n"
+        "\n[files]\n"
+        "miter.il\n")
+    code = run(["timeout", str(seconds + 120), "sby", "-f", "miter.sby"], work / "sby.log", work)
+    status = sby_status(work)
+    sources = {"memory_miter.sv": (work / "memory_miter.sv").read_text().split("\n")}
+    if related:
+        sources[pathlib.Path(memories["invariants"]).name] = (ROOT / memories["invariants"]).read_text().split("\n")
+    for line in (work / "sby.log").read_text().split("\n"):
+        if "summary:" in line or "DONE (" in line:
+            print(f"prove: {name}: {line.split('] ', 1)[-1].strip()}", flush=True)
+        found = re.search(r"failed assertion .* at (\S+):(\d+)\.", line)
+        if found and found.group(1) in sources:
+            print(f"prove: {name}:     {sources[found.group(1)][int(found.group(2)) - 1].strip()}", flush=True)
+    print(f"prove: {name}: sby status {status}", flush=True)
+    return code == 0 and status == "PASS"
+
+
 def prove(name, out, seconds):
     spec = MUTANTS[name]
     work = (ROOT / out / name).resolve()
@@ -348,6 +634,9 @@ def prove(name, out, seconds):
         proved = check_fanout(spec, design_files(), work)
         verdict = "holds" if proved else "does not hold"
         print(f"prove: {name}: single reader {verdict} in {time.time() - start:.0f} s", flush=True)
+    elif "memories" in spec:
+        proved = prove_memories(name, spec, work, seconds)
+        print(f"prove: {name}: {'proved' if proved else 'not proved'} in {time.time() - start:.0f} s", flush=True)
     else:
         proved = build_and_prove(name, spec, work, seconds)
         print(f"prove: {name}: {'proved' if proved else 'not proved'} in {time.time() - start:.0f} s", flush=True)
