@@ -242,11 +242,37 @@ Runs
        data 0; the next access after each release is answered correctly;
        records, counters and ``STATUS`` of the traffic
      - R7, R8, resets at every step of the crossing
+   * - ``+test=refill +seed=1``
+     - ``m_axis_tready`` held low behind marker packets, 88 packets placed
+       while every partition is stalled, one context alone with short
+       fillers in lane 1 of partition 2, the free lines taken by packets
+       deferred behind its flow, then two packets of 2,048 bytes 538 cycles
+       after the release
+     - every record exactly once against the reference, the counters, and
+       that the target ran in lane 1 of partition 2
+     - a refill held by ingress writes while its context reaches the half
+       being refilled
 
 Only uncut packets are held to all their records. A packet that a core reset
 cuts, or whose beats were still arriving, need only give a prefix of its
 records before the reset takes effect. After the reset, flow states, sequence
 numbers and counters start again from 0.
+
+The ``refill`` run holds a context's refill long enough for the context to
+reach the window half being refilled. A refill read waits while ingress
+writes its buffer macro, and a context alone in its lane reads half 1 about
+61 cycles after asking for the refill. With the stream stalled, the 96-byte
+packets of the crowd each get a recycled line and two fresh ones, the second
+in macro 0, and free that line on reaching offset 31. After the release the
+burst writes macro 0 for 55 cycles in a row while the target asks for its
+refill. In a debug copy of the bench (not kept in the repository) the target
+asked in cycle 29,524, read half 1 in cycle 29,587 and got the refill's word
+2 in cycle 29,590. The delays are exact for seed 1 and the current RTL, and
+the debug copy caught the mutant with burst delays from 529 to 539 cycles. A
+change to the line allocator, the dispatcher, the fill arbitration or the
+issue timing will need them tuned again. The run then fails its own check
+that the target ran in lane 1 of partition 2, or passes without reaching the
+case, since it does not measure the refill itself.
 
 The random runs only change tables in ways whose outcome does not depend on
 timing: a cuckoo or stash move is made only for a key that stands once in the
@@ -368,11 +394,15 @@ for them:
    * - ``issue_picker.sv:37``: ``priority_lane`` inverted, which also stops
        the register from toggling, so lane 1 keeps priority
      - the issue order in one bank (``order``)
+   * - ``context_file.sv:205``: ``refill_clear[1]`` stuck at 0 in partition
+       2, lane 1, context 4, so half 1 stays marked filled while its refill
+       is outstanding
+     - the held refill (``refill``)
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Five of the top's mutants survive the bench. Three were taken to a proof.
+Four of the top's mutants survive the bench. Three were taken to a proof.
 One was proved, and the other two were proved for every input sequence that
 holds ``test_mode`` low, one of them differing with it high.
 ``tests/mutants/prove.py`` repeats each proof from the RTL::
@@ -500,50 +530,6 @@ hierarchy and list every instance port and top port on given wire bits.
        f5b8673. With ``test_mode`` free the question was not decided: BMC
        without the invariants found no difference in 10 cycles and stopped
        at its 2,000 s limit in the 11th.
-   * - ``context_file.sv:205``, ``refill_clear[1]`` stuck at 0 (partition 2,
-       lane 1, context 4)
-     - surviving, no test reaches it
-     - Half 1 stays marked filled while its refill is outstanding, which shows
-       only if the context reaches half 1 before the refill lands. The
-       earliest is 61 cycles after the request, for a context whose every byte
-       takes one trip round the 4-cycle lookup loop, which leaves room for at
-       most four active contexts in its lane. With twelve it takes about 190
-       cycles. A refill waits for its partition's turn on the fill path, one
-       grant in two cycles shared round robin with the other partitions on the
-       same buffer macro, and for ingress writes to that macro, which go
-       first. Writes follow the line allocator, which takes the lowest free
-       line of the two lowest groups with free lines in turn. One macro is
-       written for many cycles in a row only if the free lines at the front of
-       the free map all lie in that macro.
-
-       A debug copy of the RTL and bench in a build folder, not kept in the
-       repository, measured each refill from request to last word, each
-       context's time from request to the lookup that reads the half, and the
-       runs of ingress writes to one macro. In ``stalls``, ``workload``,
-       ``order`` and ``updates`` the longest runs were 6 to 10 cycles and the
-       longest refills 20 to 29 cycles. The other seven runs were not
-       measured.
-
-       A directed load then held refills longer. With ``m_axis_tready`` held
-       low, eight packets of 40 marker bytes stall lookups in every partition,
-       and 88 packets of 96 bytes are dispatched during the stall. Most of
-       these take one reused line and two fresh ones, and 60 of them get their
-       second line in macro 1. Three packets of 2,048 bytes held in the
-       dispatcher take most of the remaining lines. After the release the 88
-       contexts free their second lines at about the same time, and four more
-       packets of 2,048 bytes, sent 460 to 520 cycles after the release, write
-       macro 1 for 37 to 52 cycles in a row. Over the two delays a head of
-       partition 2 waited up to 62 cycles, a half-1 refill (partition 2, lane
-       0, context 5) took 71 cycles and a half-0 refill took 107. Those
-       contexts share their lanes with eleven others, though. The one with the
-       71-cycle refill reached half 1 only 194 cycles after its request, and
-       no context reached a half still being refilled.
-
-       To leave a fast context 4 alone in lane 1 of partition 2, some of the
-       88 packets have to be short. That changed the line pattern, and the
-       longest write run fell to 5 cycles. The mutant, applied to all 96
-       contexts, passed the directed load at both release delays. The load is
-       not in the bench.
    * - ``reset_sync.sv:17``, ``stage1_n`` stuck at 1 in the control reset
        synchroniser
      - surviving, not equivalent

@@ -1531,6 +1531,7 @@ module firefinch_dfa_tb;
       "hash": run_hash();
       "order": run_order();
       "reset_sweep": run_reset_sweep();
+      "refill": run_refill();
       default: fail({"unknown test ", test_name});
     endcase
     $display("run %s finished at cycle %0d with %0d errors", test_name, clk_cycle, errors);

@@ -1043,3 +1043,145 @@
     wait_drained("after the reset sweep");
     check_counters("after the reset sweep");
   endtask
+
+  // refill under ingress writes
+  // The target, context 4 of lane 1 in partition 2, reads window half 1 61 cycles
+  // after asking for its refill, and a refill read waits while ingress writes its
+  // buffer macro. A stalled crowd frees one macro 0 line per packet on reaching
+  // offset 31, and a burst into those lines as the target asks holds the refill
+  // past that read. The timings below hold for seed 1 only.
+  localparam int HOLD_CROWD_BYTES = 96;
+  localparam int HOLD_FILLER_BYTES = 31;
+  localparam int HOLD_FILLER_MARKERS = 2;
+  localparam int HOLD_FIRST_GAP = 40;
+  localparam int HOLD_SWEEPERS = 6;
+  localparam int HOLD_LAST_SWEEPER_BYTES = 1792;
+  localparam int HOLD_BURST_DELAY = 538;
+
+  int hold_flow = 1000;
+  int hold_first_gap = 0;
+  int hold_beat_gap = 0;
+
+  // Store a packet whose beats wait the current gaps.
+  function automatic int hold_store(input logic [7:0] payload [$], input logic [11:0] flow, input logic [3:0] group);
+    logic [7:0] data [$];
+    logic [31:0] keeps [$];
+    int gaps [$];
+    int beats;
+
+    beats = (payload.size() + 31) / 32;
+    for (int i = 0; i < beats * 32; i++)
+      data.push_back(i < payload.size() ? payload[i] : 8'(random32()));
+    for (int beat = 0; beat < beats; beat++) begin
+      keeps.push_back(32'hFFFF_FFFF);
+      gaps.push_back(beat == 0 ? hold_first_gap : hold_beat_gap);
+    end
+    if (payload.size() % 32 != 0)
+      keeps[beats - 1] = (32'h1 << (payload.size() % 32)) - 1;
+    return new_raw_packet(flow, group, 1'b1, data, keeps, gaps);
+  endfunction
+
+  // Store a packet of one byte value or of the alphabet, with a flow of its own.
+  function automatic int hold_fresh(input int length, input logic [7:0] value, input bit use_alphabet);
+    logic [7:0] payload [$];
+
+    for (int i = 0; i < length; i++)
+      payload.push_back(use_alphabet ? alphabet[random_below(alphabet.size())] : value);
+    hold_flow = hold_flow + 1;
+    return hold_store(payload, 12'(hold_flow), 4'(hold_flow));
+  endfunction
+
+  task automatic run_refill();
+    logic [7:0] payload [$];
+    int target;
+    int lane;
+    int context_index;
+    int fillers;
+
+    // accept the marker only
+    random_table(48, 12, 60, 0);
+    for (int i = 0; i < 256; i++)
+      if (8'(i) != MARKER)
+        ref_root[i][1] = 1'b0;
+    random_flows(40);
+    load_table();
+    enable();
+
+    // stall every partition on a full match stream
+    ready_low_cycles = 1000000;
+    $display("refill: marker packets from cycle %0d", clk_cycle);
+    for (int i = 0; i < 8; i++)
+      void'(hold_fresh(i == 5 ? 1 : i == 4 ? 41 : 40, MARKER, 1'b0));
+    tx_limit = packet_count;
+    wait_cycles(600);
+
+    // place the crowd, fillers and target
+    // One beat every other cycle and a pause before each packet give a crowd packet
+    // a recycled line, then two fresh ones, the second in macro 0. The one-byte
+    // packet has left lane 1 of partition 2, so the first slot lands there and the
+    // rest take the lanes in turn. The shorter pauses keep the order past the target.
+    $display("refill: crowd from cycle %0d", clk_cycle);
+    hold_beat_gap = 1;
+    fillers = 0;
+    target = -1;
+    for (int slot = 8; slot < 96; slot++) begin
+      lane = slot == 8 ? 5 : (slot - 9) % 8;
+      context_index = slot == 8 ? 0 : 1 + (slot - 9) / 8;
+      case (slot)
+        38, 54, 62, 70, 86: hold_first_gap = 5;
+        46, 78: hold_first_gap = 0;
+        default: hold_first_gap = HOLD_FIRST_GAP;
+      endcase
+      if (lane == 5 && context_index == 4) begin
+        payload.delete();
+        for (int i = 0; i < 96; i++)
+          payload.push_back(i >= 48 && i < 56 ? MARKER : alphabet[random_below(alphabet.size())]);
+        hold_flow = hold_flow + 1;
+        target = hold_store(payload, 12'(hold_flow), 4'(3));
+      end else if (lane == 5) begin
+        payload.delete();
+        for (int i = 0; i < HOLD_FILLER_BYTES; i++)
+          payload.push_back(i < HOLD_FILLER_MARKERS ? MARKER : alphabet[random_below(alphabet.size())]);
+        hold_flow = hold_flow + 1;
+        void'(hold_store(payload, 12'(hold_flow), 4'(hold_flow)));
+        fillers = fillers + 1;
+      end else if (lane == 6) begin
+        void'(hold_fresh(1, 8'h00, 1'b1));
+      end else begin
+        void'(hold_fresh(HOLD_CROWD_BYTES, 8'h00, 1'b1));
+      end
+    end
+    tx_limit = packet_count;
+    while (tx_next < tx_limit)
+      wait_cycles(10);
+    wait_cycles(100);
+
+    // fill the free lines behind the target's flow
+    $display("refill: %0d fillers and the target placed, lines filled from cycle %0d", fillers, clk_cycle);
+    hold_first_gap = 0;
+    hold_beat_gap = 0;
+    for (int i = 0; i < HOLD_SWEEPERS; i++) begin
+      payload.delete();
+      for (int j = 0; j < (i == HOLD_SWEEPERS - 1 ? HOLD_LAST_SWEEPER_BYTES : MAX_PACKET_BYTES); j++)
+        payload.push_back(alphabet[random_below(alphabet.size())]);
+      void'(hold_store(payload, pk_flow[target], 4'(1)));
+    end
+    tx_limit = packet_count;
+    wait_cycles(400);
+    if (tx_next < tx_limit)
+      fail("refill: the buffer did not take every packet before the release");
+
+    // release the stream, then burst into macro 0
+    $display("refill: m_axis_tready released at cycle %0d", clk_cycle);
+    ready_low_cycles = 0;
+    wait_cycles(HOLD_BURST_DELAY);
+    $display("refill: burst from cycle %0d", clk_cycle);
+    for (int i = 0; i < 2; i++)
+      void'(hold_fresh(MAX_PACKET_BYTES, 8'h00, 1'b1));
+    tx_limit = packet_count;
+    wait_drained("refill");
+    if (pk_partition[target] != 2 || pk_lane[target] != 1)
+      fail($sformatf("refill: the target ran in partition %0d lane %0d, not in lane 1 of partition 2",
+                     pk_partition[target], pk_lane[target]));
+    check_counters("refill");
+  endtask
