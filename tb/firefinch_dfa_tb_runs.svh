@@ -1049,7 +1049,8 @@
   // after asking for its refill, and a refill read waits while ingress writes its
   // buffer macro. A stalled crowd frees one macro 0 line per packet on reaching
   // offset 31, and a burst into those lines as the target asks holds the refill
-  // past that read. The timings below hold for seed 1 only.
+  // past that read. The timings below hold for seed 1 only. Once the target's
+  // records are in, a core reset drops the long packets queued behind its flow.
   localparam int HOLD_CROWD_BYTES = 96;
   localparam int HOLD_FILLER_BYTES = 31;
   localparam int HOLD_FILLER_MARKERS = 2;
@@ -1057,6 +1058,8 @@
   localparam int HOLD_SWEEPERS = 6;
   localparam int HOLD_LAST_SWEEPER_BYTES = 1792;
   localparam int HOLD_BURST_DELAY = 538;
+  localparam int HOLD_TARGET_CYCLES = 2000;
+  localparam int HOLD_AFTER_PACKETS = 20;
 
   int hold_flow = 1000;
   int hold_first_gap = 0;
@@ -1097,6 +1100,7 @@
     int lane;
     int context_index;
     int fillers;
+    longint start;
 
     // accept the marker only
     random_table(48, 12, 60, 0);
@@ -1179,9 +1183,31 @@
     for (int i = 0; i < 2; i++)
       void'(hold_fresh(MAX_PACKET_BYTES, 8'h00, 1'b1));
     tx_limit = packet_count;
-    wait_drained("refill");
+
+    // wait for the target's records and the burst
+    start = clk_cycle;
+    while (!(packet_done(target) && tx_next == tx_limit) && clk_cycle - start < HOLD_TARGET_CYCLES)
+      @(posedge clk);
+    if (!packet_done(target))
+      fail($sformatf("refill: the target gave %0d of its %0d records in %0d cycles after the burst",
+                     pk_record_next[target], pk_record_count[target], HOLD_TARGET_CYCLES));
+    else if (tx_next < tx_limit)
+      fail($sformatf("refill: the burst was not taken in %0d cycles", HOLD_TARGET_CYCLES));
+    else
+      $display("refill: the target's %0d records and the burst taken by cycle %0d", pk_record_count[target],
+               clk_cycle);
     if (pk_partition[target] != 2 || pk_lane[target] != 1)
       fail($sformatf("refill: the target ran in partition %0d lane %0d, not in lane 1 of partition 2",
                      pk_partition[target], pk_lane[target]));
-    check_counters("refill");
+
+    // drop the sweepers with a minimum core reset
+    // Every packet still open is cut and owes only a prefix of its records.
+    core_reset(16);
+    check_after_core_reset("refill");
+
+    // scan again after the reset
+    enable();
+    send_random(HOLD_AFTER_PACKETS, 1, 300, 30);
+    wait_drained("after the refill reset");
+    check_counters("after the refill reset");
   endtask
