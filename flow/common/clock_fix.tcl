@@ -365,7 +365,7 @@ proc cfix_balance_port_registers { limit_ps reach_um skip { far_factor 2.5 } } {
 # narrows the search, for example to the paths from some ports. Returns the number of
 # buffers added.
 proc cfix_hold_pad_endpoints { step_ps margin_ps max_per_pin max_total prefix { port_margin_ps "" } \
-                               { path_args {} } } {
+                               { path_args {} } { block_paths 0 } } {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   if { $port_margin_ps eq "" } {
@@ -389,12 +389,13 @@ proc cfix_hold_pad_endpoints { step_ps margin_ps max_per_pin max_total prefix { 
       }
       set margin $margin_ps
       if { [[[$iterm getInst] getMaster] getType] eq "BLOCK" } {
-        # Only a port's path into the block takes the block margin; any other
-        # path into it is left to repair_timing
-        if { ![get_property [get_property $path startpoint] is_port] } {
+        # A port's path into the block takes the block margin; any other path into
+        # it is left to repair_timing unless block_paths asks for margin_ps there
+        if { [get_property [get_property $path startpoint] is_port] } {
+          set margin $port_margin_ps
+        } elseif { !$block_paths } {
           continue
         }
-        set margin $port_margin_ps
       }
       # The path's slack is in seconds
       set slack [expr { [$path slack] * 1e12 }]

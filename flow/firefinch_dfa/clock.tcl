@@ -652,9 +652,20 @@ proc top_pad_early_leaves { percentile step_ps } {
 # After the leaves were padded, the SRAMs, fed two levels above a leaf, were clocked
 # 95 to 150 ps after the registers, and their inputs then missed hold by 118 ps after
 # repair.
-proc top_balance_srams { late_ps } {
+# A feed whose driver stands more than reach_um from the SRAM's buffer reaches it
+# through a repeater halfway along, shared by the buffers that it is within reach of.
+# In the first clean build three SRAM buffers went four levels up, 204 to 233 um from
+# their feed's driver, and read 341 to 345 ps of input slew once extracted (limit
+# 320 ps), and their SRAMs' clocks came 90 ps after the launching registers at FF,
+# where the placement estimate had them 40 ps early. Refusing such feeds left five
+# SRAMs 160 to 190 ps late.
+proc top_balance_srams { late_ps reach_um } {
   estimate_parasitics -placement
   set mean [lindex [top_register_mean clk] 0]
+  set block [ord::get_db_block]
+  set reach [expr { round($reach_um * [$block getDbUnitsPerMicron]) }]
+  set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set repeaters 0
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"] {
     set iterm [sta::sta_to_db_pin $pin]
     set buffer [cfix_driver [$iterm getNet]]
@@ -662,24 +673,74 @@ proc top_balance_srams { late_ps } {
       utl::error FLW 891 "[get_full_name $pin] has no clock buffer"
     }
     set input [$buffer findITerm A]
+    lassign [$buffer getLocation] bx by
     set moves 0
     while { 1 } {
       set arrival [lindex [top_pin_arrival $pin] 0]
       if { $arrival <= $mean + $late_ps } {
         break
       }
+
+      # Step over a repeater of this step to the tree buffer above it
       set feed [$input getNet]
       set driver [cfix_driver $feed]
+      if { $driver ne "" && [string match sram_feed_repeater_* [$driver getName]] } {
+        set driver [cfix_driver [[$driver findITerm A] getNet]]
+      }
       if { $driver eq "" || ![cfix_is_repeater [[$driver getMaster] getName]] } {
         break
       }
       set parent [[$driver findITerm A] getNet]
+      set parent_driver [cfix_driver $parent]
+      if { $parent_driver eq "" } {
+        break
+      }
+
+      # Feed the buffer from the parent net, or through a repeater on it
+      set target $parent
+      lassign [$parent_driver getLocation] px py
+      if { abs($px - $bx) + abs($py - $by) > $reach } {
+        set target ""
+        foreach candidate [$parent getITerms] {
+          set cell [$candidate getInst]
+          if { [string match sram_feed_repeater_* [$cell getName]] } {
+            lassign [$cell getLocation] rx ry
+            if { abs($rx - $bx) + abs($ry - $by) <= $reach } {
+              set target [[$cell findITerm Y] getNet]
+            }
+          }
+        }
+        if { $target eq "" } {
+          set repeater [odb::dbInst_create $block $repeater_master "sram_feed_repeater_$repeaters"]
+          set target [odb::dbNet_create $block "sram_feed_$repeaters"]
+          $target setSigType CLOCK
+          $repeater setLocation [expr { ($px + $bx) / 2 }] [expr { ($py + $by) / 2 }]
+          $repeater setPlacementStatus PLACED
+          [$repeater findITerm A] connect $parent
+          [$repeater findITerm Y] connect $target
+          incr repeaters
+        }
+      }
       $input disconnect
-      $input connect $parent
+      $input connect $target
+
+      # Remove a repeater that this move left without loads
+      if { [string match sram_feed_* [$feed getName]] && [llength [$feed getITerms]] == 1 } {
+        set idle [cfix_driver $feed]
+        odb::dbInst_destroy $idle
+        odb::dbNet_destroy $feed
+      }
       estimate_parasitics -placement
       incr moves
     }
     puts [format "cts: SRAM %s fed %d levels higher, arrives %.1f ps against the registers' %.1f ps" \
       [get_full_name $pin] $moves $arrival $mean]
   }
+  set kept 0
+  foreach inst [$block getInsts] {
+    if { [string match sram_feed_repeater_* [$inst getName]] } {
+      incr kept
+    }
+  }
+  puts "cts: $kept repeaters on SRAM feeds"
 }

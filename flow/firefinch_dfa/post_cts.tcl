@@ -69,7 +69,7 @@ top_balance_partitions $::partition_clock_pins
 # Both clocks leave the same source with aligned edges, and their tree of 98 registers
 # is 430 ps shorter than that of clk's 10,000.
 top_balance_control_clock
-top_balance_srams 20
+top_balance_srams 20 120
 detailed_placement
 
 # Read the constraints once more, since the port budgets count from the balanced tree

@@ -40,7 +40,9 @@ cfix_hold_pad_endpoints 12 10 10 3000 grt_hold_pad 60
 # extracted layout and the ctrl_clk tree 23 ps late (run record "Clock arrivals:
 # global-route estimates against the extracted top"), so clk launches about 58 ps
 # earlier against ctrl_clk than the estimate says. Paths from ctrl_clk to clk gain as
-# much, and need no more than the stage's margin.
+# much, and need no more than the stage's margin. In the first clean build the
+# estimate was 78 ps off: s_axil_bresp[0] kept 70.0 ps here and missed by 8.1 ps at SS
+# once extracted, so these paths keep 100 ps.
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
   if { ![regexp {^(scan_en|test_mode|rst_n|ctrl_rst_n)$} [get_full_name $port]] } {
@@ -48,7 +50,7 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 cfix_hold_pad_endpoints 12 20 10 1000 grt_input_pad 60 [list -from $data_inputs]
-cfix_hold_pad_endpoints 12 70 10 500 grt_crossing_pad 60 [list -from [get_clocks clk] -to [get_clocks ctrl_clk]]
+cfix_hold_pad_endpoints 12 100 10 500 grt_crossing_pad 60 [list -from [get_clocks clk] -to [get_clocks ctrl_clk]]
 
 # Keep more hold on paths out of the partitions
 # The partition's timing view reads clock to output later than the partition's own
@@ -58,6 +60,14 @@ cfix_hold_pad_endpoints 12 70 10 500 grt_crossing_pad 60 [list -from [get_clocks
 # that away, and these paths keep 30 ps.
 set partition_outputs [get_pins -of_objects [get_cells u_partition_*] -filter "direction == output"]
 cfix_hold_pad_endpoints 12 30 10 1500 grt_partition_pad 60 [list -through $partition_outputs]
+
+# Keep more hold on paths into the partitions
+# In the first clean build flat timing read hold into the partitions 5.9 ps worse than
+# the views at FF and 10.3 ps worse at SS, and u_dispatcher.done_credit[2] to
+# u_partition_2/done_credit_q missed by 2.9 ps at FF flat while the views gave
+# +3.0 ps. These paths keep 25 ps.
+set partition_inputs [get_pins -of_objects [get_cells u_partition_*] -filter "direction == input"]
+cfix_hold_pad_endpoints 12 25 10 1500 grt_partition_in_pad 60 [list -to $partition_inputs] 1
 global_route -end_incremental
 estimate_parasitics -global_routing
 top_corner_slack "grt" $report
