@@ -247,9 +247,11 @@ Runs
        while every partition is stalled, one context alone with short
        fillers in lane 1 of partition 2, the free lines taken by packets
        deferred behind its flow, then two packets of 2,048 bytes 538 cycles
-       after the release
-     - every record exactly once against the reference, the counters, and
-       that the target ran in lane 1 of partition 2
+       after the release; once the target's records are in, a core reset of
+       16 cycles and 20 more packets
+     - every record of the target against the reference within 2,000
+       cycles, that the target ran in lane 1 of partition 2, the state after
+       the reset, then every record and the counters
      - a refill held by ingress writes while its context reaches the half
        being refilled
 
@@ -331,10 +333,14 @@ Sign-off writes each mutant into one flattened copy of the top,
 each mutant's place, change and verdict, and ``mutants/runs/N.log.cmd``
 repeats its last run.
 
-The top's figures below come from
+The top's mutant figures below come from
+``signoff run signoff/firefinch_dfa.toml --only lock,design,bench,mutants -j 2 --out build/h_refill_signoff``
+on the working tree that became commit d61666b (the same bench but for one
+comment), whose ``refill`` run still scanned the long packets to the end; the shortened run of commit d2a88a8 was checked against the mutant in a
+debug copy of the bench only. The line and branch figures come from
 ``signoff run signoff/firefinch_dfa.toml --only lock,design,bench,mutants,coverage -j 3 --out build/tbwork/final``
-on the working tree of commit e4e2e37, with the bench and ``design.json``
-as this document describes them. The partition's figures come from
+on the working tree of commit e4e2e37, before the ``refill`` run existed.
+The partition's figures come from
 ``signoff run signoff/lookup_partition.toml --only lock,design,bench,mutants -j 2 --out build/tbwork/part_final``
 on the same working tree. That run takes its run list from the partition's own
 design file, which has the ten runs without ``reset_sweep``.
@@ -346,7 +352,7 @@ design file, which has the ten runs without ``reset_sweep``.
      - result
      - bar
    * - mutants drawn over all modules
-     - 26 of 30 caught (86.7%)
+     - 27 of 30 caught (90%)
      - 85%
    * - mutants in control logic
      - 19 of 20 caught (95%)
@@ -640,11 +646,13 @@ The parts of the split proof take their bad inputs from the script's
 Run times
 ---------
 
-The eleven runs take 35.1 s of simulation together, the sign-off figure
-``rtl_simulation_s`` of the run named under Mutation and coverage, against a
-budget of 40 s. The host carried other jobs during that run, with a load
-average of about 21 on 15 cores, so the figure is on the high side. Each run's
-seconds are Verilator's CPU time from its log in that run:
+The twelve runs take 34.5 s of Verilator CPU time together, measured on this
+machine with commit d2a88a8's bench while other jobs ran (load average about
+11 on 15 cores). Sign-off measures the same sum as ``rtl_simulation_s``
+against its budget of 40 s. It read 44 s for the eleven runs of commit
+f5b8673 in the clean sign-off run and 45.9 s for the twelve runs of commit
+d61666b, both on a host with a load average above 13, so the budget is met
+only on a quieter host. Each run's seconds are from its log:
 
 .. list-table::
    :header-rows: 1
@@ -654,37 +662,40 @@ seconds are Verilator's CPU time from its log in that run:
      - seconds
    * - ``+test=workload``
      - 98,946
-     - 6.4
+     - 5.6
    * - ``+test=directed``
      - 25,728
-     - 1.7
+     - 1.4
    * - ``+test=ordering``
      - 20,144
-     - 1.4
+     - 1.1
    * - ``+test=stalls +seed=1``
      - 44,624
-     - 2.5
+     - 2.4
    * - ``+test=core_reset +seed=2``
      - 52,498
-     - 3.4
+     - 2.9
    * - ``+test=ctrl_reset +seed=3``
      - 39,146
-     - 3.3
+     - 2.2
    * - ``+test=both_reset +seed=4``
      - 43,732
      - 2.6
    * - ``+test=updates +seed=5``
      - 55,102
-     - 3.5
+     - 4.0
    * - ``+test=hash +seed=6``
      - 74,700
-     - 5.0
+     - 5.3
    * - ``+test=order +seed=7``
      - 50,086
-     - 2.8
+     - 2.7
    * - ``+test=reset_sweep +seed=8 +verilator+rand+reset+2``
      - 44,440
      - 2.4
+   * - ``+test=refill +seed=1``
+     - 31,856
+     - 1.8
 
 Known miss
 ----------

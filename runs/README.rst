@@ -299,3 +299,23 @@ Each row names its record.
      - 0 router markers, 0 DRC
      - 5,108 (sign-off's cell area)
      - lookup_partition_signoff.rst
+   * - lookup_partition
+     - clean ``make signoff`` of commit f5b8673 (same layout as 6ef547f, bit for bit)
+     - SIGNOFF PASS, 29 checks; ``--release`` SIGNOFF PASS
+     - +29.0
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 5,108 (sign-off's cell area)
+     - clean_signoff.rst
+   * - firefinch_dfa
+     - clean ``make signoff`` of commit f5b8673, first build from synthesis on the current flow
+     - SIGNOFF FAIL: hold at three SRAMs and three ``clk`` to ``ctrl_clk`` paths, slew at three SRAM clock buffers
+     - +12.8
+     - 0
+     - -9.4 (FF), -8.1 (SS)
+     - 0
+     - 0 router markers, 0 DRC
+     - 8,600 (sign-off's cell area)
+     - clean_signoff.rst
