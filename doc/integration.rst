@@ -11,12 +11,14 @@ and ordering rules are in *firefinch-dfa interface*, and the structure is in
 The figures here come from the sixth build of the top, routed on the
 partition that the flow of commit 6ef547f built. The sixth build took its
 placement from the fifth build and ran every later step on the flow of
-commit 808d397 with a setup margin of 50 ps. These are the latest layouts,
-and the hand-off views written from them are the ones described here. They
-were not made by a clean ``make signoff`` run, and the release run of a clean
-checkout is still to come. Figures marked "sixth build" belong to that layout
-and will change with the next build. Sign-off passes on the sixth build and
-on its partition.
+commit 808d397 with a setup margin of 50 ps. Sign-off passes on the sixth
+build and on its partition, and the hand-off views written from them are
+the ones described here. They were not made by a clean ``make signoff`` run.
+The first clean run rebuilt the top with its port buffers beside their pins.
+Its views pass every view check, ``m_axis_tvalid`` included, but the top
+itself fails sign-off on hold and slew at three SRAMs, so its figures are
+not used here. Figures marked "sixth build" belong to that layout and will
+change with the next build.
 
 Clocks
 ------

@@ -236,7 +236,7 @@ and -3.6 ps in shift, and shift at SS passes. The script exits with a
 failure, as it should. The top's cell report passes (3.6% SLVT of 65,427
 instances). ``make scan-shift-firefinch_dfa`` shifted both patterns through
 all 30 chains of the routed top with its four routed partitions (31,837
-flops, 278 s). ``runs/firefinch_dfa_routed.png`` shows the routed top.
+flops, 278 s). Its routed picture was replaced in runs/ by later builds'.
 
 Open
 ----
@@ -381,7 +381,7 @@ miss); func at FF and shift at SS and FF pass. Scan shift passed through all
 30 chains of the routed top with its routed partitions (253 s), the scan
 clock check passed (10 chains, each on one clock), the cell report passed
 (3.38% SLVT), and ``make handoff-firefinch_dfa`` wrote the hand-off views.
-``runs/firefinch_dfa_routed.png`` shows this layout.
+Its routed picture was replaced in runs/ by later builds'.
 
 Release run: third build, stopped in detailed route
 ---------------------------------------------------

@@ -8,7 +8,7 @@ lookup partitions, each with two lanes of 12 contexts that walk a DFA held in
 a two-way cuckoo hash table. Every accepting transition leaves as a 64-bit
 record on a second AXI4-Stream. Software loads the table over AXI4-Lite.
 
-![routed top level, sixth build](runs/firefinch_dfa_routed_small.png)
+![routed top level, clean make signoff of commit f5b8673](runs/firefinch_dfa_routed_small.png)
 
 ## Status
 
