@@ -176,6 +176,31 @@ run::
     cts: SRAM u_match_merge.u_fifo.u_macro/clk fed 4 levels higher, arrives 725.8 ps against the registers' 771.0 ps
     cts: 4 repeaters on SRAM feeds
 
+The trial went on through global route (``build/topx3``, flow of commit
+e3ecdf5, eight threads). Slew at the SRAM clock buffers' inputs, read at SS
+with global-route parasitics in a session of its own, against the clean
+run's database read the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - clean run (ps)
+     - trial (ps)
+   * - ``sram_clock_buffer_0/A`` to ``_6/A``
+     - 87 to 290; buffers 2, 3 and 4 at 287 to 290
+     - 52 to 98
+   * - repeater inputs (four)
+     - none
+     - 61 to 118
+
+Sign-off read the clean run's three worst at 341 to 345 ps once extracted,
+so the estimate here runs about 55 ps low on those wires. The trial's global
+route kept setup at +14.5 ps at SS (``scan_out[8]`` again the only endpoint
+short of the margin) and hold at +30.1 ps (SS) and +15.0 ps (FF), against
++11.4, +28.6 and +14.8 ps in the clean run, with no overflow. It was not
+routed in detail.
+
 Top: hold from ``clk`` to ``ctrl_clk``
 --------------------------------------
 
