@@ -106,8 +106,10 @@ Open (signoff/pending lists each with its figure):
   `u_partition_2`, and reads hold into the partitions 10.3 ps worse than the
   views at SS (tolerance 6 ps). The flow now feeds far SRAM clock buffers
   through repeaters and keeps more hold at global route on the crossing
-  paths and on paths into the partitions; a trial took the repeaters through
-  the clock tree, and no build has taken the change to GDS
+  paths and on paths into the partitions. A trial on the clean run's
+  placement took the change through global route (SRAM clock buffer input
+  slew 52 to 98 ps on the estimate, against 287 to 290 ps for the three
+  that failed, no overflow), and no build has taken it to GDS
   (runs/clean_signoff.rst);
 - hold out of the partitions reads 13 to 34 ps better on the partition views
   than in flat timing (the views put 12 to 20 fF on their output pins);
