@@ -14,11 +14,14 @@ placement from the fifth build and ran every later step on the flow of
 commit 808d397 with a setup margin of 50 ps. Sign-off passes on the sixth
 build and on its partition, and the hand-off views written from them are
 the ones described here. They were not made by a clean ``make signoff`` run.
-The first clean run rebuilt the top with its port buffers beside their pins.
-Its views pass every view check, ``m_axis_tvalid`` included, but the top
-itself fails sign-off on hold and slew at three SRAMs, so its figures are
-not used here. Figures marked "sixth build" belong to that layout and will
-change with the next build.
+The clean ``make signoff`` runs rebuilt the top with its port buffers
+beside their pins. Their views pass the view checks, ``m_axis_tvalid``
+included, but the top itself fails sign-off, in the latest run (commit
+857fda5) on hold at four data pins of the match FIFO SRAM, so their
+figures are not used here. In that run the clock trees measured 430 to
+499 ps to the partitions' clock pins, 661 to 792 ps to the top's registers
+and 763 to 785 ps to the ``ctrl_clk`` registers at SS. Figures marked
+"sixth build" belong to that layout and will change with the next build.
 
 Clocks
 ------

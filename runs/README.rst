@@ -319,3 +319,23 @@ Each row names its record.
      - 0 router markers, 0 DRC
      - 8,600 (sign-off's cell area)
      - clean_signoff.rst
+   * - lookup_partition
+     - clean ``make signoff`` of commit 857fda5 (same layout as f5b8673, bit for bit)
+     - SIGNOFF PASS, 29 checks; ``--release`` SIGNOFF PASS
+     - +29.0
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 5,108 (sign-off's cell area)
+     - second_clean_signoff.rst
+   * - firefinch_dfa
+     - clean ``make signoff`` of commit 857fda5, SRAM feed repeaters and wider global-route hold margins (flow of e3ecdf5)
+     - SIGNOFF FAIL: hold at four data pins of the match FIFO SRAM; stale ``electrical`` pending row
+     - +15.7
+     - 0
+     - -19.1 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 8,581 (sign-off's cell area)
+     - second_clean_signoff.rst

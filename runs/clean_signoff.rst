@@ -16,8 +16,9 @@ length (400,917 um). The top was built for the first time from synthesis on
 the current flow, with the floorplan repaired to a setup margin of 50 ps and
 the port buffers moved beside their pins.
 
-``runs/firefinch_dfa_routed.png`` and its small copy show the routed top of
-this run (``make picture-routed-firefinch_dfa``). The partition's picture,
+``runs/firefinch_dfa_routed.png`` and its small copy showed the routed top
+of this run until the second clean run (runs/second_clean_signoff.rst)
+replaced them (``make picture-routed-firefinch_dfa``). The partition's picture,
 ``runs/lookup_partition_routed.png``, shows the same layout as before.
 
 Verdicts

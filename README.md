@@ -8,53 +8,55 @@ lookup partitions, each with two lanes of 12 contexts that walk a DFA held in
 a two-way cuckoo hash table. Every accepting transition leaves as a 64-bit
 record on a second AXI4-Stream. Software loads the table over AXI4-Lite.
 
-![routed top level, clean make signoff of commit f5b8673](runs/firefinch_dfa_routed_small.png)
+![routed top level, clean make signoff of commit 857fda5](runs/firefinch_dfa_routed_small.png)
 
 ## Status
 
-**The block is not signed off.** One `make signoff` from a clean checkout of
-commit f5b8673 rebuilt both levels from the RTL to GDS
-(runs/clean_signoff.rst). The partition gave SIGNOFF PASS, with 29 checks
-passed, and `signoff run --release` passed on it as well. The top gave
-SIGNOFF FAIL on two checks, with 29 passed: hold missed by 9.4 ps at FF on
-twelve SRAM data pins and by 8.1 ps at SS on three paths from `clk` to
-`ctrl_clk`, and three SRAM clock buffers read 341 to 345 ps of input slew
-against 320 ps. The FF misses and the slew share one cause, three SRAM clock
-buffers fed from 204 to 233 um away, and the flow since commit e3ecdf5 feeds them
-through repeaters and keeps more hold on the crossing paths. No build has
-yet taken that change to GDS, and release 1.0 is not made. The RTL is
-complete at full size and frozen (commit 3a549d4): four `lookup_partition`
-instances, the `firefinch_dfa` top and all 39 SRAMs.
+**The block is not signed off.** The latest `make signoff` ran from a clean
+checkout of commit 857fda5 and rebuilt both levels from the RTL to GDS
+(runs/second_clean_signoff.rst). The partition gave SIGNOFF PASS, with 29
+checks passed, and `signoff run --release` passed on it as well. The top
+gave SIGNOFF FAIL. Its one miss is hold at FF on four data pins of the match
+FIFO SRAM, the worst by 19.1 ps (listed in signoff/pending). Two more
+checks failed with it: `electrical`, because its pending row from the first
+clean run had nothing left under it, and `record`, because the hold figure
+moved. The slew, the SS hold on the `clk` to `ctrl_clk` paths and the miss
+at two flow table SRAMs of the first clean run (commit f5b8673) are gone.
+The match FIFO's clock still arrives 69 ps after the clock of the registers
+that write it, and global route estimated those pins at least 34 ps too
+well. Release 1.0 is not made. The RTL is complete at full size and frozen
+(commit 3a549d4): four `lookup_partition` instances, the `firefinch_dfa` top
+and all 39 SRAMs.
 
 An earlier top layout, the sixth build, passed sign-off (SIGNOFF PASS, 31
 checks), but it was built stage by stage in one work area on the flow of
 commit 808d397, with its placement from the fifth build, and a rebuild from
 synthesis does not repeat it (runs/closure_classes.rst). The figures below
-come from the clean run unless a row says otherwise.
+come from the clean run of commit 857fda5 unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +29.0 ps setup (sign-off, extracted) | runs/clean_signoff.rst |
-| core clock, top | 1,111 ps, as above | +12.8 ps setup at SS, +237.1 ps at TT, +314.8 ps at FF (sign-off); +17.5 ps at SS in flat timing | runs/clean_signoff.rst |
-| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +6.5 ps at FF (sign-off, worst corner); **top -9.4 ps at FF and -8.1 ps at SS (sign-off, not met)**, +6.8 ps at TT; flat timing -9.4 ps at FF, -8.1 ps at SS | runs/clean_signoff.rst |
-| control clock | 2,222 ps, synchronous to the core clock | timed with the top; three `clk` to `ctrl_clk` paths miss hold at SS (above) | runs/clean_signoff.rst |
-| scan shift clock | 10,000 ps | setup passes in shift mode at every corner at both levels; hold in shift mode misses on the same paths as in functional mode at the top; shift simulated through all 30 chains of the routed top with its routed partitions | doc/scan.rst, runs/clean_signoff.rst |
-| port skew | 55.6 ps at port registers | partition 46.0 ps; top 46.0 ps | runs/clean_signoff.rst |
+| core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +29.0 ps setup (sign-off, extracted) | runs/second_clean_signoff.rst |
+| core clock, top | 1,111 ps, as above | +15.7 ps setup at SS, +227.7 ps at TT, +298.5 ps at FF (sign-off); +22.7 ps at SS in flat timing | runs/second_clean_signoff.rst |
+| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +6.5 ps at FF (sign-off, worst corner); **top -19.1 ps at FF on four match FIFO pins (sign-off, not met)**, +25.4 ps at SS, +13.9 ps at TT; flat timing the same at FF | runs/second_clean_signoff.rst |
+| control clock | 2,222 ps, synchronous to the core clock | timed with the top; every `clk` to `ctrl_clk` path meets hold at SS and FF | runs/second_clean_signoff.rst |
+| scan shift clock | 10,000 ps | setup passes in shift mode at every corner at both levels; at the top, hold in shift mode misses on the same four pins as in functional mode; shift simulated through all 30 chains of the routed top with its routed partitions | doc/scan.rst, runs/second_clean_signoff.rst |
+| port skew | 55.6 ps at port registers | partition 46.0 ps; top 46.0 ps | runs/second_clean_signoff.rst |
 | throughput | at least 1,600 bytes per 1,000 cycles per partition | 1,745 (slowest partition, bench `workload`) | doc/verification.rst |
 | cell list | no cell outside the approved list | none outside at either routed level (`scripts/cell_report.py`), and the flow stops on one after every stage that can change cells | doc/cell_list.rst |
-| SLVT share | at most 25% of instances per level | 8.52% partition, 4.16% top (clean run, `scripts/cell_report.py`) | runs/clean_signoff.rst |
+| SLVT share | at most 25% of instances per level | 8.52% partition, 4.17% top (`scripts/cell_report.py`) | runs/second_clean_signoff.rst |
 | outline | at most 23,100 um2 partition, 147,100 um2 top | 22,997 um2 (101.52 x 226.53 um), 146,384 um2 (541.08 x 270.54 um) | runs/signoff.csv |
-| cells | top at most 88,000 | 60,541 placed cells, 41,149 of them logic (sign-off) | runs/clean_signoff.rst |
+| cells | top at most 88,000 | 60,283 placed cells, 41,149 of them logic (sign-off) | runs/second_clean_signoff.rst |
 | pins | streams south in bit order, control, clocks and scan west | as specified, held by the floorplan stop checks | runs/firefinch_dfa_place.rst |
 | layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7, M8 and M9 straps | runs/ |
-| static IR drop | 1% partition, 2% top | partition 0.75%; top 1.63% (11.4 mV) on VDD and VSS, fed at the plan's bumps | runs/clean_signoff.rst |
-| DRC, LVS | no error beyond a stock block's | pass at both levels; no router marker at either level | runs/clean_signoff.rst |
-| power | reported | partition 42.85 mW at the workload, most of it SRAMs (typical-only views, an estimate); top 207.5 mW at the workload (estimate, as above) | runs/clean_signoff.rst |
+| static IR drop | 1% partition, 2% top | partition 0.75%; top 1.63% (11.4 mV) on VDD and VSS, fed at the plan's bumps | runs/second_clean_signoff.rst |
+| DRC, LVS | no error beyond a stock block's | pass at both levels; no router marker at either level | runs/second_clean_signoff.rst |
+| power | reported | partition 42.85 mW at the workload, most of it SRAMs (typical-only views, an estimate); top 207.5 mW at the workload (estimate, as above) | runs/second_clean_signoff.rst |
 | state loop | a context issues again at most 4 cycles after its last issue | 4 cycles by construction | doc/specification.rst |
 
 The partition's and the top's figures come from the clean `make signoff` run
-of commit f5b8673 (runs/clean_signoff.rst), the throughput from the bench in
-that run's sign-off.
+of commit 857fda5 (runs/second_clean_signoff.rst), the throughput from the
+bench in that run's sign-off.
 
 ## What is closed and what is open
 
@@ -99,24 +101,25 @@ Closed:
 
 Open (signoff/pending lists each with its figure):
 
-- the top from a clean `make signoff` fails sign-off on hold (-9.4 ps at FF
-  on twelve data pins of three SRAMs, -8.1 ps at SS on three paths from
-  `clk` to `ctrl_clk`) and on slew (341 to 345 ps against 320 ps at three
-  SRAM clock buffers). Flat timing adds a 2.9 ps hold miss at FF into
-  `u_partition_2`, and reads hold into the partitions 10.3 ps worse than the
-  views at SS (tolerance 6 ps). The flow now feeds far SRAM clock buffers
-  through repeaters and keeps more hold at global route on the crossing
-  paths and on paths into the partitions. A trial on the clean run's
-  placement took the change through global route (SRAM clock buffer input
-  slew 52 to 98 ps on the estimate, against 287 to 290 ps for the three
-  that failed, no overflow), and no build has taken it to GDS
-  (runs/clean_signoff.rst);
+- the top from the clean `make signoff` of commit 857fda5 fails sign-off on
+  hold at FF on four data pins of the match FIFO SRAM (-19.1 ps at worst).
+  The FIFO's clock comes 69 ps after the clock of the registers that write
+  it, through a feed repeater and the SRAM clock buffer 116 um apart, and
+  global route read those pins at least 34 ps too well. Flat timing finds
+  the same four pins. Flat timing reads hold into the partitions 11.0 ps
+  better than the views at SS (tolerance 6 ps, both pass hold). The first
+  clean run's slew misses and its hold misses at SS and at the flow table
+  SRAMs are gone (runs/second_clean_signoff.rst). The next fix is to
+  balance each SRAM's clock against the registers that write it, or to keep
+  a global-route hold margin on SRAM data pins as large as the estimate's
+  error there, or a hold step in the ECO that covers SRAM pins;
 - hold out of the partitions reads 13 to 34 ps better on the partition views
   than in flat timing (the views put 12 to 20 fF on their output pins);
   global route keeps 30 ps on every path out of a partition, and flat timing
   passes there;
 - no ECO is part of `make signoff`. An ECO of the top takes its whole routed
-  database through the router again, and did not fit after the clean run;
+  database through the router again, and did not fit after either clean
+  run; its hold step also skips SRAM pins today;
 - a core reset that cuts a bucket write 1 to 5 cycles after its request
   answers SLVERR while the bucket takes the new entries, against the
   interface's rule that an error response has no effect; the bench accepts
@@ -127,7 +130,8 @@ Open (signoff/pending lists each with its figure):
   is low), and the `match_merge` count (proved); four in the partition,
   argued or measured in doc/verification.rst;
 - the bench's twelve runs took 34.5 s of CPU together on a loaded host, and
-  sign-off read 44 to 46 s on busier hosts against its 40 s budget;
+  sign-off read 43 to 46 s on busier hosts against its 40 s budget (38.7 s
+  in the top's sign-off of commit 857fda5);
 - release 1.0 is not made, since the top is not signed off.
 
 ## Using the repository
