@@ -49,7 +49,11 @@ Sign-off printed the top's misses as::
 ``electrical`` passed on every item but the stale pending row, which is now
 removed. ``record`` failed on the hold figure alone. A run with ``--only
 slack --record`` renewed the top's slack figures in ``runs/signoff.csv``;
-every other figure lay within 2% of the record.
+every other figure lay within 2% of the record. With the pending list of
+commit 1e33066, ``signoff run --only electrical,slack,record`` on the same
+layout passes ``electrical`` and ``record`` and leaves ``slack`` open, so a
+whole run on that commit should end SIGNOFF OPEN; no whole run was made on
+it.
 
 Figures
 -------
@@ -207,3 +211,13 @@ than the mean of all registers, or global route can keep a hold margin on
 SRAM data pins as large as the estimate's error on their clock wires. The
 ECO stage can add a delay buffer on each of the four pins of the routed
 database, once its hold step covers SRAM pins, which it skips today.
+
+Not done in this run
+--------------------
+
+No ECO ran, and neither fix of the match FIFO's hold was tried, at global
+route or beyond. ``signoff run --release`` was run on the partition only,
+since the top is not signed off. The hand-off views were written and
+checked, but doc/integration.rst keeps the sixth build's figures, apart
+from this run's clock tree figures in its introduction. Release 1.0 is not
+made.
