@@ -68,6 +68,26 @@ cfix_hold_pad_endpoints 12 30 10 1500 grt_partition_pad 60 [list -through $parti
 # +3.0 ps. These paths keep 25 ps.
 set partition_inputs [get_pins -of_objects [get_cells u_partition_*] -filter "direction == input"]
 cfix_hold_pad_endpoints 12 25 10 1500 grt_partition_in_pad 60 [list -to $partition_inputs] 1
+
+# Keep more hold on the match FIFO's inputs
+# In the second clean build (commit 857fda5) the FIFO's write data missed hold by
+# 19.1 ps at FF once extracted (wd_in[0]; also wd_in[25], [38] and [24]) where this
+# stage read +19.8 ps. Over the FIFO's 66 input pins the extracted layout read hold 19 ps
+# worse than this stage on average and up to 44 ps worse (we_in) at FF, and 23 ps and
+# 61 ps worse at SS: the writing registers sit on the match stage's gated branch, whose
+# clock and data wires this stage puts about 50% over their extracted load, while the
+# FIFO clock comes through its feed repeater and the SRAM clock buffer 116 um apart
+# (run record "Second clean sign-off run", "Top: hold at the match FIFO"). These pins had at
+# least 645 ps of setup at SS here, so they keep 55 ps. The flow table's inputs read
+# hold 6 to 16 ps worse on average and up to 58 ps worse at FF, and kept as little as
+# 8.2 ps when extracted; those under 30 ps here had at least 86 ps of setup at SS, which
+# two pad buffers leave, so they keep 30 ps. The packet buffer's inputs read hold 7 to
+# 28 ps better when extracted and keep the stage's margin.
+set fifo_inputs [get_pins -of_objects [get_cells u_match_merge.u_fifo.u_macro] -filter "direction == input"]
+cfix_hold_pad_endpoints 12 55 10 500 grt_fifo_pad 60 [list -to $fifo_inputs] 1
+set table_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" u_flow_table.*] \
+                    -filter "direction == input"]
+cfix_hold_pad_endpoints 12 30 2 500 grt_table_pad 60 [list -to $table_inputs] 1
 global_route -end_incremental
 estimate_parasitics -global_routing
 top_corner_slack "grt" $report
