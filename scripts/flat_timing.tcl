@@ -48,6 +48,35 @@ proc run_flat {} {
   }
   say "linked $top_netlist and $partition_netlist, [llength [get_cells -hierarchical *]] cells"
 
+  # Clock gates opened by the test enable
+  # sta 3.1.0 disables the rising CLK to GCLK arc of the ASAP7 clock gate once its SE pin
+  # is held at 1 (GCLK is the state function CLK & IQ of the gate's latch), and every
+  # register behind the gate then goes untimed: a netlist of one gate and two registers
+  # shows it, and on the top it left the match stage's registers out of the shift mode.
+  # Every gate passes the clock while SE is 1, so in the shift mode, which holds test_mode
+  # at 1, the SE pins that test_mode holds are disconnected here, before the parasitics
+  # and constraints are read, and read unknown. The gates' enable checks, which apply
+  # only while SE is 0, are then timed in that mode too: a pessimism.
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  if { $mode eq "shift" } {
+    set_case_analysis 1 [get_ports test_mode]
+    set held {}
+    foreach gate $gates {
+      set pin [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+      if { [sta::pin_sim_logic_value $pin] eq "1" } {
+        lappend held $pin
+      }
+    }
+    unset_case_analysis [get_ports test_mode]
+    if { [llength $held] == 0 } {
+      error "no clock gate's SE pin follows test_mode"
+    }
+    foreach pin $held {
+      disconnect_pin [get_nets -of_objects $pin] $pin
+    }
+    say "disconnected the SE pins of [llength $held] of [llength $gates] clock gates from test_mode"
+  }
+
   # Parasitics of the top, and of each partition under its instance
   read_spef [need_file $::env(FLAT_TOP)/6_final.spef]
   foreach partition $partitions {
@@ -64,6 +93,22 @@ proc run_flat {} {
   set partition_srams [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_64x64}]
   set_timing_derate -cell_delay -early 0.90 $partition_srams
   set_timing_derate -cell_delay -late 1.10 $partition_srams
+
+  # No clock gate may be held at 1 on its SE or ENA pin, since sta then times nothing
+  # behind it (above)
+  set constant {}
+  foreach gate $gates {
+    foreach name {SE ENA} {
+      set pin [get_pins -of_objects $gate -filter "lib_pin_name == $name"]
+      if { [sta::pin_sim_logic_value $pin] eq "1" } {
+        lappend constant [get_full_name $pin]
+      }
+    }
+  }
+  if { [llength $constant] > 0 } {
+    error "[llength $constant] clock gate pins held at 1, behind which sta times nothing, first [lrange $constant 0 4]"
+  }
+  say "no pin of the [llength $gates] clock gates held at 1"
 
   # Every net with a load must carry parasitics; the tree's dummy loads drive nothing
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
