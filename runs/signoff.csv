@@ -5,11 +5,11 @@ firefinch_dfa,core_area_um2,144635
 firefinch_dfa,die_area_um2,146384
 firefinch_dfa,excepted_endpoints,24
 firefinch_dfa,exceptions,8
-firefinch_dfa,hold_slack_ns,-0.019131
+firefinch_dfa,hold_slack_ns,0.002884
 firefinch_dfa,max_delays_ns,1.111
 firefinch_dfa,period_ns,1.111
 firefinch_dfa,power_mw,207.152
-firefinch_dfa,setup_slack_ns,0.015666
+firefinch_dfa,setup_slack_ns,0.017109
 firefinch_dfa,synth_cells,44368
 firefinch_dfa,timed_endpoints,45808
 firefinch_dfa,wire_length_um,623693
