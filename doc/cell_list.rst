@@ -181,9 +181,8 @@ Final layouts
 
 ``make cell-report-lookup_partition`` and ``make cell-report-firefinch_dfa``
 run the report on each level's ``6_final.odb``. The figures below come from
-the partition built on the flow of commit 6ef547f and the top's sixth build
-(flow of commit 808d397 with a setup margin of 50 ps, placement from the
-fifth build), the layouts that sign-off judged. Both reports pass:
+the clean ``make signoff`` run of commit af31f8c, whose layouts both pass
+sign-off (runs/third_clean_signoff.rst). Both reports pass:
 
 .. list-table::
    :header-rows: 1
@@ -201,21 +200,21 @@ fifth build), the layouts that sign-off judged. Both reports pass:
      - 3,085 (8.52%)
      - 140
    * - ``firefinch_dfa``
-     - 60,931
-     - 20,289 (33.30%)
-     - 38,053 (62.45%)
-     - 2,589 (4.25%)
-     - 145
+     - 60,634
+     - 20,911 (34.49%)
+     - 37,212 (61.37%)
+     - 2,511 (4.14%)
+     - 142
 
 The top's report begins::
 
-    Cell report for firefinch_dfa: /work/main/build/topflow/results/asap7/firefinch_dfa/base/6_final.odb
+    Cell report for firefinch_dfa: /work/release3/build/topflow/results/asap7/firefinch_dfa/base/6_final.odb
 
     Vt      instances  percent
-    LVT         20289   33.30%
-    RVT         38053   62.45%
-    SLVT         2589    4.25%
-    all         60931
+    LVT         20911   34.49%
+    RVT         37212   61.37%
+    SLVT         2511    4.14%
+    all         60634
 
     cell                              instances approved
     AND2x2_ASAP7_75t_L                        9 yes
@@ -226,6 +225,7 @@ The top's report begins::
     cell_report firefinch_dfa: PASS
 
 The most used cells at the top are the scan flop ``SDFHx1_ASAP7_75t_L``
-(10,229) and ``BUFx2_ASAP7_75t_R`` (10,051). ``make hold-buffers-firefinch_dfa``
-counts 10,119 hold buffers in the same layout. The counts leave out tap, fill
+(10,229) and ``BUFx2_ASAP7_75t_R`` (9,163). ``make hold-buffers-firefinch_dfa``
+counts 9,228 hold buffers in the same layout, 1,244 of them on scan shift
+paths. The counts leave out tap, fill
 and decap cells, which the report lists apart.

@@ -8,20 +8,12 @@ writes. This note is for you if you place it in a chip. The ports, registers
 and ordering rules are in *firefinch-dfa interface*, and the structure is in
 *firefinch-dfa specification*.
 
-The figures here come from the sixth build of the top, routed on the
-partition that the flow of commit 6ef547f built. The sixth build took its
-placement from the fifth build and ran every later step on the flow of
-commit 808d397 with a setup margin of 50 ps. Sign-off passes on the sixth
-build and on its partition, and the hand-off views written from them are
-the ones described here. They were not made by a clean ``make signoff`` run.
-The clean ``make signoff`` runs rebuilt the top with its port buffers
-beside their pins. Their views pass the view checks, ``m_axis_tvalid``
-included, but the top itself fails sign-off, in the latest run (commit
-857fda5) on hold at four data pins of the match FIFO SRAM, so their
-figures are not used here. In that run the clock trees measured 430 to
-499 ps to the partitions' clock pins, 661 to 792 ps to the top's registers
-and 763 to 785 ps to the ``ctrl_clk`` registers at SS. Figures marked
-"sixth build" belong to that layout and will change with the next build.
+The figures here come from the clean ``make signoff`` run of commit
+af31f8c, which rebuilt both levels from the RTL to GDS and gave SIGNOFF
+PASS at both (runs/third_clean_signoff.rst). The hand-off views described
+here were written by that run from its final databases and pass every view
+check. Figures marked "clean run" belong to that layout and will change
+with the next build.
 
 Clocks
 ------
@@ -49,10 +41,10 @@ synchronous to ``clk`` in this way is not supported. The insertion delay of
 your divider must be balanced against ``clk`` at the block's ports within the
 clock uncertainty of 30 ps for setup and 8 ps for hold.
 
-The block's own clock trees start at its ports. In the sixth build at SS,
-without derate, ``clk`` reaches the partitions' clock pins 432 to 494 ps after
-its port and the top's registers 673 to 874 ps after it, and ``ctrl_clk``
-reaches its 98 registers 755 to 775 ps after its port. The figure of the
+The block's own clock trees start at its ports. In the clean run at SS,
+without derate, ``clk`` reaches the partitions' clock pins 431 to 500 ps after
+its port and the top's registers 664 to 793 ps after it, and ``ctrl_clk``
+reaches its 98 registers 763 to 784 ps after its port. The figure of the
 top's registers is an estimate, because their tree also drives the SRAMs'
 clock pins. The port budgets below count from the mean clock arrival at the
 block's registers, so your registers on the other end of a port must be
@@ -119,7 +111,7 @@ The signal pins sit on two edges, in the order that the floorplan generator
 records beside the flow. The payload bits follow the packet buffer's bit
 order, which puts ``s_axis_tdata[0]`` at the west end. Positions are pin
 centres along the edge from the die's south-west corner, read from the
-sixth build's routed database. South pins are 0.024 um wide and 0.2 um deep
+clean run's routed database. South pins are 0.024 um wide and 0.2 um deep
 on M5, at a pitch of 0.24 um that skips each pair of M5 supply straps every
 5.4 um. West pins are 0.024 um tall and 0.2 um deep on M4, at a pitch of
 0.192 um. Buses run from bit 0 upwards.
@@ -185,7 +177,7 @@ supply pins to its cells, so the two add.
 
    * - level
      - allowed static drop
-     - sixth build (estimate)
+     - clean run (estimate)
    * - top
      - 2% (14 mV of 0.7 V)
      - 1.63% (11.4 mV)
@@ -196,7 +188,7 @@ supply pins to its cells, so the two add.
      - 3%
      - within 2.38%
 
-The top's figure comes from the sign-off of the sixth build and the
+The top's figure comes from the sign-off of the clean run and the
 partition's from the sign-off of its partition. Both rest on the power
 figures, and so on the SRAMs' typical views, which makes them estimates.
 Your package and grid up to the bumps come on top of the 3%.
@@ -211,7 +203,7 @@ partitions stand 1.1 um inside the west and east edges, and the SRAMs and
 partitions have placement halos of 2 um.
 
 The GDS carries those halos as placement blockage shapes on layer 31/0, which
-is not in the kit's layer map. In the sixth build they stay inside the
+is not in the kit's layer map. In the clean run they stay inside the
 outline, 1.08 um from the west, east and north edges, and the LEF's
 obstructions end at the outline. Drop that layer when you merge the block.
 The GDS cells of the SRAMs are empty, because the kit has no layout for
@@ -235,7 +227,7 @@ Scan
    * - 10 + 5p to 14 + 5p
      - the five chains of partition ``u_partition_p``
 
-Chains hold at most 1,200 flops, and the sixth build's routed top shifted
+Chains hold at most 1,200 flops, and the clean run's routed top shifted
 31,837 flops through its 30 chains. Every scan flop is an ASAP7 ``SDFHx*``
 with an inverting output, so each chain inverts once per flop. Hold
 ``test_mode`` and ``scan_en`` at 1 while shifting and ``test_mode`` at 1 during
@@ -246,7 +238,7 @@ Shift ``clk`` and ``ctrl_clk`` at 100 MHz. The shift constraints time both
 clocks with aligned edges and give the tester 2,000 ps in and out on every
 port, ``scan_in[9]`` and ``scan_out[9]`` from ``ctrl_clk`` and the other scan
 ports from ``clk``. Flops on the two clocks sit on separate chains, so the
-tester may skew the two clock edges. The sixth build's views count chain 9's
+tester may skew the two clock edges. The clean run's views count chain 9's
 ports from ``ctrl_clk`` as well. The chains and the shift test are described
 in *Scan chains and the shift test*.
 
@@ -275,7 +267,7 @@ corner's cells:
 The SRAMs have typical views only, so every figure that rests on them is an
 estimate at SS and FF. No port arc of either model rests on them, because the
 paths behind every port arc start or end at a flop, a clock gate or a
-partition pin, never at an SRAM (sixth build, timed at SS). What rests on the
+partition pin, never at an SRAM (clean run, timed at SS). What rests on the
 SRAMs is the block's internal timing, which the sign-off and flat timing
 derate by 10% on the SRAMs against 5% on the cells, the power figures, and
 the SRAMs' clock pin loads inside the clock tree figures.
@@ -289,19 +281,17 @@ Read the models with these caveats:
   constraints do.
 - Arcs are taken from the clock ports with no source latency, so the block's
   clock trees lie inside them. At SS every input's setup figure is negative
-  and its hold figure lies between 237 and 607 ps (sixth build).
+  and its hold figure lies between 289 and 611 ps (clean run).
 - The clock-to-output tables hold the delay at the table's load alone. At a
-  given load they read within 2.5 ps of the layout (sixth build, all
-  corners), except ``m_axis_tvalid``, whose port buffer stands 29 um from its
-  pin. Its tables read 7.5 to 16.9 ps earlier than the layout, which is
-  optimistic for setup and pessimistic for hold at your end. Add 17 ps to
-  that arc at SS until a build with the port buffers beside their pins
-  replaces these views. The partition's
+  given load they read within 2.7 ps of the layout (clean run, all
+  corners), ``m_axis_tvalid`` among them, whose port buffer stands 1 um from
+  its pin (29 um in the sixth build, whose tables read 7.5 to 16.9 ps early
+  there). The partition's
   models carry no output load either and read within 0.02 ps of its layout.
 - The clock tree path figures of ``clk`` are those of the timer's latency
   report, which mixes the partitions' clock pins with the registers. At SS
-  the minimum rise (432 ps) is a partition's clock pin and the maximum
-  (874 ps) a register (sixth build). Take the insertion delays from the
+  the minimum rise (431 ps) is a partition's clock pin and the maximum
+  (793 ps) a register (clean run). Take the insertion delays from the
   Clocks section instead.
 - ``scan_en`` and ``test_mode`` are held at 0 and have no arcs, so the models
   cover functional mode only. Time shift mode flat, from the netlist, the
@@ -343,7 +333,7 @@ from the routed top, with a ``MANIFEST`` of their checksums:
      - the partition's netlist, SPEF, LEF, Liberty and constraints
 
 The ``MANIFEST`` lists the 18 other files, and ``sha1sum -c MANIFEST`` in
-that folder passes on every line (sixth build).
+that folder passes on every line (clean run).
 
 Checking the views
 ------------------
@@ -370,7 +360,7 @@ largest setup and hold figures, and the sampled outputs ``s_axis_tready``,
 
    * - check
      - compared
-     - sixth build
+     - clean run
    * - ``files``
      - Every view present and not empty, and every ``MANIFEST`` checksum.
      - PASS
@@ -394,9 +384,9 @@ largest setup and hold figures, and the sampled outputs ``s_axis_tready``,
      - Each level's clock tree paths, setup and hold of sampled inputs and
        clock to output of sampled outputs against sta on its netlist and
        SPEF, one corner a session.
-     - FAIL. Clock to output of ``m_axis_tvalid`` reads 7.5 to 16.9 ps early
-       at the top. The other sampled outputs agree within 2.5 ps, and inputs
-       and clock trees within 0.01 ps. The partition passes.
+     - PASS. Clock to output of every sampled output, ``m_axis_tvalid``
+       included, agrees within 2.7 ps at the top, and inputs and clock trees
+       within 2.44 ps. The partition passes.
    * - ``spef``
      - Each level's design name, ports and nets against its netlist. Every
        net with two connections or more must be present once.

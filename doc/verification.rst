@@ -653,8 +653,9 @@ against its budget of 40 s. It read 44 s for the eleven runs of commit
 f5b8673 in the clean sign-off run and 45.9 s for the twelve runs of commit
 d61666b, both on a host with a load average above 13. In the clean
 sign-off run of commit 857fda5 it read 43.0 s in the partition's sign-off,
-which ran beside the top's build, and 38.7 s in the top's, so the budget
-is met only on a quieter host. Each run's seconds are from its log:
+which ran beside the top's build, and 38.7 s in the top's, and in the clean
+run of commit af31f8c 41.6 s and 40.6 s, so the budget is met only on a
+quieter host. Each run's seconds are from its log:
 
 .. list-table::
    :header-rows: 1
