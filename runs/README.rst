@@ -339,3 +339,33 @@ Each row names its record.
      - 0 router markers, 0 DRC
      - 8,581 (sign-off's cell area)
      - second_clean_signoff.rst
+   * - firefinch_dfa
+     - global route from the second clean run's clock tree database, with hold margins on the match FIFO and flow table inputs (flow of af31f8c)
+     - global route
+     - +14.5
+     - 0
+     - +15.0 (FF); FIFO inputs +54.2
+     - 0
+     - not routed
+     - n/a
+     - sram_hold_estimates.rst
+   * - lookup_partition
+     - clean ``make signoff`` of commit af31f8c (same layout as f5b8673, bit for bit)
+     - SIGNOFF PASS, 29 checks; ``--release`` SIGNOFF PASS
+     - +29.0
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 5,108 (sign-off's cell area)
+     - third_clean_signoff.rst
+   * - firefinch_dfa
+     - clean ``make signoff`` of commit af31f8c, hold margins at global route on the match FIFO and flow table inputs
+     - SIGNOFF PASS, 31 checks; ``--release`` SIGNOFF PASS
+     - +17.1
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 8,607 (sign-off's cell area)
+     - third_clean_signoff.rst

@@ -8,55 +8,54 @@ lookup partitions, each with two lanes of 12 contexts that walk a DFA held in
 a two-way cuckoo hash table. Every accepting transition leaves as a 64-bit
 record on a second AXI4-Stream. Software loads the table over AXI4-Lite.
 
-![routed top level, clean make signoff of commit 857fda5](runs/firefinch_dfa_routed_small.png)
+![routed top level, clean make signoff of commit af31f8c](runs/firefinch_dfa_routed_small.png)
 
 ## Status
 
-**The block is not signed off.** The latest `make signoff` ran from a clean
-checkout of commit 857fda5 and rebuilt both levels from the RTL to GDS
-(runs/second_clean_signoff.rst). The partition gave SIGNOFF PASS, with 29
-checks passed, and `signoff run --release` passed on it as well. The top
-gave SIGNOFF FAIL. Its one miss is hold at FF on four data pins of the match
-FIFO SRAM, the worst by 19.1 ps (listed in signoff/pending). Two more
-checks failed with it: `electrical`, because its pending row from the first
-clean run had nothing left under it, and `record`, because the hold figure
-moved. The slew, the SS hold on the `clk` to `ctrl_clk` paths and the miss
-at two flow table SRAMs of the first clean run (commit f5b8673) are gone.
-The match FIFO's clock still arrives 69 ps after the clock of the registers
-that write it, and global route estimated those pins at least 34 ps too
-well. Release 1.0 is not made. The RTL is complete at full size and frozen
-(commit 3a549d4): four `lookup_partition` instances, the `firefinch_dfa` top
-and all 39 SRAMs.
+**Both levels are signed off.** The latest `make signoff` ran from a clean
+checkout of commit af31f8c and rebuilt both levels from the RTL to GDS
+(runs/third_clean_signoff.rst). The partition gave SIGNOFF PASS with 29
+checks passed, and the top SIGNOFF PASS with 31 checks passed;
+`signoff run --release` passed at both levels on the same layouts. The top's
+hold miss of the run before, four match FIFO SRAM pins at -19.1 ps, is
+gone: global route now keeps a hold margin on the FIFO's and the flow
+table's inputs sized from that run's estimate errors
+(runs/sram_hold_estimates.rst). `make signoff` itself still exits with an
+error, because one project check fails: the partition port comparison,
+where the partition views read hold into the partitions 10.6 ps more
+pessimistically than flat timing at SS against a tolerance of 6 ps (listed
+in signoff/pending). Release 1.0 is made from these layouts (doc/release.rst). The RTL is complete at full
+size and frozen (commit 3a549d4): four `lookup_partition` instances, the
+`firefinch_dfa` top and all 39 SRAMs.
 
-An earlier top layout, the sixth build, passed sign-off (SIGNOFF PASS, 31
-checks), but it was built stage by stage in one work area on the flow of
-commit 808d397, with its placement from the fifth build, and a rebuild from
-synthesis does not repeat it (runs/closure_classes.rst). The figures below
-come from the clean run of commit 857fda5 unless a row says otherwise.
+The figures below come from the clean run of commit af31f8c unless a row
+says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +29.0 ps setup (sign-off, extracted) | runs/second_clean_signoff.rst |
-| core clock, top | 1,111 ps, as above | +15.7 ps setup at SS, +227.7 ps at TT, +298.5 ps at FF (sign-off); +22.7 ps at SS in flat timing | runs/second_clean_signoff.rst |
-| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +6.5 ps at FF (sign-off, worst corner); **top -19.1 ps at FF on four match FIFO pins (sign-off, not met)**, +25.4 ps at SS, +13.9 ps at TT; flat timing the same at FF | runs/second_clean_signoff.rst |
-| control clock | 2,222 ps, synchronous to the core clock | timed with the top; every `clk` to `ctrl_clk` path meets hold at SS and FF | runs/second_clean_signoff.rst |
-| scan shift clock | 10,000 ps | setup passes in shift mode at every corner at both levels; at the top, hold in shift mode misses on the same four pins as in functional mode; shift simulated through all 30 chains of the routed top with its routed partitions | doc/scan.rst, runs/second_clean_signoff.rst |
-| port skew | 55.6 ps at port registers | partition 46.0 ps; top 46.0 ps | runs/second_clean_signoff.rst |
+| core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +29.0 ps setup (sign-off, extracted) | runs/third_clean_signoff.rst |
+| core clock, top | 1,111 ps, as above | +17.1 ps setup at SS, +221.0 ps at TT, +303.4 ps at FF (sign-off); +26.1 ps at SS in flat timing | runs/third_clean_signoff.rst |
+| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +6.5 ps at FF (sign-off, worst corner); top +2.9 ps at FF, +25.6 ps at SS, +18.0 ps at TT (sign-off); flat timing +5.8 ps at FF | runs/third_clean_signoff.rst |
+| control clock | 2,222 ps, synchronous to the core clock | timed with the top; every `clk` to `ctrl_clk` path meets setup and hold at SS and FF | runs/third_clean_signoff.rst |
+| scan shift clock | 10,000 ps | setup and hold pass in shift mode at every corner at both levels; shift simulated through all 30 chains of the routed top with its routed partitions | doc/scan.rst, runs/third_clean_signoff.rst |
+| port skew | 55.6 ps at port registers | partition 46.0 ps; top 45.3 ps | runs/third_clean_signoff.rst |
 | throughput | at least 1,600 bytes per 1,000 cycles per partition | 1,745 (slowest partition, bench `workload`) | doc/verification.rst |
 | cell list | no cell outside the approved list | none outside at either routed level (`scripts/cell_report.py`), and the flow stops on one after every stage that can change cells | doc/cell_list.rst |
-| SLVT share | at most 25% of instances per level | 8.52% partition, 4.17% top (`scripts/cell_report.py`) | runs/second_clean_signoff.rst |
+| SLVT share | at most 25% of instances per level | 8.52% partition, 4.14% top (`scripts/cell_report.py`) | runs/third_clean_signoff.rst |
 | outline | at most 23,100 um2 partition, 147,100 um2 top | 22,997 um2 (101.52 x 226.53 um), 146,384 um2 (541.08 x 270.54 um) | runs/signoff.csv |
-| cells | top at most 88,000 | 60,283 placed cells, 41,149 of them logic (sign-off) | runs/second_clean_signoff.rst |
+| cells | top at most 88,000 | 60,634 placed cells, 41,149 of them logic (sign-off) | runs/third_clean_signoff.rst |
 | pins | streams south in bit order, control, clocks and scan west | as specified, held by the floorplan stop checks | runs/firefinch_dfa_place.rst |
 | layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7, M8 and M9 straps | runs/ |
-| static IR drop | 1% partition, 2% top | partition 0.75%; top 1.63% (11.4 mV) on VDD and VSS, fed at the plan's bumps | runs/second_clean_signoff.rst |
-| DRC, LVS | no error beyond a stock block's | pass at both levels; no router marker at either level | runs/second_clean_signoff.rst |
-| power | reported | partition 42.85 mW at the workload, most of it SRAMs (typical-only views, an estimate); top 207.5 mW at the workload (estimate, as above) | runs/second_clean_signoff.rst |
+| static IR drop | 1% partition, 2% top | partition 0.75%; top 1.63% (11.4 mV) on VDD and VSS, fed at the plan's bumps | runs/third_clean_signoff.rst |
+| DRC, LVS | no error beyond a stock block's | pass at both levels; no router marker at either level | runs/third_clean_signoff.rst |
+| power | reported | partition 42.85 mW at the workload, most of it SRAMs (typical-only views, an estimate); top 207.5 mW at the workload (estimate, as above) | runs/third_clean_signoff.rst |
 | state loop | a context issues again at most 4 cycles after its last issue | 4 cycles by construction | doc/specification.rst |
 
 The partition's and the top's figures come from the clean `make signoff` run
-of commit 857fda5 (runs/second_clean_signoff.rst), the throughput from the
-bench in that run's sign-off.
+of commit af31f8c (runs/third_clean_signoff.rst), the throughput from the
+bench in that run's sign-off. Commits after af31f8c change the flat timing
+script (runs/flat_shift_gates.rst), records and documents; none changes the
+RTL, the constraints or the flow that built the layouts.
 
 ## What is closed and what is open
 
@@ -80,9 +79,12 @@ Closed:
   final layouts, and a flow stop on any unapproved cell after every stage
   that can change cells;
 - the constraints of both levels in the functional and shift modes;
-- the partition from synthesis to GDS by a clean `make signoff`, signed off
-  (SIGNOFF PASS, 29 checks, and SIGNOFF PASS with `--release`), with hold
-  +6.5 ps at FF and 1,681 hold buffers;
+- both levels from synthesis to GDS by one clean `make signoff` of commit
+  af31f8c, each signed off: the partition SIGNOFF PASS (29 checks, and
+  SIGNOFF PASS with `--release`), hold +6.5 ps at FF and 1,681 hold buffers;
+  the top SIGNOFF PASS (31 checks, and SIGNOFF PASS with `--release`), hold +2.9 ps at
+  FF and 9,228 hold buffers, 1,244 of them on scan shift paths
+  (runs/third_clean_signoff.rst);
 - the ECO stage (`flow/common/eco.tcl`): 20 planted hold buffers on a routed
   partition routed with no marker and passed sign-off's layout and timing
   checks, with hold at FF +0.5 to +7.1 ps (runs/lookup_partition_eco.rst);
@@ -96,30 +98,31 @@ Closed:
   check (`scripts/check_scan_clocks.tcl`), flat timing
   (`scripts/flat_timing.tcl`), the partition port comparison
   (`scripts/compare_port_hold.py`), the cell report (`scripts/cell_report.py`)
-  and the view checks (`scripts/check_views.py`). On the clean run all pass
-  but flat timing and the partition port comparison.
+  and the view checks (`scripts/check_views.py`). On the clean run of commit
+  af31f8c all pass but the partition port comparison. Flat timing in the
+  shift mode timed no register behind a clock gate until commit 70071c0
+  (sta 3.1.0 drops a gate's clock arc when its test enable is held at 1,
+  runs/flat_shift_gates.rst); the fixed script, run by hand on that layout,
+  passes every mode and corner.
 
 Open (signoff/pending lists each with its figure):
 
-- the top from the clean `make signoff` of commit 857fda5 fails sign-off on
-  hold at FF on four data pins of the match FIFO SRAM (-19.1 ps at worst).
-  The FIFO's clock comes 69 ps after the clock of the registers that write
-  it, through a feed repeater and the SRAM clock buffer 116 um apart, and
-  global route read those pins at least 34 ps too well. Flat timing finds
-  the same four pins. Flat timing reads hold into the partitions 11.0 ps
-  better than the views at SS (tolerance 6 ps, both pass hold). The first
-  clean run's slew misses and its hold misses at SS and at the flow table
-  SRAMs are gone (runs/second_clean_signoff.rst). The next fix is to
-  balance each SRAM's clock against the registers that write it, or to keep
-  a global-route hold margin on SRAM data pins as large as the estimate's
-  error there, or a hold step in the ECO that covers SRAM pins;
+- the partition port comparison fails, so `make signoff` exits with an
+  error although both levels pass sign-off: flat timing reads hold into the
+  partitions 10.6 ps better than the partition views at SS (72.2 against
+  61.6 ps, tolerance 6 ps) and 4.6 ps better at FF; both sides pass hold,
+  and the views are the pessimistic side (signoff/pending);
+- the top's clock tree still balances each SRAM against the mean of all
+  registers, not against the registers that write it; the match FIFO's
+  hold is held by a global-route margin sized from one run's estimate
+  errors (runs/sram_hold_estimates.rst);
 - hold out of the partitions reads 13 to 34 ps better on the partition views
   than in flat timing (the views put 12 to 20 fF on their output pins);
   global route keeps 30 ps on every path out of a partition, and flat timing
   passes there;
-- no ECO is part of `make signoff`. An ECO of the top takes its whole routed
-  database through the router again, and did not fit after either clean
-  run; its hold step also skips SRAM pins today;
+- no ECO is part of `make signoff`, and none was needed in the clean run of
+  commit af31f8c. An ECO of the top takes its whole routed database through
+  the router again; its hold step also skips SRAM pins today;
 - a core reset that cuts a bucket write 1 to 5 cycles after its request
   answers SLVERR while the bucket takes the new entries, against the
   interface's rule that an error response has no effect; the bench accepts
@@ -130,9 +133,9 @@ Open (signoff/pending lists each with its figure):
   is low), and the `match_merge` count (proved); four in the partition,
   argued or measured in doc/verification.rst;
 - the bench's twelve runs took 34.5 s of CPU together on a loaded host, and
-  sign-off read 43 to 46 s on busier hosts against its 40 s budget (38.7 s
-  in the top's sign-off of commit 857fda5);
-- release 1.0 is not made, since the top is not signed off.
+  sign-off read 38.7 to 46 s on busier hosts against its 40 s budget (40.6 s
+  in the top's sign-off and 41.6 s in the partition's in the clean run of
+  commit af31f8c).
 
 ## Using the repository
 
@@ -166,6 +169,7 @@ deleted.
 - doc/integration.rst: what you need to place the block in a chip
 - doc/design_review.rst: the faults found in the plan and what covers them
 - doc/verification.rst: the testbench and what it checks
+- doc/release.rst: release 1.0, what it contains and what it leaves open
 - doc/test_cases.rst: the model's test cases and their format
 - doc/cell_list.rst: the approved cell list and its derivation
 - doc/scan.rst: the scan chains and the shift simulation
