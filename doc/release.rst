@@ -1,8 +1,8 @@
 firefinch-dfa release 1.0
 =========================
 
-Release 1.0 is the commit tagged ``release-1.0``, the commit that adds this
-note. Its layouts are those of the clean
+Release 1.0 is commit d3662ec, tagged ``release-1.0``, the commit that added
+this note. Its layouts are those of the clean
 ``make signoff`` run of commit af31f8c (runs/third_clean_signoff.rst). The
 commits between af31f8c and the release change the flat timing script
 (runs/flat_shift_gates.rst), the records in ``runs/`` and the documents;

@@ -24,7 +24,8 @@ table's inputs sized from that run's estimate errors
 error, because one project check fails: the partition port comparison,
 where the partition views read hold into the partitions 10.6 ps more
 pessimistically than flat timing at SS against a tolerance of 6 ps (listed
-in signoff/pending). Release 1.0 is made from these layouts (doc/release.rst). The RTL is complete at full
+in signoff/pending). Release 1.0 is commit d3662ec (tag `release-1.0`), made from these layouts
+(doc/release.rst). The RTL is complete at full
 size and frozen (commit 3a549d4): four `lookup_partition` instances, the
 `firefinch_dfa` top and all 39 SRAMs.
 
