@@ -300,11 +300,21 @@ Read the models with these caveats:
   wires, and no hold arcs.
 - ``VDD`` and ``VSS`` appear as plain input pins without timing, not as power
   pins.
-- The partition's views were written the same way, one corner a session from
-  its functional constraints without ``set_driving_cell``, ``set_load`` and
-  ``set_timing_derate``, from its routed database and SPEF. They are in the
-  hand-off for flat timing with ``read_spef -path`` on each instance, and you
-  don't need them to place the block.
+- The partition's views are written one corner a session from its routed
+  database and SPEF and its functional constraints without
+  ``set_driving_cell`` and ``set_load``, by ``flow/lookup_partition/abstract.tcl``
+  (since commit 5ddb464). Their ``clk`` pin is taken at the transition that
+  the top's tree gives there (29, 21 and 17 ps at SS, TT and FF; the library
+  comment names it). Each input's setup and hold are tables over the data
+  pin's transition (5 to 640 ps) that carry the partition's derates, since
+  the top cannot derate a check; clock-to-output arcs carry no derate, and
+  the top derates them. Before that commit the checks were single numbers at
+  an ideal edge without derates, and read hold into the partitions between
+  10.7 ps better and 22.2 ps worse than flat timing (runs/partition_views.rst).
+  The clock-to-output arcs still read hold out of the partitions 18 to 35 ps
+  better than flat timing, since one table per edge serves both setup and
+  hold. The views are in the hand-off for flat timing with ``read_spef
+  -path`` on each instance, and you don't need them to place the block.
 
 Hand-off views
 --------------
@@ -353,7 +363,13 @@ file, a tool that does not run or a section that it cannot parse fails it.
 Timing figures are compared within 5 ps. The sampled inputs are
 ``s_axis_tvalid``, ``m_axis_tready`` and, for each clock, those with the
 largest setup and hold figures, and the sampled outputs ``s_axis_tready``,
-``m_axis_tvalid`` and the latest output of each clock.
+``m_axis_tvalid`` and the latest output of each clock. In the partition the
+sampled inputs are ``fill_data[32]``, ``done_credit`` and the two with the
+largest figures. A model whose library comment names a clock transition (the
+partition's, since commit 5ddb464) is timed the way it was written: that
+transition at the clock pin, the constraints' derates for the checks, and
+each input at every transition of its tables. Its damaged copy raises
+``fill_data[32]``'s first setup figure by 20 ps.
 
 .. list-table::
    :header-rows: 1

@@ -1051,6 +1051,10 @@ say "read [llength $libraries] Liberty files, $netlist and $spef"
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+if { $clock_transition ne "" } {
+  set_input_transition $clock_transition [get_ports $clocks]
+  say "set the clock ports to a transition of $clock_transition ps"
+}
 
 # Measure the clock tree paths
 foreach clock $clocks {
@@ -1063,26 +1067,6 @@ foreach clock $clocks {
     if { $edge ne "" && [regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency} $line -> early late] } {
       say "clock $clock $edge $early $late"
       set edge ""
-    }
-  }
-}
-
-# Measure input setup and hold
-foreach entry $inputs {
-  lassign $entry port clock period
-  set_input_delay 0 -clock $clock [get_ports $port]
-  foreach transition {rise fall} {
-    foreach side {max min} {
-      set ends [find_timing_paths -${transition}_from [get_ports $port] -path_delay $side -group_path_count 1]
-      if { [llength $ends] != 1 } {
-        say "input $port $transition $side none"
-        continue
-      }
-      set end [lindex $ends 0]
-      set capture [get_name [get_property $end endpoint_clock]]
-      set slack [get_property $end slack]
-      set value [expr { $side eq "max" ? $period - $slack : -$slack }]
-      say "input $port $transition $side $value $capture [get_full_name [get_property $end endpoint]]"
     }
   }
 }
@@ -1105,8 +1089,56 @@ foreach entry $outputs {
   }
   set_load $port_load [get_ports $port]
 }
+# Measure input setup and hold
+# A model whose checks are derated tables over the data pin's transition (the
+# partition's) is measured with the constraints' derates, at each of its table's
+# transitions; a scalar model at the ideal edge it was written with.
+if { $derates ne "" } {
+  read_sdc $derates
+  say "read the derates in $derates"
+}
+foreach entry $inputs {
+  lassign $entry port clock period transitions
+  set_input_delay 0 -clock $clock [get_ports $port]
+  foreach slew $transitions {
+    if { $slew ne "ideal" } {
+      set_input_transition $slew [get_ports $port]
+    }
+    foreach transition {rise fall} {
+      foreach side {max min} {
+        set ends [find_timing_paths -${transition}_from [get_ports $port] -path_delay $side -group_path_count 1]
+        if { [llength $ends] != 1 } {
+          say "input $port $transition $side $slew none"
+          continue
+        }
+        set end [lindex $ends 0]
+        set capture [get_name [get_property $end endpoint_clock]]
+        set slack [get_property $end slack]
+        set value [expr { $side eq "max" ? $period - $slack : -$slack }]
+        say "input $port $transition $side $slew $value $capture [get_full_name [get_property $end endpoint]]"
+      }
+    }
+  }
+}
 say "done"
 """
+
+
+def input_transitions(model, name, written):
+    """The transitions at which an input's checks are measured: each point of its tables, or the ideal edge"""
+    if not written:
+        return ["ideal"]
+    points = set()
+    for timing in model.pins[name]["timings"]:
+        if timing["type"] in ("setup_rising", "hold_rising"):
+            for table in ("rise_constraint", "fall_constraint"):
+                index = timing["tables"].get(table, ([], []))[0]
+                if not index:
+                    raise ViewError(f"{name} {timing['type']} {table} is no table, in a model with derated tables")
+                points.update(index)
+    if not points:
+        raise ViewError(f"{name} has no check tables")
+    return [f"{point:g}" for point in sorted(points)]
 
 
 def tcl_list(items):
@@ -1157,6 +1189,21 @@ def command_timing(args):
         model = Model(need_file(files[corner]), args.module)
         if model.library.value("time_unit") != "1ps":
             raise ViewError(f"{files[corner]}: time unit {model.library.value('time_unit')}, not 1ps")
+        # A model from flow/lookup_partition/abstract.tcl names its clock transition and
+        # carries derated checks; it is measured the way it was written.
+        written = re.search(r"checks derated, over the data pin transition; clock transition ([\d.]+) ps",
+                            unquote(model.library.value("comment", '""')))
+        clock_transition = written.group(1) if written else ""
+        derates = ""
+        if written:
+            derates = os.path.join(args.work, "derates.sdc")
+            with open_text(args.sdc) as source, open(derates, "w") as out:
+                lines = [line for line in source if re.match(r"^\s*set_timing_derate\b", line)]
+                out.writelines(lines)
+            if not lines:
+                raise ViewError(f"{files[corner]} has derated checks, and {args.sdc} has no set_timing_derate")
+            check.say(f"{corner}: checks derated, as tables; clock transition {clock_transition} ps; "
+                      f"{len(lines)} derates from {args.sdc}")
 
         # Pick the sampled ports
         setup, hold, launch = {}, {}, {}
@@ -1213,7 +1260,9 @@ def command_timing(args):
             out.write(f"set spef {{{os.path.abspath(need_file(args.spef))}}}\n")
             out.write(f"set module {args.module}\nset constraints {{{constraints}}}\n")
             out.write(f"set clocks {tcl_list(sorted(periods))}\nset port_load {port_load}\n")
-            out.write("set inputs {" + " ".join(f"{{{{{name}}} {relation[name]} {periods[relation[name]]}}}"
+            out.write(f"set clock_transition {{{clock_transition}}}\nset derates {{{derates}}}\n")
+            out.write("set inputs {" + " ".join(f"{{{{{name}}} {relation[name]} {periods[relation[name]]} "
+                                               f"{tcl_list(input_transitions(model, name, written))}}}"
                                                for name in sorted(chosen_inputs)) + "}\n")
             out.write("set outputs {" + " ".join(f"{{{{{name}}} {relation[name]} {periods[relation[name]]} "
                                                 f"{{{load_of[name]} {load_of[name] + port_load}}}}}"
@@ -1251,22 +1300,31 @@ def command_timing(args):
         for words in measured:
             if words[0] != "input":
                 continue
-            name, transition, side = words[1:4]
-            if words[4] == "none":
-                check.expect(False, f"{corner}: sta found no {side} path from {name} ({transition})")
+            name, transition, side, slew = words[1:5]
+            if words[5] == "none":
+                check.expect(False, f"{corner}: sta found no {side} path from {name} ({transition}, {slew})")
                 continue
-            flat, capture = float(words[4]), words[5]
+            flat, capture = float(words[5]), words[6]
             kind = "setup_rising" if side == "max" else "hold_rising"
             table = [timing["tables"] for timing in model.pins[name]["timings"] if timing["type"] == kind]
             if not table or f"{transition}_constraint" not in table[0]:
                 check.expect(False, f"{corner}: {name} has no {kind} {transition}_constraint")
                 continue
-            value = table[0][f"{transition}_constraint"][1][0]
-            check.say(f"{corner}: {name} {kind.split('_')[0]} {transition}: model {value:.2f}, sta {flat:.2f} ps "
-                      f"(to {words[6]})")
+            index, values = table[0][f"{transition}_constraint"]
+            if slew == "ideal":
+                if index:
+                    raise ViewError(f"{name} {kind} is a table, and the model names no clock transition")
+                value = values[0]
+            else:
+                matches = [position for position, point in enumerate(index) if abs(point - float(slew)) < 1e-6]
+                if len(matches) != 1:
+                    raise ViewError(f"{name} {kind}: {slew} ps is not one of the table's transitions {index}")
+                value = values[matches[0]]
+            check.say(f"{corner}: {name} {kind.split('_')[0]} {transition} at {slew}: model {value:.2f}, "
+                      f"sta {flat:.2f} ps (to {words[7]})")
             check.expect(capture == relation[name], f"{corner}: {name} is captured on {capture}, its arcs name {relation[name]}")
             check.expect(abs(value - flat) <= TOLERANCE_PS,
-                         f"{corner}: {name} {kind} {transition} differs by {value - flat:.2f} ps")
+                         f"{corner}: {name} {kind} {transition} at {slew} differs by {value - flat:.2f} ps")
 
         # Compare clock to output
         # The same arc is also measured with the constraints' load added to the table's, which
@@ -1534,7 +1592,7 @@ def command_damage(args):
             say(f"pin {args.pin} removed in {args.out}")
         else:
             setup = text.index("timing_type : setup_rising;", start)
-            match = re.compile(r'values\("(-?[\d.]+)"\)').search(text, setup)
+            match = re.compile(r'values\("(-?[\d.]+)').search(text, setup)
             value = float(match.group(1)) + 20.0
             text = text[:match.start(1)] + f"{value:.5f}" + text[match.end(1):]
             say(f"{args.pin} setup rise raised by 20 ps to {value:.2f} in {args.out}")

@@ -41,6 +41,7 @@ VIEWS_PARTITION_LIBERTY ?= $(foreach corner,slow fast typical,$(corner):$(VIEWS_
 VIEWS_CORNERS ?= slow fast typical
 VIEWS_INPUTS ?= s_axis_tvalid m_axis_tready
 VIEWS_OUTPUTS ?= s_axis_tready m_axis_tvalid
+VIEWS_PARTITION_INPUTS ?= fill_data[32] done_credit
 VIEWS_MACROS = fakeram7_256x256 fakeram_256x64 fakeram7_128x64
 VIEWS_PARTITION_MACROS = fakeram_256x128 fakeram7_256x32 fakeregfile_64x64
 
@@ -84,7 +85,7 @@ check-views-timing:
 	  $(VIEWS_CHECK) timing $(addprefix --liberty ,$(VIEWS_PARTITION_LIBERTY)) --netlist $(VIEWS_PARTITION_NETLIST) \
 	    --spef $(VIEWS_PARTITION_SPEF) --module $(VIEWS_PARTITION) --sdc $(VIEWS_PARTITION_SDC) \
 	    --flow-home $(VIEWS_FLOW_HOME) --macros $(VIEWS_PARTITION_MACROS) --corners $(VIEWS_CORNERS) \
-	    --work $(VIEWS_OUT)/timing_$(VIEWS_PARTITION) && test $$top -eq 0; },timing)
+	    --inputs $(foreach input,$(VIEWS_PARTITION_INPUTS),'$(input)') --work $(VIEWS_OUT)/timing_$(VIEWS_PARTITION) && test $$top -eq 0; },timing)
 
 # Both levels' SPEF against their netlists
 check-views-spef:
@@ -139,7 +140,10 @@ check-views-faults-firefinch_dfa:
 	  fast:$(VIEWS_DIR)/$(VIEWS_TOP)_fast.lib typical:$(VIEWS_DIR)/$(VIEWS_TOP)_typical.lib',port m_axis_tready of the netlist)
 	$(VIEWS_CHECK) damage timing --source $(VIEWS_DIR)/$(VIEWS_TOP)_slow.lib \
 	  --out $(VIEWS_FAULTS)/timing/$(VIEWS_TOP)_slow.lib --pin s_axis_tvalid
-	$(call views_must_fail,timing,VIEWS_CORNERS=slow 'VIEWS_LIBERTY=slow:$(VIEWS_FAULTS)/timing/$(VIEWS_TOP)_slow.lib',s_axis_tvalid setup_rising rise differs)
+	$(call views_must_fail,timing,VIEWS_CORNERS=slow 'VIEWS_LIBERTY=slow:$(VIEWS_FAULTS)/timing/$(VIEWS_TOP)_slow.lib',s_axis_tvalid setup_rising rise at ideal differs)
+	$(VIEWS_CHECK) damage timing --source $(VIEWS_PARTITION_DIR)/$(VIEWS_PARTITION)_slow.lib \
+	  --out $(VIEWS_FAULTS)/timing_$(VIEWS_PARTITION)/$(VIEWS_PARTITION)_slow.lib --pin 'fill_data[32]'
+	$(call views_must_fail,timing,VIEWS_CORNERS=slow 'VIEWS_PARTITION_LIBERTY=slow:$(VIEWS_FAULTS)/timing_$(VIEWS_PARTITION)/$(VIEWS_PARTITION)_slow.lib',fill_data\[32\] setup_rising rise at 5 differs)
 	$(VIEWS_CHECK) damage spef --source $(VIEWS_SPEF) --out $(VIEWS_FAULTS)/spef/$(VIEWS_TOP).spef
 	$(call views_must_fail,spef,VIEWS_SPEF=$(VIEWS_FAULTS)/spef/$(VIEWS_TOP).spef,has no SPEF net)
 	$(VIEWS_CHECK) damage sdc --source $(VIEWS_DIR) --out $(VIEWS_FAULTS)/sdc/views --file $(VIEWS_TOP)_model.sdc
