@@ -127,10 +127,10 @@ abstract-lookup_partition:
 	for corner in slow fast typical; do grep "^abstract:" $(PARTITION_RESULTS)/lookup_partition_$$corner.log; done; \
 	test $$failed = 0 || { echo "abstract: a corner failed, logs in $(PARTITION_RESULTS)"; exit 1; }
 	for corner in slow fast typical; do \
-	  transition=$$(sed -n 's/^abstract: wrote .*_arcs.lib, clock transition \([0-9.]*\) ps$$/\1/p' \
-	    $(PARTITION_RESULTS)/lookup_partition_$$corner.log); \
-	  test -n "$$transition" || { echo "abstract: no clock transition in the $$corner log"; exit 1; }; \
-	  python3 scripts/merge_view_slews.py --clock-transition $$transition --arcs $(PARTITION_RESULTS)/lookup_partition_$${corner}_arcs.lib \
+	  transitions=$$(sed -n 's/^abstract: clock transitions \(.*\)$$/\1/p' $(PARTITION_RESULTS)/lookup_partition_$$corner.log); \
+	  test -n "$$transitions" || { echo "abstract: no clock transitions in the $$corner log"; exit 1; }; \
+	  python3 scripts/merge_view_slews.py --source flow/lookup_partition/abstract.tcl --clock-transitions "$$transitions" \
+	    --arcs $(PARTITION_RESULTS)/lookup_partition_$${corner}_arcs.lib \
 	    --plain $(PARTITION_RESULTS)/lookup_partition_$${corner}_plain.txt --plain-slew 5 \
 	    --derated $(PARTITION_RESULTS)/lookup_partition_$${corner}_derated.txt \
 	    --output $(PARTITION_RESULTS)/lookup_partition_$$corner.lib || exit 1; \

@@ -274,11 +274,19 @@ the SRAMs' clock pin loads inside the clock tree figures.
 
 Read the models with these caveats:
 
-- The models were written from the functional constraints without
-  ``set_driving_cell``, ``set_load`` and ``set_timing_derate``. Input arcs
-  assume an ideal edge at the port, and no derate is applied, so you apply
-  your own, with twice the cell derate on the SRAMs as the functional
-  constraints do.
+- The models are written from the functional constraints without
+  ``set_driving_cell`` and ``set_load``. Each clock port is taken at the
+  transition that the functional constraints' driver (BUFx4) gives it on the
+  clean run's layout: ``clk`` at 74, 49 and 35 ps and ``ctrl_clk`` at 14, 10
+  and 7 ps at SS, TT and FF (the library comment names them); the clock
+  latency inside the model depends on it. Since commit TOPVIEWS (the method
+  of runs/partition_views.rst) each input's setup and hold is a table over
+  the data pin's transition (5, 40, 160 and 640 ps) that carries the block's
+  own derates (5% on cells and wires, 10% on the SRAMs), since a derate that
+  you set does not reach a check. The clock-to-output arcs carry no derate:
+  apply your own to them, with twice the cell derate on the SRAMs as the
+  functional constraints do. The resets' setup bounds stay as written, at an
+  ideal edge without derate, since they come from a path delay bound.
 - Arcs are taken from the clock ports with no source latency, so the block's
   clock trees lie inside them. At SS every input's setup figure is negative
   and its hold figure lies between 289 and 611 ps (clean run).

@@ -155,5 +155,49 @@ What is still open
 - The figures above are from the clean run of af31f8c's top, which was built
   on the old views. A top built on the new views is recorded in
   runs/README.rst once it has run.
-- The top's own hand-off models (``flow/firefinch_dfa/handoff.tcl``) are
-  still written with scalar checks at an ideal edge and without derates.
+
+The top's hand-off models
+-------------------------
+
+The top's Liberty models for chip integration (``make handoff-firefinch_dfa``,
+``flow/firefinch_dfa/handoff.tcl``) had the same two faults, larger at the top
+since its clock trees run 500 ps and more from the ports. They are now
+written the same way (commit TOPVIEWS), with the measurement in
+``flow/common/view_checks.tcl``, shared with the partition:
+
+- each clock port at the transition that the functional constraints' driver
+  (BUFx4_ASAP7_75t_R) gives it on the clean run's layout, read at the rising
+  edge: ``clk`` 73.8, 48.5 and 35.1 ps and ``ctrl_clk`` 14.4, 9.7 and 7.1 ps
+  at SS, TT and FF (taken as 74, 49, 35 and 14, 10, 7);
+- the model written at 5 ps on every data port, then in a second session (the
+  functional constraints set input delays against a reference pin, which sta
+  can neither replace nor unset, so that session reads the constraints
+  without them) the checks measured for each clock that captures from the
+  port, without derates at 5 ps and with them at 5, 40, 160 and 640 ps;
+- the measurement equals the written model's 1,644 checks at every corner
+  (0.000 ps); ``rst_n`` and ``ctrl_rst_n``, whose setup comes from a
+  ``set_max_delay`` whose path ends carry no clock, keep the setup bound as
+  written, and the merge names them.
+
+On the clean run of af31f8c's top (``make handoff-firefinch_dfa`` pointed at
+that run's results and the new partition views, 22 min 43 s for three corners
+side by side), the new SS model against the old, over the 1,644 checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - at a 5 ps edge
+     - at a 40 ps edge
+   * - hold, new minus old
+     - -18.7 to +67.7 ps (mean +59.4)
+     - -30.6 to +56.0 ps (mean +47.6)
+   * - setup, new minus old
+     - +25.6 to +139.2 ps (mean +38.5)
+     - +38.3 to +152.3 ps (mean +51.4)
+
+So the old models read hold at the top's inputs up to 68 ps better and setup
+up to 139 ps better than flat timing with the block's derates. At SS
+``s_axis_tdata[254]`` needs 547.0 ps of hold after the clock port's edge at a
+5 ps edge and 510.9 ps at 160 ps (481.8 before), ``s_axil_awvalid`` 658.0
+ps against ``ctrl_clk`` (608.1 before).

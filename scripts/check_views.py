@@ -1051,9 +1051,10 @@ say "read [llength $libraries] Liberty files, $netlist and $spef"
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-if { $clock_transition ne "" } {
-  set_input_transition $clock_transition [get_ports $clocks]
-  say "set the clock ports to a transition of $clock_transition ps"
+foreach pair $clock_transition {
+  lassign $pair clock transition
+  set_input_transition $transition [get_ports $clock]
+  say "set the clock port $clock to a transition of $transition ps"
 }
 
 # Measure the clock tree paths
@@ -1132,9 +1133,12 @@ def input_transitions(model, name, written):
     for timing in model.pins[name]["timings"]:
         if timing["type"] in ("setup_rising", "hold_rising"):
             for table in ("rise_constraint", "fall_constraint"):
-                index = timing["tables"].get(table, ([], []))[0]
+                if table not in timing["tables"]:
+                    continue
+                index = timing["tables"][table][0]
                 if not index:
-                    raise ViewError(f"{name} {timing['type']} {table} is no table, in a model with derated tables")
+                    raise ViewError(f"{name} {timing['type']} {table} is kept as written, in a model with "
+                                    f"derated tables: sample another input")
                 points.update(index)
     if not points:
         raise ViewError(f"{name} has no check tables")
@@ -1191,9 +1195,14 @@ def command_timing(args):
             raise ViewError(f"{files[corner]}: time unit {model.library.value('time_unit')}, not 1ps")
         # A model from flow/lookup_partition/abstract.tcl names its clock transition and
         # carries derated checks; it is measured the way it was written.
-        written = re.search(r"checks derated, over the data pin transition; clock transition ([\d.]+) ps",
+        written = re.search(r"checks derated, over the data pin transition; clock transitions (\S+ [\d.]+ ps(, \S+ [\d.]+ ps)*)",
                             unquote(model.library.value("comment", '""')))
-        clock_transition = written.group(1) if written else ""
+        clock_transition = ""
+        if written:
+            named = dict(re.findall(r"(\S+) ([\d.]+) ps", written.group(1)))
+            if set(named) != set(periods):
+                raise ViewError(f"{files[corner]} names transitions for {sorted(named)}, the constraints' clocks are {sorted(periods)}")
+            clock_transition = " ".join(f"{{{name} {value}}}" for name, value in sorted(named.items()))
         derates = ""
         if written:
             derates = os.path.join(args.work, "derates.sdc")
@@ -1202,7 +1211,7 @@ def command_timing(args):
                 out.writelines(lines)
             if not lines:
                 raise ViewError(f"{files[corner]} has derated checks, and {args.sdc} has no set_timing_derate")
-            check.say(f"{corner}: checks derated, as tables; clock transition {clock_transition} ps; "
+            check.say(f"{corner}: checks derated, as tables; clock transitions {written.group(1)}; "
                       f"{len(lines)} derates from {args.sdc}")
 
         # Pick the sampled ports
@@ -1621,10 +1630,12 @@ def command_damage(args):
                         ignore=shutil.ignore_patterns("*.gds", "*.spef", "*.lib", "*.lef"))
         target = os.path.join(args.out, args.file)
         text = open_text(target).read()
-        if "set_load 5 " not in text:
-            raise ViewError(f"{target} has no 'set_load 5'")
-        open(target, "w").write(text.replace("set_load 5 ", "set_load 6 ", 1))
-        say(f"set_load 5 changed to 6 in {target}")
+        # The model's constraints carry no load (write_timing_model would count it into
+        # every clock-to-output table), so the damage changes the hold uncertainty.
+        if "set_clock_uncertainty -hold 8 " not in text:
+            raise ViewError(f"{target} has no 'set_clock_uncertainty -hold 8'")
+        open(target, "w").write(text.replace("set_clock_uncertainty -hold 8 ", "set_clock_uncertainty -hold 9 ", 1))
+        say(f"the hold uncertainty changed from 8 to 9 ps in {target}")
     return 0
 
 

@@ -140,7 +140,7 @@ check-views-faults-firefinch_dfa:
 	  fast:$(VIEWS_DIR)/$(VIEWS_TOP)_fast.lib typical:$(VIEWS_DIR)/$(VIEWS_TOP)_typical.lib',port m_axis_tready of the netlist)
 	$(VIEWS_CHECK) damage timing --source $(VIEWS_DIR)/$(VIEWS_TOP)_slow.lib \
 	  --out $(VIEWS_FAULTS)/timing/$(VIEWS_TOP)_slow.lib --pin s_axis_tvalid
-	$(call views_must_fail,timing,VIEWS_CORNERS=slow 'VIEWS_LIBERTY=slow:$(VIEWS_FAULTS)/timing/$(VIEWS_TOP)_slow.lib',s_axis_tvalid setup_rising rise at ideal differs)
+	$(call views_must_fail,timing,VIEWS_CORNERS=slow 'VIEWS_LIBERTY=slow:$(VIEWS_FAULTS)/timing/$(VIEWS_TOP)_slow.lib',s_axis_tvalid setup_rising rise at 5 differs)
 	$(VIEWS_CHECK) damage timing --source $(VIEWS_PARTITION_DIR)/$(VIEWS_PARTITION)_slow.lib \
 	  --out $(VIEWS_FAULTS)/timing_$(VIEWS_PARTITION)/$(VIEWS_PARTITION)_slow.lib --pin 'fill_data[32]'
 	$(call views_must_fail,timing,VIEWS_CORNERS=slow 'VIEWS_PARTITION_LIBERTY=slow:$(VIEWS_FAULTS)/timing_$(VIEWS_PARTITION)/$(VIEWS_PARTITION)_slow.lib',fill_data\[32\] setup_rising rise at 5 differs)

@@ -180,14 +180,34 @@ clean-firefinch_dfa:
 
 # Hand-off views of the routed top for chip integration, one corner a session
 TOP_HANDOFF = $(TOP_HOME)/build/handoff/firefinch_dfa
+TOP_HANDOFF_WORK = $(TOP_WORK)/handoff_work
 handoff-firefinch_dfa:
 	test -f $(TOP_RESULTS)/6_final.gds || $(MAKE) -f $(TOP_HOME)/flow/firefinch_dfa/top.mk final-firefinch_dfa
 	rm -rf $(TOP_HANDOFF)
 	mkdir -p $(TOP_HANDOFF)/lookup_partition
-	for corner in slow fast typical; do \
+	rm -rf $(TOP_HANDOFF_WORK)
+	mkdir -p $(TOP_HANDOFF_WORK)
+	pids=""; for corner in slow fast typical; do \
 	  HANDOFF_CORNER=$$corner HANDOFF_RESULTS=$(TOP_RESULTS) HANDOFF_ABSTRACT=$(TOP_ABSTRACT) HANDOFF_DIR=$(TOP_HANDOFF) \
-	    HANDOFF_SDC=$(TOP_HOME)/constraints/firefinch_dfa_func.sdc FLOW_HOME=$(TOP_ORFS_HOME) \
-	    openroad -exit -no_init $(TOP_HOME)/flow/firefinch_dfa/handoff.tcl || exit 1; \
+	    HANDOFF_WORK=$(TOP_HANDOFF_WORK) HANDOFF_SDC=$(TOP_HOME)/constraints/firefinch_dfa_func.sdc FLOW_HOME=$(TOP_ORFS_HOME) \
+	    sh -c 'for step in model checks; do HANDOFF_STEP=$$step openroad -exit -no_init $(TOP_HOME)/flow/firefinch_dfa/handoff.tcl || exit 1; done' \
+	    > $(TOP_HANDOFF_WORK)/$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for corner in slow fast typical; do grep "^handoff:" $(TOP_HANDOFF_WORK)/$$corner.log; done; \
+	test $$failed = 0 || { echo "handoff: a corner failed, logs in $(TOP_HANDOFF_WORK)"; exit 1; }
+	# rst_n and ctrl_rst_n are bounded by set_max_delay -ignore_clock_latency, whose path
+	# ends carry no capturing clock, so the measurement does not reach them: their setup
+	# bound stays as written.
+	for corner in slow fast typical; do \
+	  transitions=$$(sed -n 's/^handoff: clock transitions \(.*\)$$/\1/p' $(TOP_HANDOFF_WORK)/$$corner.log); \
+	  test -n "$$transitions" || { echo "handoff: no clock transitions in the $$corner log"; exit 1; }; \
+	  python3 $(TOP_HOME)/scripts/merge_view_slews.py --source flow/firefinch_dfa/handoff.tcl --clock-transitions "$$transitions" \
+	    --arcs $(TOP_HANDOFF_WORK)/firefinch_dfa_$${corner}_arcs.lib \
+	    --plain $(TOP_HANDOFF_WORK)/firefinch_dfa_$${corner}_plain.txt --plain-slew 5 \
+	    --derated $(TOP_HANDOFF_WORK)/firefinch_dfa_$${corner}_derated.txt \
+	    --keep-scalar rst_n ctrl_rst_n --output $(TOP_HANDOFF)/firefinch_dfa_$$corner.lib || exit 1; \
 	done
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/firefinch_dfa.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/firefinch_dfa.v

@@ -81,57 +81,19 @@ set_input_transition $model_transition $data_ports
 
 # Write the timing model, with scalar checks at the model transition
 write_timing_model $results/lookup_partition_${corner}_arcs.lib
-puts "abstract: wrote $results/lookup_partition_${corner}_arcs.lib, clock transition $clock_transition ps"
+puts "abstract: wrote $results/lookup_partition_${corner}_arcs.lib"
+puts "abstract: clock transitions clk $clock_transition ps"
 
-# Measure each input's setup and hold checks as write_timing_model does: from an input
-# delay of 0 at the port to every register it reaches, without clock uncertainty, which
-# the top applies. Hold = -(hold slack); setup = period - (setup slack). At the model
-# transition and without derates this must give the model's own checks, which
-# scripts/merge_view_slews.py compares; with the partition's derates, at each transition,
-# it gives the checks that the merged view carries. Flat timing derates the partition's
-# clock tree late and its input paths early for hold, and the top cannot derate a check.
-set_clock_uncertainty 0 [get_clocks clk]
-set_input_delay -clock clk 0 $data_ports
-set period [get_property [get_clocks clk] period]
-proc worst_slack { ends } {
-  set worst {}
-  foreach end $ends {
-    set slack [sta::format_time [$end slack] 5]
-    if { $worst eq {} || $slack < $worst } {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-proc measure_checks { path transitions ports period } {
-  set stream [open $path w]
-  foreach transition $transitions {
-    set_input_transition $transition $ports
-    foreach port $ports {
-      set name [get_full_name $port]
-      foreach edge {rise fall} {
-        # A path end is freed by the next search: read each at once.
-        set ends [find_timing_paths -path_delay min -${edge}_from $port -group_path_count 1 -endpoint_path_count 1]
-        if { [llength $ends] == 0 } {
-          continue
-        }
-        set hold [expr { -[worst_slack $ends] }]
-        set ends [find_timing_paths -path_delay max -${edge}_from $port -group_path_count 1 -endpoint_path_count 1]
-        if { [llength $ends] == 0 } {
-          error "abstract: $name has a hold path and no setup path"
-        }
-        set setup [expr { $period - [worst_slack $ends] }]
-        puts $stream [format "%g %s %s %.5f %.5f" $transition $name $edge $hold $setup]
-      }
-    }
-  }
-  close $stream
-}
-measure_checks $results/lookup_partition_${corner}_plain.txt $model_transition $data_ports $period
+# Measure the checks without derates at the model transition, which must give the
+# model's own, and with the partition's derates at each table transition
+# (flow/common/view_checks.tcl; scripts/merge_view_slews.py merges them)
+source [file join [file dirname [info script]] .. common view_checks.tcl]
+view_measure_checks $results/lookup_partition_${corner}_plain.txt $model_transition $data_ports
 foreach line $derates {
   eval $line
 }
-measure_checks $results/lookup_partition_${corner}_derated.txt $check_transitions $data_ports $period
+view_measure_checks $results/lookup_partition_${corner}_derated.txt $check_transitions $data_ports \
+  $results/lookup_partition_${corner}_plain.txt
 puts "abstract: measured the checks at [llength $check_transitions] transitions with [llength $derates] derates"
 
 # The LEF once
