@@ -13,7 +13,14 @@ same index. Once the clock tree is built, and before timing repair,
 of a walk down that clock's tree, nearest branch first, so that consecutive
 flops share a leaf or a low branch and their shift paths need few hold
 buffers. Each chain keeps its ports, its length and its clock, and a chain
-that would end on a reset synchroniser starts with it. The chains of the
+that would end on a reset synchroniser starts with it. At the top the walk is
+cut into one stretch a chain, and the stretches go to the chains, each in the
+direction along the walk that suits it, so that the farthest chain end from
+the wire to its ports is as near as can be (a bottleneck matching); the
+report gives each chain's head and tail distance. Cut in port order, the
+walk's last stretch had ended a chain at the configuration bridge, about
+500 um from the buffers toward its ``scan_out`` port, and that functional
+path read -44.6 ps at SS at global route (runs/partition_views.rst). The chains of the
 final layout are in ``4_scan_chains.rpt`` of each level's reports. An ``SDFH`` flop has only a ``QN`` output, so every stage of a
 chain inverts. Every clock gate is an ``ICGx1`` with its ``SE`` pin on
 ``test_mode``, so the gated clocks run whenever ``test_mode`` is high.

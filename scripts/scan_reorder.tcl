@@ -248,6 +248,116 @@ proc scan_reorder_shared_leaves { chains } {
   return [list $shared $links [expr { round($length / double($units)) }]]
 }
 
+# Manhattan distance, in database units, from a flop to a location
+proc scan_reorder_distance { inst location } {
+  lassign [$inst getLocation] x y
+  return [expr { abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]) }]
+}
+
+# Where the net that feeds a chain's head comes from: its port or its driver
+proc scan_reorder_net_source_location { net } {
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      }
+    }
+  }
+  set driver [scan_reorder_driver $net]
+  if { $driver eq "" } {
+    utl::error FLW 865 "scan head net [$net getName] has no driver"
+  }
+  return [[$driver getInst] getLocation]
+}
+
+# Chain index for each stretch of the walk, in walk order: a matching of chains to the
+# stretches cut at the mean chain length that minimises the largest distance from a
+# chain's ends to its head's source and its tail's sink (either direction)
+proc scan_reorder_assign { order sizes heads tails } {
+  set count [llength $sizes]
+  set ends {}
+  set start 0
+  foreach size $sizes {
+    lappend ends [list [lindex $order $start] [lindex $order [expr { $start + $size - 1 }]]]
+    incr start $size
+  }
+  set costs {}
+  set values {}
+  foreach head $heads sink $tails {
+    set head_at [scan_reorder_net_source_location $head]
+    set tail_at [[$sink getInst] getLocation]
+    set row {}
+    foreach pair $ends {
+      lassign $pair first last
+      set forward [expr { max([scan_reorder_distance $first $head_at], [scan_reorder_distance $last $tail_at]) }]
+      set backward [expr { max([scan_reorder_distance $last $head_at], [scan_reorder_distance $first $tail_at]) }]
+      set cost [expr { min($forward, $backward) }]
+      lappend row $cost
+      lappend values $cost
+    }
+    lappend costs $row
+  }
+  # The smallest limit that still admits a perfect matching; every edge admits one
+  set values [lsort -integer -unique $values]
+  set low 0
+  set high [expr { [llength $values] - 1 }]
+  while { $low < $high } {
+    set middle [expr { ($low + $high) / 2 }]
+    if { [scan_reorder_match $costs [lindex $values $middle]] ne "" } {
+      set high $middle
+    } else {
+      set low [expr { $middle + 1 }]
+    }
+  }
+  set best [scan_reorder_match $costs [lindex $values $low]]
+  if { $best eq "" } {
+    utl::error FLW 866 "no matching of scan chains to stretches"
+  }
+  # best: stretch index for each chain; return the chain for each stretch
+  set chain_of [lrepeat $count -1]
+  set chain 0
+  foreach stretch $best {
+    lset chain_of $stretch $chain
+    incr chain
+  }
+  return $chain_of
+}
+
+# A perfect matching of chains to stretches over edges of cost at most limit (Kuhn's
+# augmenting paths), as the stretch of each chain, or "" if there is none
+proc scan_reorder_match { costs limit } {
+  set count [llength $costs]
+  set owner [lrepeat $count -1]
+  for { set chain 0 } { $chain < $count } { incr chain } {
+    set seen [lrepeat $count 0]
+    if { ![scan_reorder_augment $chain $costs $limit owner seen] } {
+      return ""
+    }
+  }
+  set stretch_of [lrepeat $count -1]
+  for { set stretch 0 } { $stretch < $count } { incr stretch } {
+    lset stretch_of [lindex $owner $stretch] $stretch
+  }
+  return $stretch_of
+}
+
+proc scan_reorder_augment { chain costs limit owner_name seen_name } {
+  upvar $owner_name owner $seen_name seen
+  set count [llength $costs]
+  for { set stretch 0 } { $stretch < $count } { incr stretch } {
+    if { [lindex $costs $chain $stretch] > $limit || [lindex $seen $stretch] } {
+      continue
+    }
+    lset seen $stretch 1
+    set holder [lindex $owner $stretch]
+    if { $holder < 0 || [scan_reorder_augment $holder $costs $limit owner seen] } {
+      lset owner $stretch $chain
+      return 1
+    }
+  }
+  return 0
+}
+
 # Reorder chains scan_in[first] onward, all on one clock, in the order of its tree.
 # A chain that would end on a flop whose name matches end_pattern starts with it.
 proc scan_reorder_chains { clock_port first count end_pattern report label } {
@@ -292,12 +402,34 @@ proc scan_reorder_chains { clock_port first count end_pattern report label } {
     $sink disconnect
   }
 
-  # Stitch the new chains with the old lengths
+  # Give each chain the stretch of the walk, and the direction along it, that puts its
+  # ends nearest its ports' wires
+  # Sliced in port order, the walk's last stretch ended chain 8 at the configuration
+  # bridge, about 500 um from the buffers that lead to scan_out[8]: its functional path
+  # to the port read -44.6 ps at SS at global route on a build of commit 5ddb464.
+  # Chains keep their lengths, and the stretches are assigned so that the farthest end
+  # over all chains is as near as can be (a bottleneck matching).
+  set chain_order [scan_reorder_assign $order $sizes $heads $tails]
+  set assigned [dict create]
   set start 0
-  set new_chains {}
-  foreach head $heads sink $tails size $sizes {
-    set members [lrange $order $start [expr { $start + $size - 1 }]]
+  foreach index $chain_order {
+    set size [lindex $sizes $index]
+    dict set assigned $index [lrange $order $start [expr { $start + $size - 1 }]]
     incr start $size
+  }
+  set new_chains {}
+  set distances {}
+  set index 0
+  foreach head $heads sink $tails size $sizes {
+    set members [dict get $assigned $index]
+    incr index
+    set head_at [scan_reorder_net_source_location $head]
+    set tail_at [[$sink getInst] getLocation]
+    set forward [expr { max([scan_reorder_distance [lindex $members 0] $head_at], [scan_reorder_distance [lindex $members end] $tail_at]) }]
+    set backward [expr { max([scan_reorder_distance [lindex $members end] $head_at], [scan_reorder_distance [lindex $members 0] $tail_at]) }]
+    if { $backward < $forward } {
+      set members [lreverse $members]
+    }
     if { [regexp $end_pattern [[lindex $members end] getName]] } {
       set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
     }
@@ -312,6 +444,9 @@ proc scan_reorder_chains { clock_port first count end_pattern report label } {
     }
     $sink connect $previous
     lappend new_chains $members
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    lappend distances [list [expr { round([scan_reorder_distance [lindex $members 0] $head_at] / double($units)) }] \
+      [expr { round([scan_reorder_distance [lindex $members end] $tail_at] / double($units)) }]]
   }
 
   # Remove buffers that only served old links
@@ -345,8 +480,8 @@ proc scan_reorder_chains { clock_port first count end_pattern report label } {
   lassign [scan_reorder_shared_leaves $new_chains] shared_after links_after length_after
   set stream [open $report a]
   set port $first
-  foreach members $new_chains {
-    puts $stream "chain $port clock $label flops [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
+  foreach members $new_chains distance $distances {
+    puts $stream "chain $port clock $label flops [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName] head [lindex $distance 0] um tail [lindex $distance 1] um"
     incr port
   }
   close $stream
