@@ -89,11 +89,30 @@ proc scan_reorder_trace { first count } {
   return [list $chains $buffers]
 }
 
-# The input pin that a chain's last flop drives toward scan_out[port]
+# Loads on a net: input pins and ports
+proc scan_reorder_load_count { net } {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The input pin that a chain's last flop drives toward scan_out[port], cut where the
+# buffers toward the port serve that port alone
+# Repair may buffer a tail flop's output for its functional loads and the scan port
+# together: on the second top build on the derated views, chain 5's old tail
+# (u_config_bridge.rdata_in[2][24]) fed the port's buffers and, through the first of
+# them, its functional loads, and moving that buffer to the new tail changed the
+# configuration bridge's logic (equivalence failed on response_data[24] and
+# table_data[24]). The cut is made at the net nearest the port that has other loads.
 proc scan_reorder_tail_sink { port tail } {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_out\[$port\]"] getNet]
   set sink ""
+  set cut ""
   for { set depth 0 } { $depth < 50 } { incr depth } {
     set driver [scan_reorder_driver $net]
     if { $driver eq "" } {
@@ -101,15 +120,61 @@ proc scan_reorder_tail_sink { port tail } {
     }
     set inst [$driver getInst]
     if { $inst eq $tail } {
-      return $sink
+      return [expr { $cut ne "" ? $cut : $sink }]
     }
     if { ![scan_reorder_is_buffer $inst] } {
       break
     }
     set sink [$inst findITerm A]
     set net [$sink getNet]
+    if { $cut eq "" && [scan_reorder_load_count $net] > 1 } {
+      set cut $sink
+    }
   }
   utl::error FLW 863 "scan_out\[$port\] is not driven over buffers from [$tail getName]"
+}
+
+# Every functional load of the given flops, through buffers, as load -> flop: input
+# pins other than scan flops' SI, and ports other than scan_out
+proc scan_reorder_functional_loads { flops } {
+  set loads [dict create]
+  foreach flop $flops {
+    set output [$flop findITerm QN]
+    if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+      continue
+    }
+    set frontier [list [$output getNet]]
+    set seen [dict create]
+    while { [llength $frontier] > 0 } {
+      set net [lindex $frontier end]
+      set frontier [lrange $frontier 0 end-1]
+      if { [dict exists $seen [$net getName]] } {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if { ![string match {scan_out*} [$bterm getName]] } {
+          dict set loads "port [$bterm getName]" [$flop getName]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if { [scan_reorder_is_buffer $inst] && $pin eq "A" } {
+          set next [[$inst findITerm Y] getNet]
+          if { $next ne "NULL" } {
+            lappend frontier $next
+          }
+        } elseif { !([scan_reorder_is_flop $inst] && $pin eq "SI") } {
+          dict set loads "[$inst getName] $pin" [$flop getName]
+        }
+      }
+    }
+  }
+  return $loads
 }
 
 # Clock nets and scan flops that a clock net feeds
@@ -392,6 +457,13 @@ proc scan_reorder_chains { clock_port first count end_pattern report label } {
     utl::error FLW 864 "the $clock_port tree reaches [llength $order] of the [dict size $wanted] flops of chains $first to [expr { $first + $count - 1 }]"
   }
 
+  # The functional loads of every chain flop, which the reorder must leave as they are
+  set chain_flops {}
+  foreach members $chains {
+    lappend chain_flops {*}$members
+  }
+  set functional_before [scan_reorder_functional_loads $chain_flops]
+
   # Cut the old links
   foreach members $chains {
     foreach inst $members {
@@ -475,6 +547,24 @@ proc scan_reorder_chains { clock_port first count end_pattern report label } {
       set changed 1
     }
   }
+
+  # No functional load may have changed its flop or been lost
+  set functional_after [scan_reorder_functional_loads $chain_flops]
+  set changed {}
+  dict for {load flop} $functional_before {
+    if { ![dict exists $functional_after $load] || [dict get $functional_after $load] ne $flop } {
+      lappend changed "$load ($flop)"
+    }
+  }
+  dict for {load flop} $functional_after {
+    if { ![dict exists $functional_before $load] } {
+      lappend changed "$load (new, $flop)"
+    }
+  }
+  if { [llength $changed] > 0 } {
+    utl::error FLW 867 "the scan reorder changed [llength $changed] functional loads of chains $first to [expr { $first + $count - 1 }], first [lrange $changed 0 3]"
+  }
+  puts "scan: [dict size $functional_before] functional loads of the chain flops unchanged"
 
   # Report
   lassign [scan_reorder_shared_leaves $new_chains] shared_after links_after length_after
