@@ -20,7 +20,11 @@ the wire to its ports is as near as can be (a bottleneck matching); the
 report gives each chain's head and tail distance. Cut in port order, the
 walk's last stretch had ended a chain at the configuration bridge, about
 500 um from the buffers toward its ``scan_out`` port, and that functional
-path read -44.6 ps at SS at global route (runs/partition_views.rst). The chains of the
+path read -44.6 ps at SS at global route (runs/views_top_build.rst). A
+chain's old tail is cut from the buffers toward its ``scan_out`` port at the
+net nearest the port that has other loads, so that buffers which also serve
+the tail's functional loads stay with it, and the reorder stops the flow
+(FLW-867) if any functional load of a chain flop has changed its flop or gone. The chains of the
 final layout are in ``4_scan_chains.rpt`` of each level's reports. An ``SDFH`` flop has only a ``QN`` output, so every stage of a
 chain inverts. Every clock gate is an ``ICGx1`` with its ``SE`` pin on
 ``test_mode``, so the gated clocks run whenever ``test_mode`` is high.

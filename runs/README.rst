@@ -369,3 +369,33 @@ Each row names its record.
      - 0 router markers, 0 DRC
      - 8,607 (sign-off's cell area)
      - third_clean_signoff.rst
+   * - firefinch_dfa
+     - first top build on the derated partition views (commit 5ddb464, the partition of af31f8c's clean run); detailed route stopped in its second pass
+     - global route
+     - -44.6
+     - -44.6
+     - +2.2 (FF)
+     - 0
+     - not finished
+     - n/a
+     - views_top_build.rst
+   * - firefinch_dfa
+     - second build: the first's placement, scan chain ends matched to their ports (b054258), clock tree and global route on three threads
+     - global route
+     - +50.1
+     - 0
+     - +11.9 (FF)
+     - 0
+     - not routed
+     - n/a
+     - views_top_build.rst
+   * - firefinch_dfa
+     - second build routed on twelve threads, sign-off and the project's checks from a checkout of b054258
+     - SIGNOFF FAIL (gatesim, equiv, rtl: one configuration bridge bit moved by the scan reorder; slack; levels; record)
+     - +4.6 (sign-off); +21.7 flat
+     - 0
+     - -4.9 (FF, sign-off); -2.9 flat
+     - 0
+     - 0 router markers, 0 DRC
+     - 8,591 (sign-off's cell area)
+     - views_top_build.rst

@@ -144,7 +144,8 @@ earlier once extracted than at global route (509.7 to 465.7 ps), while
 partition 2's clock pin moved 0.7 ps (347.2 to 347.9 ps). The clean run of
 af31f8c had the same shift (503.5 to 462.2 ps, partition 2 +1.3 ps), and its
 worst path into a partition kept +7.5 ps in flat timing. Global route kept 25
-ps on these paths, which is less than the shift; it now keeps 40 ps
+ps on these paths, which is less than the shift; the path above read +36.7
+ps there at FF (on the views) and -4.9 ps once extracted. It now keeps 55 ps
 (``flow/firefinch_dfa/post_global_route.tcl``), judged at global route below.
 
 The logic changed by the scan reorder
@@ -179,3 +180,13 @@ threads (``make -f flow/firefinch_dfa/top.mk cts-firefinch_dfa``):
   the stage stopped: ``[ERROR FLW-0867] the scan reorder changed 1 functional
   loads of chains 0 to 8, first {_42385_ A
   (u_config_bridge.rdata_in\[2\]\[24\]$_DFF_P_)}``.
+
+Hold margin into the partitions, judged at global route
+-------------------------------------------------------
+
+Global route again from the second build's clock tree database, on three
+threads, with 55 ps kept on paths into the partitions instead of 25: the
+stage padded 7 more pins with 8 buffers (``u_partition_2/match_credit`` at
++36.7 ps took two), and its slack at the end was unchanged (setup +50.1 ps at
+SS, hold +26.8 ps at SS and +11.9 ps at FF; the worst hold lies elsewhere).
+At 40 ps it padded one pin. No routed build has this margin yet.

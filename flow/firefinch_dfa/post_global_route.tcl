@@ -65,9 +65,19 @@ cfix_hold_pad_endpoints 12 30 10 1500 grt_partition_pad 60 [list -through $parti
 # In the first clean build flat timing read hold into the partitions 5.9 ps worse than
 # the views at FF and 10.3 ps worse at SS, and u_dispatcher.done_credit[2] to
 # u_partition_2/done_credit_q missed by 2.9 ps at FF flat while the views gave
-# +3.0 ps. These paths keep 25 ps.
+# +3.0 ps. These paths kept 25 ps. With the derated views of commit 5ddb464 the views
+# read within 2 ps of flat timing at FF, but this stage puts the top's registers late
+# against the partitions' clock pins: at FF the mean clock of the 325 top registers on
+# each partition's ports came 41 ps earlier once extracted in the clean run of af31f8c
+# (503.5 to 462.2 ps) and 44 ps earlier in the second top build on the new views
+# (509.7 to 465.7 ps), while partition 2's clock pin moved 1.3 and 0.7 ps. The worst
+# path into a partition kept +7.5 ps in flat timing in the first of those and missed
+# by 2.9 ps in the second (u_match_merge.match_credit[2] to u_partition_2's
+# match_credit_q, which read +36.7 ps here and lost 41.6 ps on the views once extracted),
+# so these paths keep 55 ps here, as the match FIFO's inputs do (run record "Top built on the
+# derated partition views").
 set partition_inputs [get_pins -of_objects [get_cells u_partition_*] -filter "direction == input"]
-cfix_hold_pad_endpoints 12 25 10 1500 grt_partition_in_pad 60 [list -to $partition_inputs] 1
+cfix_hold_pad_endpoints 12 55 10 1500 grt_partition_in_pad 60 [list -to $partition_inputs] 1
 
 # Keep more hold on the match FIFO's inputs
 # In the second clean build (commit 857fda5) the FIFO's write data missed hold by
