@@ -279,7 +279,7 @@ Read the models with these caveats:
   transition that the functional constraints' driver (BUFx4) gives it on the
   clean run's layout: ``clk`` at 74, 49 and 35 ps and ``ctrl_clk`` at 14, 10
   and 7 ps at SS, TT and FF (the library comment names them); the clock
-  latency inside the model depends on it. Since commit TOPVIEWS (the method
+  latency inside the model depends on it. Since commit 1e61b50 (the method
   of runs/partition_views.rst) each input's setup and hold is a table over
   the data pin's transition (5, 40, 160 and 640 ps) that carries the block's
   own derates (5% on cells and wires, 10% on the SRAMs), since a derate that

@@ -145,13 +145,18 @@ What is still open
 
 - Hold out of the partitions: the views read 35.2 ps more slack than flat
   timing at SS (29.2 before, since the clock transition now lengthens the
-  clock-to-output arcs by about 6 ps) and 17.8 ps at FF (16.0 before). The
-  cause, read on ``cfg_rdata[2]`` at 23.04 fF and SS: the model's
-  clock-to-output arc (446.3 ps rising, 432.8 falling) lies 10 ps above the
-  longest path to the pin (436.6 and 423.4 ps) and 24 ps above the shortest
-  (421.8 and 408.8 ps), and one Liberty file serves both the top's setup
-  and its hold. Flat timing reads 43.5 ps of hold there at FF. The check does
-  not judge the output side; this stays a listed weakness.
+  clock-to-output arcs by about 6 ps) and 17.8 ps at FF (16.0 before). Read
+  on ``cfg_rdata[2]`` at SS in the partition alone: the model's
+  clock-to-output table rises 2.6 ps per fF of load (395.8 to 440.0 ps
+  rising from 5.76 to 23.04 fF at an ideal clock edge), as if the load sat
+  at the output buffer, while the layout's longest path to the pin, with the
+  load set on the port at the end of the pin's wire, rises 0.8 ps per fF
+  (417.0 to 430.3 ps). At the 12 to 27 fF that the top hangs on these pins
+  the table reads up to about 10 ps above the longest path and 24 ps above
+  the shortest (421.8 ps rising, 408.8 falling at 23.04 fF with the clock at
+  29 ps), and one Liberty file serves both the top's setup and its hold.
+  Flat timing reads 43.5 ps of hold there at FF. The check does not judge
+  the output side; this stays a listed weakness.
 - The figures above are from the clean run of af31f8c's top, which was built
   on the old views. A top built on the new views is recorded in
   runs/README.rst once it has run.
@@ -162,7 +167,7 @@ The top's hand-off models
 The top's Liberty models for chip integration (``make handoff-firefinch_dfa``,
 ``flow/firefinch_dfa/handoff.tcl``) had the same two faults, larger at the top
 since its clock trees run 500 ps and more from the ports. They are now
-written the same way (commit TOPVIEWS), with the measurement in
+written the same way (commit 1e61b50), with the measurement in
 ``flow/common/view_checks.tcl``, shared with the partition:
 
 - each clock port at the transition that the functional constraints' driver
@@ -201,3 +206,12 @@ up to 139 ps better than flat timing with the block's derates. At SS
 ``s_axis_tdata[254]`` needs 547.0 ps of hold after the clock port's edge at a
 5 ps edge and 510.9 ps at 160 ps (481.8 before), ``s_axil_awvalid`` 658.0
 ps against ``ctrl_clk`` (608.1 before).
+
+``make check-views-firefinch_dfa`` on this hand-off and that run's layouts
+passed every check (timing: 624 comparisons at the top, 690 in the partition,
+each model timed with its clock transitions and derates at every table
+point). ``make check-views-faults-firefinch_dfa`` then damaged a copy of each
+view, the partition's ``fill_data[32]`` setup among them, and each check
+failed on its copy. The constraint damage had to change: it raised a
+``set_load`` that the model's constraints have not carried since the load was
+dropped from them, and now raises the hold uncertainty.

@@ -12,21 +12,45 @@ record on a second AXI4-Stream. Software loads the table over AXI4-Lite.
 
 ## Status
 
-**Both levels are signed off.** The latest `make signoff` ran from a clean
-checkout of commit af31f8c and rebuilt both levels from the RTL to GDS
-(runs/third_clean_signoff.rst). The partition gave SIGNOFF PASS with 29
-checks passed, and the top SIGNOFF PASS with 31 checks passed;
-`signoff run --release` passed at both levels on the same layouts. The top's
-hold miss of the run before, four match FIFO SRAM pins at -19.1 ps, is
-gone: global route now keeps a hold margin on the FIFO's and the flow
-table's inputs sized from that run's estimate errors
-(runs/sram_hold_estimates.rst). `make signoff` itself still exits with an
-error, because one project check fails: the partition port comparison,
-where the partition views read hold into the partitions 10.6 ps more
-pessimistically than flat timing at SS against a tolerance of 6 ps (listed
-in signoff/pending). Release 1.0 is commit d3662ec (tag `release-1.0`), made from these layouts
-(doc/release.rst). The RTL is complete at full
-size and frozen (commit 3a549d4): four `lookup_partition` instances, the
+**Both levels are signed off on the layouts of release 1.0.** The latest
+clean `make signoff` ran from a checkout of commit af31f8c and rebuilt both
+levels from the RTL to GDS (runs/third_clean_signoff.rst): the partition
+gave SIGNOFF PASS with 29 checks passed and the top SIGNOFF PASS with 31, and
+`signoff run --release` passed at both levels on the same layouts. Release
+1.0 is commit d3662ec (tag `release-1.0`), made from these layouts
+(doc/release.rst). In that run one project check failed, the partition port
+comparison: the partition views read hold into the partitions 10.6 ps below
+flat timing at SS, against a tolerance of 6 ps.
+
+Since then (runs/partition_views.rst, runs/views_top_build.rst):
+
+- the partition views carry each input's setup and hold as a table over the
+  input transition, with the partition's derates, and take the clock pin at
+  the top tree's transition (commit 5ddb464). On af31f8c's top the views now
+  read hold into the partitions 5.0 ps below flat timing at SS and 2.1 ps at
+  FF, and the comparison passes; the old views were between 10.7 ps above
+  and 22.2 ps below on the 40 worst pins;
+- the top's hand-off models are written the same way (commit 1e61b50); the
+  old ones read hold at the top's inputs up to 68 ps too well at SS;
+- a top built on the new views showed that the scan reorder could end a
+  chain 500 um from its port's wire (-44.6 ps of setup at SS at global
+  route); the reorder now matches the chains' ends to their ports' wires
+  (commit b054258), and the same build then read +50.1 ps at global route;
+- that second build routed with no marker, and on it flat timing read setup
+  +21.7 ps at SS and the partition port comparison passed (views 2.0 ps below
+  flat timing at FF, 4.3 ps at SS), but sign-off failed it: the reorder had
+  moved a buffer shared by a chain's old tail and its functional loads, so
+  equivalence, the RTL check and gate-level simulation failed on one bit of
+  the configuration bridge, and hold missed by 2.9 ps at FF in flat timing
+  (4.9 ps on the views) on a path into partition 2. The reorder now cuts
+  only where the port's buffers serve it alone and stops the flow if any
+  functional load moves (commit 5a4de04, seen to stop on that placement with
+  the old cut), and global route keeps 55 ps of hold on paths into the
+  partitions, since it puts the top's registers about 42 ps late against the
+  partitions' clock pins at FF (commit 371fbd5).
+
+No clean `make signoff` has run on these commits yet. The RTL is complete at
+full size and frozen (commit 3a549d4): four `lookup_partition` instances, the
 `firefinch_dfa` top and all 39 SRAMs.
 
 The figures below come from the clean run of commit af31f8c unless a row
@@ -55,8 +79,11 @@ says otherwise.
 The partition's and the top's figures come from the clean `make signoff` run
 of commit af31f8c (runs/third_clean_signoff.rst), the throughput from the
 bench in that run's sign-off. Commits after af31f8c change the flat timing
-script (runs/flat_shift_gates.rst), records and documents; none changes the
-RTL, the constraints or the flow that built the layouts.
+script (runs/flat_shift_gates.rst), the partition views and the top's
+hand-off models (runs/partition_views.rst), the scan reorder
+(runs/views_top_build.rst), records and documents; none changes the RTL or
+the constraints. The table's figures are those of the release 1.0 layouts,
+not of a build of the current commit.
 
 ## What is closed and what is open
 
@@ -92,15 +119,19 @@ Closed:
 - the hand-off views (`make handoff`) and their checks against the layout
   (`make check-views-firefinch_dfa`): every check passes on the clean run's
   top, the clock to output of `m_axis_tvalid` included, now that the port
-  buffers stand beside their pins;
+  buffers stand beside their pins; the models written by commit 1e61b50 from
+  that run's layouts pass every view check too, and each damaged view fails
+  its check (runs/partition_views.rst);
 - the project's own checks, each seen to fail once on a bad input: the
   four-state check (`scripts/xcheck.py`), scan shift (`scripts/scan_shift.py`),
   the partition floorplan check (`scripts/check_floorplan.py`), the scan clock
   check (`scripts/check_scan_clocks.tcl`), flat timing
   (`scripts/flat_timing.tcl`), the partition port comparison
   (`scripts/compare_port_hold.py`), the cell report (`scripts/cell_report.py`)
-  and the view checks (`scripts/check_views.py`). On the clean run of commit
-  af31f8c all pass but the partition port comparison. Flat timing in the
+  and the view checks (`scripts/check_views.py`, which now times a view with
+  derated check tables the way it was written). On the clean run of commit
+  af31f8c all pass but the partition port comparison, which passes on that
+  layout with the views of commit 5ddb464. Flat timing in the
   shift mode timed no register behind a clock gate until commit 70071c0
   (sta 3.1.0 drops a gate's clock arc when its test enable is held at 1,
   runs/flat_shift_gates.rst); the fixed script, run by hand on that layout,
@@ -108,19 +139,29 @@ Closed:
 
 Open (signoff/pending lists each with its figure):
 
-- the partition port comparison fails, so `make signoff` exits with an
-  error although both levels pass sign-off: flat timing reads hold into the
-  partitions 10.6 ps better than the partition views at SS (72.2 against
-  61.6 ps, tolerance 6 ps) and 4.6 ps better at FF; both sides pass hold,
-  and the views are the pessimistic side (signoff/pending);
+- no clean `make signoff` has run on the commits after af31f8c, which change
+  the partition views, the top's hand-off models, the scan reorder and the
+  hold margin into the partitions, and no routed build has the reorder's
+  fixed cut yet (shown at the clock tree stage only); the
+  release 1.0 record is the clean run of af31f8c, in which the partition
+  port comparison failed (10.6 ps against 6). The comparison passes with the
+  new views on that layout (5.0 ps at SS, 2.1 ps at FF) and on the second
+  top build on the new views (4.3 and 2.0 ps);
+- hold into the partitions at FF after routing: the second top build on the
+  new views missed by 2.9 ps in flat timing, since global route estimates the
+  top's registers 41 to 44 ps late against the partitions' clock pins at FF;
+  the 55 ps margin that global route now keeps there has been judged at
+  global route only (runs/views_top_build.rst, signoff/pending);
 - the top's clock tree still balances each SRAM against the mean of all
   registers, not against the registers that write it; the match FIFO's
   hold is held by a global-route margin sized from one run's estimate
   errors (runs/sram_hold_estimates.rst);
-- hold out of the partitions reads 13 to 34 ps better on the partition views
-  than in flat timing (the views put 12 to 20 fF on their output pins);
-  global route keeps 30 ps on every path out of a partition, and flat timing
-  passes there;
+- hold out of the partitions reads 17.8 ps (FF) to 35.2 ps (SS) better on
+  the partition views than in flat timing on af31f8c's top: the views'
+  clock-to-output tables rise 2.6 ps per fF of load, as if the load sat at
+  the output buffer, against 0.8 ps per fF in the layout, and one table serves
+  setup and hold (runs/partition_views.rst); global route keeps 30 ps on every
+  path out of a partition, and flat timing passes there;
 - no ECO is part of `make signoff`, and none was needed in the clean run of
   commit af31f8c. An ECO of the top takes its whole routed database through
   the router again; its hold step also skips SRAM pins today;
@@ -154,7 +195,7 @@ deleted.
 | `make scan-shift-lookup_partition` | scan shift simulation through every partition chain |
 | `make check-scan-clocks-firefinch_dfa` | no top chain mixes `clk` and `ctrl_clk` flops |
 | `make final-lookup_partition` | partition clock tree, routing, fill, final report and GDS from its placement |
-| `make abstract-lookup_partition` | the partition's LEF and Liberty for the top, one corner a session |
+| `make abstract-lookup_partition` | the partition's LEF and Liberty for the top, one corner a session, with setup and hold as derated tables over the input transition |
 | `make signoff-lookup_partition` | `signoff` on the routed partition |
 | `make eco-check-lookup_partition`, `make eco-hold-lookup_partition` | the ECO stage on the routed partition, unchanged or with planted hold buffers (run on a copy of an earlier partition, runs/lookup_partition_eco.rst) |
 | `make eco-lookup_partition`, `make eco-firefinch_dfa` | timing ECO on a routed database (not used for any result) |
