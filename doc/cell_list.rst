@@ -181,8 +181,10 @@ Final layouts
 
 ``make cell-report-lookup_partition`` and ``make cell-report-firefinch_dfa``
 run the report on each level's ``6_final.odb``. The figures below come from
-the clean ``make signoff`` run of commit af31f8c, whose layouts both pass
-sign-off (runs/third_clean_signoff.rst). Both reports pass:
+the clean ``make signoff`` run of commit 2cc4c70, whose layouts both pass
+sign-off (runs/fourth_clean_signoff.rst); release 1.0's layouts, from the
+clean run of commit af31f8c, read 8.52% SLVT at the partition and 4.14% at
+the top (runs/third_clean_signoff.rst). Both reports pass:
 
 .. list-table::
    :header-rows: 1
@@ -194,38 +196,38 @@ sign-off (runs/third_clean_signoff.rst). Both reports pass:
      - SLVT
      - cell types, all approved
    * - ``lookup_partition``
-     - 36,200
-     - 10,033 (27.72%)
-     - 23,082 (63.76%)
-     - 3,085 (8.52%)
-     - 140
+     - 36,187
+     - 10,025 (27.70%)
+     - 23,080 (63.78%)
+     - 3,082 (8.52%)
+     - 139
    * - ``firefinch_dfa``
-     - 60,634
-     - 20,911 (34.49%)
-     - 37,212 (61.37%)
-     - 2,511 (4.14%)
-     - 142
+     - 60,333
+     - 20,550 (34.06%)
+     - 37,190 (61.64%)
+     - 2,593 (4.30%)
+     - 140
 
 The top's report begins::
 
-    Cell report for firefinch_dfa: /work/release3/build/topflow/results/asap7/firefinch_dfa/base/6_final.odb
+    Cell report for firefinch_dfa: /work/release4/build/topflow/results/asap7/firefinch_dfa/base/6_final.odb
 
     Vt      instances  percent
-    LVT         20911   34.49%
-    RVT         37212   61.37%
-    SLVT         2511    4.14%
-    all         60634
+    LVT         20550   34.06%
+    RVT         37190   61.64%
+    SLVT         2593    4.30%
+    all         60333
 
     cell                              instances approved
     AND2x2_ASAP7_75t_L                        9 yes
-    AND2x2_ASAP7_75t_R                     2603 yes
+    AND2x2_ASAP7_75t_R                     2602 yes
     ...
     lookup_partition                          4
 
     cell_report firefinch_dfa: PASS
 
 The most used cells at the top are the scan flop ``SDFHx1_ASAP7_75t_L``
-(10,229) and ``BUFx2_ASAP7_75t_R`` (9,163). ``make hold-buffers-firefinch_dfa``
-counts 9,228 hold buffers in the same layout, 1,244 of them on scan shift
+(10,229) and ``BUFx2_ASAP7_75t_R`` (9,191). ``make hold-buffers-firefinch_dfa``
+counts 9,253 hold buffers in the same layout, 1,152 of them on scan shift
 paths. The counts leave out tap, fill
 and decap cells, which the report lists apart.

@@ -13,7 +13,12 @@ af31f8c, which rebuilt both levels from the RTL to GDS and gave SIGNOFF
 PASS at both (runs/third_clean_signoff.rst). The hand-off views described
 here were written by that run from its final databases and pass every view
 check. Figures marked "clean run" belong to that layout and will change
-with the next build.
+with the next build. The clean run of commit 2cc4c70 (runs/fourth_clean_signoff.rst) has since
+rebuilt both levels with the same RTL, constraints, outline, pins and bumps,
+and gave SIGNOFF PASS at both; its hand-off views pass every view check.
+The figures marked "clean run" here were read on the layouts of commit
+af31f8c and have not been read again on those of 2cc4c70, except the sign-off
+figures that the README and that record quote.
 
 Clocks
 ------

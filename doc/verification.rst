@@ -550,7 +550,7 @@ hierarchy and list every instance port and top port on given wire bits.
 The partition's own mutation run (``signoff/lookup_partition.toml``) draws
 from ``lookup_partition`` as the top's bench tests it in place. The run named
 above left the same four survivors as before. None was taken to a proof, and
-they stay as surviving, with these arguments:
+they stay as surviving, with these arguments and measurements:
 
 .. list-table::
    :header-rows: 1
@@ -569,13 +569,30 @@ they stay as surviving, with these arguments:
        without them and the 1,600 required.
    * - ``table_write.sv:144``, ``cfg_valid`` stuck at 1 in the load of
        ``M0[2]``
-     - The row loads from the registered ``cfg_wdata`` whenever the bus holds
-       a write to ``M0[2]``, with or without ``cfg_valid``. The top changes
-       ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` only in the cycle in
-       which it raises ``cfg_valid`` and holds them in between, so an extra
-       load repeats the data of the write just taken. Before the first access
-       the bus holds its power-up value, and every table load writes the
-       masks before it sets ``CTRL.enable``.
+     - Not equivalent at the top's ports; the argument that stood here was
+       wrong. The row loads from the registered ``cfg_wdata`` whenever the
+       bus holds a write to ``M0[2]``, with or without ``cfg_valid``. The
+       configuration bridge loads ``cfg_write``, ``cfg_addr`` and
+       ``cfg_wdata`` in its issue state, and a core reset in that cycle
+       clears ``cfg_valid`` while the fields still take the new write. The
+       original then keeps the old mask and answers SLVERR; the mutant loads
+       the new mask and answers SLVERR.
+
+       A scratch copy of the bench (not kept in the repository), built once
+       with the RTL of commit 2cc4c70 and once with this mutant in every
+       partition, wrote ``M0[2]`` with the core disabled and a
+       minimum-length core reset asserted -6 to 40 cycles after the request
+       was presented, as the reset sweep does, and read ``M0[2]`` back. The
+       two differ only with the reset 0 cycles in: SLVERR and the old mask
+       from the original, SLVERR and the new mask from the mutant. With the
+       reset 1 to 5 cycles in, both answer SLVERR and hold the new mask, the
+       known miss below in a mask row; from 6 cycles in, both answer OKAY.
+
+       A check that catches the mutant must demand no effect after SLVERR for
+       mask writes, and the RTL fails that check at five sweep points, as it
+       does for bucket writes (Known miss). The bench keeps accepting SLVERR
+       with either value for a write that a core reset cuts, so the mutant
+       survives, and it stays listed with the known miss.
 
 Checks seen failing once
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -654,8 +671,9 @@ f5b8673 in the clean sign-off run and 45.9 s for the twelve runs of commit
 d61666b, both on a host with a load average above 13. In the clean
 sign-off run of commit 857fda5 it read 43.0 s in the partition's sign-off,
 which ran beside the top's build, and 38.7 s in the top's, and in the clean
-run of commit af31f8c 41.6 s and 40.6 s, so the budget is met only on a
-quieter host. Each run's seconds are from its log:
+run of commit af31f8c 41.6 s and 40.6 s; in the clean run of commit
+2cc4c70 it read 26.6 s in the partition's sign-off and 31.6 s in the top's
+(runs/fourth_clean_signoff.rst). The budget is met on a quieter host only. Each run's seconds are from its log:
 
 .. list-table::
    :header-rows: 1
@@ -716,6 +734,13 @@ have taken the write. The bench in the repository accepts SLVERR with the new
 bucket, as the probes of the ``core_reset`` run always have, because a failing
 run would stop the mutation check, which needs every run to pass without a
 mutant. Register writes are held to the strict rule and pass it.
+
+Hash mask writes behave as bucket writes. The scratch bench described under
+the partition's ``table_write.sv:144`` survivor read ``M0[2]`` after a
+mask write cut by a minimum-length core reset: with the reset 1 to 5 cycles
+after the request, the RTL of commit 2cc4c70 answered SLVERR and held the
+new mask. The reset sweep has no mask write, and that survivor stays for
+this reason.
 
 What is not checked
 -------------------

@@ -399,3 +399,23 @@ Each row names its record.
      - 0 router markers, 0 DRC
      - 8,591 (sign-off's cell area)
      - views_top_build.rst
+   * - lookup_partition
+     - clean ``make signoff`` of commit 2cc4c70 (the scan reorder's new cut changes the layout from the clock tree on)
+     - SIGNOFF PASS, 29 checks; ``--release`` SIGNOFF PASS
+     - +44.7
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 5,107 (sign-off's cell area)
+     - fourth_clean_signoff.rst
+   * - firefinch_dfa
+     - clean ``make signoff`` of commit 2cc4c70: derated partition views, scan chain ends matched to their ports, 55 ps of hold into the partitions at global route
+     - SIGNOFF PASS, 31 checks; ``--release`` SIGNOFF PASS
+     - +36.6 (sign-off and flat)
+     - 0
+     - +6.5 (FF, sign-off and flat)
+     - 0
+     - 0 router markers, 0 DRC
+     - 8,585 (sign-off's cell area)
+     - fourth_clean_signoff.rst

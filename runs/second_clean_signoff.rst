@@ -17,10 +17,10 @@ database checksum 360ae1a94143, global route wire length 400,917 um). The
 top's clock tree and global route came out as in the trial on the first
 clean run's placement (``build/topx3``), figure for figure.
 
-``runs/firefinch_dfa_routed.png`` and its small copy show the routed top of
-this run, drawn by ``flow/firefinch_dfa/picture.tcl``. The partition's
-picture, ``runs/lookup_partition_routed.png``, shows the same layout as
-before.
+``runs/firefinch_dfa_routed.png`` and its small copy showed the routed top of
+this run, drawn by ``flow/firefinch_dfa/picture.tcl``, until a later clean run
+replaced them. The partition's picture, ``runs/lookup_partition_routed.png``,
+showed the same layout as before.
 
 Verdicts
 --------

@@ -19,8 +19,9 @@ top's placed database is the second clean run's (checksum 620aed982468),
 and its global route repeated the trial of runs/sram_hold_estimates.rst
 figure for figure (144 pad buffers on the FIFO, 207 on the flow table).
 
-``runs/firefinch_dfa_routed.png`` and its small copy show this run's routed
-top, drawn by ``flow/firefinch_dfa/picture.tcl``.
+``runs/firefinch_dfa_routed.png`` and its small copy showed this run's routed
+top, drawn by ``flow/firefinch_dfa/picture.tcl``, until the fourth clean run
+(runs/fourth_clean_signoff.rst) replaced them.
 
 Verdicts
 --------

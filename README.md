@@ -8,82 +8,65 @@ lookup partitions, each with two lanes of 12 contexts that walk a DFA held in
 a two-way cuckoo hash table. Every accepting transition leaves as a 64-bit
 record on a second AXI4-Stream. Software loads the table over AXI4-Lite.
 
-![routed top level, clean make signoff of commit af31f8c](runs/firefinch_dfa_routed_small.png)
+![routed top level, clean make signoff of commit 2cc4c70](runs/firefinch_dfa_routed_small.png)
 
 ## Status
 
-**Both levels are signed off on the layouts of release 1.0.** The latest
-clean `make signoff` ran from a checkout of commit af31f8c and rebuilt both
-levels from the RTL to GDS (runs/third_clean_signoff.rst): the partition
-gave SIGNOFF PASS with 29 checks passed and the top SIGNOFF PASS with 31, and
-`signoff run --release` passed at both levels on the same layouts. Release
-1.0 is commit d3662ec (tag `release-1.0`), made from these layouts
-(doc/release.rst). In that run one project check failed, the partition port
-comparison: the partition views read hold into the partitions 10.6 ps below
-flat timing at SS, against a tolerance of 6 ps.
+**Both levels are signed off on the layouts of the clean run of commit
+2cc4c70.** `make signoff` ran from a clean checkout of commit 2cc4c70 and
+rebuilt both levels from the RTL to GDS (runs/fourth_clean_signoff.rst): the
+partition gave SIGNOFF PASS with 29 checks passed and the top SIGNOFF PASS
+with 31, every project check passed, and `make signoff` exited 0.
+`signoff run --release` then passed at both levels on the same layouts. The pending list holds no row.
 
-Since then (runs/partition_views.rst, runs/views_top_build.rst):
+Release 1.0 is commit d3662ec (tag `release-1.0`), made from the layouts of
+the clean run of commit af31f8c (runs/third_clean_signoff.rst, doc/release.rst).
+The commits after it, which the run of 2cc4c70 contains, change the
+partition views (derated setup and hold tables over the input transition),
+the top's hand-off models, the scan reorder (chain ends matched to their
+ports' wires, an old tail cut only where its buffers serve it alone) and
+global route's hold margin on paths into the partitions (55 ps); the RTL and
+the constraints are release 1.0's (runs/partition_views.rst,
+runs/views_top_build.rst). Against release 1.0's layouts this run gained
+19.5 ps of setup at the top (+36.6 against +17.1 ps at SS) and 3.6 ps of
+hold at FF (+6.5 against +2.9 ps), brought port skew at the top from 45.3 to
+25.7 ps, and the partition port comparison, which failed there (10.6 ps
+against 6), passes (5.3 ps at SS, 1.6 ps at FF). The partition's hold at FF
+fell from +6.5 to +3.7 ps, on an input path timed against its own input
+delay.
 
-- the partition views carry each input's setup and hold as a table over the
-  input transition, with the partition's derates, and take the clock pin at
-  the top tree's transition (commit 5ddb464). On af31f8c's top the views now
-  read hold into the partitions 5.0 ps below flat timing at SS and 2.1 ps at
-  FF, and the comparison passes; the old views were between 10.7 ps above
-  and 22.2 ps below on the 40 worst pins;
-- the top's hand-off models are written the same way (commit 1e61b50); the
-  old ones read hold at the top's inputs up to 68 ps too well at SS;
-- a top built on the new views showed that the scan reorder could end a
-  chain 500 um from its port's wire (-44.6 ps of setup at SS at global
-  route); the reorder now matches the chains' ends to their ports' wires
-  (commit b054258), and the same build then read +50.1 ps at global route;
-- that second build routed with no marker, and on it flat timing read setup
-  +21.7 ps at SS and the partition port comparison passed (views 2.0 ps below
-  flat timing at FF, 4.3 ps at SS), but sign-off failed it: the reorder had
-  moved a buffer shared by a chain's old tail and its functional loads, so
-  equivalence, the RTL check and gate-level simulation failed on one bit of
-  the configuration bridge, and hold missed by 2.9 ps at FF in flat timing
-  (4.9 ps on the views) on a path into partition 2. The reorder now cuts
-  only where the port's buffers serve it alone and stops the flow if any
-  functional load moves (commit 5a4de04, seen to stop on that placement with
-  the old cut), and global route keeps 55 ps of hold on paths into the
-  partitions, since it puts the top's registers about 42 ps late against the
-  partitions' clock pins at FF (commit 371fbd5).
+The RTL is complete at full size and frozen (commit 3a549d4): four
+`lookup_partition` instances, the `firefinch_dfa` top and all 39 SRAMs.
 
-No clean `make signoff` has run on these commits yet. The RTL is complete at
-full size and frozen (commit 3a549d4): four `lookup_partition` instances, the
-`firefinch_dfa` top and all 39 SRAMs.
-
-The figures below come from the clean run of commit af31f8c unless a row
+The figures below come from the clean run of commit 2cc4c70 unless a row
 says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +29.0 ps setup (sign-off, extracted) | runs/third_clean_signoff.rst |
-| core clock, top | 1,111 ps, as above | +17.1 ps setup at SS, +221.0 ps at TT, +303.4 ps at FF (sign-off); +26.1 ps at SS in flat timing | runs/third_clean_signoff.rst |
-| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +6.5 ps at FF (sign-off, worst corner); top +2.9 ps at FF, +25.6 ps at SS, +18.0 ps at TT (sign-off); flat timing +5.8 ps at FF | runs/third_clean_signoff.rst |
-| control clock | 2,222 ps, synchronous to the core clock | timed with the top; every `clk` to `ctrl_clk` path meets setup and hold at SS and FF | runs/third_clean_signoff.rst |
-| scan shift clock | 10,000 ps | setup and hold pass in shift mode at every corner at both levels; shift simulated through all 30 chains of the routed top with its routed partitions | doc/scan.rst, runs/third_clean_signoff.rst |
-| port skew | 55.6 ps at port registers | partition 46.0 ps; top 45.3 ps | runs/third_clean_signoff.rst |
-| throughput | at least 1,600 bytes per 1,000 cycles per partition | 1,745 (slowest partition, bench `workload`) | doc/verification.rst |
-| cell list | no cell outside the approved list | none outside at either routed level (`scripts/cell_report.py`), and the flow stops on one after every stage that can change cells | doc/cell_list.rst |
-| SLVT share | at most 25% of instances per level | 8.52% partition, 4.14% top (`scripts/cell_report.py`) | runs/third_clean_signoff.rst |
+| core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +44.7 ps setup at SS, +197.3 ps at TT, +253.9 ps at FF (sign-off, extracted) | runs/fourth_clean_signoff.rst |
+| core clock, top | 1,111 ps, as above | +36.6 ps setup at SS, +221.7 ps at TT, +293.1 ps at FF (sign-off); +36.6 ps at SS in flat timing | runs/fourth_clean_signoff.rst |
+| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +3.7 ps at FF, +16.4 ps at SS (sign-off); top +6.5 ps at FF, +11.8 ps at SS, +17.7 ps at TT (sign-off); flat timing +6.5 ps at FF, +24.6 ps through the partitions' input pins | runs/fourth_clean_signoff.rst |
+| control clock | 2,222 ps, synchronous to the core clock | timed with the top; every `clk` to `ctrl_clk` path meets setup and hold at SS and FF | runs/fourth_clean_signoff.rst |
+| scan shift clock | 10,000 ps | setup and hold pass in shift mode at every corner at both levels; shift simulated through all 30 chains of the routed top with its routed partitions | doc/scan.rst, runs/fourth_clean_signoff.rst |
+| port skew | 55.6 ps at port registers | partition 43.7 ps; top 25.7 ps | runs/fourth_clean_signoff.rst |
+| throughput | at least 1,600 bytes per 1,000 cycles per partition | 1,745 (slowest partition, bench `workload`) | doc/verification.rst, runs/fourth_clean_signoff.rst |
+| cell list | no cell outside the approved list | none outside at either routed level (`scripts/cell_report.py`), and the flow stops on one after every stage that can change cells | doc/cell_list.rst, runs/fourth_clean_signoff.rst |
+| SLVT share | at most 25% of instances per level | 8.52% partition, 4.30% top (`scripts/cell_report.py`) | runs/fourth_clean_signoff.rst |
 | outline | at most 23,100 um2 partition, 147,100 um2 top | 22,997 um2 (101.52 x 226.53 um), 146,384 um2 (541.08 x 270.54 um) | runs/signoff.csv |
-| cells | top at most 88,000 | 60,634 placed cells, 41,149 of them logic (sign-off) | runs/third_clean_signoff.rst |
+| cells | top at most 88,000 | 60,333 placed cells, 41,149 of them logic (sign-off) | runs/fourth_clean_signoff.rst |
 | pins | streams south in bit order, control, clocks and scan west | as specified, held by the floorplan stop checks | runs/firefinch_dfa_place.rst |
 | layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7, M8 and M9 straps | runs/ |
-| static IR drop | 1% partition, 2% top | partition 0.75%; top 1.63% (11.4 mV) on VDD and VSS, fed at the plan's bumps | runs/third_clean_signoff.rst |
-| DRC, LVS | no error beyond a stock block's | pass at both levels; no router marker at either level | runs/third_clean_signoff.rst |
-| power | reported | partition 42.85 mW at the workload, most of it SRAMs (typical-only views, an estimate); top 207.5 mW at the workload (estimate, as above) | runs/third_clean_signoff.rst |
+| static IR drop | 1% partition, 2% top | partition 0.75% (5.3 mV); top 1.63% (11.4 mV) on VDD and VSS, fed at the plan's bumps | runs/fourth_clean_signoff.rst |
+| DRC, LVS | no error beyond a stock block's | pass at both levels; no router marker at either level | runs/fourth_clean_signoff.rst |
+| power | reported | partition 42.84 mW at the workload, most of it SRAMs (typical-only views, an estimate); top 207.5 mW at the workload, each partition counted at its own run's figure (estimate, as above) | runs/fourth_clean_signoff.rst |
 | state loop | a context issues again at most 4 cycles after its last issue | 4 cycles by construction | doc/specification.rst |
 
 The partition's and the top's figures come from the clean `make signoff` run
-of commit af31f8c (runs/third_clean_signoff.rst), the throughput from the
-bench in that run's sign-off. Commits after af31f8c change the flat timing
-script (runs/flat_shift_gates.rst), the partition views and the top's
-hand-off models (runs/partition_views.rst), the scan reorder
-(runs/views_top_build.rst), records and documents; none changes the RTL or
-the constraints. The table's figures are those of the release 1.0 layouts,
-not of a build of the current commit.
+of commit 2cc4c70 (runs/fourth_clean_signoff.rst), the throughput from the
+bench in that run's sign-off. Commits after 2cc4c70 change only records and
+documents. doc/integration.rst, doc/cell_list.rst and doc/release.rst
+describe release 1.0 and quote the layouts of the clean run of commit
+af31f8c.
 
 ## What is closed and what is open
 
@@ -108,63 +91,57 @@ Closed:
   that can change cells;
 - the constraints of both levels in the functional and shift modes;
 - both levels from synthesis to GDS by one clean `make signoff` of commit
-  af31f8c, each signed off: the partition SIGNOFF PASS (29 checks, and
-  SIGNOFF PASS with `--release`), hold +6.5 ps at FF and 1,681 hold buffers;
-  the top SIGNOFF PASS (31 checks, and SIGNOFF PASS with `--release`), hold +2.9 ps at
-  FF and 9,228 hold buffers, 1,244 of them on scan shift paths
+  2cc4c70, each signed off: the partition SIGNOFF PASS (29 checks,
+  and SIGNOFF PASS with `--release`), hold +3.7 ps at FF and 1,679 hold buffers, 193 of them on
+  scan shift paths; the top SIGNOFF PASS (31 checks, and SIGNOFF PASS with `--release`), hold
+  +6.5 ps at FF and 9,253 hold buffers, 1,152 of them on scan shift paths
+  (runs/fourth_clean_signoff.rst). Release 1.0's layouts, from the clean run
+  of commit af31f8c, were signed off the same way
   (runs/third_clean_signoff.rst);
+- hold into the partitions at FF after routing: the second top build on the
+  new views had missed by 2.9 ps in flat timing; with global route keeping
+  55 ps on those paths (commit 371fbd5) the clean run of 2cc4c70 reads
+  +24.6 ps there in flat timing and +23.0 ps on the views;
 - the ECO stage (`flow/common/eco.tcl`): 20 planted hold buffers on a routed
   partition routed with no marker and passed sign-off's layout and timing
   checks, with hold at FF +0.5 to +7.1 ps (runs/lookup_partition_eco.rst);
 - the hand-off views (`make handoff`) and their checks against the layout
-  (`make check-views-firefinch_dfa`): every check passes on the clean run's
-  top, the clock to output of `m_axis_tvalid` included, now that the port
-  buffers stand beside their pins; the models written by commit 1e61b50 from
-  that run's layouts pass every view check too, and each damaged view fails
-  its check (runs/partition_views.rst);
+  (`make check-views-firefinch_dfa`): every check passes on the clean run of
+  commit 2cc4c70, the timing of both models against their layouts included,
+  and each damaged view fails its check (runs/partition_views.rst);
 - the project's own checks, each seen to fail once on a bad input: the
   four-state check (`scripts/xcheck.py`), scan shift (`scripts/scan_shift.py`),
   the partition floorplan check (`scripts/check_floorplan.py`), the scan clock
   check (`scripts/check_scan_clocks.tcl`), flat timing
   (`scripts/flat_timing.tcl`), the partition port comparison
   (`scripts/compare_port_hold.py`), the cell report (`scripts/cell_report.py`)
-  and the view checks (`scripts/check_views.py`, which now times a view with
-  derated check tables the way it was written). On the clean run of commit
-  af31f8c all pass but the partition port comparison, which passes on that
-  layout with the views of commit 5ddb464. Flat timing in the
-  shift mode timed no register behind a clock gate until commit 70071c0
-  (sta 3.1.0 drops a gate's clock arc when its test enable is held at 1,
-  runs/flat_shift_gates.rst); the fixed script, run by hand on that layout,
-  passes every mode and corner.
+  and the view checks (`scripts/check_views.py`). On the clean run of commit
+  2cc4c70 every one passes, flat timing in every mode and corner and the
+  partition port comparison within 5.3 ps (SS) and 1.6 ps (FF) of flat
+  timing against a tolerance of 6 ps.
 
-Open (signoff/pending lists each with its figure):
+Open (none is a sign-off item; signoff/pending is empty):
 
-- no clean `make signoff` has run on the commits after af31f8c, which change
-  the partition views, the top's hand-off models, the scan reorder and the
-  hold margin into the partitions, and no routed build has the reorder's
-  fixed cut yet (shown at the clock tree stage only); the
-  release 1.0 record is the clean run of af31f8c, in which the partition
-  port comparison failed (10.6 ps against 6). The comparison passes with the
-  new views on that layout (5.0 ps at SS, 2.1 ps at FF) and on the second
-  top build on the new views (4.3 and 2.0 ps);
-- hold into the partitions at FF after routing: the second top build on the
-  new views missed by 2.9 ps in flat timing, since global route estimates the
-  top's registers 41 to 44 ps late against the partitions' clock pins at FF;
-  the 55 ps margin that global route now keeps there has been judged at
-  global route only (runs/views_top_build.rst, signoff/pending);
 - the top's clock tree still balances each SRAM against the mean of all
   registers, not against the registers that write it; the match FIFO's
   hold is held by a global-route margin sized from one run's estimate
   errors (runs/sram_hold_estimates.rst);
-- hold out of the partitions reads 17.8 ps (FF) to 35.2 ps (SS) better on
-  the partition views than in flat timing on af31f8c's top: the views'
-  clock-to-output tables rise 2.6 ps per fF of load, as if the load sat at
-  the output buffer, against 0.8 ps per fF in the layout, and one table serves
-  setup and hold (runs/partition_views.rst); global route keeps 30 ps on every
-  path out of a partition, and flat timing passes there;
-- no ECO is part of `make signoff`, and none was needed in the clean run of
-  commit af31f8c. An ECO of the top takes its whole routed database through
-  the router again; its hold step also skips SRAM pins today;
+- hold out of the partitions reads 22.2 ps (FF) to 40.3 ps (SS) better on
+  the partition views than in flat timing on the top of the clean run of
+  commit 2cc4c70: the views' clock-to-output tables rise 2.6 ps per fF of
+  load, as if the load sat at the output buffer, against 0.8 ps per fF in the
+  layout, and one table serves setup and hold (runs/partition_views.rst,
+  runs/fourth_clean_signoff.rst); global route keeps 30 ps on every path out
+  of a partition, and flat timing passes there;
+- the partition's hold at FF is +3.7 ps, on an input path (`cfg_addr[8]`)
+  timed against the partition's own input delay, below the 4 to 6 ps that
+  flat timing has read worse than a block alone; its worst
+  register-to-register hold is +9.6 ps, and at the top flat timing reads
+  +24.6 ps through the partitions' input pins;
+- no ECO is part of `make signoff`, and none was needed in the clean runs of
+  commits af31f8c and 2cc4c70. An ECO of the top takes its whole routed
+  database through the router again; its hold step also skips SRAM pins
+  today;
 - a core reset that cuts a bucket write 1 to 5 cycles after its request
   answers SLVERR while the bucket takes the new entries, against the
   interface's rule that an error response has no effect; the bench accepts
@@ -172,12 +149,19 @@ Open (signoff/pending lists each with its figure):
 - surviving mutants at the top: the control reset synchroniser (visible at
   the ports, which the specification allows), the `fill_req_word` load and
   the `dispatcher` wake flag (both proved equivalent only while `test_mode`
-  is low), and the `match_merge` count (proved); four in the partition,
-  argued or measured in doc/verification.rst;
-- the bench's twelve runs took 34.5 s of CPU together on a loaded host, and
-  sign-off read 38.7 to 46 s on busier hosts against its 40 s budget (40.6 s
-  in the top's sign-off and 41.6 s in the partition's in the clean run of
-  commit af31f8c).
+  is low), and the `match_merge` count (proved); four in the partition:
+  three that change the order of refill requests (the interface gives none;
+  throughput measured) and the `table_write` mask load, whose argument of
+  equivalence was wrong: a scratch bench showed it at the ports where a core
+  reset cuts a mask write in the bridge's issue cycle, one cycle before the
+  known miss's window below, which the bench accepts (doc/verification.rst);
+- a core reset that cuts a hash mask write 1 to 5 cycles after its request
+  answers SLVERR while the mask takes the new value, as for bucket writes
+  (seen in the scratch bench only; the reset sweep has no mask write);
+- the bench's time depends on the host's load: sign-off's RTL simulation
+  read 31.6 s at the top and 26.6 s at the partition in the clean run of
+  commit 2cc4c70, but 40.6 s and 41.6 s in that of af31f8c and up to 46 s on
+  busier hosts, against its 40 s budget.
 
 ## Using the repository
 
