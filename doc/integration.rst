@@ -9,16 +9,16 @@ and ordering rules are in *firefinch-dfa interface*, and the structure is in
 *firefinch-dfa specification*.
 
 The figures here come from the clean ``make signoff`` run of commit
-af31f8c, which rebuilt both levels from the RTL to GDS and gave SIGNOFF
-PASS at both (runs/third_clean_signoff.rst). The hand-off views described
-here were written by that run from its final databases and pass every view
-check. Figures marked "clean run" belong to that layout and will change
-with the next build. The clean run of commit 2cc4c70 (runs/fourth_clean_signoff.rst) has since
-rebuilt both levels with the same RTL, constraints, outline, pins and bumps,
-and gave SIGNOFF PASS at both; its hand-off views pass every view check.
-The figures marked "clean run" here were read on the layouts of commit
-af31f8c and have not been read again on those of 2cc4c70, except the sign-off
-figures that the README and that record quote.
+2cc4c70, which rebuilt both levels from the RTL to GDS and gave SIGNOFF
+PASS at both (runs/fourth_clean_signoff.rst), and from the hand-off views
+that ``make handoff`` wrote from that run's final databases, which pass every
+view check. Figures marked "clean run" belong to that layout and will change
+with the next build. They were read on its databases and views after the
+run: the view checks' own logs, the Liberty tables, the LEF, the GDS, the
+scan shift log, and sta sessions on the hand-off netlist and SPEF at SS
+(insertion delays, and the paths behind the port arcs). Release 1.0's
+layouts, from the clean run of commit af31f8c, had the same outline, pins
+and bumps.
 
 Clocks
 ------
@@ -47,11 +47,14 @@ your divider must be balanced against ``clk`` at the block's ports within the
 clock uncertainty of 30 ps for setup and 8 ps for hold.
 
 The block's own clock trees start at its ports. In the clean run at SS,
-without derate, ``clk`` reaches the partitions' clock pins 431 to 500 ps after
-its port and the top's registers 664 to 793 ps after it, and ``ctrl_clk``
-reaches its 98 registers 763 to 784 ps after its port. The figure of the
-top's registers is an estimate, because their tree also drives the SRAMs'
-clock pins. The port budgets below count from the mean clock arrival at the
+without derate and with each clock port at the transition of the timing
+models (below), ``clk`` reaches the partitions' clock pins 450 to 520 ps after
+its port, the top's 10,142 registers 677 to 815 ps and its SRAMs' clock pins
+677 to 768 ps after it, and ``ctrl_clk`` reaches its 98 registers 766 to
+774 ps after its port. Each register's figure is its active edge's latency
+midway between early and late, as the sign-off tool's SDC helper measures
+it. The figure of the top's registers is an estimate, because their tree
+also drives the SRAMs' clock pins. The port budgets below count from the mean clock arrival at the
 block's registers, so your registers on the other end of a port must be
 clocked as late, or you time the ports with the timing models, which count
 from the clock ports.
@@ -272,7 +275,9 @@ corner's cells:
 The SRAMs have typical views only, so every figure that rests on them is an
 estimate at SS and FF. No port arc of either model rests on them, because the
 paths behind every port arc start or end at a flop, a clock gate or a
-partition pin, never at an SRAM (clean run, timed at SS). What rests on the
+partition pin, never at an SRAM (clean run: at SS in functional mode, the
+setup and hold paths from every input reach 948 endpoints and those to every
+output start at 584 points, and none is an SRAM pin). What rests on the
 SRAMs is the block's internal timing, which the sign-off and flat timing
 derate by 10% on the SRAMs against 5% on the cells, the power figures, and
 the SRAMs' clock pin loads inside the clock tree figures.
@@ -294,18 +299,20 @@ Read the models with these caveats:
   ideal edge without derate, since they come from a path delay bound.
 - Arcs are taken from the clock ports with no source latency, so the block's
   clock trees lie inside them. At SS every input's setup figure is negative
-  and its hold figure lies between 289 and 611 ps (clean run).
+  (-760 to -56 ps) and its hold figure lies between 241 and 647 ps over the
+  tables' transitions (clean run).
 - The clock-to-output tables hold the delay at the table's load alone. At a
-  given load they read within 2.7 ps of the layout (clean run, all
-  corners), ``m_axis_tvalid`` among them, whose port buffer stands 1 um from
-  its pin (29 um in the sixth build, whose tables read 7.5 to 16.9 ps early
-  there). The partition's
-  models carry no output load either and read within 0.02 ps of its layout.
+  given load they read within 1.95 ps of the layout (clean run, all
+  corners), ``m_axis_tvalid`` among them, whose port buffer stands within
+  2 um of its pin (29 um in the sixth build, whose tables read 7.5 to 16.9 ps
+  early there). The partition's
+  models carry no output load either and read within 0.01 ps of its layout.
 - The clock tree path figures of ``clk`` are those of the timer's latency
   report, which mixes the partitions' clock pins with the registers. At SS
-  the minimum rise (431 ps) is a partition's clock pin and the maximum
-  (793 ps) a register (clean run). Take the insertion delays from the
-  Clocks section instead.
+  the ``max_clock_tree_path`` rise (524 ps) is a partition's clock pin and
+  the ``min_clock_tree_path`` rise (666 ps) a register, so the maximum lies
+  below the minimum (clean run). Take the insertion delays from the Clocks
+  section instead.
 - ``scan_en`` and ``test_mode`` are held at 0 and have no arcs, so the models
   cover functional mode only. Time shift mode flat, from the netlist, the
   SPEF and the shift constraints.
@@ -324,10 +331,11 @@ Read the models with these caveats:
   the top derates them. Before that commit the checks were single numbers at
   an ideal edge without derates, and read hold into the partitions between
   10.7 ps better and 22.2 ps worse than flat timing (runs/partition_views.rst).
-  The clock-to-output arcs still read hold out of the partitions 18 to 35 ps
-  better than flat timing, since one table per edge serves both setup and
-  hold. The views are in the hand-off for flat timing with ``read_spef
-  -path`` on each instance, and you don't need them to place the block.
+  The clock-to-output arcs still read hold out of the partitions 22.2 ps (FF)
+  to 40.3 ps (SS) better than flat timing (clean run), since one table per
+  edge serves both setup and hold. The views are in the hand-off for flat
+  timing with ``read_spef -path`` on each instance, and you don't need them
+  to place the block.
 
 Hand-off views
 --------------
@@ -414,8 +422,8 @@ each input at every transition of its tables. Its damaged copy raises
        clock to output of sampled outputs against sta on its netlist and
        SPEF, one corner a session.
      - PASS. Clock to output of every sampled output, ``m_axis_tvalid``
-       included, agrees within 2.7 ps at the top, and inputs and clock trees
-       within 2.44 ps. The partition passes.
+       included, agrees within 1.95 ps at the top, and inputs and clock trees
+       within 0.01 ps. The partition's agree within 0.01 ps.
    * - ``spef``
      - Each level's design name, ports and nets against its netlist. Every
        net with two connections or more must be present once.

@@ -333,17 +333,13 @@ Sign-off writes each mutant into one flattened copy of the top,
 each mutant's place, change and verdict, and ``mutants/runs/N.log.cmd``
 repeats its last run.
 
-The top's mutant figures below come from
-``signoff run signoff/firefinch_dfa.toml --only lock,design,bench,mutants -j 2 --out build/h_refill_signoff``
-on the working tree that became commit d61666b (the same bench but for one
-comment), whose ``refill`` run still scanned the long packets to the end; the shortened run of commit d2a88a8 was checked against the mutant in a
-debug copy of the bench only. The line and branch figures come from
-``signoff run signoff/firefinch_dfa.toml --only lock,design,bench,mutants,coverage -j 3 --out build/tbwork/final``
-on the working tree of commit e4e2e37, before the ``refill`` run existed.
-The partition's figures come from
-``signoff run signoff/lookup_partition.toml --only lock,design,bench,mutants -j 2 --out build/tbwork/part_final``
-on the same working tree. That run takes its run list from the partition's own
-design file, which has the ten runs without ``reset_sweep``.
+The figures below come from the sign-off checks of the clean ``make
+signoff`` run of commit 2cc4c70 (runs/fourth_clean_signoff.rst): the top's
+``mutants`` and ``coverage`` checks and the partition's, each in its level's
+sign-off. The bench, the RTL, the tests and the sign-off configurations
+have not changed since commit d2a88a8, so the final commit runs the same
+bench. The partition's run takes its run list from the partition's own
+design file, which has the ten runs without ``reset_sweep`` and ``refill``.
 
 .. list-table::
    :header-rows: 1
@@ -368,6 +364,12 @@ design file, which has the ten runs without ``reset_sweep``.
      - 90%
    * - branches
      - 376 of 377 (99.7%)
+     - 90%
+   * - partition lines
+     - 361 of 361 (100%)
+     - 90%
+   * - partition branches
+     - 149 of 149 (100%)
      - 90%
 
 The branch that is missed is the ``test_mode`` arm of the reset

@@ -19,10 +19,12 @@ partition gave SIGNOFF PASS with 29 checks passed and the top SIGNOFF PASS
 with 31, every project check passed, and `make signoff` exited 0.
 `signoff run --release` then passed at both levels on the same layouts. The pending list holds no row.
 
-Release 1.0 is commit d3662ec (tag `release-1.0`), made from the layouts of
-the clean run of commit af31f8c (runs/third_clean_signoff.rst, doc/release.rst).
-The commits after it, which the run of 2cc4c70 contains, change the
-partition views (derated setup and hold tables over the input transition),
+Release 1.1 (tag `release-1.1`) is made from the layouts of the clean run
+of commit 2cc4c70; the commits between 2cc4c70 and it change only records,
+documents and the pending list (doc/release.rst). Release 1.0 is commit
+d3662ec (tag `release-1.0`), made from the layouts of the clean run of
+commit af31f8c (runs/third_clean_signoff.rst). The commits between the two
+runs change the partition views (derated setup and hold tables over the input transition),
 the top's hand-off models, the scan reorder (chain ends matched to their
 ports' wires, an old tail cut only where its buffers serve it alone) and
 global route's hold margin on paths into the partitions (55 ps); the RTL and
@@ -64,9 +66,8 @@ says otherwise.
 The partition's and the top's figures come from the clean `make signoff` run
 of commit 2cc4c70 (runs/fourth_clean_signoff.rst), the throughput from the
 bench in that run's sign-off. Commits after 2cc4c70 change only records and
-documents. doc/integration.rst, doc/cell_list.rst and doc/release.rst
-describe release 1.0 and quote the layouts of the clean run of commit
-af31f8c.
+documents. doc/integration.rst, doc/cell_list.rst, doc/verification.rst
+and doc/release.rst quote the same run and its hand-off views.
 
 ## What is closed and what is open
 
@@ -195,7 +196,7 @@ deleted.
 - doc/integration.rst: what you need to place the block in a chip
 - doc/design_review.rst: the faults found in the plan and what covers them
 - doc/verification.rst: the testbench and what it checks
-- doc/release.rst: release 1.0, what it contains and what it leaves open
+- doc/release.rst: releases 1.1 and 1.0, what each contains and leaves open
 - doc/test_cases.rst: the model's test cases and their format
 - doc/cell_list.rst: the approved cell list and its derivation
 - doc/scan.rst: the scan chains and the shift simulation
