@@ -419,3 +419,23 @@ Each row names its record.
      - 0 router markers, 0 DRC
      - 8,585 (sign-off's cell area)
      - fourth_clean_signoff.rst
+   * - lookup_partition
+     - clean ``make signoff`` of commit 72c2eb0 (release 1.1's content): the layout of the run of 2cc4c70, byte for byte
+     - SIGNOFF PASS, 29 checks; ``--release`` SIGNOFF PASS
+     - +44.7
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 5,107 (sign-off's cell area)
+     - fifth_clean_signoff.rst
+   * - firefinch_dfa
+     - clean ``make signoff`` of commit 72c2eb0 (release 1.1's content): the layout of the run of 2cc4c70, byte for byte
+     - SIGNOFF PASS, 31 checks
+     - +36.6 (sign-off and flat)
+     - 0
+     - +6.5 (FF, sign-off and flat)
+     - 0
+     - 0 router markers, 0 DRC
+     - 8,585 (sign-off's cell area)
+     - fifth_clean_signoff.rst

@@ -17,7 +17,13 @@ record on a second AXI4-Stream. Software loads the table over AXI4-Lite.
 rebuilt both levels from the RTL to GDS (runs/fourth_clean_signoff.rst): the
 partition gave SIGNOFF PASS with 29 checks passed and the top SIGNOFF PASS
 with 31, every project check passed, and `make signoff` exited 0.
-`signoff run --release` then passed at both levels on the same layouts. The pending list holds no row.
+`signoff run --release` then passed at both levels on the same layouts. The
+pending list holds no row. A second clean `make signoff`, of commit 72c2eb0
+(release 1.1's content, with the empty pending list), rebuilt both layouts
+byte for byte, gave SIGNOFF PASS at both levels with every project check
+passing and exited 0; `--release` passed at the partition on its layouts,
+and the top's `--release` run on them had not ended when this was written
+(runs/fifth_clean_signoff.rst).
 
 Release 1.1 (tag `release-1.1`) is made from the layouts of the clean run
 of commit 2cc4c70; the commits between 2cc4c70 and it change only records,
@@ -65,7 +71,8 @@ says otherwise.
 
 The partition's and the top's figures come from the clean `make signoff` run
 of commit 2cc4c70 (runs/fourth_clean_signoff.rst), the throughput from the
-bench in that run's sign-off. Commits after 2cc4c70 change only records and
+bench in that run's sign-off; the clean run of commit 72c2eb0 read the same
+figures (runs/fifth_clean_signoff.rst). Commits after 2cc4c70 change only records and
 documents. doc/integration.rst, doc/cell_list.rst, doc/verification.rst
 and doc/release.rst quote the same run and its hand-off views.
 
