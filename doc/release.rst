@@ -4,7 +4,7 @@ firefinch-dfa releases
 Release 1.1
 -----------
 
-Release 1.1 is the commit that adds this section, tagged ``release-1.1``.
+Release 1.1 is the commit tagged ``release-1.1``, which the README names.
 Its layouts are those of the clean ``make signoff`` run of commit 2cc4c70
 (runs/fourth_clean_signoff.rst). The commits between 2cc4c70 and the
 release change the records in ``runs/``, the documents, the README and the
@@ -57,9 +57,8 @@ Verdicts
 of that run, from its checkout. A second clean ``make signoff``, of commit
 72c2eb0, whose flow, tests, configurations and empty pending list are the
 release's, rebuilt both layouts byte for byte and gave the same verdicts
-and figures, every project check passing; ``--release`` passed at the
-partition on its layouts, and the top's ``--release`` run on them had not
-ended when this was written (runs/fifth_clean_signoff.rst). Against release 1.0's layouts the top gained
+and figures, every project check passing; ``--release`` passed at both
+levels on its layouts (runs/fifth_clean_signoff.rst). Against release 1.0's layouts the top gained
 19.5 ps of setup at SS (+36.6 against +17.1 ps) and 3.6 ps of hold at FF
 (+6.5 against +2.9 ps), its port skew fell from 45.3 to 25.7 ps, and the
 partition port comparison, which failed in release 1.0, passes. The

@@ -431,7 +431,7 @@ Each row names its record.
      - fifth_clean_signoff.rst
    * - firefinch_dfa
      - clean ``make signoff`` of commit 72c2eb0 (release 1.1's content): the layout of the run of 2cc4c70, byte for byte
-     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks; ``--release`` SIGNOFF PASS
      - +36.6 (sign-off and flat)
      - 0
      - +6.5 (FF, sign-off and flat)

@@ -78,13 +78,15 @@ Verdicts
    * - ``firefinch_dfa``
      - SIGNOFF PASS, 31 checks passed (frozen, antenna and rebuilt not
        applicable)
-     - see below
+     - SIGNOFF PASS, 31 checks passed
 
 The partition's ``--release`` run (``signoff run
 signoff/lookup_partition.toml --release -j 3 --out
 build/signoff/release-lookup_partition``) ran from this checkout on this
 run's layouts from 05:47 to 06:15, beside the top's build. The top's
-(``-j 4``, own ``--out``) started at 08:31, after the top's sign-off.
+(``signoff run signoff/firefinch_dfa.toml --release -j 4 --out
+build/signoff/release-firefinch_dfa``) ran from 08:31 to 09:39, after the
+top's sign-off.
 
 Figures
 -------

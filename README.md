@@ -21,9 +21,8 @@ with 31, every project check passed, and `make signoff` exited 0.
 pending list holds no row. A second clean `make signoff`, of commit 72c2eb0
 (release 1.1's content, with the empty pending list), rebuilt both layouts
 byte for byte, gave SIGNOFF PASS at both levels with every project check
-passing and exited 0; `--release` passed at the partition on its layouts,
-and the top's `--release` run on them had not ended when this was written
-(runs/fifth_clean_signoff.rst).
+passing and exited 0; `signoff run --release` passed at both levels on its
+layouts (runs/fifth_clean_signoff.rst).
 
 Release 1.1 (tag `release-1.1`) is made from the layouts of the clean run
 of commit 2cc4c70; the commits between 2cc4c70 and it change only records,
