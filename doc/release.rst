@@ -4,7 +4,7 @@ firefinch-dfa releases
 Release 1.1
 -----------
 
-Release 1.1 is the commit tagged ``release-1.1``, which the README names.
+Release 1.1 is commit 6c536bc, tagged ``release-1.1``.
 Its layouts are those of the clean ``make signoff`` run of commit 2cc4c70
 (runs/fourth_clean_signoff.rst). The commits between 2cc4c70 and the
 release change the records in ``runs/``, the documents, the README and the

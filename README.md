@@ -24,7 +24,7 @@ byte for byte, gave SIGNOFF PASS at both levels with every project check
 passing and exited 0; `signoff run --release` passed at both levels on its
 layouts (runs/fifth_clean_signoff.rst).
 
-Release 1.1 (tag `release-1.1`) is made from the layouts of the clean run
+Release 1.1 is commit 6c536bc (tag `release-1.1`), made from the layouts of the clean run
 of commit 2cc4c70; the commits between 2cc4c70 and it change only records,
 documents and the pending list (doc/release.rst). Release 1.0 is commit
 d3662ec (tag `release-1.0`), made from the layouts of the clean run of
