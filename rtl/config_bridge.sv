@@ -5,6 +5,7 @@ module config_bridge import firefinch_pkg::*; #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          core_rst_n,
   input  logic                          test_mode,
 
   input  logic                          control_active,
@@ -128,9 +129,10 @@ module config_bridge import firefinch_pkg::*; #(
   logic [PARTITIONS-1:0] acked;
   logic [31:0] table_data;
 
-  // Take no request in the reset cycles, so that nothing is written while the control
-  // side answers with SLVERR.
-  assign request = rst_n && (state == STATE_IDLE) && (request_toggle != request_seen) && control_active;
+  // Take and issue nothing once the core reset has begun. This bridge enters reset
+  // eight cycles later, after the partitions, so that an access issued before the core
+  // reset is still answered.
+  assign request = rst_n && core_rst_n && (state == STATE_IDLE) && (request_toggle != request_seen) && control_active;
   assign aligned = request_address[1:0] == 2'd0;
   assign word = request_address[13:2];
 
@@ -269,9 +271,14 @@ module config_bridge import firefinch_pkg::*; #(
         response_owed <= 1'b1;
       end
       if (state == STATE_ISSUE) begin
-        cfg_valid <= 1'b1;
-        acked <= '0;
-        state <= STATE_TABLE;
+        if (core_rst_n) begin
+          cfg_valid <= 1'b1;
+          acked <= '0;
+          state <= STATE_TABLE;
+        end else begin
+          state <= STATE_IDLE;
+          response_owed <= 1'b0;
+        end
       end
       if (state == STATE_TABLE) begin
         acked <= acked | ack_in;

@@ -40,6 +40,7 @@ module control_regs (
   localparam logic [1:0] STATE_IDLE = 2'd0;
   localparam logic [1:0] STATE_WAIT = 2'd1;
   localparam logic [1:0] STATE_RESPOND = 2'd2;
+  localparam logic [1:0] STATE_OFFER = 2'd3;
 
   logic [1:0] state;
   logic response_seen;
@@ -49,14 +50,21 @@ module control_regs (
   logic bus_response_valid;
   logic [31:0] bus_response_data;
   logic [1:0] bus_response_code;
+  logic write_offered;
+  logic read_offered;
+  logic offer_write;
+  logic last_write;
   logic take_write;
   logic take_read;
   logic response_taken;
 
-  // Capture a request as soon as its valids are seen and raise ready in the next cycle.
-  // Write goes before read.
-  assign take_write = (state == STATE_IDLE) && s_axil_awvalid && s_axil_wvalid;
-  assign take_read = (state == STATE_IDLE) && !take_write && s_axil_arvalid;
+  // Raise ready in the cycle after the valids are seen and take the request at the
+  // handshake. A read and a write offered together are taken in turn.
+  assign write_offered = s_axil_awvalid && s_axil_wvalid;
+  assign read_offered = s_axil_arvalid;
+  assign offer_write = write_offered && !(read_offered && last_write);
+  assign take_write = (state == STATE_OFFER) && write_ready && write_offered;
+  assign take_read = (state == STATE_OFFER) && read_ready && read_offered;
   assign response_taken = request_write ? (s_axil_bvalid && s_axil_bready) : (s_axil_rvalid && s_axil_rready);
 
   always_ff @(posedge ctrl_clk) begin
@@ -67,6 +75,7 @@ module control_regs (
       response_seen <= 1'b0;
       request_write <= 1'b0;
       request_sent <= 1'b0;
+      last_write <= 1'b0;
       write_ready <= 1'b0;
       read_ready <= 1'b0;
       bus_response_valid <= 1'b0;
@@ -77,10 +86,18 @@ module control_regs (
 
       case (state)
         STATE_IDLE: begin
+          if (write_offered || read_offered) begin
+            write_ready <= offer_write;
+            read_ready <= !offer_write;
+            state <= STATE_OFFER;
+          end
+        end
+        STATE_OFFER: begin
+          // valids withdrawn without a handshake, as a master does in reset
+          state <= STATE_IDLE;
           if (take_write || take_read) begin
             request_write <= take_write;
-            write_ready <= take_write;
-            read_ready <= take_read;
+            last_write <= take_write;
             request_sent <= core_active;
             state <= STATE_WAIT;
             if (core_active) begin

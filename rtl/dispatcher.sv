@@ -115,38 +115,44 @@ module dispatcher import firefinch_pkg::*; #(
   logic send;
   logic all_credits;
 
-  // Compare in a tree of three levels. A later lane wins only with strictly more
-  // credits, so ties go to the lowest lane.
+  // Compare in a tree of three levels, on the credits and then on a rank that
+  // starts after the last lane sent to. Ties would otherwise always go to the same
+  // lanes, which then get more packets while the buffer holds few.
+  logic [2:0] tie_start;
+  logic [CREDIT_W+2:0] lane_key [LANES];
   logic [2:0] pair_lane [4];
-  logic [CREDIT_W-1:0] pair_credit [4];
+  logic [CREDIT_W+2:0] pair_key [4];
   logic [2:0] quad_lane [2];
-  logic [CREDIT_W-1:0] quad_credit [2];
+  logic [CREDIT_W+2:0] quad_key [2];
 
   always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_key[l] = {lane_credit[l], ~(3'(l) - tie_start - 3'd1)};
+    end
     for (int i = 0; i < 4; i++) begin
-      if (lane_credit[2*i + 1] > lane_credit[2*i]) begin
+      if (lane_key[2*i + 1] > lane_key[2*i]) begin
         pair_lane[i] = 3'(2*i + 1);
-        pair_credit[i] = lane_credit[2*i + 1];
+        pair_key[i] = lane_key[2*i + 1];
       end else begin
         pair_lane[i] = 3'(2*i);
-        pair_credit[i] = lane_credit[2*i];
+        pair_key[i] = lane_key[2*i];
       end
     end
     for (int i = 0; i < 2; i++) begin
-      if (pair_credit[2*i + 1] > pair_credit[2*i]) begin
+      if (pair_key[2*i + 1] > pair_key[2*i]) begin
         quad_lane[i] = pair_lane[2*i + 1];
-        quad_credit[i] = pair_credit[2*i + 1];
+        quad_key[i] = pair_key[2*i + 1];
       end else begin
         quad_lane[i] = pair_lane[2*i];
-        quad_credit[i] = pair_credit[2*i];
+        quad_key[i] = pair_key[2*i];
       end
     end
-    if (quad_credit[1] > quad_credit[0]) begin
+    if (quad_key[1] > quad_key[0]) begin
       choice_lane = quad_lane[1];
-      choice_credit = quad_credit[1];
+      choice_credit = quad_key[1][CREDIT_W+2:3];
     end else begin
       choice_lane = quad_lane[0];
-      choice_credit = quad_credit[0];
+      choice_credit = quad_key[0][CREDIT_W+2:3];
     end
   end
 
@@ -166,6 +172,7 @@ module dispatcher import firefinch_pkg::*; #(
       end
       best_lane <= 3'd0;
       best_ready <= 1'b0;
+      tie_start <= 3'd7;
     end else begin
       for (int l = 0; l < LANES; l++) begin
         lane_credit[l] <= lane_credit[l]
@@ -174,6 +181,9 @@ module dispatcher import firefinch_pkg::*; #(
       end
       best_lane <= choice_lane;
       best_ready <= (choice_credit != '0) && !send;
+      if (send) begin
+        tie_start <= best_lane;
+      end
     end
   end
 

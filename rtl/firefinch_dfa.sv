@@ -66,9 +66,21 @@ module firefinch_dfa import firefinch_pkg::*; (
     .rst_sync_n (control_rst_n)
   );
 
+  // Delay the reset to the partitions by four cycles, and its start at the register
+  // bridge by eight. A table access that the bridge issued before the core reset then
+  // takes effect in the partitions and is answered before the control side sees the
+  // core in reset, so an access cut by the reset answers SLVERR only if it had no
+  // effect. The bridge leaves reset two cycles before the partitions, and an access
+  // that it takes reaches them four cycles after that at the soonest.
+  logic [7:0] reset_delay_n;
+  logic bridge_rst_n;
+
   always_ff @(posedge clk) begin
-    partition_rst_n <= {PARTITIONS{core_rst_n}};
+    reset_delay_n <= {reset_delay_n[6:0], core_rst_n};
+    partition_rst_n <= {PARTITIONS{reset_delay_n[1]}};
   end
+
+  assign bridge_rst_n = reset_delay_n[1] || reset_delay_n[7];
 
   // ingress and packet buffer
   logic sweep_active;
@@ -315,7 +327,8 @@ module firefinch_dfa import firefinch_pkg::*; (
 
   config_bridge u_config_bridge (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (bridge_rst_n),
+    .core_rst_n        (core_rst_n),
     .test_mode         (test_mode),
     .control_active    (control_active),
     .request_toggle    (request_toggle),

@@ -194,8 +194,7 @@ module ingress import firefinch_pkg::*; #(
         packet_oversize <= !beat_last && ((!first && packet_oversize) || beat_oversize);
         if (beat_last) begin
           oversize_pulse <= (!first && packet_oversize) || beat_oversize;
-          malformed_pulse <= !((!first && packet_oversize) || beat_oversize)
-                             && ((!first && packet_malformed) || beat_malformed);
+          malformed_pulse <= (!first && packet_malformed) || beat_malformed;
         end
         if (push_descriptor) begin
           sequence_number <= sequence_number + 1'b1;
