@@ -73,7 +73,8 @@ Resets
      - 16 ``clk`` cycles
      - scan state, packet buffer, queues, counters, ``CTRL.enable``, flow
        records (by a sweep of 256 cycles after release)
-     - hash masks, stash, start states, bank and root SRAMs
+     - hash masks, staging registers, stash, start states, bank and root
+       SRAMs
    * - ``ctrl_rst_n``
      - 8 ``ctrl_clk`` cycles
      - the AXI4-Lite handshake

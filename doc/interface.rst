@@ -35,12 +35,12 @@ minimum lengths cover the synchroniser, the two flops, the registered reset
 that the top passes to each partition, and one cycle of margin. While a domain
 is in reset, every ready and every outgoing valid of its ports is low.
 
-A core reset (``rst_n``) clears the scan state, the packet buffer, the
-queues, the counters and ``CTRL.enable``. It leaves the table configuration
-alone: the hash matrices, the stash, the start states and the contents of the
-bank and root SRAMs survive, so you can resume scanning by setting
-``CTRL.enable`` again without reloading the table. After the reset the block
-clears every flow record (state 0, not busy) in 256 cycles, and
+A core reset (``rst_n``) clears the scan state, the packet buffer, the queues,
+the counters and ``CTRL.enable``. It leaves the table configuration alone: the
+hash matrices, the staging registers, the stash, the start states and the
+contents of the bank and root SRAMs survive, so you can resume scanning by
+setting ``CTRL.enable`` again without reloading the table. After the reset the
+block clears every flow record (state 0, not busy) in 256 cycles, and
 ``s_axis_tready`` stays low until that sweep ends.
 
 A control reset (``ctrl_rst_n``) clears only the AXI4-Lite handshake. An
@@ -169,22 +169,23 @@ counts once in ``MALFORMED``, and an oversize packet counts once in
 
 The packet buffer holds 16 KB in 512 lines of 32 bytes. A packet occupies
 whole lines from its first, and a line returns to the pool as soon as its
-last word has been delivered to a partition. When no line is free, or the
-descriptor queue is full at ``s_axis_tlast``, ``s_axis_tready`` is low. Scanning of a packet starts once its last beat has
-been written.
+last word has been delivered to a partition. ``s_axis_tready`` is registered,
+and it is low while fewer than two lines or fewer than two descriptor queue
+entries are free. Scanning of a packet starts once its last beat has been
+written.
 
 Scanning
 --------
 
-Each packet walks the DFA from a start state. With the flow-start bit set,
-the start state is ``START_STATE[group]``. Otherwise it is the state saved in
-the flow's record at the end of its previous packet, which is 0 for a flow
-not seen since the last core reset. Every match record carries the rule group
-of its own packet. For each byte ``b`` at
-offset ``i`` in state ``s``, the block looks up the transition of the key
-``{s, b}`` (19 bits, state in bits 18:8) and moves to its next state. If that
-transition accepts, the block sends a match record. The state after the last
-byte is saved in the flow's record.
+Each packet walks the DFA from a start state. With the flow-start bit set, the
+start state is ``START_STATE[group]`` as it reads when the packet leaves its
+queue for a partition. Otherwise it is the state saved in the flow's record at
+the end of its previous packet, which is 0 for a flow not seen since the last
+core reset. Every match record carries the rule group of its own packet. For
+each byte ``b`` at offset ``i`` in state ``s``, the block looks up the
+transition of the key ``{s, b}`` (19 bits, state in bits 18:8) and moves to
+its next state. If that transition accepts, the block sends a match record.
+The state after the last byte is saved in the flow's record.
 
 A lookup takes the first of these that applies:
 
@@ -274,12 +275,14 @@ entries.
 Register map
 ------------
 
-Addresses are byte addresses on ``s_axil_``, and bits 1:0 are ignored.
-Every register is 32 bits. The response of an access is decided in this
-order, and an access with an error response has no effect and reads 0:
+Addresses are byte addresses on ``s_axil_``, and an address with bit 1 or
+bit 0 set gives DECERR. Every register is 32 bits, and bits that a row does
+not name read 0 and ignore writes. The response of an access is decided in
+this order, and an access with an error response has no effect and reads 0:
 
 1. SLVERR while the core is in reset;
-2. DECERR for an address that the map does not hold;
+2. DECERR for an address that the map does not hold, a table-space word
+   outside the partition map included;
 3. SLVERR for a write with ``s_axil_wstrb`` other than ``1111``, a write to
    a read-only register, or a hash mask write outside the idle state;
 4. OKAY otherwise.
@@ -312,7 +315,8 @@ order, and an access with an error response has no effect and reads 0:
    * - 0x0020
      - ``PACKETS``
      - RO
-     - packets finished
+     - packets scanned to their end (a dropped packet of no bytes is not
+       counted)
    * - 0x0024
      - ``MATCHES``
      - RO
@@ -379,7 +383,7 @@ Word addresses on ``cfg_addr``.
      - ``ROOT[0..255]``
      - RW
      - root entry of each byte; a write stores into both lanes' root tables,
-       and a read returns lane 0's
+       and a read returns lane 0's, the whole 32-bit word as written
 
 In the top's byte addresses, the bucket of way ``w``, bank ``k`` and row ``r``
 is at 0x4000 + 4 x (512w + 256k + r), and ``ROOT[b]`` at 0x5400 + 4b.

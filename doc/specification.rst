@@ -340,8 +340,18 @@ Budgets
        outlines that 52% utilization gave at the first full build with room
        for one row or site of snapping (the RTL is frozen)
 
-The workload is an IMIX-like mix, 7:4:1 of 64, 576 and 1,500-byte packets,
-over at least 512 flows. The 16 KB buffer holds the unscanned payload of about
-38 packets at about 424 bytes each, 4.8 a lane. Because the picker needs only
-opposite bank bits (one chance in two) rather than opposite bank pairs, that
-is enough for about 0.85 bytes per cycle per lane.
+In the workload run, payload is offered in every cycle and ``m_axis_tready``
+is always high. Packets of 64, 576 and 1,500 bytes come in the ratio 7:4:1,
+and each is on a flow drawn uniformly from 600 flow numbers, which are
+themselves drawn at random from the 4,096. Each packet has a random rule group,
+and 20% of packets set the flow-start bit. The hash masks are random, and the
+table holds 3,500 random entries, 1% of them accepting. Each partition's rate
+is measured from ``BYTES[0..3]``, read 6,000 cycles after the payload starts
+and again 24,000 cycles later. The 1.6 bytes per cycle must hold for any draw
+of this description. The testbench's workload run covers several draws, and
+its figure is the slowest partition over all of them.
+
+The 16 KB buffer holds the unscanned payload of about 38 packets at about
+424 bytes each, 4.8 a lane. Because the picker needs only opposite bank bits
+(one chance in two) rather than opposite bank pairs, that is enough for about
+0.85 bytes per cycle per lane.

@@ -269,8 +269,8 @@ class FirefinchModel:
         return True
 
     def _decode(self, address):
-        # The two low address bits select a byte lane and are ignored.
-        address &= 0xFFFC
+        if address & 3:
+            return None
         if address == CTRL:
             return "ctrl", None
         if address == STATUS:

@@ -127,6 +127,24 @@ def test_register_responses():
     assert model.read(table_address(M0_WORD)) == (OKAY, 5)
 
 
+def test_unaligned_address_decerr():
+    model = FirefinchModel()
+    assert model.write(START_STATE_BASE + 12, 0x155) == OKAY
+    assert model.write(table_address(STAGE_WORD + 1), 0x1234) == OKAY
+
+    # set bit 1 or bit 0, in registers and in table space
+    assert model.read(0x0043) == (DECERR, 0)
+    assert model.write(0x0001, 1) == DECERR
+    assert model.write(START_STATE_BASE + 14, 0x2AA) == DECERR
+    assert model.write(table_address(STAGE_WORD + 1) + 1, 0x5678) == DECERR
+    assert model.read(table_address(ROOT_WORD + 7) + 3) == (DECERR, 0)
+
+    # check that none of them took effect
+    assert model.read(CTRL) == (OKAY, 0)
+    assert model.read(START_STATE_BASE + 12) == (OKAY, 0x155)
+    assert model.read(table_address(STAGE_WORD + 1)) == (OKAY, 0x1234)
+
+
 # packet walk
 def ushers_model():
     dfa = aho_corasick([b"he", b"she", b"hers"])

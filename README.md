@@ -50,9 +50,9 @@ says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +44.7 ps setup at SS, +197.3 ps at TT, +253.9 ps at FF (sign-off, extracted) | runs/fourth_clean_signoff.rst |
-| core clock, top | 1,111 ps, as above | +36.6 ps setup at SS, +221.7 ps at TT, +293.1 ps at FF (sign-off); +36.6 ps at SS in flat timing | runs/fourth_clean_signoff.rst |
-| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +3.7 ps at FF, +16.4 ps at SS (sign-off); top +6.5 ps at FF, +11.8 ps at SS, +17.7 ps at TT (sign-off); flat timing +6.5 ps at FF, +24.6 ps through the partitions' input pins | runs/fourth_clean_signoff.rst |
+| core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +44.7 ps setup at SS, +197.3 ps at TT, +253.9 ps at FF (sign-off, extracted); estimates at SS and FF (SRAMs' typical-only views) | runs/fourth_clean_signoff.rst |
+| core clock, top | 1,111 ps, as above | +36.6 ps setup at SS, +221.7 ps at TT, +293.1 ps at FF (sign-off); +36.6 ps at SS in flat timing; estimates at SS and FF (SRAMs' typical-only views) | runs/fourth_clean_signoff.rst |
+| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +3.7 ps at FF, +16.4 ps at SS (sign-off); top +6.5 ps at FF, +11.8 ps at SS, +17.7 ps at TT (sign-off); flat timing +6.5 ps at FF, +24.6 ps through the partitions' input pins; estimates at SS and FF (SRAMs' typical-only views) | runs/fourth_clean_signoff.rst |
 | control clock | 2,222 ps, synchronous to the core clock | timed with the top; every `clk` to `ctrl_clk` path meets setup and hold at SS and FF | runs/fourth_clean_signoff.rst |
 | scan shift clock | 10,000 ps | setup and hold pass in shift mode at every corner at both levels; shift simulated through all 30 chains of the routed top with its routed partitions | doc/scan.rst, runs/fourth_clean_signoff.rst |
 | port skew | 55.6 ps at port registers | partition 43.7 ps; top 25.7 ps | runs/fourth_clean_signoff.rst |
@@ -63,7 +63,7 @@ says otherwise.
 | cells | top at most 88,000 | 60,333 placed cells, 41,149 of them logic (sign-off) | runs/fourth_clean_signoff.rst |
 | pins | streams south in bit order, control, clocks and scan west | as specified, held by the floorplan stop checks | runs/firefinch_dfa_place.rst |
 | layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7, M8 and M9 straps | runs/ |
-| static IR drop | 1% partition, 2% top | partition 0.75% (5.3 mV); top 1.63% (11.4 mV) on VDD and VSS, fed at the plan's bumps | runs/fourth_clean_signoff.rst |
+| static IR drop | 1% partition, 2% top | partition 0.75% (5.3 mV); top 1.63% (11.4 mV) on VDD and VSS, fed at the plan's bumps; both estimates (SRAMs' typical-only views) | runs/fourth_clean_signoff.rst |
 | DRC, LVS | no error beyond a stock block's | pass at both levels; no router marker at either level | runs/fourth_clean_signoff.rst |
 | power | reported | partition 42.84 mW at the workload, most of it SRAMs (typical-only views, an estimate); top 207.5 mW at the workload, each partition counted at its own run's figure (estimate, as above) | runs/fourth_clean_signoff.rst |
 | state loop | a context issues again at most 4 cycles after its last issue | 4 cycles by construction | doc/specification.rst |
