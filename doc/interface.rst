@@ -30,10 +30,17 @@ Clocks and resets
        ``ctrl_clk`` cycles
 
 Each reset is synchronised in its own domain and then delayed by two more
-flops, so the whole domain enters and leaves reset on one clock edge. The
-minimum lengths cover the synchroniser, the two flops, the registered reset
-that the top passes to each partition, and one cycle of margin. While a domain
-is in reset, every ready and every outgoing valid of its ports is low.
+flops, so the top's logic of a domain enters and leaves reset on one clock
+edge. The partitions follow the core reset four ``clk`` cycles later. The
+register bridge, which passes accesses from the control side to the core,
+enters reset eight cycles after the rest of the core and leaves it two cycles
+before the partitions. Once the core reset has begun it takes no new access,
+but it completes and answers a table access that it had already passed to the
+partitions. A table access that meets a core reset therefore either takes
+effect completely and answers OKAY, or has no effect and answers SLVERR. The
+minimum lengths cover the synchroniser, the two flops, the bridge's eight
+cycles and a margin. While a domain is in reset, every ready and every
+outgoing valid of its ports is low.
 
 A core reset (``rst_n``) clears the scan state, the packet buffer, the queues,
 the counters and ``CTRL.enable``. It leaves the table configuration alone: the
@@ -45,9 +52,10 @@ block clears every flow record (state 0, not busy) in 256 cycles, and
 
 A control reset (``ctrl_rst_n``) clears only the AXI4-Lite handshake. An
 access that the core side had already taken completes there but its response
-is lost. An access that the control side had accepted but the core side had
-not yet taken is dropped. Either way an access takes effect completely or not
-at all.
+is lost. An access that the control side had accepted at its handshake but the
+core side had not yet taken is dropped, and an access withdrawn before its
+handshake was never accepted. Either way an access takes effect completely or
+not at all.
 
 With both resets asserted together the two domains restart independently. An
 AXI4-Lite access in the first cycle after ``ctrl_rst_n`` is released is
@@ -112,7 +120,11 @@ Port timing is given against ``clk`` unless noted.
        ``s_axil_rready``
      - in/out
      - 1
-     - AXI4-Lite handshakes, on ``ctrl_clk``
+     - AXI4-Lite handshakes, on ``ctrl_clk``. The block handles one access
+       at a time. Its readies rise in the cycle after it sees ``awvalid`` and
+       ``wvalid`` both high, or ``arvalid``, and an access is taken at its
+       handshake. A read and a write offered together are taken in turn, so
+       neither waits for more than one of the other.
    * - ``s_axil_wdata``, ``s_axil_rdata``
      - in/out
      - 32
@@ -204,7 +216,10 @@ starts from the state that its predecessor saved. A packet whose flow is
 busy, or whose flow already has a packet waiting, waits in the dispatcher's
 deferred queue of 8 entries, and deferred packets of one flow leave it oldest
 first. While the deferred queue is full, a packet that needs it holds up the
-descriptor queue.
+descriptor queue. Each packet goes to the lane with the most free contexts of
+the eight. Among lanes with equally many, it goes to the first after the lane
+that took the previous packet, counting lane 0 of partition 0 as lane 0 and
+lane 1 of partition 3 as lane 7, and after a core reset lane 0 comes first.
 Packets of different flows may be scanned in any order and overlap. The match
 records of one packet appear in byte order. Records of different packets may
 interleave.
