@@ -1,13 +1,14 @@
 """firefinch-dfa test case generator"""
 
 import argparse
+import functools
 import random
 import sys
 from pathlib import Path
 
 from firefinch_model import (
-    BEAT_BYTES, FULL_KEEP, OKAY, SLOTS, STASH_ENTRIES, Beat, FirefinchModel, make_entry, make_key,
-    make_user,
+    BEAT_BYTES, FULL_KEEP, GROUPS, OKAY, SLOTS, STAGE_WORD, STASH_ENTRIES, Beat, FirefinchModel, bucket_word,
+    make_entry, make_key, make_user, table_address,
 )
 from table_loader import Dfa, TableImage, aho_corasick, load_dfa, pattern_dfa
 
@@ -18,9 +19,10 @@ PRINTABLE = bytes(range(32, 127))
 
 
 class Case:
-    def __init__(self, name, image, seed):
+    def __init__(self, name, image, seed, packed=False):
         self.name = name
         self.image = image
+        self.packed = packed
         self.rng = random.Random(seed)
         self.beats = []
         self.notes = []
@@ -46,7 +48,7 @@ class Case:
     # output
     def run_model(self):
         model = FirefinchModel()
-        config = self.image.writes()
+        config = packed_writes(self.image) if self.packed else self.image.writes()
         for address, data in config:
             response = model.write(address, data)
             if response != OKAY:
@@ -82,6 +84,24 @@ class Case:
         for note in self.notes:
             print("%-10s %s" % ("", note))
         return model, records
+
+
+def packed_writes(image):
+    """The image's writes with its buckets in order of their free slots, so that
+    the staging registers change least from one bucket to the next."""
+    sequence = image.writes()
+    buckets = [index for index, (address, _) in enumerate(sequence)
+               if table_address(0) <= address < table_address(STAGE_WORD + SLOTS)]
+    packed = []
+    staged = [None] * SLOTS
+    for location in sorted(image.buckets, key=lambda location: [not entry & 1 for entry in image.buckets[location]]):
+        bucket = image.buckets[location]
+        for slot in range(SLOTS):
+            if staged[slot] != bucket[slot]:
+                packed.append((table_address(STAGE_WORD + slot), bucket[slot]))
+                staged[slot] = bucket[slot]
+        packed.append((table_address(bucket_word(*location)), 0))
+    return sequence[:buckets[0]] + packed + sequence[buckets[-1] + 1:]
 
 
 def beat_word(beat):
@@ -122,7 +142,7 @@ def pick_length(rng, mix):
     raise AssertionError
 
 
-# traffic cases
+# traffic for the cycle model
 def traffic(seed, packets, flows, table_entries, mix=IMIX, pattern_count=400, restart_probability=0.05,
             groups=16, max_kicks=64, gap=0):
     """A loaded table and a packet list (flow, group, start, payload, gap)."""
@@ -146,13 +166,60 @@ def traffic(seed, packets, flows, table_entries, mix=IMIX, pattern_count=400, re
     return dfa, image, packet_list
 
 
-def traffic_case(name, seed, packets, flows, table_entries, **options):
-    dfa, image, packet_list = traffic(seed, packets, flows, table_entries, **options)
-    case = Case(name, image, seed + 2)
-    case.notes.append("%d patterns, %d states" % (len(dfa.patterns), dfa.states))
-    for flow, group, start, payload, gap in packet_list:
-        case.packet(flow, group, start, payload, gap=gap)
+# workload draws
+# The draws are the first seeds, taken in order.
+WORKLOAD_SEEDS = range(1, 7)
+WORKLOAD_FLOWS = 600
+WORKLOAD_ENTRIES = 3500
+WORKLOAD_STATES = 224
+WORKLOAD_ALPHABET = 32
+WORKLOAD_START_PROBABILITY = 0.2
+
+# Payload is offered until the window closes 30,000 cycles after it starts.
+# Eight lanes of one byte a cycle, the counter reads and a full 16 KB buffer
+# bound what the block can take by then, so a draw never runs dry early.
+WORKLOAD_BYTES = 8 * 31000 + 16384
+
+
+def random_dfa(rng, entries, states, alphabet_size, accept_probability=0.01):
+    """Random transitions on a random alphabet, and a random root row that never accepts."""
+    alphabet = rng.sample(range(256), alphabet_size)
+    keys = rng.sample([(state, byte) for state in range(states) for byte in alphabet], entries)
+    transitions = {key: (rng.randrange(states), int(rng.random() < accept_probability)) for key in keys}
+    root = [(rng.randrange(states), 0) for _ in range(256)]
+    return Dfa(root, transitions, states), alphabet
+
+
+def workload_draw(seed):
+    """IMIX packets on random flows, groups and flow starts over a random table."""
+    rng = random.Random(seed)
+    dfa, alphabet = random_dfa(rng, WORKLOAD_ENTRIES, WORKLOAD_STATES, WORKLOAD_ALPHABET)
+    start_states = [rng.randrange(WORKLOAD_STATES) for _ in range(GROUPS)]
+    image = load_dfa(dfa, rng.randrange(1 << 32), start_states)
+    flows = rng.sample(range(4096), WORKLOAD_FLOWS)
+    case = Case("workload/%d" % seed, image, rng.randrange(1 << 32), packed=True)
+
+    # Most bytes come from the alphabet, so that walks reach the table.
+    total = 0
+    while total < WORKLOAD_BYTES:
+        length = pick_length(rng, IMIX)
+        payload = bytes(rng.choice(alphabet) if rng.random() < 0.95 else rng.randrange(256)
+                        for _ in range(length))
+        case.packet(rng.choice(flows), rng.randrange(GROUPS), rng.random() < WORKLOAD_START_PROBABILITY, payload)
+        total += length
+    case.notes.append("%d entries over %d states and %d bytes, %d flows" % (
+        len(dfa.transitions), dfa.states, len(alphabet), len(flows)))
     return case
+
+
+def write_draw_list(directory):
+    folder = directory / "workload"
+    folder.mkdir(parents=True, exist_ok=True)
+    with open(folder / "draws.hex", "w") as handle:
+        handle.write(HEADER + "\n")
+        handle.write("%08x\n" % len(WORKLOAD_SEEDS))
+        for seed in WORKLOAD_SEEDS:
+            handle.write("%08x\n" % seed)
 
 
 def ordering_case(name, seed, flows=6, packets=120):
@@ -323,7 +390,7 @@ CASES = {
     "smoke": lambda: smoke_case("smoke", 11),
     "directed": lambda: directed_case("directed", 21),
     "ordering": lambda: ordering_case("ordering", 31),
-    "workload": lambda: traffic_case("workload", 41, packets=640, flows=512, table_entries=3850),
+    **{"workload/%d" % seed: functools.partial(workload_draw, seed) for seed in WORKLOAD_SEEDS},
 }
 
 
@@ -332,10 +399,21 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     arguments = parser.parse_args()
+
+    # expand the workload into its draws
+    names = []
     for name in arguments.names or CASES:
-        if name not in CASES:
+        if name == "workload":
+            names += ["workload/%d" % seed for seed in WORKLOAD_SEEDS]
+        elif name in CASES:
+            names.append(name)
+        else:
             sys.exit("unknown case %s" % name)
+
+    for name in names:
         CASES[name]().write(arguments.out)
+    if any(name.startswith("workload/") for name in names):
+        write_draw_list(arguments.out)
 
 
 if __name__ == "__main__":

@@ -1495,9 +1495,12 @@ module firefinch_dfa_tb;
   endtask
 
   // watchdog
+  // A run made of several parts moves the limit on at the start of each.
+  longint watchdog_cycles = WATCHDOG_CYCLES;
+
   initial begin
-    wait (clk_cycle >= WATCHDOG_CYCLES);
-    fail($sformatf("watchdog: run not finished after %0d cycles, %0d packets open", WATCHDOG_CYCLES,
+    wait (clk_cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: run not finished after %0d cycles, %0d packets open", watchdog_cycles,
                    open_packets()));
     $display("BENCH FAIL");
     $finish;
