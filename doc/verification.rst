@@ -154,11 +154,13 @@ Runs
      - what it checks
      - covers
    * - ``+test=workload``
-     - the ``workload`` case (640 IMIX packets over 512 flows, a table 94%
-       full), ``m_axis_tready`` always high
-     - every record exactly once against the reference and ``expect.hex``;
-       the counters; prints ``FIGURE partition_bytes_per_kcycle``, packets
-       finished and records taken
+     - six draws of the workload that the specification's Budgets describe,
+       each with its own table, masks and flows, after a core reset;
+       payload in every cycle and ``m_axis_tready`` always high
+     - every record of every draw exactly once against the reference and
+       ``expect.hex``; the counters; each partition's rate in each draw, at
+       most 2,000 bytes per 1,000 cycles; prints ``FIGURE
+       partition_bytes_per_kcycle``
      - R1, throughput
    * - ``+test=directed``
      - the ``directed`` case: duplicates, stash, root fallback, two contexts
@@ -285,13 +287,25 @@ reset use states that no packet reaches.
 Throughput figure
 -----------------
 
-The workload run waits 4,000 cycles after the first packet arrives, reads
-``BYTES[0..3]``, waits 20,100 cycles and reads them again. Each partition's
-window runs from the ``clk`` cycle after the address handshake of its first
-read to the same point of its second read. ``ctrl_clk`` rises on the even
-``clk`` cycles, counted from the first edge, so both ends are odd cycles, and
-the window is at least 20,000 cycles. The figure is the lowest partition's
-bytes per 1,000 cycles, and the specification requires at least 1,600.
+The workload run has six draws, the generator's seeds 1 to 6, fixed before
+any of them was simulated. Each draw's case holds at least 265 KB of payload,
+more than eight lanes and a full buffer can take before its window closes, so
+the payload cannot run out inside the window; the run fails if it does. In
+each draw the run reads ``BYTES[0..3]`` 6,000 cycles after the payload starts
+and again on the ``ctrl_clk`` edge 24,000 cycles after the first reads.
+Each partition's window runs from the ``clk`` cycle after the address
+handshake of its first read to the same point of its second read.
+``ctrl_clk`` rises on the even ``clk`` cycles, counted from the first edge,
+so both ends are odd cycles, and the window is 24,000 cycles. The figure is
+the lowest partition's bytes per 1,000 cycles over all six draws, and the
+specification requires at least 1,600. On the RTL before the dispatcher's
+lane tie rotated (commit 035caa8) the run read 1,589, draw 4's partition 3.
+
+The draws leave some points of the description to the generator: 224 states
+over a random alphabet of 32 bytes, which gives 95% of the payload bytes, a
+root row with random next states that never accepts, and random start states.
+The stash stays empty in these draws, and about half the lookups fall to the
+root.
 
 Running the bench
 -----------------
