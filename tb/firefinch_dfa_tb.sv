@@ -479,7 +479,7 @@ module firefinch_dfa_tb;
       return;
     end
     if (pk_malformed[packet])
-      count_malformed = count_malformed + (pk_oversize[packet] ? 0 : 1);
+      count_malformed = count_malformed + 1;
     if (pk_oversize[packet])
       count_oversize = count_oversize + 1;
     if (pk_length[packet] == 0) begin
@@ -843,10 +843,14 @@ module firefinch_dfa_tb;
 
   // AXI4-Lite master
   // Every access starts and ends on a ctrl_clk edge. An access that a control
-  // reset cuts returns with cut set and leaves its valids low.
+  // reset cuts returns with cut set and leaves its valids low. axil_transferred
+  // tells whether the request had its handshakes (AW and W, or AR) before
+  // that, since a request withdrawn in reset was never transferred and must
+  // have no effect.
   int axil_ready_percent = 100;
   longint access_cycle = 0;
   longint response_cycle = 0;
+  bit axil_transferred = 1'b0;
 
   task automatic axil_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                             output logic [1:0] response, output bit cut);
@@ -897,6 +901,7 @@ module firefinch_dfa_tb;
     s_axil_awvalid <= 1'b0;
     s_axil_wvalid <= 1'b0;
     s_axil_bready <= 1'b0;
+    axil_transferred = address_done && data_done;
   endtask
 
   task automatic axil_read(input logic [15:0] address, output logic [31:0] data,
@@ -940,6 +945,7 @@ module firefinch_dfa_tb;
     end
     s_axil_arvalid <= 1'b0;
     s_axil_rready <= 1'b0;
+    axil_transferred = address_done;
   endtask
 
   task automatic write_expect(input logic [15:0] address, input logic [31:0] data, input logic [1:0] expected);

@@ -8,14 +8,18 @@
   endfunction
 
   // Write a bucket, staging registers first, and return whether every access
-  // was answered OKAY. Any response is accepted; the caller checks the effect.
+  // was answered OKAY and whether the bucket write may have taken effect, which
+  // it may only if answered OKAY or cut by a control reset after its
+  // handshakes. Any response is accepted; the caller checks the effect.
   task automatic probe_bucket_write(input int way, input int bank, input int row, input logic [31:0] entries [SLOTS],
-                                    output bit all_okay, output bit bucket_okay);
+                                    output bit all_okay, output bit may_be_new);
     logic [1:0] response;
     bit cut;
+    bit bucket_okay;
 
     all_okay = 1'b1;
     bucket_okay = 1'b0;
+    may_be_new = 1'b0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       axil_write(stage_address(slot), entries[slot], 4'hF, response, cut);
       if (cut || response != OKAY)
@@ -28,6 +32,7 @@
     if (all_okay) begin
       axil_write(bucket_address(way, bank, row), 32'h0, 4'hF, response, cut);
       bucket_okay = !cut && response == OKAY;
+      may_be_new = bucket_okay || (cut && axil_transferred);
       if (!cut && response != OKAY && response != SLVERR)
         fail($sformatf("bucket write gave response %b", response));
     end
@@ -36,7 +41,7 @@
       hw_stage[slot] = 32'hxxxx_xxxx;
   endtask
 
-  // Read a bucket back and accept either its old or its new contents; the
+  // Read a bucket back and check it against the write's outcome; the
   // reference follows what was found.
   task automatic settle_bucket(input int way, input int bank, input int row, input logic [31:0] old_entries [SLOTS],
                                input logic [31:0] new_entries [SLOTS], input bit must_be_new, input bit may_be_new,
@@ -62,7 +67,8 @@
     if (must_be_new && !is_new)
       fail($sformatf("%s: bucket %0d/%0d/%0d lacks a write that was answered OKAY", phase, way, bank, row));
     else if (!may_be_new && !is_old)
-      fail($sformatf("%s: bucket %0d/%0d/%0d changed by a write that was refused", phase, way, bank, row));
+      fail($sformatf("%s: bucket %0d/%0d/%0d changed by a write that was refused or never transferred", phase, way,
+                     bank, row));
     else if (!is_old && !is_new)
       fail($sformatf("%s: bucket %0d/%0d/%0d holds part of a write", phase, way, bank, row));
     for (int slot = 0; slot < SLOTS; slot++)
@@ -78,7 +84,7 @@
     int row;
     int slot;
     bit all_okay;
-    bit bucket_okay;
+    bit may_be_new;
 
     // pick a bucket with a free slot
     do begin
@@ -93,7 +99,7 @@
     end
     new_entries[slot] = probe_entry();
     fork
-      probe_bucket_write(way, bank, row, new_entries, all_okay, bucket_okay);
+      probe_bucket_write(way, bank, row, new_entries, all_okay, may_be_new);
       begin
         wait_cycles(reset_delay);
         if (reset_kind == 1)
@@ -106,7 +112,7 @@
     join
     wait_cycles(40);
     @(posedge ctrl_clk);
-    settle_bucket(way, bank, row, old_entries, new_entries, all_okay, 1'b1, phase);
+    settle_bucket(way, bank, row, old_entries, new_entries, all_okay, may_be_new, phase);
   endtask
 
   // Write a start state of a group that the traffic does not use, with a
@@ -117,11 +123,15 @@
     logic [31:0] data;
     logic [1:0] response;
     bit cut;
+    bit transferred;
 
     read_register(START_BASE + 16'(4 * group), previous);
     value = 32'(random32() & 32'h7FF);
     fork
-      axil_write(START_BASE + 16'(4 * group), value, 4'hF, response, cut);
+      begin
+        axil_write(START_BASE + 16'(4 * group), value, 4'hF, response, cut);
+        transferred = axil_transferred;
+      end
       begin
         wait_cycles(reset_delay);
         if (reset_kind == 1)
@@ -139,6 +149,9 @@
       fail($sformatf("%s: START_STATE[%0d] reads %h after a write of %h answered OKAY", phase, group, data, value));
     else if (!cut && response != OKAY && data[10:0] != previous[10:0])
       fail($sformatf("%s: START_STATE[%0d] changed by a write answered %b", phase, group, response));
+    else if (cut && !transferred && data[10:0] != previous[10:0])
+      fail($sformatf("%s: START_STATE[%0d] reads %h after a write of %h withdrawn before its handshakes", phase,
+                     group, data, value));
     else if (data[10:0] != previous[10:0] && data[10:0] != value[10:0])
       fail($sformatf("%s: START_STATE[%0d] reads %h, neither %h nor %h", phase, group, data, previous, value));
     ref_start[group] = data[10:0];
@@ -498,6 +511,318 @@
     tx_limit = packet_count;
   endtask
 
+  // oversize packets with a malformed tkeep
+  // Each counts once in OVERSIZE and once in MALFORMED, whether the bad tkeep
+  // is on a scanned beat, on a discarded beat or in the discarded last beat. A
+  // 2,048-byte packet with the same bad beat counts in MALFORMED only.
+  task automatic oversize_tkeep();
+    logic [7:0] data [$];
+    logic [31:0] keeps [$];
+    int gaps [$];
+    logic [31:0] oversize_before;
+    logic [31:0] malformed_before;
+    logic [31:0] oversize_after;
+    logic [31:0] malformed_after;
+    logic [31:0] bad_keep;
+    logic [31:0] last_keep;
+    int bytes;
+    int beats;
+    int bad_beat;
+    int packet;
+    int oversize_step;
+    string where;
+
+    for (int round = 0; round < 4; round++) begin
+      bytes = round == 3 ? MAX_PACKET_BYTES : 2200;
+      bad_beat = round == 1 ? 66 : round == 2 ? -1 : 4;
+      bad_keep = round == 1 ? random32() & ~(32'h1 << random_below(32)) : 32'h584E_35C0;
+      last_keep = round == 2 ? 32'h00F0_FFFF : round == 3 ? 32'hFFFF_FFFF : 32'h00FF_FFFF;
+      oversize_step = round == 3 ? 0 : 1;
+      where = $sformatf("tkeep %h on beat %0d", bad_keep, bad_beat);
+      if (round == 1)
+        where = {where, ", discarded"};
+      else if (round == 2)
+        where = $sformatf("tkeep %h on the discarded last beat", last_keep);
+
+      // build the packet
+      beats = (bytes + 31) / 32;
+      data.delete();
+      keeps.delete();
+      gaps.delete();
+      for (int i = 0; i < beats * 32; i++)
+        data.push_back(alphabet[random_below(alphabet.size())]);
+      for (int beat = 0; beat < beats; beat++) begin
+        keeps.push_back(beat == bad_beat ? bad_keep : beat == beats - 1 ? last_keep : 32'hFFFF_FFFF);
+        gaps.push_back(0);
+      end
+
+      // send it alone and compare the counters
+      read_register(OVERSIZE, oversize_before);
+      read_register(MALFORMED, malformed_before);
+      packet = new_raw_packet(flow_pool[random_below(flow_pool.size())], 4'(random32()), 1'b1, data, keeps, gaps);
+      tx_limit = packet_count;
+      wait (pk_arrived[packet]);
+      wait_cycles(100);
+      @(posedge ctrl_clk);
+      read_register(OVERSIZE, oversize_after);
+      read_register(MALFORMED, malformed_after);
+      if (oversize_after - oversize_before != 32'(oversize_step) || malformed_after - malformed_before != 32'h1)
+        fail($sformatf("%0d-byte packet, %s: OVERSIZE rose by %0d and MALFORMED by %0d, expected %0d and 1", bytes,
+                       where, oversize_after - oversize_before, malformed_after - malformed_before, oversize_step));
+      else
+        $display("%0d-byte packet, %s: OVERSIZE +%0d, MALFORMED +1", bytes, where, oversize_step);
+    end
+  endtask
+
+  // withdrawn requests
+  // A request is presented for one ctrl_clk edge at which its readies are low,
+  // and a control reset asserted before the next edge takes its valids away,
+  // as a master must in reset. Without a handshake nothing was transferred, so
+  // the register or the staging registers must keep their old contents.
+  localparam int WITHDRAWN_ROUNDS = 9;
+
+  task automatic withdraw_request(input int kind, output bit built);
+    logic [31:0] old_entries [SLOTS];
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [15:0] address;
+    string name;
+    bit touched;
+    bit transferred;
+    bit rose;
+    bit kept;
+    bit loaded;
+    int way;
+    int bank;
+    int row;
+
+    // prepare the access
+    mask = 32'hFFFF_FFFF;
+    if (kind == 0) begin
+      address = stash_address(3);
+      name = "STASH[3]";
+      read_register(address, previous);
+      value = previous ^ (random32() | 32'h1);
+    end else if (kind == 1) begin
+      address = START_BASE + 16'(4 * 3);
+      name = "START_STATE[3]";
+      mask = 32'h7FF;
+      read_register(address, previous);
+      value = (previous ^ 32'(1 + random_below(2047))) & mask;
+    end else begin
+      way = random_below(2);
+      bank = random_below(2);
+      row = random_below(256);
+      address = bucket_address(way, bank, row);
+      name = $sformatf("bucket %0d/%0d/%0d", way, bank, row);
+      for (int i = 0; i < SLOTS; i++) begin
+        old_entries[i] = ref_bucket[slot_index(way, bank, row, i)];
+        write_register(stage_address(i), ~old_entries[i]);
+      end
+    end
+
+    // present it for one edge, from an idle cycle or two
+    repeat (1 + random_below(2))
+      @(axil_edge);
+    if (kind < 2) begin
+      s_axil_awaddr <= address;
+      s_axil_wdata <= value;
+      s_axil_wstrb <= 4'hF;
+      s_axil_awvalid <= 1'b1;
+      s_axil_wvalid <= 1'b1;
+    end else begin
+      s_axil_araddr <= address;
+      s_axil_arvalid <= 1'b1;
+    end
+    @(axil_edge);
+    touched = kind < 2 ? sample_aw || sample_w : sample_ar;
+    transferred = kind < 2 ? sample_aw && sample_w : sample_ar;
+    built = !touched;
+
+    // withdraw it with a control reset in the clk cycle before the next edge
+    fork
+      ctrl_reset(8);
+      begin
+        @(posedge clk);
+        rose = kind < 2 ? s_axil_awready && s_axil_wready : s_axil_arready;
+      end
+    join
+    @(posedge ctrl_clk);
+
+    // check that nothing was transferred
+    if (kind < 2) begin
+      read_register(address, data);
+      $display("withdrawn write of %h to %s: handshake %0d, readies up %0d before the reset, reads %h", value, name,
+               touched, rose, data);
+      if (!transferred && (data & mask) != (previous & mask))
+        fail($sformatf("%s reads %h after a write of %h withdrawn in a control reset before any handshake, expected %h",
+                       name, data, value, previous));
+      else if ((data & mask) != (previous & mask) && (data & mask) != (value & mask))
+        fail($sformatf("%s reads %h, neither %h nor %h", name, data, previous, value));
+      if ((data & mask) != (previous & mask))
+        write_register(address, previous);
+    end else begin
+      kept = 1'b1;
+      loaded = 1'b1;
+      for (int i = 0; i < SLOTS; i++) begin
+        read_register(stage_address(i), data);
+        hw_stage[i] = data;
+        kept = kept && data == ~old_entries[i];
+        loaded = loaded && data == old_entries[i];
+      end
+      $display("withdrawn read of %s: handshake %0d, ARREADY up %0d before the reset, STAGE kept %0d, loaded %0d",
+               name, touched, rose, kept, loaded);
+      if (!transferred && !kept)
+        fail($sformatf("read of %s withdrawn in a control reset before its handshake loaded STAGE (STAGE[0] %h, expected %h)",
+                       name, hw_stage[0], ~old_entries[0]));
+      else if (!kept && !loaded)
+        fail($sformatf("read of %s left STAGE neither old nor loaded", name));
+    end
+  endtask
+
+  task automatic withdrawn_requests();
+    int built;
+    bit one_built;
+
+    built = 0;
+    for (int round = 0; round < WITHDRAWN_ROUNDS; round++) begin
+      withdraw_request(round % 3, one_built);
+      built = built + (one_built ? 1 : 0);
+    end
+    $display("withdrawn requests: %0d of %0d presented with the readies low, at cycle %0d", built, WITHDRAWN_ROUNDS,
+             clk_cycle);
+    if (built == 0)
+      fail("bench: every withdrawn request met high readies at its first edge, so none was withdrawn before a handshake");
+  endtask
+
+  // a read among back-to-back writes
+  // Writes to START_STATE[0] follow each other as soon as the block takes
+  // them, with at most two outstanding and BREADY high, and a read of
+  // START_STATE[1] is offered after the first few. The block must take the read
+  // with at most one more write before it, and answer it with the right data.
+  // The writes stop once more than STREAM_WRITE_LIMIT have passed the read,
+  // so that a read that waits for them still ends.
+  localparam int STREAM_WRITE_LIMIT = 40;
+
+  task automatic read_among_writes(input int lead);
+    logic [31:0] value;
+    logic [31:0] read_data;
+    logic [1:0] read_response;
+    int accepted;
+    int answered;
+    int after_offer;
+    int most_outstanding;
+    bit writing;
+    bit address_done;
+    bit data_done;
+    bit offered;
+    bit read_taken;
+    bit read_done;
+    bit stopped;
+    longint offer_cycle;
+
+    accepted = 0;
+    answered = 0;
+    after_offer = 0;
+    most_outstanding = 0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    offered = 1'b0;
+    read_taken = 1'b0;
+    read_done = 1'b0;
+    stopped = 1'b0;
+    read_data = '0;
+    read_response = OKAY;
+    offer_cycle = 0;
+
+    // first write
+    value = 32'(random32() & 32'h7FF);
+    s_axil_bready <= 1'b1;
+    s_axil_awaddr <= START_BASE;
+    s_axil_wdata <= value;
+    s_axil_wstrb <= 4'hF;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wvalid <= 1'b1;
+    writing = 1'b1;
+
+    forever begin
+      @(axil_edge);
+
+      // handshakes at this edge
+      if (sample_aw) begin
+        address_done = 1'b1;
+        s_axil_awvalid <= 1'b0;
+      end
+      if (sample_w) begin
+        data_done = 1'b1;
+        s_axil_wvalid <= 1'b0;
+      end
+      if (sample_b) begin
+        answered = answered + 1;
+        if (sample_bresp != OKAY)
+          fail($sformatf("write %0d to START_STATE[0] among the stream answered %b", answered, sample_bresp));
+      end
+      if (sample_ar) begin
+        read_taken = 1'b1;
+        s_axil_arvalid <= 1'b0;
+        s_axil_rready <= 1'b1;
+      end
+      if (sample_r) begin
+        read_done = 1'b1;
+        read_data = sample_rdata;
+        read_response = sample_rresp;
+        s_axil_rready <= 1'b0;
+      end
+      if (writing && address_done && data_done) begin
+        accepted = accepted + 1;
+        writing = 1'b0;
+        address_done = 1'b0;
+        data_done = 1'b0;
+        if (offered && !read_taken)
+          after_offer = after_offer + 1;
+      end
+      if (accepted - answered > most_outstanding)
+        most_outstanding = accepted - answered;
+      if (read_done && !writing && answered == accepted)
+        break;
+
+      // offer the read after the lead writes
+      if (!offered && accepted >= lead) begin
+        s_axil_araddr <= START_BASE + 16'(4 * 1);
+        s_axil_arvalid <= 1'b1;
+        offered = 1'b1;
+        offer_cycle = clk_cycle;
+      end
+      if (offered && !read_taken && after_offer > STREAM_WRITE_LIMIT)
+        stopped = 1'b1;
+
+      // next write, while the read is open
+      if (!writing && !read_done && !stopped && accepted - answered < 2) begin
+        value = 32'(random32() & 32'h7FF);
+        s_axil_awaddr <= START_BASE;
+        s_axil_wdata <= value;
+        s_axil_awvalid <= 1'b1;
+        s_axil_wvalid <= 1'b1;
+        writing = 1'b1;
+      end
+    end
+    s_axil_bready <= 1'b0;
+
+    // judge the read
+    $display("read among writes: offered after %0d writes at cycle %0d, %0d writes taken before it, %0d in all, at most %0d outstanding",
+             lead, offer_cycle, after_offer, accepted, most_outstanding);
+    if (after_offer > 1)
+      fail($sformatf("read of START_STATE[1] offered at cycle %0d taken after %0d more writes (the stream stops after %0d), expected at most 1",
+                     offer_cycle, after_offer, STREAM_WRITE_LIMIT + 1));
+    if (read_response != OKAY || read_data[10:0] != ref_start[1])
+      fail($sformatf("read of START_STATE[1] among writes answered %b with %h, expected OKAY with %h", read_response,
+                     read_data, ref_start[1]));
+    check_register(START_BASE, 32'h7FF, value, "START_STATE[0] after the write stream");
+    write_register(START_BASE, 32'(ref_start[0]));
+  endtask
+
   // runs
 
   task automatic run_stalls();
@@ -613,6 +938,7 @@
       join
     end
     wait_drained("control reset");
+    withdrawn_requests();
     check_counters("control reset");
   endtask
 
@@ -649,6 +975,8 @@
     random_flows(48);
     load_table();
     check_register_map();
+    for (int lead = 1; lead <= 4; lead++)
+      read_among_writes(lead);
     enable();
 
     // table changes under traffic
@@ -666,6 +994,7 @@
     queue_malformed();
     wait_drained("table updates");
     check_counters("table updates");
+    oversize_tkeep();
 
     // counters over a window that starts on an odd cycle
     tx_odd_start = 1'b1;
@@ -886,12 +1215,17 @@
   // cycle after another, from six cycles before the request is presented to
   // the cycle that takes its response. A domain enters reset three of its edges
   // after the assertion, so the reset takes hold at every step of the crossing
-  // to clk and back to ctrl_clk.
+  // to clk and back to ctrl_clk. Every kind is held to one rule: OKAY with the
+  // whole effect, SLVERR with no effect, and no effect from a request that a
+  // control reset withdrew before its handshakes.
   localparam int SWEEP_GROUP = 13;
   localparam int SWEEP_LEAD = 6;
   localparam int NO_RESET = -1000;
+  localparam int SWEEP_KINDS = 8;
+  localparam int SWEEP_MASK_WRITE = 6;
 
-  string sweep_names [4] = '{"register write", "bucket write", "table read", "register read"};
+  string sweep_names [SWEEP_KINDS] = '{"register write", "bucket write", "table read", "register read",
+                                       "stash write", "root write", "mask write", "bucket read"};
 
   task automatic sweep_reset(input bit control);
     if (control)
@@ -903,47 +1237,97 @@
   // Issue one access of the given kind, with a reset the given number of clk
   // cycles after the request is presented, and check its outcome.
   task automatic sweep_access(input int kind, input bit control, input int delay, output longint length,
-                              output logic [1:0] response, output bit cut);
+                              output logic [1:0] response, output bit cut, output bit transferred);
     logic [31:0] old_entries [SLOTS];
     logic [31:0] new_entries [SLOTS];
+    logic [31:0] stage [SLOTS];
     logic [31:0] previous;
     logic [31:0] value;
     logic [31:0] data;
     logic [31:0] expected;
+    logic [31:0] mask;
     logic [15:0] address;
     longint start;
     int row;
     int slot;
+    int index;
+    int bank;
+    bit way;
+    bit loaded;
+    bit kept;
     string when;
+    string name;
 
     // prepare the access
     when = delay == NO_RESET ? "without a reset" : $sformatf("with a reset %0d cycles in", delay);
     row = random_below(256);
     address = START_BASE + 16'(4 * SWEEP_GROUP);
+    name = $sformatf("START_STATE[%0d]", SWEEP_GROUP);
+    mask = 32'h7FF;
     previous = 32'(ref_start[SWEEP_GROUP]);
     value = 32'(random32() & 32'h7FF);
     expected = previous;
-    if (kind == 1) begin
-      do begin
-        row = random_below(256);
-        slot = free_slot(1, 1, row);
-      end while (slot < 0);
-      for (int i = 0; i < SLOTS; i++) begin
-        old_entries[i] = ref_bucket[slot_index(1, 1, row, i)];
-        new_entries[i] = old_entries[i];
+    case (kind)
+      1: begin
+        do begin
+          row = random_below(256);
+          slot = free_slot(1, 1, row);
+        end while (slot < 0);
+        for (int i = 0; i < SLOTS; i++) begin
+          old_entries[i] = ref_bucket[slot_index(1, 1, row, i)];
+          new_entries[i] = old_entries[i];
+        end
+        new_entries[slot] = probe_entry();
+        for (int i = 0; i < SLOTS; i++) begin
+          write_register(stage_address(i), new_entries[i]);
+          hw_stage[i] = new_entries[i];
+        end
+        address = bucket_address(1, 1, row);
       end
-      new_entries[slot] = probe_entry();
-      for (int i = 0; i < SLOTS; i++) begin
-        write_register(stage_address(i), new_entries[i]);
-        hw_stage[i] = new_entries[i];
+      2: begin
+        expected = ref_root[row];
+        write_register(stage_address(0), ~expected);
+        hw_stage[0] = ~expected;
+        address = root_address(row);
       end
-      address = bucket_address(1, 1, row);
-    end else if (kind == 2) begin
-      expected = ref_root[row];
-      write_register(stage_address(0), ~expected);
-      hw_stage[0] = ~expected;
-      address = root_address(row);
-    end
+      4: begin
+        index = random_below(STASH_ENTRIES);
+        address = stash_address(index);
+        name = $sformatf("STASH[%0d]", index);
+        mask = 32'hFFFF_FFFF;
+        previous = ref_stash[index];
+        value = previous ^ (random32() | 32'h1);
+      end
+      5: begin
+        address = root_address(row);
+        name = $sformatf("ROOT[%0d]", row);
+        mask = 32'h1FFE;
+        previous = ref_root[row];
+        value = random32();
+        value[12:1] = previous[12:1] ^ 12'(1 + random_below(4095));
+      end
+      SWEEP_MASK_WRITE: begin
+        way = 1'(random32());
+        index = random_below(way ? HASH1_W : HASH0_W);
+        address = way ? m1_address(index) : m0_address(index);
+        name = $sformatf("M%0d[%0d]", way, index);
+        mask = 32'h7FFFF;
+        previous = 32'(way ? ref_m1[index] : ref_m0[index]);
+        value = previous ^ 32'(1 + random_below(19'h7FFFF));
+      end
+      7: begin
+        way = 1'(random32());
+        bank = random_below(2);
+        for (int i = 0; i < SLOTS; i++) begin
+          old_entries[i] = ref_bucket[slot_index(way, bank, row, i)];
+          write_register(stage_address(i), ~old_entries[i]);
+          hw_stage[i] = ~old_entries[i];
+        end
+        address = bucket_address(way, bank, row);
+        name = $sformatf("%0d/%0d/%0d", way, bank, row);
+      end
+      default: ;
+    endcase
 
     // run it against the reset
     @(posedge ctrl_clk);
@@ -951,10 +1335,11 @@
     fork
       begin
         wait_cycles(SWEEP_LEAD);
-        if (kind < 2)
-          axil_write(address, kind == 0 ? value : 32'h0, 4'hF, response, cut);
-        else
+        if (kind == 2 || kind == 3 || kind == 7)
           axil_read(address, data, response, cut);
+        else
+          axil_write(address, kind == 1 ? 32'h0 : value, 4'hF, response, cut);
+        transferred = axil_transferred;
       end
       if (delay != NO_RESET) begin
         wait_cycles(SWEEP_LEAD + delay);
@@ -971,29 +1356,60 @@
     // judge the response
     if (!cut && response != OKAY && response != SLVERR)
       fail($sformatf("%s: answered %b %s", sweep_names[kind], response, when));
-    if (!cut && kind >= 2 && response == OKAY && (data & 32'h1FFE) != (expected & 32'h1FFE))
+    if (!cut && (kind == 2 || kind == 3) && response == OKAY && (data & 32'h1FFE) != (expected & 32'h1FFE))
       fail($sformatf("%s of %h answered OKAY with %h, expected %h, %s", sweep_names[kind], address,
                      data, expected, when));
-    if (!cut && kind >= 2 && response == SLVERR && data != 0)
+    if (!cut && kind == 7 && response == OKAY && data != old_entries[0])
+      fail($sformatf("%s of %h answered OKAY with %h, expected %h, %s", sweep_names[kind], address,
+                     data, old_entries[0], when));
+    if (!cut && (kind == 2 || kind == 3 || kind == 7) && response == SLVERR && data != 0)
       fail($sformatf("%s of %h answered SLVERR with data %h, %s", sweep_names[kind], address, data, when));
 
     // check the effect with fresh accesses
     case (kind)
-      0: begin
+      0, 4, 5, SWEEP_MASK_WRITE: begin
         read_register(address, data);
-        if (!cut && response == OKAY && data[10:0] != value[10:0])
-          fail($sformatf("START_STATE[%0d] reads %h after a write of %h answered OKAY, %s", SWEEP_GROUP, data,
-                         value, when));
-        else if (!cut && response != OKAY && data[10:0] != previous[10:0])
-          fail($sformatf("START_STATE[%0d] reads %h after a write of %h answered %b, %s", SWEEP_GROUP, data,
-                         value, response, when));
-        else if (data[10:0] != previous[10:0] && data[10:0] != value[10:0])
-          fail($sformatf("START_STATE[%0d] reads %h, neither %h nor %h, %s", SWEEP_GROUP, data,
-                         previous, value, when));
-        ref_start[SWEEP_GROUP] = data[10:0];
+        if (!cut && response == OKAY && (data & mask) != (value & mask))
+          fail($sformatf("%s reads %h after a write of %h answered OKAY, %s", name, data, value, when));
+        else if (!cut && response != OKAY && (data & mask) != (previous & mask))
+          fail($sformatf("%s reads %h after a write of %h answered %b, %s", name, data, value, response, when));
+        else if (cut && !transferred && (data & mask) != (previous & mask))
+          fail($sformatf("%s reads %h after a write of %h withdrawn before its handshakes, %s", name, data, value,
+                         when));
+        else if ((data & mask) != (previous & mask) && (data & mask) != (value & mask))
+          fail($sformatf("%s reads %h, neither %h nor %h, %s", name, data, previous, value, when));
+
+        // restore the table, or follow the start state
+        if (kind == 0)
+          ref_start[SWEEP_GROUP] = data[10:0];
+        else if ((data & mask) != (previous & mask))
+          write_register(address, previous);
       end
-      1: settle_bucket(1, 1, row, old_entries, new_entries, !cut && response == OKAY, 1'b1,
-                       {"bucket write ", when});
+      1: settle_bucket(1, 1, row, old_entries, new_entries, !cut && response == OKAY,
+                       (!cut && response == OKAY) || (cut && transferred), {"bucket write ", when});
+      7: begin
+        loaded = 1'b1;
+        kept = 1'b1;
+        for (int i = 0; i < SLOTS; i++) begin
+          read_register(stage_address(i), stage[i]);
+          hw_stage[i] = stage[i];
+          loaded = loaded && stage[i] == old_entries[i];
+          kept = kept && stage[i] == ~old_entries[i];
+        end
+        if (!cut && response == OKAY && !loaded)
+          fail($sformatf("bucket read of %s answered OKAY, but STAGE holds %h %h %h %h, not the bucket, %s", name,
+                         stage[0], stage[1], stage[2], stage[3], when));
+        else if (!cut && response != OKAY && !kept)
+          fail($sformatf("bucket read of %s answered %b, but STAGE changed from %h %h %h %h to %h %h %h %h, %s", name,
+                         response, ~old_entries[0], ~old_entries[1], ~old_entries[2], ~old_entries[3], stage[0],
+                         stage[1], stage[2], stage[3], when));
+        else if (cut && !transferred && !kept)
+          fail($sformatf("bucket read of %s withdrawn before its handshake, but STAGE changed to %h %h %h %h, %s", name,
+                         stage[0], stage[1], stage[2], stage[3], when));
+        else if (!loaded && !kept)
+          fail($sformatf("bucket read of %s left STAGE at %h %h %h %h, neither old nor the bucket, %s", name, stage[0],
+                         stage[1], stage[2], stage[3], when));
+      end
       default: begin
         if (kind == 3)
           expected = previous;
@@ -1007,20 +1423,30 @@
     longint length;
     longint ignored;
     logic [1:0] response;
+    logic [31:0] data;
     bit cut;
-    int answers [3];
+    bit transferred;
+    int answers [4];
 
-    sweep_access(kind, control, NO_RESET, length, response, cut);
+    // masks are written only while idle with CTRL.enable 0
+    if (kind == SWEEP_MASK_WRITE) begin
+      write_register(CTRL, 32'h0);
+      do
+        read_register(STATUS, data);
+      while (!data[0]);
+    end
+
+    sweep_access(kind, control, NO_RESET, length, response, cut, transferred);
     if (cut || response != OKAY)
       fail($sformatf("%s without a reset answered %b", sweep_names[kind], response));
-    answers = '{0, 0, 0};
+    answers = '{0, 0, 0, 0};
     for (int delay = -SWEEP_LEAD; delay <= length; delay++) begin
-      sweep_access(kind, control, delay, ignored, response, cut);
-      answers[cut ? 2 : response == OKAY ? 0 : 1] += 1;
+      sweep_access(kind, control, delay, ignored, response, cut, transferred);
+      answers[cut ? (transferred ? 2 : 3) : response == OKAY ? 0 : 1] += 1;
     end
-    $display("%s reset in %0d cycles around the %0d of a %s: %0d OKAY, %0d SLVERR, %0d cut, at cycle %0d",
+    $display("%s reset in %0d cycles around the %0d of a %s: %0d OKAY, %0d SLVERR, %0d cut, %0d withdrawn, at cycle %0d",
              control ? "control" : "core", length + 1 + SWEEP_LEAD, length + 1, sweep_names[kind], answers[0],
-             answers[1], answers[2], clk_cycle);
+             answers[1], answers[2], answers[3], clk_cycle);
   endtask
 
   task automatic run_reset_sweep();
@@ -1034,7 +1460,7 @@
     check_counters("after the minimum-length power-up");
 
     for (int control = 0; control < 2; control++)
-      for (int kind = 0; kind < 4; kind++)
+      for (int kind = 0; kind < SWEEP_KINDS; kind++)
         sweep_transfer(kind, 1'(control));
     check_after_core_reset("reset sweep");
 
