@@ -245,15 +245,15 @@ Runs
        records, counters and ``STATUS`` of the traffic
      - R7, R8, resets at every step of the crossing
    * - ``+test=refill +seed=1``
-     - ``m_axis_tready`` held low behind marker packets, 88 packets placed
+     - ``m_axis_tready`` held low behind marker packets, 89 packets placed
        while every partition is stalled, one context alone with short
        fillers in lane 1 of partition 2, the free lines taken by packets
-       deferred behind its flow, then two packets of 2,048 bytes 538 cycles
+       deferred behind its flow, then two packets of 2,048 bytes 646 cycles
        after the release; once the target's records are in, a core reset of
        16 cycles and 20 more packets
      - every record of the target against the reference within 2,000
-       cycles, that the target ran in lane 1 of partition 2, the state after
-       the reset, then every record and the counters
+       cycles, that the target and its fillers ran in lane 1 of partition 2,
+       the state after the reset, then every record and the counters
      - a refill held by ingress writes while its context reaches the half
        being refilled
 
@@ -265,18 +265,23 @@ numbers and counters start again from 0.
 The ``refill`` run holds a context's refill long enough for the context to
 reach the window half being refilled. A refill read waits while ingress
 writes its buffer macro, and a context alone in its lane reads half 1 about
-61 cycles after asking for the refill. With the stream stalled, the 96-byte
+61 cycles after asking for the refill. The one-byte marker packet leaves the
+only free context in lane 1 of partition 2, so the first packet of the crowd
+goes there. The lanes then tie, and each tie goes to the lane after the one
+last sent to, so the rest go round the lanes until every context is busy.
+The target, the fifth packet sent to that lane, takes its context 4. With
+the stream stalled, the 96-byte
 packets of the crowd each get a recycled line and two fresh ones, the second
 in macro 0, and free that line on reaching offset 31. After the release the
-burst writes macro 0 for 55 cycles in a row while the target asks for its
+burst writes macro 0 for 58 cycles in a row while the target asks for its
 refill. In a debug copy of the bench (not kept in the repository) the target
-asked in cycle 29,524, read half 1 in cycle 29,587 and got the refill's word
-2 in cycle 29,590. The delays are exact for seed 1 and the current RTL, and
-the debug copy caught the mutant with burst delays from 529 to 539 cycles. A
+asked in cycle 33,679, read half 1 in cycle 33,740 and got the refill's word
+2 in cycle 33,744. The delays are exact for seed 1 and the current RTL, and
+the debug copy caught the mutant with burst delays from 642 to 651 cycles. A
 change to the line allocator, the dispatcher, the fill arbitration or the
 issue timing will need them tuned again. The run then fails its own check
-that the target ran in lane 1 of partition 2, or passes without reaching the
-case, since it does not measure the refill itself.
+that the target and its fillers ran in lane 1 of partition 2, or passes
+without reaching the case, since it does not measure the refill itself.
 
 The random runs only change tables in ways whose outcome does not depend on
 timing: a cuckoo or stash move is made only for a key that stands once in the

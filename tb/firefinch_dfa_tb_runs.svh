@@ -1475,15 +1475,18 @@
   // after asking for its refill, and a refill read waits while ingress writes its
   // buffer macro. A stalled crowd frees one macro 0 line per packet on reaching
   // offset 31, and a burst into those lines as the target asks holds the refill
-  // past that read. The timings below hold for seed 1 only. Once the target's
-  // records are in, a core reset drops the long packets queued behind its flow.
+  // past that read. The fillers' marker records hold the target back until the
+  // crowd has freed those lines. The timings below hold for seed 1 only. Once the
+  // target's records are in, a core reset drops the long packets queued behind its
+  // flow.
   localparam int HOLD_CROWD_BYTES = 96;
   localparam int HOLD_FILLER_BYTES = 31;
-  localparam int HOLD_FILLER_MARKERS = 2;
+  localparam int HOLD_FILLER_MARKERS = 3;
   localparam int HOLD_FIRST_GAP = 40;
+  localparam int HOLD_SHORT_GAP = 5;
   localparam int HOLD_SWEEPERS = 6;
   localparam int HOLD_LAST_SWEEPER_BYTES = 1792;
-  localparam int HOLD_BURST_DELAY = 538;
+  localparam int HOLD_BURST_DELAY = 646;
   localparam int HOLD_TARGET_CYCLES = 2000;
   localparam int HOLD_AFTER_PACKETS = 20;
 
@@ -1524,8 +1527,9 @@
     logic [7:0] payload [$];
     int target;
     int lane;
+    int lane_contexts [8];
     int context_index;
-    int fillers;
+    int fillers [$];
     longint start;
 
     // accept the marker only
@@ -1548,20 +1552,24 @@
     // place the crowd, fillers and target
     // One beat every other cycle and a pause before each packet give a crowd packet
     // a recycled line, then two fresh ones, the second in macro 0. The one-byte
-    // packet has left lane 1 of partition 2, so the first slot lands there and the
-    // rest take the lanes in turn. The shorter pauses keep the order past the target.
+    // packet has left lane 1 of partition 2, so the first packet lands there. The
+    // lanes then tie, and a tie goes to the lane after the one last sent to, so the
+    // rest take the lanes in turn until they and the seven stalled marker packets
+    // fill every context. Short pauses before the target, the fillers after it and
+    // the first packet of lane 1 of partition 3 keep the second line of all but one
+    // crowd packet in macro 0.
     $display("refill: crowd from cycle %0d", clk_cycle);
     hold_beat_gap = 1;
-    fillers = 0;
     target = -1;
-    for (int slot = 8; slot < 96; slot++) begin
-      lane = slot == 8 ? 5 : (slot - 9) % 8;
-      context_index = slot == 8 ? 0 : 1 + (slot - 9) / 8;
-      case (slot)
-        38, 54, 62, 70, 86: hold_first_gap = 5;
-        46, 78: hold_first_gap = 0;
-        default: hold_first_gap = HOLD_FIRST_GAP;
-      endcase
+    for (int l = 0; l < 8; l++)
+      lane_contexts[l] = l == 5 ? 0 : 1;
+    lane = 5;
+    for (int slot = 0; slot < 8 * CONTEXTS_PER_LANE - 7; slot++) begin
+      context_index = lane_contexts[lane];
+      if ((lane == 5 && context_index >= 4) || (lane == 7 && context_index == 1))
+        hold_first_gap = HOLD_SHORT_GAP;
+      else
+        hold_first_gap = HOLD_FIRST_GAP;
       if (lane == 5 && context_index == 4) begin
         payload.delete();
         for (int i = 0; i < 96; i++)
@@ -1573,13 +1581,14 @@
         for (int i = 0; i < HOLD_FILLER_BYTES; i++)
           payload.push_back(i < HOLD_FILLER_MARKERS ? MARKER : alphabet[random_below(alphabet.size())]);
         hold_flow = hold_flow + 1;
-        void'(hold_store(payload, 12'(hold_flow), 4'(hold_flow)));
-        fillers = fillers + 1;
+        fillers.push_back(hold_store(payload, 12'(hold_flow), 4'(hold_flow)));
       end else if (lane == 6) begin
         void'(hold_fresh(1, 8'h00, 1'b1));
       end else begin
         void'(hold_fresh(HOLD_CROWD_BYTES, 8'h00, 1'b1));
       end
+      lane_contexts[lane] = context_index + 1;
+      lane = (lane + 1) % 8;
     end
     tx_limit = packet_count;
     while (tx_next < tx_limit)
@@ -1587,7 +1596,7 @@
     wait_cycles(100);
 
     // fill the free lines behind the target's flow
-    $display("refill: %0d fillers and the target placed, lines filled from cycle %0d", fillers, clk_cycle);
+    $display("refill: %0d fillers and the target placed, lines filled from cycle %0d", fillers.size(), clk_cycle);
     hold_first_gap = 0;
     hold_beat_gap = 0;
     for (int i = 0; i < HOLD_SWEEPERS; i++) begin
@@ -1625,6 +1634,10 @@
     if (pk_partition[target] != 2 || pk_lane[target] != 1)
       fail($sformatf("refill: the target ran in partition %0d lane %0d, not in lane 1 of partition 2",
                      pk_partition[target], pk_lane[target]));
+    foreach (fillers[i])
+      if (pk_partition[fillers[i]] != 2 || pk_lane[fillers[i]] != 1)
+        fail($sformatf("refill: filler %0d ran in partition %0d lane %0d, not in lane 1 of partition 2", i,
+                       pk_partition[fillers[i]], pk_lane[fillers[i]]));
 
     // drop the sweepers with a minimum core reset
     // Every packet still open is cut and owes only a prefix of its records.
