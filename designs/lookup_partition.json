@@ -69,7 +69,9 @@
    "+test=both_reset +seed=4",
    "+test=updates +seed=5",
    "+test=hash +seed=6",
-   "+test=order +seed=7"
+   "+test=order +seed=7",
+   "+test=reset_sweep +seed=8 +verilator+rand+reset+2",
+   "+test=refill +seed=1"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_partition_0"
