@@ -1235,9 +1235,11 @@
   endtask
 
   // Issue one access of the given kind, with a reset the given number of clk
-  // cycles after the request is presented, and check its outcome.
-  task automatic sweep_access(input int kind, input bit control, input int delay, output longint length,
-                              output logic [1:0] response, output bit cut, output bit transferred);
+  // cycles after the request is presented, and check its outcome. A mask write
+  // goes to the given row, counted through M0 and then M1, or to a random row.
+  task automatic sweep_access(input int kind, input bit control, input int delay, input int mask_row,
+                              output longint length, output logic [1:0] response, output bit cut,
+                              output bit transferred);
     logic [31:0] old_entries [SLOTS];
     logic [31:0] new_entries [SLOTS];
     logic [31:0] stage [SLOTS];
@@ -1309,6 +1311,10 @@
       SWEEP_MASK_WRITE: begin
         way = 1'(random32());
         index = random_below(way ? HASH1_W : HASH0_W);
+        if (mask_row >= 0) begin
+          way = mask_row >= HASH0_W;
+          index = way ? mask_row - HASH0_W : mask_row;
+        end
         address = way ? m1_address(index) : m0_address(index);
         name = $sformatf("M%0d[%0d]", way, index);
         mask = 32'h7FFFF;
@@ -1427,6 +1433,7 @@
     bit cut;
     bit transferred;
     int answers [4];
+    int refused [$];
 
     // masks are written only while idle with CTRL.enable 0
     if (kind == SWEEP_MASK_WRITE) begin
@@ -1436,17 +1443,32 @@
       while (!data[0]);
     end
 
-    sweep_access(kind, control, NO_RESET, length, response, cut, transferred);
+    sweep_access(kind, control, NO_RESET, -1, length, response, cut, transferred);
     if (cut || response != OKAY)
       fail($sformatf("%s without a reset answered %b", sweep_names[kind], response));
     answers = '{0, 0, 0, 0};
     for (int delay = -SWEEP_LEAD; delay <= length; delay++) begin
-      sweep_access(kind, control, delay, ignored, response, cut, transferred);
+      sweep_access(kind, control, delay, -1, ignored, response, cut, transferred);
       answers[cut ? (transferred ? 2 : 3) : response == OKAY ? 0 : 1] += 1;
+      if (!cut && response == SLVERR)
+        refused.push_back(delay);
     end
     $display("%s reset in %0d cycles around the %0d of a %s: %0d OKAY, %0d SLVERR, %0d cut, %0d withdrawn, at cycle %0d",
              control ? "control" : "core", length + 1 + SWEEP_LEAD, length + 1, sweep_names[kind], answers[0],
              answers[1], answers[2], answers[3], clk_cycle);
+
+    // repeat the refused core resets on every mask row
+    // Each row has a load enable of its own, so a refused write is tried on
+    // all of them. The delays that were answered OKAY are not repeated.
+    if (kind == SWEEP_MASK_WRITE && !control) begin
+      if (refused.size() == 0)
+        fail("mask write: no core reset in the sweep was answered SLVERR");
+      for (int row = 0; row < HASH0_W + HASH1_W; row++)
+        foreach (refused[i])
+          sweep_access(kind, control, refused[i], row, ignored, response, cut, transferred);
+      $display("core reset at the %0d refused steps of a mask write repeated on %0d rows, at cycle %0d",
+               refused.size(), HASH0_W + HASH1_W, clk_cycle);
+    end
   endtask
 
   task automatic run_reset_sweep();
