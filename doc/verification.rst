@@ -184,7 +184,8 @@ Runs
        after the release; a ``ROOT`` read with the reset asserted 0 to 4
        ``clk`` cycles after its address handshake; an 80-cycle reset with
        accesses inside it; traffic again after setting only ``CTRL.enable``
-     - records of uncut packets; a cut write took effect whole or not at all;
+     - records of uncut packets; a cut write answered OKAY took effect whole,
+       one answered SLVERR had no effect;
        a cut read answers SLVERR with data 0 or OKAY with the entry, never the
        data of the read before it; SLVERR and read data 0 during the reset;
        ``STATUS.sweep``, ``CTRL`` and counters cleared; the table survives
@@ -192,9 +193,13 @@ Runs
    * - ``+test=ctrl_reset +seed=3``
      - ``ctrl_rst_n`` for 8 ``ctrl_clk`` cycles at random points of bucket and
        register writes, with traffic running; an access in the first cycle
-       after each release
-     - the cut access took effect whole or not at all; the first access is
-       answered OKAY; the traffic is untouched
+       after each release; nine writes of ``STASH[3]`` and ``START_STATE[3]``
+       and bucket reads presented for one edge with the readies low, then
+       withdrawn in a control reset
+     - the cut access took effect whole or not at all, and not at all
+       without its handshakes; a withdrawn access left the register and
+       ``STAGE[0..3]`` unchanged; the first access is answered OKAY; the
+       traffic is untouched
      - R8
    * - ``+test=both_reset +seed=4``
      - both resets together at their minimum lengths, at random offsets, in a
@@ -205,12 +210,17 @@ Runs
      - register map checks, with every free stash entry given a distinct word
        whose valid bit is clear, and ``READ_SELECT`` set to each partition in
        turn; then cuckoo moves, stash moves, root rewrites and bucket
-       read-backs while packets are scanned; malformed and oversize packets; a
-       burst whose first beat lands on an odd ``clk`` cycle
+       read-backs while packets are scanned; malformed and oversize packets,
+       and 2,200-byte packets with a bad ``s_axis_tkeep`` on beat 4, on the
+       discarded beat 66 or in the discarded last beat; a read of
+       ``START_STATE[1]`` offered among back-to-back writes; a burst whose
+       first beat lands on an odd ``clk`` cycle
      - every byte's transition against the reference; all eight stash
        entries, four root entries and three buckets read back from each
        partition; DECERR, SLVERR and no effect for holes, partial strobes and
-       read-only counters; counters exact over the window
+       read-only counters; counters exact over the window; each bad
+       2,200-byte packet adds 1 to ``OVERSIZE`` and 1 to ``MALFORMED``; the
+       read taken after at most one write, with the right data
      - R3, R4, R5
    * - ``+test=hash +seed=6``
      - a mask write while enabled and while busy, then ``CTRL.enable``
@@ -235,13 +245,17 @@ Runs
        cycles) from random register contents; then each reset in turn,
        at its minimum length, asserted in each ``clk`` cycle from six cycles
        before a request is presented to the cycle that takes its response,
-       for a ``START_STATE`` write, a bucket write, a ``ROOT`` read and a
-       ``START_STATE`` read; traffic before and after
+       for a ``START_STATE`` write, a bucket write, a stash write, a ``ROOT``
+       write, a hash mask write, a bucket read into the staging registers, a
+       ``ROOT`` read and a ``START_STATE`` read; traffic before and after
      - the start state is not all zeros; each swept access
-       answers OKAY or SLVERR, or is cut; a write answered OKAY took effect,
-       a register write answered SLVERR did not, a bucket holds the old or the
-       new entries whole; a read answers OKAY with the entry or SLVERR with
-       data 0; the next access after each release is answered correctly;
+       answers OKAY or SLVERR, or is cut; an access answered OKAY took
+       effect whole, one answered SLVERR or withdrawn before its handshakes
+       had none, the entry and ``STAGE[0..3]`` unchanged; a bucket holds the
+       old or the new entries whole; a read answers OKAY with the entry or
+       SLVERR with data 0; each mask write refused under a core reset is
+       repeated on every row of ``M0`` and ``M1`` with the same rule; the next
+       access after each release is answered correctly;
        records, counters and ``STATUS`` of the traffic
      - R7, R8, resets at every step of the crossing
    * - ``+test=refill +seed=1``
@@ -352,13 +366,11 @@ Sign-off writes each mutant into one flattened copy of the top,
 each mutant's place, change and verdict, and ``mutants/runs/N.log.cmd``
 repeats its last run.
 
-The figures below come from the sign-off checks of the clean ``make
-signoff`` run of commit 2cc4c70 (runs/fourth_clean_signoff.rst): the top's
-``mutants`` and ``coverage`` checks and the partition's, each in its level's
-sign-off. The bench, the RTL, the tests and the sign-off configurations
-have not changed since commit d2a88a8, so the final commit runs the same
-bench. The partition's run takes its run list from the partition's own
-design file, which has the ten runs without ``reset_sweep`` and ``refill``.
+The top's figures below come from sign-off's ``bench``, ``mutants`` and
+``coverage`` checks run on commit c9a921d (the RTL of e71cc23), the
+partition's from its ``mutants`` check with the testbench of commit 309181a
+and its coverage with that of c9a921d. The partition's run takes its run list
+from the partition's own design file, which has the same twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -370,19 +382,19 @@ design file, which has the ten runs without ``reset_sweep`` and ``refill``.
      - 27 of 30 caught (90%)
      - 85%
    * - mutants in control logic
-     - 19 of 20 caught (95%)
+     - 19 of 20 caught (95%), one more proved equivalent
      - 70%
    * - partition mutants drawn over all modules
      - 30 of 30 caught (100%)
      - 85%
    * - partition mutants in control logic
-     - 16 of 20 caught (80%)
+     - 17 of 20 caught (85%), one more proved equivalent
      - 70%
    * - lines
-     - 954 of 954 (100%)
+     - 969 of 969 (100%)
      - 90%
    * - branches
-     - 376 of 377 (99.7%)
+     - 383 of 384 (99.7%)
      - 90%
    * - partition lines
      - 361 of 361 (100%)
@@ -425,6 +437,10 @@ for them:
        2, lane 1, context 4, so half 1 stays marked filled while its refill
        is outstanding
      - the held refill (``refill``)
+   * - ``table_write.sv:144``: ``cfg_valid`` stuck at 1 in the load of
+       ``M0[2]``, so the row takes a write that the bridge abandoned when a
+       core reset began in its issue cycle
+     - the refused mask writes repeated on every row (``reset_sweep``)
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -570,8 +586,11 @@ hierarchy and list every instance port and top port on given wire bits.
 
 The partition's own mutation run (``signoff/lookup_partition.toml``) draws
 from ``lookup_partition`` as the top's bench tests it in place. The run named
-above left the same four survivors as before. None was taken to a proof, and
-they stay as surviving, with these arguments and measurements:
+above left three survivors, none taken to a proof, and they stay as
+surviving, with these arguments and measurements. The lost reset of a
+context's ``byte_valid_q`` (``context_file.sv:170``) was proved equivalent by
+sign-off: the flag is read only with the context busy, and the dispatch that
+makes it busy also clears it.
 
 .. list-table::
    :header-rows: 1
@@ -585,35 +604,10 @@ they stay as surviving, with these arguments and measurements:
      - Each changes only which context's refill request leaves the partition
        first. These are not equivalent at the ports, since a context starts
        or resumes scanning in another cycle, but the interface gives no order
-       among requests. The workload's slowest partition scans 1,721, 1,732 and
-       1,722 bytes per 1,000 cycles under the three mutants, against 1,745
-       without them and the 1,600 required.
-   * - ``table_write.sv:144``, ``cfg_valid`` stuck at 1 in the load of
-       ``M0[2]``
-     - Not equivalent at the top's ports; the argument that stood here was
-       wrong. The row loads from the registered ``cfg_wdata`` whenever the
-       bus holds a write to ``M0[2]``, with or without ``cfg_valid``. The
-       configuration bridge loads ``cfg_write``, ``cfg_addr`` and
-       ``cfg_wdata`` in its issue state, and a core reset in that cycle
-       clears ``cfg_valid`` while the fields still take the new write. The
-       original then keeps the old mask and answers SLVERR; the mutant loads
-       the new mask and answers SLVERR.
-
-       A scratch copy of the bench (not kept in the repository), built once
-       with the RTL of commit 2cc4c70 and once with this mutant in every
-       partition, wrote ``M0[2]`` with the core disabled and a
-       minimum-length core reset asserted -6 to 40 cycles after the request
-       was presented, as the reset sweep does, and read ``M0[2]`` back. The
-       two differ only with the reset 0 cycles in: SLVERR and the old mask
-       from the original, SLVERR and the new mask from the mutant. With the
-       reset 1 to 5 cycles in, both answer SLVERR and hold the new mask, the
-       known miss below in a mask row; from 6 cycles in, both answer OKAY.
-
-       A check that catches the mutant must demand no effect after SLVERR for
-       mask writes, and the RTL fails that check at five sweep points, as it
-       does for bucket writes (Known miss). The bench keeps accepting SLVERR
-       with either value for a write that a core reset cuts, so the mutant
-       survives, and it stays listed with the known miss.
+       among requests. With release 1.1's RTL and its single workload case,
+       the slowest partition scanned 1,721, 1,732 and 1,722 bytes per 1,000
+       cycles under the three mutants, against 1,745 without them and the
+       1,600 required; they were not measured on the six draws.
 
 Checks seen failing once
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -684,17 +678,12 @@ The parts of the split proof take their bad inputs from the script's
 Run times
 ---------
 
-The twelve runs take 34.5 s of Verilator CPU time together, measured on this
-machine with commit d2a88a8's bench while other jobs ran (load average about
-11 on 15 cores). Sign-off measures the same sum as ``rtl_simulation_s``
-against its budget of 40 s. It read 44 s for the eleven runs of commit
-f5b8673 in the clean sign-off run and 45.9 s for the twelve runs of commit
-d61666b, both on a host with a load average above 13. In the clean
-sign-off run of commit 857fda5 it read 43.0 s in the partition's sign-off,
-which ran beside the top's build, and 38.7 s in the top's, and in the clean
-run of commit af31f8c 41.6 s and 40.6 s; in the clean run of commit
-2cc4c70 it read 26.6 s in the partition's sign-off and 31.6 s in the top's
-(runs/fourth_clean_signoff.rst). The budget is met on a quieter host only. Each run's seconds are from its log:
+The twelve runs take 84 s of Verilator CPU time together in sign-off's
+bench check of commit c9a921d on this machine, with a layout run beside it.
+Sign-off notes that runs over 40 s together slow gate simulation and
+mutants. The workload run's six table loads are most of its time. The
+reset sweep of commit 309181a takes 79,684 cycles (6.1 s) with its repeated
+mask writes. Each run's cycles and CPU seconds in the check of c9a921d:
 
 .. list-table::
    :header-rows: 1
@@ -703,74 +692,49 @@ run of commit af31f8c 41.6 s and 40.6 s; in the clean run of commit
      - cycles
      - seconds
    * - ``+test=workload``
-     - 98,946
-     - 5.6
+     - 673,356
+     - 47.7
    * - ``+test=directed``
-     - 25,728
-     - 1.4
+     - 28,584
+     - 1.6
    * - ``+test=ordering``
-     - 20,144
-     - 1.1
+     - 22,936
+     - 1.5
    * - ``+test=stalls +seed=1``
-     - 44,624
-     - 2.4
-   * - ``+test=core_reset +seed=2``
-     - 52,498
+     - 49,096
      - 2.9
+   * - ``+test=core_reset +seed=2``
+     - 58,352
+     - 3.9
    * - ``+test=ctrl_reset +seed=3``
-     - 39,146
-     - 2.2
+     - 43,558
+     - 2.8
    * - ``+test=both_reset +seed=4``
-     - 43,732
-     - 2.6
+     - 47,970
+     - 3.2
    * - ``+test=updates +seed=5``
-     - 55,102
-     - 4.0
+     - 69,814
+     - 4.7
    * - ``+test=hash +seed=6``
-     - 74,700
+     - 80,220
      - 5.3
    * - ``+test=order +seed=7``
-     - 50,086
-     - 2.7
+     - 56,582
+     - 3.3
    * - ``+test=reset_sweep +seed=8 +verilator+rand+reset+2``
-     - 44,440
-     - 2.4
+     - 67,988
+     - 4.9
    * - ``+test=refill +seed=1``
-     - 31,856
-     - 1.8
-
-Known miss
-----------
-
-The interface's register map says that an access with an error response has
-no effect. A bucket write that a core reset cuts can break this: it answers
-SLVERR and the bucket holds the new entries all the same. A scratch copy of
-the bench whose reset sweep demands no effect after SLVERR failed on the
-current RTL in five sweep points, with the core reset asserted 1 to 5 cycles
-after the request was presented (``bucket write with a reset 1 cycles in:
-bucket 1/1/164 changed by a write that was refused``). The bucket itself is
-always whole, old or new. The design review's row R7 has a core reset end an
-outstanding table access with SLVERR, which the RTL does once the partitions
-have taken the write. The bench in the repository accepts SLVERR with the new
-bucket, as the probes of the ``core_reset`` run always have, because a failing
-run would stop the mutation check, which needs every run to pass without a
-mutant. Register writes are held to the strict rule and pass it.
-
-Hash mask writes behave as bucket writes. The scratch bench described under
-the partition's ``table_write.sv:144`` survivor read ``M0[2]`` after a
-mask write cut by a minimum-length core reset: with the reset 1 to 5 cycles
-after the request, the RTL of commit 2cc4c70 answered SLVERR and held the
-new mask. The reset sweep has no mask write, and that survivor stays for
-this reason.
+     - 36,180
+     - 2.1
 
 What is not checked
 -------------------
 
-- Which partition and lane scan a given packet is not checked, because
-  neither the interface nor the firefinch-dfa specification says how the
-  dispatcher chooses. The bench checks only what they state about the fields
-  (Partition and lane fields). A packet that shows no record is not placed in
-  a partition at all.
+- Which partition and lane scan a given packet is checked only in the
+  ``refill`` run, for its target and fillers, against the lane choice that
+  the interface gives (Scanning). Elsewhere the bench checks only what the
+  interface states about the fields (Partition and lane fields).
 - The cycle in which an AXI4-Lite ready first rises after a reset is not
   checked beyond the reset window, because the specification allows a
   combinational ready. The ``reset_sync.sv:17`` mutant survives for this
@@ -782,10 +746,9 @@ What is not checked
   that writes take effect.
 - Writes to read-only registers are checked for no effect only; the
   specification gives no response code for them.
-- Table-space words that the partition map does not list are not accessed,
-  because the specification does not say whether they give DECERR.
-- A zero-length packet is sent only with the flow-start bit clear, and no
-  oversize packet also has a malformed ``s_axis_tkeep``, because the
-  specification does not settle those combinations.
+- Table-space words that the partition map does not list, and addresses
+  with bit 1 or bit 0 set, are not accessed by the bench; the interface gives
+  DECERR for both, and the reference model's tests hold the model to it.
+- A zero-length packet is sent only with the flow-start bit clear.
 - Scan shift and test mode are not exercised; ``scan_en`` and ``test_mode``
   stay 0.

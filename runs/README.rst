@@ -439,3 +439,23 @@ Each row names its record.
      - 0 router markers, 0 DRC
      - 8,585 (sign-off's cell area)
      - fifth_clean_signoff.rst
+   * - lookup_partition
+     - clean ``make signoff`` of commit e71cc23 (RTL for the cut table accesses, handshake, read turn, MALFORMED and lane tie; partition unchanged): the layout of release 1.1, byte for byte
+     - SIGNOFF PASS, 29 checks
+     - +44.7
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 5,107 (sign-off's cell area)
+     - sixth_clean_signoff.rst
+   * - firefinch_dfa
+     - clean ``make signoff`` of commit e71cc23, the top rebuilt on the new RTL
+     - SIGNOFF FAIL: bench, coverage, mutants (old refill placement), faults (stale patch), gatesim (synthesis netlist hangs), clocks (port skew 81.5 ps, clock slew 115 ps at TT), electrical (one pin 321.8 ps), routing (one M2 marker)
+     - +32.8 (sign-off and flat)
+     - 0
+     - +2.4 (FF, sign-off and flat)
+     - 0
+     - 1 router marker, 0 DRC
+     - 8,603 (sign-off's cell area)
+     - sixth_clean_signoff.rst

@@ -12,41 +12,39 @@ record on a second AXI4-Stream. Software loads the table over AXI4-Lite.
 
 ## Status
 
-**Both levels are signed off on the layouts of the clean run of commit
-2cc4c70.** `make signoff` ran from a clean checkout of commit 2cc4c70 and
-rebuilt both levels from the RTL to GDS (runs/fourth_clean_signoff.rst): the
-partition gave SIGNOFF PASS with 29 checks passed and the top SIGNOFF PASS
-with 31, every project check passed, and `make signoff` exited 0.
-`signoff run --release` then passed at both levels on the same layouts. The
-pending list holds no row. A second clean `make signoff`, of commit 72c2eb0
-(release 1.1's content, with the empty pending list), rebuilt both layouts
-byte for byte, gave SIGNOFF PASS at both levels with every project check
-passing and exited 0; `signoff run --release` passed at both levels on its
-layouts (runs/fifth_clean_signoff.rst).
+**The RTL of commit e71cc23 is not yet signed off at the top level.** That
+commit changes the top's RTL: the partitions now follow a core reset four
+cycles late and the register bridge eight, so that a table access cut by a
+core reset answers SLVERR only if it had no effect; AXI4-Lite accesses are
+taken at their handshake, and a read and a write offered together are taken
+in turn; an oversize packet with a malformed `s_axis_tkeep` counts in
+`MALFORMED` too; and the dispatcher breaks a tie in free contexts towards the
+lane after the last one sent to. The partition's RTL did not change.
 
-Release 1.1 is commit 6c536bc (tag `release-1.1`), made from the layouts of the clean run
-of commit 2cc4c70; the commits between 2cc4c70 and it change only records,
-documents and the pending list (doc/release.rst). Release 1.0 is commit
-d3662ec (tag `release-1.0`), made from the layouts of the clean run of
-commit af31f8c (runs/third_clean_signoff.rst). The commits between the two
-runs change the partition views (derated setup and hold tables over the input transition),
-the top's hand-off models, the scan reorder (chain ends matched to their
-ports' wires, an old tail cut only where its buffers serve it alone) and
-global route's hold margin on paths into the partitions (55 ps); the RTL and
-the constraints are release 1.0's (runs/partition_views.rst,
-runs/views_top_build.rst). Against release 1.0's layouts this run gained
-19.5 ps of setup at the top (+36.6 against +17.1 ps at SS) and 3.6 ps of
-hold at FF (+6.5 against +2.9 ps), brought port skew at the top from 45.3 to
-25.7 ps, and the partition port comparison, which failed there (10.6 ps
-against 6), passes (5.3 ps at SS, 1.6 ps at FF). The partition's hold at FF
-fell from +6.5 to +3.7 ps, on an input path timed against its own input
-delay.
+A clean `make signoff` of commit e71cc23 (runs/sixth_clean_signoff.rst)
+rebuilt the partition byte for byte as in release 1.1 (SIGNOFF PASS, 29
+checks) and the top on the new RTL, which gave SIGNOFF FAIL. Its setup
+(+32.8 ps at SS), hold (+2.4 ps at FF), flat timing, IR drop, DRC, LVS,
+equivalence and crossings pass. It fails on clock quality (port skew 81.5 ps
+at SS against 55.6, clock slew 115 ps at TT against 60 on 31 ingress
+register clock pins), on one pin over the slew limit at SS (321.8 ps against
+320), on one M2 spacing marker, and on gate simulation of the synthesis
+netlist, where every run stops at the watchdog after its table load (the
+final netlist passes every run). Its `refill` run, coverage, mutants and a
+fault patch failed on that commit's testbench and are mended in later
+commits, whose testbench passes every run. The layout of this RTL is
+therefore open work.
 
-The RTL is complete at full size and frozen (commit 3a549d4): four
-`lookup_partition` instances, the `firefinch_dfa` top and all 39 SRAMs.
+Release 1.1 is commit 6c536bc (tag `release-1.1`), the RTL before these
+changes, made from the layouts of the clean run of commit 2cc4c70, which
+gave SIGNOFF PASS at both levels with every project check passing
+(runs/fourth_clean_signoff.rst), repeated byte for byte from commit 72c2eb0
+(runs/fifth_clean_signoff.rst). Release 1.0 is commit d3662ec (tag
+`release-1.0`, runs/third_clean_signoff.rst). doc/release.rst describes both.
 
-The figures below come from the clean run of commit 2cc4c70 unless a row
-says otherwise.
+The figures below come from the clean run of commit 2cc4c70, release 1.1's
+layouts and RTL, unless a row says otherwise. The throughput row and the
+verification figures are of the current RTL and testbench.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -56,7 +54,7 @@ says otherwise.
 | control clock | 2,222 ps, synchronous to the core clock | timed with the top; every `clk` to `ctrl_clk` path meets setup and hold at SS and FF | runs/fourth_clean_signoff.rst |
 | scan shift clock | 10,000 ps | setup and hold pass in shift mode at every corner at both levels; shift simulated through all 30 chains of the routed top with its routed partitions | doc/scan.rst, runs/fourth_clean_signoff.rst |
 | port skew | 55.6 ps at port registers | partition 43.7 ps; top 25.7 ps | runs/fourth_clean_signoff.rst |
-| throughput | at least 1,600 bytes per 1,000 cycles per partition | 1,745 (slowest partition, bench `workload`) | doc/verification.rst, runs/fourth_clean_signoff.rst |
+| throughput | at least 1,600 bytes per 1,000 cycles per partition | 1,647 (slowest partition over the six draws of the `workload` run, sign-off's bench check of commit c9a921d; 1,589 on release 1.1's RTL) | doc/verification.rst |
 | cell list | no cell outside the approved list | none outside at either routed level (`scripts/cell_report.py`), and the flow stops on one after every stage that can change cells | doc/cell_list.rst, runs/fourth_clean_signoff.rst |
 | SLVT share | at most 25% of instances per level | 8.52% partition, 4.30% top (`scripts/cell_report.py`) | runs/fourth_clean_signoff.rst |
 | outline | at most 23,100 um2 partition, 147,100 um2 top | 22,997 um2 (101.52 x 226.53 um), 146,384 um2 (541.08 x 270.54 um) | runs/signoff.csv |
@@ -68,12 +66,12 @@ says otherwise.
 | power | reported | partition 42.84 mW at the workload, most of it SRAMs (typical-only views, an estimate); top 207.5 mW at the workload, each partition counted at its own run's figure (estimate, as above) | runs/fourth_clean_signoff.rst |
 | state loop | a context issues again at most 4 cycles after its last issue | 4 cycles by construction | doc/specification.rst |
 
-The partition's and the top's figures come from the clean `make signoff` run
-of commit 2cc4c70 (runs/fourth_clean_signoff.rst), the throughput from the
-bench in that run's sign-off; the clean run of commit 72c2eb0 read the same
-figures (runs/fifth_clean_signoff.rst). Commits after 2cc4c70 change only records and
-documents. doc/integration.rst, doc/cell_list.rst, doc/verification.rst
-and doc/release.rst quote the same run and its hand-off views.
+The partition's and the top's layout figures come from the clean `make
+signoff` run of commit 2cc4c70 (runs/fourth_clean_signoff.rst); the clean
+run of commit 72c2eb0 read the same figures (runs/fifth_clean_signoff.rst).
+doc/integration.rst, doc/cell_list.rst and doc/release.rst quote the same
+run and its hand-off views. The partition's layout of the current RTL is the
+same; the top's is described in runs/sixth_clean_signoff.rst.
 
 ## What is closed and what is open
 
@@ -82,23 +80,34 @@ Closed:
 - the specification, interface, integration notes and design review in doc/;
 - the reference model with its tests, and the throughput cycle model
   (1.686 bytes per cycle for the slowest partition, runs/cycle_model.rst);
-- the RTL at full size, with the testbench's twelve runs passing, 100% of
-  lines covered, and at the top 27 of 30 mutants over all modules and 19 of
-  20 in control logic caught, at the partition 30 of 30 and 16 of 20. Of the
-  top's four survivors one is proved equivalent at the ports and two are
-  proved equivalent while `test_mode` is low (doc/verification.rst). The
-  `refill` run holds a refill under ingress writes until its context reaches
-  the half being refilled, and catches the `context_file` refill flag
-  mutant;
+- the RTL at full size (commit e71cc23), with the testbench's twelve runs
+  passing on it, 969 of 969 lines and 383 of 384 branches covered, and at
+  the top 27 of 30 mutants over all modules and 19 of 20 in control logic
+  caught (sign-off's checks with the testbench of commit c9a921d), at the
+  partition 30 of 30 and 17 of 20, one more proved equivalent (testbench of
+  commit 309181a). Of the top's four survivors one is proved equivalent at
+  the ports and two are proved equivalent while `test_mode` is low
+  (doc/verification.rst). The `refill` run holds a refill under ingress
+  writes until its context reaches the half being refilled, and catches the
+  `context_file` refill flag mutant;
+- the faults of release 1.1's RTL that its ports showed, each with a check
+  that fails on release 1.1's RTL and passes now: a table access cut by a
+  core reset that answered SLVERR and took effect (bucket, stash, root and
+  mask writes, bucket reads), an access withdrawn in a control reset before
+  its handshake that took effect, a read never taken while writes kept
+  arriving, an oversize packet with a malformed `s_axis_tkeep` left out of
+  `MALFORMED`, and a slowest partition below 1,600 on draws of the stated
+  workload (1,589 on the bench's six draws, 1,647 now);
 - a reset sweep from a random register state, each reset at its minimum
-  length in every cycle of four AXI4-Lite accesses, and exact checks of the
-  lane occupancy and the `BYTES` counters;
+  length in every cycle of eight kinds of AXI4-Lite access, holding every
+  table access to "OKAY with the whole effect, or SLVERR with none", and
+  exact checks of the lane occupancy and the `BYTES` counters;
 - the cell list derivation, the per-level compliance and Vt report on both
   final layouts, and a flow stop on any unapproved cell after every stage
   that can change cells;
 - the constraints of both levels in the functional and shift modes;
-- both levels from synthesis to GDS by one clean `make signoff` of commit
-  2cc4c70, each signed off: the partition SIGNOFF PASS (29 checks,
+- for release 1.1's RTL, both levels from synthesis to GDS by one clean
+  `make signoff` of commit 2cc4c70, each signed off: the partition SIGNOFF PASS (29 checks,
   and SIGNOFF PASS with `--release`), hold +3.7 ps at FF and 1,679 hold buffers, 193 of them on
   scan shift paths; the top SIGNOFF PASS (31 checks, and SIGNOFF PASS with `--release`), hold
   +6.5 ps at FF and 9,253 hold buffers, 1,152 of them on scan shift paths
@@ -127,48 +136,52 @@ Closed:
   partition port comparison within 5.3 ps (SS) and 1.6 ps (FF) of flat
   timing against a tolerance of 6 ps.
 
-Open (none is a sign-off item; signoff/pending is empty):
+Open:
 
+- the top's layout of the current RTL (commit e71cc23) is not signed off:
+  its clean run gave SIGNOFF FAIL on clock port skew (81.5 ps at SS), clock
+  slew at TT (115 ps on 31 ingress register clock pins), one pin at 321.8 ps
+  against the 320 ps slew limit, one M2 spacing marker and gate simulation
+  of the synthesis netlist (every run stops at the watchdog after the table
+  load; cause not found). Its bench, coverage, mutants and fault-patch
+  failures are mended in later commits but not yet run in a top sign-off.
+  The next step is a top build with the ingress clock branch and the slew
+  pin mended, or an ECO of this layout, and then `make signoff` again
+  (runs/sixth_clean_signoff.rst). Release 1.1 stays the signed-off layout,
+  with the RTL before these changes;
 - the top's clock tree still balances each SRAM against the mean of all
   registers, not against the registers that write it; the match FIFO's
   hold is held by a global-route margin sized from one run's estimate
   errors (runs/sram_hold_estimates.rst);
 - hold out of the partitions reads 22.2 ps (FF) to 40.3 ps (SS) better on
   the partition views than in flat timing on the top of the clean run of
-  commit 2cc4c70: the views' clock-to-output tables rise 2.6 ps per fF of
-  load, as if the load sat at the output buffer, against 0.8 ps per fF in the
-  layout, and one table serves setup and hold (runs/partition_views.rst,
-  runs/fourth_clean_signoff.rst); global route keeps 30 ps on every path out
-  of a partition, and flat timing passes there;
+  commit 2cc4c70 (19.9 and 32.9 ps in the run of e71cc23): the views'
+  clock-to-output tables rise 2.6 ps per fF of load, as if the load sat at
+  the output buffer, against 0.8 ps per fF in the layout, and one table
+  serves setup and hold (runs/partition_views.rst); global route keeps
+  30 ps on every path out of a partition, and flat timing passes there;
 - the partition's hold at FF is +3.7 ps, on an input path (`cfg_addr[8]`)
   timed against the partition's own input delay, below the 4 to 6 ps that
   flat timing has read worse than a block alone; its worst
-  register-to-register hold is +9.6 ps, and at the top flat timing reads
-  +24.6 ps through the partitions' input pins;
+  register-to-register hold is +9.6 ps;
 - no ECO is part of `make signoff`, and none was needed in the clean runs of
-  commits af31f8c and 2cc4c70. An ECO of the top takes its whole routed
-  database through the router again; its hold step also skips SRAM pins
-  today;
-- a core reset that cuts a bucket write 1 to 5 cycles after its request
-  answers SLVERR while the bucket takes the new entries, against the
-  interface's rule that an error response has no effect; the bench accepts
-  it, and doc/verification.rst lists it as a known miss;
+  commits af31f8c and 2cc4c70. The ECO stage (`flow/common/eco.tcl`,
+  `make eco-check-lookup_partition` and `make eco-hold-lookup_partition`)
+  last ran at commit 808d397, on a copy of an earlier partition
+  (runs/lookup_partition_eco.rst); an ECO of the top takes its whole routed
+  database through the router again, and its hold step skips SRAM pins;
 - surviving mutants at the top: the control reset synchroniser (visible at
   the ports, which the specification allows), the `fill_req_word` load and
   the `dispatcher` wake flag (both proved equivalent only while `test_mode`
-  is low), and the `match_merge` count (proved); four in the partition:
-  three that change the order of refill requests (the interface gives none;
-  throughput measured) and the `table_write` mask load, whose argument of
-  equivalence was wrong: a scratch bench showed it at the ports where a core
-  reset cuts a mask write in the bridge's issue cycle, one cycle before the
-  known miss's window below, which the bench accepts (doc/verification.rst);
-- a core reset that cuts a hash mask write 1 to 5 cycles after its request
-  answers SLVERR while the mask takes the new value, as for bucket writes
-  (seen in the scratch bench only; the reset sweep has no mask write);
-- the bench's time depends on the host's load: sign-off's RTL simulation
-  read 31.6 s at the top and 26.6 s at the partition in the clean run of
-  commit 2cc4c70, but 40.6 s and 41.6 s in that of af31f8c and up to 46 s on
-  busier hosts, against its 40 s budget.
+  is low), and the `match_merge` count (proved); three in the partition,
+  which change the order of refill requests (the interface gives none;
+  throughput measured on release 1.1's RTL);
+- the `refill` run's hold of the target's refill is exact for seed 1 and
+  this RTL only (the mutant is caught for burst delays of 642 to 651
+  cycles), and the run does not measure the hold itself;
+- the twelve runs take 81 to 87 s of simulation together, over the 40 s at
+  which sign-off notes that gate simulation and mutants slow down; the
+  workload run's six table loads take about 48 s of that.
 
 ## Using the repository
 
