@@ -30,7 +30,7 @@ at SS against 55.6, clock slew 115 ps at TT against 60 on 31 ingress
 register clock pins), on one pin over the slew limit at SS (321.8 ps against
 320), on one M2 spacing marker, and on gate simulation of the synthesis
 netlist, where every run stops at the watchdog after its table load (the
-final netlist passes every run). Its `refill` run, coverage, mutants and a
+final netlist passes every run but `refill`). Its `refill` run, coverage, mutants and a
 fault patch failed on that commit's testbench and are mended in later
 commits, whose testbench passes every run. The layout of this RTL is
 therefore open work.
