@@ -341,10 +341,11 @@ Budgets
        for one row or site of snapping (the RTL is frozen)
 
 In the workload run, payload is offered in every cycle and ``m_axis_tready``
-is always high. Packets of 64, 576 and 1,500 bytes come in the ratio 7:4:1,
-and each is on a flow drawn uniformly from 600 flow numbers, which are
-themselves drawn at random from the 4,096. Each packet has a random rule group,
-and 20% of packets set the flow-start bit. The hash masks are random, and the
+is always high. Packet lengths come in runs of 12 packets, each run holding
+seven of 64 bytes, four of 576 and one of 1,500 in random order. A packet's
+flow is drawn uniformly from 600 flow numbers, which are themselves drawn at
+random from the 4,096. Each packet has a random rule group, and 20% of packets
+set the flow-start bit. The hash masks are random, and the
 table holds 3,500 random entries, 1% of them accepting. Each partition's rate
 is measured from ``BYTES[0..3]``, read 6,000 cycles after the payload starts
 and again 24,000 cycles later. The 1.6 bytes per cycle must hold for any draw

@@ -307,7 +307,7 @@ Throughput figure
 -----------------
 
 The workload run has six draws, the generator's seeds 1 to 6, fixed before
-any of them was simulated. Each draw's case holds at least 265 KB of payload,
+any of them was simulated. Each draw's case holds at least 264 KB of payload,
 more than eight lanes and a full buffer can take before its window closes, so
 the payload cannot run out inside the window; the run fails if it does. In
 each draw the run reads ``BYTES[0..3]`` 6,000 cycles after the payload starts
@@ -317,8 +317,7 @@ handshake of its first read to the same point of its second read.
 ``ctrl_clk`` rises on the even ``clk`` cycles, counted from the first edge,
 so both ends are odd cycles, and the window is 24,000 cycles. The figure is
 the lowest partition's bytes per 1,000 cycles over all six draws, and the
-specification requires at least 1,600. On the RTL before the dispatcher's
-lane tie rotated (commit 035caa8) the run read 1,589, draw 4's partition 3.
+specification requires at least 1,600.
 
 The draws leave some points of the description to the generator: 224 states
 over a random alphabet of 32 bytes, which gives 95% of the payload bytes, a

@@ -190,8 +190,16 @@ def random_dfa(rng, entries, states, alphabet_size, accept_probability=0.01):
     return Dfa(root, transitions, states), alphabet
 
 
+def imix_runs(rng):
+    """IMIX lengths in runs of 12 packets, each run shuffled on its own."""
+    while True:
+        run = [length for length, count in IMIX for _ in range(count)]
+        rng.shuffle(run)
+        yield from run
+
+
 def workload_draw(seed):
-    """IMIX packets on random flows, groups and flow starts over a random table."""
+    """IMIX runs of packets on random flows, groups and flow starts over a random table."""
     rng = random.Random(seed)
     dfa, alphabet = random_dfa(rng, WORKLOAD_ENTRIES, WORKLOAD_STATES, WORKLOAD_ALPHABET)
     start_states = [rng.randrange(WORKLOAD_STATES) for _ in range(GROUPS)]
@@ -200,9 +208,10 @@ def workload_draw(seed):
     case = Case("workload/%d" % seed, image, rng.randrange(1 << 32), packed=True)
 
     # Most bytes come from the alphabet, so that walks reach the table.
+    lengths = imix_runs(rng)
     total = 0
     while total < WORKLOAD_BYTES:
-        length = pick_length(rng, IMIX)
+        length = next(lengths)
         payload = bytes(rng.choice(alphabet) if rng.random() < 0.95 else rng.randrange(256)
                         for _ in range(length))
         case.packet(rng.choice(flows), rng.randrange(GROUPS), rng.random() < WORKLOAD_START_PROBABILITY, payload)

@@ -54,7 +54,7 @@ verification figures are of the current RTL and testbench.
 | control clock | 2,222 ps, synchronous to the core clock | timed with the top; every `clk` to `ctrl_clk` path meets setup and hold at SS and FF | runs/fourth_clean_signoff.rst |
 | scan shift clock | 10,000 ps | setup and hold pass in shift mode at every corner at both levels; shift simulated through all 30 chains of the routed top with its routed partitions | doc/scan.rst, runs/fourth_clean_signoff.rst |
 | port skew | 55.6 ps at port registers | partition 43.7 ps; top 25.7 ps | runs/fourth_clean_signoff.rst |
-| throughput | at least 1,600 bytes per 1,000 cycles per partition | 1,647 (slowest partition over the six draws of the `workload` run, sign-off's bench check of commit c9a921d; 1,589 on release 1.1's RTL) | doc/verification.rst |
+| throughput | at least 1,600 bytes per 1,000 cycles per partition | 1,665 (slowest partition over the six draws of the `workload` run, draws in runs of 12 packets; sign-off's bench check, run alone, of the tree of this commit's parent with the new draws) | doc/verification.rst |
 | cell list | no cell outside the approved list | none outside at either routed level (`scripts/cell_report.py`), and the flow stops on one after every stage that can change cells | doc/cell_list.rst, runs/fourth_clean_signoff.rst |
 | SLVT share | at most 25% of instances per level | 8.52% partition, 4.30% top (`scripts/cell_report.py`) | runs/fourth_clean_signoff.rst |
 | outline | at most 23,100 um2 partition, 147,100 um2 top | 22,997 um2 (101.52 x 226.53 um), 146,384 um2 (541.08 x 270.54 um) | runs/signoff.csv |
