@@ -65,40 +65,89 @@ module firefinch_dfa_tb;
   logic [TOP_SCAN_CHAINS-1:0] scan_in = '0;
   logic [TOP_SCAN_CHAINS-1:0] scan_out;
 
+  // Apply the inputs 100 ps after the clock edge that they are driven on
+  // Driven in the same time step as the edge, an input reached some registers of the
+  // synthesis netlist before that edge and others after it in Verilator: the control
+  // registers' read ready took a new arvalid while their state did not, and the read
+  // was lost. With the delay every register samples the value from before the edge,
+  // at every level.
+  localparam real INPUT_DELAY_NS = 0.1;
+  wire rst_n_pin;
+  wire ctrl_rst_n_pin;
+  wire [255:0] s_axis_tdata_pin;
+  wire [31:0] s_axis_tkeep_pin;
+  wire s_axis_tlast_pin;
+  wire [16:0] s_axis_tuser_pin;
+  wire s_axis_tvalid_pin;
+  wire m_axis_tready_pin;
+  wire [15:0] s_axil_awaddr_pin;
+  wire s_axil_awvalid_pin;
+  wire [31:0] s_axil_wdata_pin;
+  wire [3:0] s_axil_wstrb_pin;
+  wire s_axil_wvalid_pin;
+  wire s_axil_bready_pin;
+  wire [15:0] s_axil_araddr_pin;
+  wire s_axil_arvalid_pin;
+  wire s_axil_rready_pin;
+  wire scan_en_pin;
+  wire test_mode_pin;
+  wire [TOP_SCAN_CHAINS-1:0] scan_in_pin;
+
+  assign #(INPUT_DELAY_NS) rst_n_pin = rst_n;
+  assign #(INPUT_DELAY_NS) ctrl_rst_n_pin = ctrl_rst_n;
+  assign #(INPUT_DELAY_NS) s_axis_tdata_pin = s_axis_tdata;
+  assign #(INPUT_DELAY_NS) s_axis_tkeep_pin = s_axis_tkeep;
+  assign #(INPUT_DELAY_NS) s_axis_tlast_pin = s_axis_tlast;
+  assign #(INPUT_DELAY_NS) s_axis_tuser_pin = s_axis_tuser;
+  assign #(INPUT_DELAY_NS) s_axis_tvalid_pin = s_axis_tvalid;
+  assign #(INPUT_DELAY_NS) m_axis_tready_pin = m_axis_tready;
+  assign #(INPUT_DELAY_NS) s_axil_awaddr_pin = s_axil_awaddr;
+  assign #(INPUT_DELAY_NS) s_axil_awvalid_pin = s_axil_awvalid;
+  assign #(INPUT_DELAY_NS) s_axil_wdata_pin = s_axil_wdata;
+  assign #(INPUT_DELAY_NS) s_axil_wstrb_pin = s_axil_wstrb;
+  assign #(INPUT_DELAY_NS) s_axil_wvalid_pin = s_axil_wvalid;
+  assign #(INPUT_DELAY_NS) s_axil_bready_pin = s_axil_bready;
+  assign #(INPUT_DELAY_NS) s_axil_araddr_pin = s_axil_araddr;
+  assign #(INPUT_DELAY_NS) s_axil_arvalid_pin = s_axil_arvalid;
+  assign #(INPUT_DELAY_NS) s_axil_rready_pin = s_axil_rready;
+  assign #(INPUT_DELAY_NS) scan_en_pin = scan_en;
+  assign #(INPUT_DELAY_NS) test_mode_pin = test_mode;
+  assign #(INPUT_DELAY_NS) scan_in_pin = scan_in;
+
   firefinch_dfa dut (
     .clk            (clk),
     .ctrl_clk       (ctrl_clk),
-    .rst_n          (rst_n),
-    .ctrl_rst_n     (ctrl_rst_n),
-    .s_axis_tdata   (s_axis_tdata),
-    .s_axis_tkeep   (s_axis_tkeep),
-    .s_axis_tlast   (s_axis_tlast),
-    .s_axis_tuser   (s_axis_tuser),
-    .s_axis_tvalid  (s_axis_tvalid),
+    .rst_n          (rst_n_pin),
+    .ctrl_rst_n     (ctrl_rst_n_pin),
+    .s_axis_tdata   (s_axis_tdata_pin),
+    .s_axis_tkeep   (s_axis_tkeep_pin),
+    .s_axis_tlast   (s_axis_tlast_pin),
+    .s_axis_tuser   (s_axis_tuser_pin),
+    .s_axis_tvalid  (s_axis_tvalid_pin),
     .s_axis_tready  (s_axis_tready),
     .m_axis_tdata   (m_axis_tdata),
     .m_axis_tvalid  (m_axis_tvalid),
-    .m_axis_tready  (m_axis_tready),
-    .s_axil_awaddr  (s_axil_awaddr),
-    .s_axil_awvalid (s_axil_awvalid),
+    .m_axis_tready  (m_axis_tready_pin),
+    .s_axil_awaddr  (s_axil_awaddr_pin),
+    .s_axil_awvalid (s_axil_awvalid_pin),
     .s_axil_awready (s_axil_awready),
-    .s_axil_wdata   (s_axil_wdata),
-    .s_axil_wstrb   (s_axil_wstrb),
-    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wdata   (s_axil_wdata_pin),
+    .s_axil_wstrb   (s_axil_wstrb_pin),
+    .s_axil_wvalid  (s_axil_wvalid_pin),
     .s_axil_wready  (s_axil_wready),
     .s_axil_bresp   (s_axil_bresp),
     .s_axil_bvalid  (s_axil_bvalid),
-    .s_axil_bready  (s_axil_bready),
-    .s_axil_araddr  (s_axil_araddr),
-    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_bready  (s_axil_bready_pin),
+    .s_axil_araddr  (s_axil_araddr_pin),
+    .s_axil_arvalid (s_axil_arvalid_pin),
     .s_axil_arready (s_axil_arready),
     .s_axil_rdata   (s_axil_rdata),
     .s_axil_rresp   (s_axil_rresp),
     .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (s_axil_rready),
-    .scan_en        (scan_en),
-    .test_mode      (test_mode),
-    .scan_in        (scan_in),
+    .s_axil_rready  (s_axil_rready_pin),
+    .scan_en        (scan_en_pin),
+    .test_mode      (test_mode_pin),
+    .scan_in        (scan_in_pin),
     .scan_out       (scan_out)
   );
 
