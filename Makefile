@@ -211,7 +211,9 @@ hold-buffers-firefinch_dfa:
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks. The builds run in order, and the partition's checks run beside
 # the top's build, their output in build/signoff/partition_checks.log; the checks all
-# run, and the target fails at the end if a build or any check failed.
+# run, and the target fails at the end if a build or any check failed. The top's
+# routed layout goes through the clock ECO stage (eco-firefinch_dfa) before its fill
+# and GDS.
 PARTITION_CHECKS = signoff-lookup_partition check-floorplan-placed-lookup_partition scan-shift-lookup_partition \
   scan-shift-faults-lookup_partition cell-report-lookup_partition hold-buffers-lookup_partition
 TOP_CHECKS = signoff-firefinch_dfa xcheck scan-shift-firefinch_dfa check-scan-clocks-firefinch_dfa \
@@ -232,7 +234,8 @@ signoff:
 	rm -f build/signoff/partition_checks.log build/signoff/partition_checks.rc
 	( $(MAKE) -k $(PARTITION_CHECKS) > build/signoff/partition_checks.log 2>&1; \
 	  echo $$? > build/signoff/partition_checks.rc ) & \
-	top=0; { $(MAKE) place-firefinch_dfa && $(MAKE) final-firefinch_dfa && $(MAKE) handoff-firefinch_dfa; } || top=1; \
+	top=0; { $(MAKE) place-firefinch_dfa && $(MAKE) route-firefinch_dfa && $(MAKE) eco-firefinch_dfa && \
+	  $(MAKE) final-firefinch_dfa && $(MAKE) handoff-firefinch_dfa; } || top=1; \
 	wait; cat build/signoff/partition_checks.log; \
 	checks=0; $(MAKE) -k $(TOP_CHECKS) || checks=1; \
 	test "$$(cat build/signoff/partition_checks.rc)" = 0 || { echo "signoff: a partition check failed"; checks=1; }; \

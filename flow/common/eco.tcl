@@ -41,8 +41,8 @@ if { $step eq "extract" } {
   puts "eco: wrote $spef"
   exit
 }
-if { $step ni {repair hold route} } {
-  utl::error FLW 940 "ECO_STEP is $step, not extract, repair, hold or route"
+if { $step ni {repair clock hold route} } {
+  utl::error FLW 940 "ECO_STEP is $step, not extract, repair, clock, hold or route"
 }
 
 # Time the routed layout at both corners
@@ -86,10 +86,13 @@ foreach net [$block getNets] {
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 
-# Repair, or buffer hold endpoints
+# Mend the clock tree, then repair; or only repair, or buffer hold endpoints
 # ECO_STEP route makes no edit, which shows what the stage does to nets that it
 # did not touch.
-if { $step eq "repair" } {
+if { $step eq "clock" } {
+  source $::env(ECO_CLOCK_TCL)
+}
+if { $step in {repair clock} } {
   # Buffer each switching output port that is driven by anything but a buffer of its own
   set core [$block getCoreArea]
   set port_buffers 0
@@ -357,9 +360,11 @@ if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
 }
 set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
 file delete $drc_report
-set attempts [expr { [info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 3 }]
+set attempts [expr { [info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 4 }]
 
-# Tear up the net of a pin that lost its access point, and route again
+# Tear up the nets of the pins that lost their access points, and route again
+# The router names every such pin before it stops (DRT-1231), two in the first top
+# ECO, so all of their nets go at once.
 for { set attempt 1 } { 1 } { incr attempt } {
   puts "eco: detailed route, attempt $attempt"
   utl::teeStringBegin
@@ -368,15 +373,18 @@ for { set attempt 1 } { 1 } { incr attempt } {
   if { !$failed } {
     break
   }
-  if { ![regexp {Pin (\S+) does not have access point} $log -> pin] || $attempt == $attempts } {
+  set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] { set pin }]]
+  if { [llength $pins] == 0 || $attempt == $attempts } {
     utl::error FLW 943 "detailed route stopped in attempt $attempt: $message"
   }
-  set slash [string last / $pin]
-  set net [[[$block findInst [string range $pin 0 [expr { $slash - 1 }]]] findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set net [[[$block findInst [string range $pin 0 [expr { $slash - 1 }]]] findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: $pin had no access point, so [$net getName] is torn up too"
   }
-  puts "eco: $pin had no access point, so [$net getName] is torn up too"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 if { ![design_is_routed] } {

@@ -109,8 +109,9 @@ route-firefinch_dfa:
 eco-firefinch_dfa:
 	test -f $(TOP_RESULTS)/5_2_route.odb || $(MAKE) -f $(TOP_HOME)/flow/firefinch_dfa/top.mk route-firefinch_dfa
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOME)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract
-	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOME)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=repair \
-	  ECO_CLOCK_REACH=60
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOME)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=clock ECO_HOLD_MARGIN=3 \
+	  ECO_CLOCK_TCL=$(TOP_HOME)/flow/firefinch_dfa/eco_clock.tcl ECO_CLOCK_REACH=60 ECO_GATE_SLEW=60 \
+	  ECO_LEAF_SLEW=75 ECO_PORT_LIMIT=40 ECO_PORT_REACH=60 ECO_PORT_SKIP="scan_in* scan_en test_mode"
 	grep -q "^eco: wrote 5_3_fillcell.odb" $(TOP_LOGS)/5_4_eco.log
 	$(TOP_FLOW_MAKE) do-5_route do-5_route.sdc
 	grep "^eco:" $(TOP_LOGS)/5_4_eco.log
