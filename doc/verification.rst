@@ -342,6 +342,14 @@ unnoticed. All ones is allowed, because sign-off's gate simulation also runs
 every bench run from all ones (the first top sign-off with this run failed it
 there).
 
+The bench drives every input of the block on a clock edge and applies it to
+the port 100 ps later, as an input delay. Driven in the same time step as the
+edge, an input change reached some registers of the synthesis netlist before
+that edge and others after it in Verilator's gate simulation: the control
+registers' read ready took a new ``s_axil_arvalid`` while their state bits did
+not, the read was lost, and every run stopped at the watchdog. The RTL, where
+both sit in one block, and the final netlist did not show it.
+
 Each run prints its progress and ends with ``BENCH PASS``, or prints each miss
 as ``ERROR cycle N`` with the first wrong record and then ``BENCH FAIL``. The
 bench stops after 20 errors. Its watchdog ends a run after 300,000 cycles, and
