@@ -164,12 +164,18 @@ Open:
   timed against the partition's own input delay, below the 4 to 6 ps that
   flat timing has read worse than a block alone; its worst
   register-to-register hold is +9.6 ps;
-- no ECO is part of `make signoff`, and none was needed in the clean runs of
-  commits af31f8c and 2cc4c70. The ECO stage (`flow/common/eco.tcl`,
-  `make eco-check-lookup_partition` and `make eco-hold-lookup_partition`)
-  last ran at commit 808d397, on a copy of an earlier partition
-  (runs/lookup_partition_eco.rst); an ECO of the top takes its whole routed
-  database through the router again, and its hold step skips SRAM pins;
+- `make signoff` runs one ECO, the top's clock ECO stage
+  (`flow/firefinch_dfa/eco_clock.tcl` through `flow/common/eco.tcl`), on the
+  routed top; the ECO's incremental detailed route takes the whole routed
+  database through the router again, and its hold repair skips SRAM pins.
+  The partition's ECO stages are not part of `make signoff` and serve no
+  result of the current layouts: `make eco-check-lookup_partition` and
+  `make eco-hold-lookup_partition` last ran at commit 808d397, on a copy of
+  an earlier partition (runs/lookup_partition_eco.rst); `make
+  clock-eco-lookup_partition` last ran at commit 109d691, on the layout of
+  commit 06cdbc6, where its incremental route did not converge
+  (runs/lookup_partition_eco.rst); and `make
+  eco-lookup_partition` (the stage with timing repair) has no run record;
 - surviving mutants at the top: the control reset synchroniser (visible at
   the ports, which the specification allows), the `fill_req_word` load and
   the `dispatcher` wake flag (both proved equivalent only while `test_mode`
@@ -202,8 +208,9 @@ deleted.
 | `make abstract-lookup_partition` | the partition's LEF and Liberty for the top, one corner a session, with setup and hold as derated tables over the input transition |
 | `make signoff-lookup_partition` | `signoff` on the routed partition |
 | `make eco-check-lookup_partition`, `make eco-hold-lookup_partition` | the ECO stage on the routed partition, unchanged or with planted hold buffers (run on a copy of an earlier partition, runs/lookup_partition_eco.rst) |
-| `make eco-lookup_partition`, `make eco-firefinch_dfa` | timing ECO on a routed database (not used for any result) |
-| `make clock-eco-lookup_partition` | port register clock ECO on the routed partition (not used for any result) |
+| `make eco-firefinch_dfa` | the top's clock ECO stage and timing repair on its routed database, run by `make signoff` |
+| `make eco-lookup_partition` | timing ECO on the routed partition (not part of `make signoff`, used for no result) |
+| `make clock-eco-lookup_partition` | port register clock ECO on the routed partition (not part of `make signoff`, used for no result; last ran at commit 109d691) |
 | `make handoff` | the views of both levels for chip integration and their checks (doc/integration.rst) |
 | `make hold-buffers-firefinch_dfa` | hold buffers of the routed top, and those on scan shift paths |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` on each level and the project's own checks |
