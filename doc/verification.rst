@@ -685,12 +685,13 @@ The parts of the split proof take their bad inputs from the script's
 Run times
 ---------
 
-The twelve runs take 84 s of Verilator CPU time together in sign-off's
-bench check of commit c9a921d on this machine, with a layout run beside it.
-Sign-off notes that runs over 40 s together slow gate simulation and
-mutants. The workload run's six table loads are most of its time. The
-reset sweep of commit 309181a takes 79,684 cycles (6.1 s) with its repeated
-mask writes. Each run's cycles and CPU seconds in the check of c9a921d:
+The twelve runs take 113 s of Verilator CPU time together in sign-off's
+bench check of commit e1a11fc on this machine (``signoff run
+signoff/firefinch_dfa.toml --only bench --record -j 3``), beside a layout
+run; sign-off printed 113 s for the runs in all. Sign-off notes that runs
+over 40 s together slow gate simulation and mutants. The workload run's six
+table loads are most of its time. Each run's cycles and CPU seconds in that
+check:
 
 .. list-table::
    :header-rows: 1
@@ -699,41 +700,41 @@ mask writes. Each run's cycles and CPU seconds in the check of c9a921d:
      - cycles
      - seconds
    * - ``+test=workload``
-     - 673,356
-     - 47.7
+     - 664,262
+     - 59.8
    * - ``+test=directed``
-     - 28,584
-     - 1.6
-   * - ``+test=ordering``
-     - 22,936
-     - 1.5
-   * - ``+test=stalls +seed=1``
-     - 49,096
-     - 2.9
-   * - ``+test=core_reset +seed=2``
-     - 58,352
-     - 3.9
-   * - ``+test=ctrl_reset +seed=3``
-     - 43,558
-     - 2.8
-   * - ``+test=both_reset +seed=4``
-     - 47,970
+     - 28,588
      - 3.2
-   * - ``+test=updates +seed=5``
-     - 69,814
+   * - ``+test=ordering``
+     - 22,940
+     - 1.7
+   * - ``+test=stalls +seed=1``
+     - 49,100
+     - 4.6
+   * - ``+test=core_reset +seed=2``
+     - 55,816
+     - 5.0
+   * - ``+test=ctrl_reset +seed=3``
+     - 43,500
      - 4.7
+   * - ``+test=both_reset +seed=4``
+     - 50,556
+     - 4.2
+   * - ``+test=updates +seed=5``
+     - 69,030
+     - 7.7
    * - ``+test=hash +seed=6``
-     - 80,220
-     - 5.3
+     - 81,922
+     - 7.1
    * - ``+test=order +seed=7``
-     - 56,582
-     - 3.3
+     - 56,598
+     - 4.8
    * - ``+test=reset_sweep +seed=8 +verilator+rand+reset+2``
-     - 67,988
-     - 4.9
+     - 81,702
+     - 6.5
    * - ``+test=refill +seed=1``
-     - 36,180
-     - 2.1
+     - 36,788
+     - 3.2
 
 What is not checked
 -------------------

@@ -459,3 +459,13 @@ Each row names its record.
      - 1 router marker, 0 DRC
      - 8,603 (sign-off's cell area)
      - sixth_clean_signoff.rst
+   * - lookup_partition
+     - clean ``make signoff`` of commit e1a11fc (bench inputs 100 ps after the edge, workload lengths in runs of 12, top clock ECO stage; partition unchanged): the layout of release 1.1, byte for byte
+     - SIGNOFF FAIL on ``record`` only (throughput 1,665 against 1,745 recorded); after ``--record``, SIGNOFF PASS, 29 checks
+     - +44.7
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 5,107 (sign-off's cell area)
+     - seventh_clean_signoff.rst

@@ -1,0 +1,108 @@
+Seventh clean sign-off run
+==========================
+
+``make signoff`` ran from a clean checkout of commit e1a11fc, with
+``build/`` empty, on a newly laid machine (15 cores; partition flow on 8
+threads, top flow on 12). Against the run of e71cc23
+(runs/sixth_clean_signoff.rst), commit e1a11fc holds the same RTL and
+constraints, and:
+
+- the testbench applies every input of the block 100 ps after the clock
+  edge that it is driven on (commit 4b29d28; the cause is below);
+- the workload run draws packet lengths in runs of 12 packets, seven of 64
+  bytes, four of 576 and one of 1,500 in random order (commit bc14fc7), as
+  the specification's Budgets section now states;
+- the top's clock ECO stage on the routed database (commit 2ce97f5), which
+  ``make signoff`` runs between the top's detailed route and its final report and
+  GDS;
+- the ``refill`` run placed by the rotating lane tie (commit c9a921d) and
+  the four-state check's fault patch regenerated (commit 8485dc8).
+
+Two steps ran outside ``make signoff`` on the same checkout: ``make
+synth-firefinch_dfa`` was started by hand at 15:52, beside the partition's
+detailed route, and ``make signoff`` found its netlist in place (the same
+command that ``make signoff`` runs; the top's synthesis does not read the
+partition); and the ``record`` runs described under each level.
+
+Timing of the run: started 14:43; partition synthesis to GDS until 16:03,
+its views until 16:10, its sign-off and checks beside the top's build;
+top floorplan from 16:10, placement until 16:21, clock tree until 16:39,
+global route until 17:06, detailed route until 19:12 (2 hours 7 minutes on
+12 threads, with the partition's record runs beside it), fill and the
+ECO's extraction until about 19:18.
+
+The gate simulation hang of the run of e71cc23
+----------------------------------------------
+
+In the run of e71cc23, sign-off's gate simulation of the synthesis netlist
+stopped at the watchdog in every run, after the table load. A probe of the
+control registers in a scratch copy of the netlist (Verilator, ``directed``
+run) showed the cause at cycles 28,406 to 28,410: the bench drove the
+AXI4-Lite inputs in the same time step as the ``ctrl_clk`` edge. The control
+registers' ``read_ready`` register took the new ``s_axil_arvalid`` at that
+edge, while the state bits of the same state machine, separate registers in
+the netlist after synthesis recoded it one-hot, took the old one. The bench
+saw a handshake that the state machine never took, and the read got no
+response. In the RTL the state machine is one block, so the RTL runs could
+not split it; the final netlist passed every run but ``refill`` in the run
+of e71cc23, and why its order of evaluation did not split the state machine
+was not looked into.
+``equiv`` passed on the same netlists: the netlists and the RTL are
+equivalent, and the difference was the simulator's ordering of a zero-delay
+input change at the sampling edge, not a fault of the design. With every
+input applied 100 ps after its edge (commit 4b29d28), the synthesis netlist
+of e71cc23 passed the ``directed`` run in the scratch copy, and the RTL
+passed all twelve runs.
+
+Partition
+---------
+
+The partition's RTL, constraints and flow are those of release 1.1, and its
+layout came out byte for byte the same (``3_place.odb`` 360ae1a94143,
+``6_final.odb`` 0379fca7d3a3, as in the runs of 2cc4c70, 72c2eb0 and
+e71cc23). Its GDS was written at 16:03 and its views at 16:10. Its sign-off
+in ``make signoff`` failed one check::
+
+    FAIL  record       14 of 15 items passed, 0 s
+            fail bench_partition_bytes_per_kcycle: 1665, recorded as 1745 (within 34.9)
+    SIGNOFF FAIL lookup_partition (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The recorded figure was that of release 1.1's RTL and its single workload
+case; the workload now draws six cases in runs of 12 packets, whose slowest
+partition reads 1,665. ``signoff run signoff/lookup_partition.toml
+--record`` on the same layout (``-j 4``, 16:41 to 17:30) renewed
+``runs/signoff.csv`` (throughput 1,665, power 43.075 mW from 42.836, cell
+area 5,106.63 um2 from 5,107.93) and passed. A second run on the same
+layout without ``--record`` (``-j 3``, ``--out
+build/signoff/lookup_partition-final``) gave::
+
+    SIGNOFF PASS lookup_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every partition check of ``make signoff`` passed: scan shift through its
+five chains (with the two bad inputs failing), the floorplan check, the
+cell report (SLVT 8.52%) and the hold buffer count (1,679, 193 of them on
+scan shift paths). Its sign-off figures: setup +44.7 ps at SS, +197.3 ps at
+TT, +253.9 ps at FF; hold +16.4 ps at SS, +9.8 ps at TT, +3.7 ps at FF; port
+skew 43.7 ps; clock skew 75.7 ps; IR drop 0.75% (5.3 mV); power 43.08 mW at
+the workload (37.4 mW of it in the SRAMs, from their typical-only views);
+the bench runs took 99 s together.
+
+Top
+---
+
+The top was built again from synthesis on the same RTL as in the run of
+e71cc23, and the flow up to detailed routing read the same figures: global
+route after repair setup +43.1 ps at SS and hold +13.8 ps at FF; the
+ECO's extraction of the routed layout read setup +32.8 ps and hold
++10.0 ps at SS, and hold -0.8 ps at FF, the run of e71cc23's final report,
+and the router's check on the routed layout read back 760 markers, as in
+the trial of the ECO stage on the layout of e71cc23.
+
+Before the top's sign-off ran, its bench figure in ``runs/signoff.csv``
+was renewed by ``signoff run signoff/firefinch_dfa.toml --only bench
+--record`` (16:38 to 16:41, every run passing, 1,665 bytes per 1,000
+cycles), so that the ``record`` check compares the top with the current
+workload.
+
+The ECO stage started at 19:18. This record was committed while it ran;
+the stage's result and the top's sign-off are not part of it yet.

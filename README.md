@@ -12,66 +12,61 @@ record on a second AXI4-Stream. Software loads the table over AXI4-Lite.
 
 ## Status
 
-**The RTL of commit e71cc23 is not yet signed off at the top level.** That
-commit changes the top's RTL: the partitions now follow a core reset four
-cycles late and the register bridge eight, so that a table access cut by a
-core reset answers SLVERR only if it had no effect; AXI4-Lite accesses are
-taken at their handshake, and a read and a write offered together are taken
-in turn; an oversize packet with a malformed `s_axis_tkeep` counts in
-`MALFORMED` too; and the dispatcher breaks a tie in free contexts towards the
-lane after the last one sent to. The partition's RTL did not change.
+**The partition of the current RTL is signed off; the top is not.** A
+clean `make signoff` of commit e1a11fc (runs/seventh_clean_signoff.rst)
+rebuilt the partition byte for byte as in release 1.1, and its sign-off
+gave SIGNOFF PASS (29 checks) on that layout once `signoff --record` had
+renewed the throughput figure recorded for release 1.1's single workload
+case. The top of that run had not finished when this README was last
+written.
 
-A clean `make signoff` of commit e71cc23 (runs/sixth_clean_signoff.rst)
-rebuilt the partition byte for byte as in release 1.1 (SIGNOFF PASS, 29
-checks) and the top on the new RTL, which gave SIGNOFF FAIL. Its setup
-(+32.8 ps at SS), hold (+2.4 ps at FF), flat timing, IR drop, DRC, LVS,
-equivalence and crossings pass. It fails on clock quality (port skew 81.5 ps
-at SS against 55.6, clock slew 115 ps at TT against 60 on 31 ingress
-register clock pins), on one pin over the slew limit at SS (321.8 ps against
-320), on one M2 spacing marker, and on gate simulation of the synthesis
-netlist, where every run stops at the watchdog after its table load (the
-final netlist passes every run but `refill`). Its `refill` run, coverage, mutants and a
-fault patch failed on that commit's testbench and are mended in later
-commits, whose testbench passes every run. The layout of this RTL is
-therefore open work.
+The last top sign-off that ran to the end, of the clean run of commit
+e71cc23 (the current RTL; runs/sixth_clean_signoff.rst), gave SIGNOFF FAIL
+on clock port skew (81.5 ps at SS against 55.6 ps), clock slew at TT
+(115 ps against 60 ps on 31 ingress register clock pins), one pin at
+321.8 ps against the 320 ps slew limit at SS, one M2 spacing marker, and
+gate simulation of the synthesis netlist. `signoff/pending` lists each miss
+with its figure. The current flow and bench address each: `make signoff`
+runs a clock ECO stage on the routed top (`make eco-firefinch_dfa`) that
+sizes the ingress beat registers' clock gate, splits their slow leaf, moves
+port registers nearer their clock's register mean, repairs slew and routes
+the changed nets again; and the bench applies every input 100 ps after the
+clock edge that it is driven on, which removed the synthesis netlist's hang
+(a simulation race at the sampling edge, doc/verification.rst, Running the
+bench). Neither has yet run in a completed top sign-off.
 
-Release 1.1 is commit 6c536bc (tag `release-1.1`), the RTL before these
-changes, made from the layouts of the clean run of commit 2cc4c70, which
-gave SIGNOFF PASS at both levels with every project check passing
-(runs/fourth_clean_signoff.rst), repeated byte for byte from commit 72c2eb0
-(runs/fifth_clean_signoff.rst). Release 1.0 is commit d3662ec (tag
-`release-1.0`, runs/third_clean_signoff.rst). doc/release.rst describes both.
+Release 1.1 is commit 6c536bc (tag `release-1.1`), an earlier RTL signed
+off at both levels on the layouts of the clean run of commit 2cc4c70
+(runs/fourth_clean_signoff.rst); release 1.0 is commit d3662ec (tag
+`release-1.0`). doc/release.rst describes both. The picture above is
+release 1.1's top.
 
-The figures below come from the clean run of commit 2cc4c70, release 1.1's
-layouts and RTL, unless a row says otherwise. The throughput row and the
-verification figures are of the current RTL and testbench.
+The partition's figures below come from the clean run of commit e1a11fc,
+the top's from the clean run of commit e71cc23, whose top sign-off failed,
+unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +44.7 ps setup at SS, +197.3 ps at TT, +253.9 ps at FF (sign-off, extracted); estimates at SS and FF (SRAMs' typical-only views) | runs/fourth_clean_signoff.rst |
-| core clock, top | 1,111 ps, as above | +36.6 ps setup at SS, +221.7 ps at TT, +293.1 ps at FF (sign-off); +36.6 ps at SS in flat timing; estimates at SS and FF (SRAMs' typical-only views) | runs/fourth_clean_signoff.rst |
-| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +3.7 ps at FF, +16.4 ps at SS (sign-off); top +6.5 ps at FF, +11.8 ps at SS, +17.7 ps at TT (sign-off); flat timing +6.5 ps at FF, +24.6 ps through the partitions' input pins; estimates at SS and FF (SRAMs' typical-only views) | runs/fourth_clean_signoff.rst |
-| control clock | 2,222 ps, synchronous to the core clock | timed with the top; every `clk` to `ctrl_clk` path meets setup and hold at SS and FF | runs/fourth_clean_signoff.rst |
-| scan shift clock | 10,000 ps | setup and hold pass in shift mode at every corner at both levels; shift simulated through all 30 chains of the routed top with its routed partitions | doc/scan.rst, runs/fourth_clean_signoff.rst |
-| port skew | 55.6 ps at port registers | partition 43.7 ps; top 25.7 ps | runs/fourth_clean_signoff.rst |
-| throughput | at least 1,600 bytes per 1,000 cycles per partition | 1,665 (slowest partition over the six draws of the `workload` run, draws in runs of 12 packets; sign-off's bench check, run alone, of the tree of this commit's parent with the new draws) | doc/verification.rst |
-| cell list | no cell outside the approved list | none outside at either routed level (`scripts/cell_report.py`), and the flow stops on one after every stage that can change cells | doc/cell_list.rst, runs/fourth_clean_signoff.rst |
-| SLVT share | at most 25% of instances per level | 8.52% partition, 4.30% top (`scripts/cell_report.py`) | runs/fourth_clean_signoff.rst |
+| core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +44.7 ps setup at SS, +197.3 ps at TT, +253.9 ps at FF (sign-off, extracted); estimates at SS and FF (SRAMs' typical-only views) | runs/seventh_clean_signoff.rst |
+| core clock, top | 1,111 ps, as above | +32.8 ps setup at SS, +205.3 ps at TT, +274.7 ps at FF (sign-off); +32.8 ps at SS in flat timing; estimates at SS and FF (SRAMs' typical-only views) | runs/sixth_clean_signoff.rst |
+| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +3.7 ps at FF, +16.4 ps at SS (sign-off); top +2.4 ps at FF, +18.1 ps at SS, +17.9 ps at TT (sign-off); flat timing +2.4 ps at FF, +14.7 ps through the partitions' input pins; estimates at SS and FF (SRAMs' typical-only views) | runs/seventh_clean_signoff.rst, runs/sixth_clean_signoff.rst |
+| control clock | 2,222 ps, synchronous to the core clock | timed with the top; every `clk` to `ctrl_clk` path meets setup and hold at SS and FF | runs/sixth_clean_signoff.rst |
+| scan shift clock | 10,000 ps | setup and hold pass in shift mode at every corner at both levels; shift simulated through all 30 chains of the routed top with its routed partitions | doc/scan.rst, runs/sixth_clean_signoff.rst |
+| port skew | 55.6 ps at port registers | partition 43.7 ps; top 81.5 ps at SS, **missed** (`u_ingress.ready`) | runs/seventh_clean_signoff.rst, runs/sixth_clean_signoff.rst |
+| throughput | at least 1,600 bytes per 1,000 cycles per partition | 1,665 (slowest partition over the six draws of the `workload` run, lengths in runs of 12 packets; sign-off's bench check in the partition's sign-off of the run of e1a11fc) | runs/seventh_clean_signoff.rst, doc/verification.rst |
+| cell list | no cell outside the approved list | none outside at either routed level (`scripts/cell_report.py`), and the flow stops on one after every stage that can change cells | doc/cell_list.rst, runs/sixth_clean_signoff.rst |
+| SLVT share | at most 25% of instances per level | 8.52% partition (run of e1a11fc); top 4.30% in release 1.1's layout (`scripts/cell_report.py`) | runs/seventh_clean_signoff.rst, runs/fourth_clean_signoff.rst |
 | outline | at most 23,100 um2 partition, 147,100 um2 top | 22,997 um2 (101.52 x 226.53 um), 146,384 um2 (541.08 x 270.54 um) | runs/signoff.csv |
-| cells | top at most 88,000 | 60,333 placed cells, 41,149 of them logic (sign-off) | runs/fourth_clean_signoff.rst |
+| cells | top at most 88,000 | 60,716 placed cells (sign-off) | runs/sixth_clean_signoff.rst |
 | pins | streams south in bit order, control, clocks and scan west | as specified, held by the floorplan stop checks | runs/firefinch_dfa_place.rst |
-| layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7, M8 and M9 straps | runs/ |
-| static IR drop | 1% partition, 2% top | partition 0.75% (5.3 mV); top 1.63% (11.4 mV) on VDD and VSS, fed at the plan's bumps; both estimates (SRAMs' typical-only views) | runs/fourth_clean_signoff.rst |
-| DRC, LVS | no error beyond a stock block's | pass at both levels; no router marker at either level | runs/fourth_clean_signoff.rst |
-| power | reported | partition 42.84 mW at the workload, most of it SRAMs (typical-only views, an estimate); top 207.5 mW at the workload, each partition counted at its own run's figure (estimate, as above) | runs/fourth_clean_signoff.rst |
+| layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7, M8 and M9 straps | runs/sixth_clean_signoff.rst |
+| static IR drop | 1% partition, 2% top | partition 0.75% (5.3 mV); top 1.62% on VDD and VSS, fed at the plan's bumps; both estimates (SRAMs' typical-only views) | runs/seventh_clean_signoff.rst, runs/sixth_clean_signoff.rst |
+| DRC, LVS | no error beyond a stock block's | pass at both levels; partition without router markers; top with one M2 spacing marker, **missed** | runs/seventh_clean_signoff.rst, runs/sixth_clean_signoff.rst |
+| power | reported | partition 43.08 mW at the workload, most of it SRAMs (typical-only views, an estimate); top 206.2 mW at the workload of that run's bench (lengths drawn one by one), each partition counted at its own run's figure (estimate, as above) | runs/seventh_clean_signoff.rst, runs/sixth_clean_signoff.rst |
 | state loop | a context issues again at most 4 cycles after its last issue | 4 cycles by construction | doc/specification.rst |
 
-The partition's and the top's layout figures come from the clean `make
-signoff` run of commit 2cc4c70 (runs/fourth_clean_signoff.rst); the clean
-run of commit 72c2eb0 read the same figures (runs/fifth_clean_signoff.rst).
-doc/integration.rst, doc/cell_list.rst and doc/release.rst quote the same
-run and its hand-off views. The partition's layout of the current RTL is the
-same; the top's is described in runs/sixth_clean_signoff.rst.
+doc/integration.rst, doc/cell_list.rst and doc/release.rst quote release
+1.1's layouts (the clean run of commit 2cc4c70) and its hand-off views.
 
 ## What is closed and what is open
 
@@ -90,14 +85,12 @@ Closed:
   (doc/verification.rst). The `refill` run holds a refill under ingress
   writes until its context reaches the half being refilled, and catches the
   `context_file` refill flag mutant;
-- the faults of release 1.1's RTL that its ports showed, each with a check
-  that fails on release 1.1's RTL and passes now: a table access cut by a
-  core reset that answered SLVERR and took effect (bucket, stash, root and
-  mask writes, bucket reads), an access withdrawn in a control reset before
-  its handshake that took effect, a read never taken while writes kept
-  arriving, an oversize packet with a malformed `s_axis_tkeep` left out of
-  `MALFORMED`, and a slowest partition below 1,600 on draws of the stated
-  workload (1,589 on the bench's six draws, 1,647 now);
+- bench checks at the ports for the interface's rules on table accesses
+  cut by a core reset (OKAY with the whole effect, or SLVERR with none, for
+  bucket, stash, root and mask writes and bucket reads), accesses withdrawn
+  in a control reset before their handshake, a read and a write offered
+  together, an oversize packet with a malformed `s_axis_tkeep`, and the
+  lane that each packet goes to, ties included (doc/verification.rst);
 - a reset sweep from a random register state, each reset at its minimum
   length in every cycle of eight kinds of AXI4-Lite access, holding every
   table access to "OKAY with the whole effect, or SLVERR with none", and
@@ -106,6 +99,10 @@ Closed:
   final layouts, and a flow stop on any unapproved cell after every stage
   that can change cells;
 - the constraints of both levels in the functional and shift modes;
+- the partition of the current RTL from synthesis to GDS by the clean
+  `make signoff` of commit e1a11fc, byte for byte release 1.1's partition,
+  SIGNOFF PASS (29 checks) with hold +3.7 ps at FF and 1,679 hold buffers,
+  193 of them on scan shift paths (runs/seventh_clean_signoff.rst);
 - for release 1.1's RTL, both levels from synthesis to GDS by one clean
   `make signoff` of commit 2cc4c70, each signed off: the partition SIGNOFF PASS (29 checks,
   and SIGNOFF PASS with `--release`), hold +3.7 ps at FF and 1,679 hold buffers, 193 of them on
@@ -138,17 +135,13 @@ Closed:
 
 Open:
 
-- the top's layout of the current RTL (commit e71cc23) is not signed off:
-  its clean run gave SIGNOFF FAIL on clock port skew (81.5 ps at SS), clock
-  slew at TT (115 ps on 31 ingress register clock pins), one pin at 321.8 ps
-  against the 320 ps slew limit, one M2 spacing marker and gate simulation
-  of the synthesis netlist (every run stops at the watchdog after the table
-  load; cause not found). Its bench, coverage, mutants and fault-patch
-  failures are mended in later commits but not yet run in a top sign-off.
-  The next step is a top build with the ingress clock branch and the slew
-  pin mended, or an ECO of this layout, and then `make signoff` again
-  (runs/sixth_clean_signoff.rst). Release 1.1 stays the signed-off layout,
-  with the RTL before these changes;
+- the top's layout of the current RTL is not signed off (Status above, and
+  `signoff/pending`); release 1.1 stays the signed-off layout, with the RTL
+  before the current one;
+- `make signoff` of commit e1a11fc did not exit 0: the partition's sign-off
+  inside it failed the `record` check on the throughput figure recorded for
+  release 1.1's single workload case, and the top had not finished; the
+  renewed `runs/signoff.csv` is committed;
 - the top's clock tree still balances each SRAM against the mean of all
   registers, not against the registers that write it; the match FIFO's
   hold is held by a global-route margin sized from one run's estimate
@@ -185,9 +178,11 @@ Open:
 - the `refill` run's hold of the target's refill is exact for seed 1 and
   this RTL only (the mutant is caught for burst delays of 642 to 651
   cycles), and the run does not measure the hold itself;
-- the twelve runs take 81 to 87 s of simulation together, over the 40 s at
-  which sign-off notes that gate simulation and mutants slow down; the
-  workload run's six table loads take about 48 s of that.
+- the twelve runs take 113 s of simulation together (sign-off's bench
+  check of the top, `--only bench --record`, on commit e1a11fc; the
+  workload run 60 s of it),
+  over the 40 s at which sign-off notes that gate simulation and mutants
+  slow down.
 
 ## Using the repository
 
