@@ -319,6 +319,58 @@ so both ends are odd cycles, and the window is 24,000 cycles. The figure is
 the lowest partition's bytes per 1,000 cycles over all six draws, and the
 specification requires at least 1,600.
 
+The partition's sign-off in the clean ``make signoff`` run of commit e1a11fc
+read these figures in its bench check (bytes per 1,000 cycles), and the
+top's bench check on the same commit printed the same figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - partition 0
+     - partition 1
+     - partition 2
+     - partition 3
+     - lowest
+   * - ``workload/1``
+     - 1,713
+     - 1,701
+     - 1,726
+     - 1,704
+     - 1,701
+   * - ``workload/2``
+     - 1,678
+     - 1,692
+     - 1,717
+     - 1,690
+     - 1,678
+   * - ``workload/3``
+     - 1,688
+     - 1,665
+     - 1,698
+     - 1,682
+     - 1,665
+   * - ``workload/4``
+     - 1,700
+     - 1,695
+     - 1,713
+     - 1,697
+     - 1,695
+   * - ``workload/5``
+     - 1,716
+     - 1,736
+     - 1,709
+     - 1,735
+     - 1,709
+   * - ``workload/6``
+     - 1,739
+     - 1,733
+     - 1,738
+     - 1,742
+     - 1,733
+
+The figure is 1,665, from partition 1 in draw 3.
+
 The draws leave some points of the description to the generator: 224 states
 over a random alphabet of 32 bytes, which gives 95% of the payload bytes, a
 root row with random next states that never accepts, and random start states.

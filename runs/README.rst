@@ -469,3 +469,13 @@ Each row names its record.
      - 0 router markers, 0 DRC
      - 5,107 (sign-off's cell area)
      - seventh_clean_signoff.rst
+   * - firefinch_dfa
+     - clean ``make signoff`` of commit e1a11fc, the top on the same RTL as e71cc23 with the clock ECO stage
+     - not signed off: the run was stopped in the ECO stage's second routing attempt (the first stopped with DRT-1231 on two pins)
+     - +32.8 (before the ECO, flow's extraction)
+     - 0
+     - -0.8 (FF, before the ECO, flow's extraction)
+     - 0
+     - not finished
+     - n/a
+     - seventh_clean_signoff.rst

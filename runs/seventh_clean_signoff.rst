@@ -104,5 +104,69 @@ was renewed by ``signoff run signoff/firefinch_dfa.toml --only bench
 cycles), so that the ``record`` check compares the top with the current
 workload.
 
-The ECO stage started at 19:18. This record was committed while it ran;
-the stage's result and the top's sign-off are not part of it yet.
+The clock ECO stage
+~~~~~~~~~~~~~~~~~~~
+
+``make eco-firefinch_dfa`` (inside ``make signoff``) started its edits at
+about 19:18. Its log (``5_4_eco.log``)::
+
+    eco: before slow setup wns     32.8 ps, hold wns     10.0 ps
+    eco: before fast setup wns    267.5 ps, hold wns     -0.8 ps
+    eco_clock: clk registers' mean slow 757.2 fast 466.0
+    eco_clock: ctrl_clk registers' mean slow 798.2 fast 463.9
+    eco_clock: u_ingress.u_beat_gate.u_icg had 90.4 ps of output slew, now ICGx2
+    eco_clock: clknet_leaf_38_u_ingress.beat_clk had 36 registers at up to 121.2 ps of slew, 18 of them now on eco_leaf_0
+    eco_clock: u_core_reset.pipe1_n$_DFF_P_ +61.1 ps off the mean, moved from clknet_leaf_0_clk_regs to clknet_leaf_1_clk_regs (+53.6 ps)
+    eco_clock: u_core_reset.rst_sync_n$_DFF_P_ +54.9 ps off the mean, moved from clknet_leaf_0_clk_regs to clknet_leaf_219_clk_regs (+8.6 ps)
+    eco_clock: u_core_reset.stage1_n$_DFF_PN0_ +62.4 ps off the mean, no leaf within 60 um comes nearer
+    eco_clock: u_core_reset.stage2_n$_DFF_PN0_ +62.4 ps off the mean, no leaf within 60 um comes nearer
+    eco_clock: u_ingress.ready$_SDFF_PN0_ +81.5 ps off the mean, moved from clknet_leaf_159_clk_regs to clknet_leaf_150_clk_regs (-9.4 ps)
+    eco_clock: u_match_merge.out_valid$_SDFF_PN0_ +57.6 ps off the mean, moved from clknet_leaf_107_clk_regs to clknet_leaf_131_clk_regs (+9.1 ps)
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0046] Found 99 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 158 hold buffers.
+    [INFO RSZ-0098] No setup violations found
+    eco: 159 new cells, 273 nets changed
+    eco: 760 markers on 300 nets read back, 573 nets to route
+    eco: detailed route, attempt 1
+    [ERROR DRT-1231] Pin u_packet_buffer.g_link\[412\].value\[7\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_packet_buffer.g_link\[497\].value\[2\]$_DFF_P_/D does not have access point
+    eco: u_packet_buffer.g_link\[412\].value\[7\]$_DFF_P_/SE had no access point, so net12765 is torn up too
+    eco: u_packet_buffer.g_link\[497\].value\[2\]$_DFF_P_/D had no access point, so net9805 is torn up too
+    eco: detailed route, attempt 2
+
+So the stage did what it was written for on the offsets that the sign-off
+of e71cc23 named: the ingress beat gate sized up, its slowest leaf split,
+and ``u_ingress.ready`` (the worst port register, +81.5 ps) moved to a
+leaf 9.4 ps early. ``stage1_n`` and ``stage2_n``, the core reset
+synchroniser's first stages, found no nearer leaf; whether sign-off counts
+them among the port registers was not checked. ``pipe1_n`` lands at
++53.6 ps, 2 ps inside the 55.6 ps limit by this estimate. The repair found
+one slew violation (the electrical miss of e71cc23 was one pin) and 99
+hold endpoints under its 3 ps margin; which clock edits made them was not
+read.
+
+The first routing attempt stopped with DRT-1231 on two pins of untouched
+packet buffer registers, as in the trial of the stage on the layout of
+e71cc23; the second attempt, with those two nets torn up as well, passed
+pin access. It then ran the router's full passes over the top: the 0th
+iteration ended with 8,963 violations, and the log's last progress line
+before the stop was 80% of the 1st iteration at 7,519, 20 minutes into it.
+
+``make signoff`` and this run were stopped there, so the top of the run of
+e1a11fc has no final database, no GDS and no sign-off, and the project's
+top checks did not run. What remains open is in the README and in
+``signoff/pending``: the pending rows keep the misses of the last top
+sign-off that ran to the end (e71cc23).
+
+Next run
+~~~~~~~~
+
+The flow is deterministic at a fixed thread count, so a repeat of this run
+will reach the same two DRT-1231 pins in the first attempt (about 18
+minutes lost). The ECO's route took the whole top through the router's
+passes from thousands of violations, like the top's own detailed route
+(2 hours 7 minutes here), because the 760 markers read back tear up 300
+routed nets across the die. They are torn up because, left in place, they
+stopped the partition's first ECO route with DRT-1231 (the comment in
+``flow/common/eco.tcl``); a cheaper route of the top was not tried.

@@ -17,8 +17,9 @@ clean `make signoff` of commit e1a11fc (runs/seventh_clean_signoff.rst)
 rebuilt the partition byte for byte as in release 1.1, and its sign-off
 gave SIGNOFF PASS (29 checks) on that layout once `signoff --record` had
 renewed the throughput figure recorded for release 1.1's single workload
-case. The top of that run had not finished when this README was last
-written.
+case. That run's top was stopped in the detailed route of its clock ECO
+stage, so it has no final layout and no sign-off; the stage's edits are in
+the run record.
 
 The last top sign-off that ran to the end, of the clean run of commit
 e71cc23 (the current RTL; runs/sixth_clean_signoff.rst), gave SIGNOFF FAIL
@@ -140,8 +141,15 @@ Open:
   before the current one;
 - `make signoff` of commit e1a11fc did not exit 0: the partition's sign-off
   inside it failed the `record` check on the throughput figure recorded for
-  release 1.1's single workload case, and the top had not finished; the
-  renewed `runs/signoff.csv` is committed;
+  release 1.1's single workload case, and the top was stopped in the
+  detailed route of its ECO stage; the renewed `runs/signoff.csv` is
+  committed;
+- the top's ECO stage costs about as much as the top's own detailed route:
+  it tears up the 300 nets that the router reads back with markers, and
+  the router then runs its full passes from thousands of violations; its
+  first attempt stops with DRT-1231 on two untouched packet buffer
+  register pins, and the second, with their nets torn up too, passes pin
+  access (runs/seventh_clean_signoff.rst);
 - the top's clock tree still balances each SRAM against the mean of all
   registers, not against the registers that write it; the match FIFO's
   hold is held by a global-route margin sized from one run's estimate
