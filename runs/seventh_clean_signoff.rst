@@ -29,7 +29,9 @@ its views until 16:10, its sign-off and checks beside the top's build;
 top floorplan from 16:10, placement until 16:21, clock tree until 16:39,
 global route until 17:06, detailed route until 19:12 (2 hours 7 minutes on
 12 threads, with the partition's record runs beside it), fill and the
-ECO's extraction until about 19:18.
+ECO's extraction until about 19:18, the ECO's edits and repair until
+19:25, its first routing attempt until about 19:43, its second until the
+stop at 20:32.
 
 The gate simulation hang of the run of e71cc23
 ----------------------------------------------
@@ -153,7 +155,10 @@ pin access. It then ran the router's full passes over the top: the 0th
 iteration ended with 8,963 violations, and the log's last progress line
 before the stop was 80% of the 1st iteration at 7,519, 20 minutes into it.
 
-``make signoff`` and this run were stopped there, so the top of the run of
+``make signoff`` was stopped by hand there at 20:32, since the rest of the
+route, the final stage, the hand-off views and the top's sign-off could
+not all finish in the time left (the top's own detailed route had taken
+2 hours 7 minutes), so the top of the run of
 e1a11fc has no final database, no GDS and no sign-off, and the project's
 top checks did not run. What remains open is in the README and in
 ``signoff/pending``: the pending rows keep the misses of the last top
