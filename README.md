@@ -27,14 +27,16 @@ on clock port skew (81.5 ps at SS against 55.6 ps), clock slew at TT
 (115 ps against 60 ps on 31 ingress register clock pins), one pin at
 321.8 ps against the 320 ps slew limit at SS, one M2 spacing marker, and
 gate simulation of the synthesis netlist. `signoff/pending` lists each miss
-with its figure. The current flow and bench address each: `make signoff`
+with its figure. The current flow and bench are meant to mend them: `make signoff`
 runs a clock ECO stage on the routed top (`make eco-firefinch_dfa`) that
 sizes the ingress beat registers' clock gate, splits their slow leaf, moves
 port registers nearer their clock's register mean, repairs slew and routes
 the changed nets again; and the bench applies every input 100 ps after the
-clock edge that it is driven on, which removed the synthesis netlist's hang
-(a simulation race at the sampling edge, doc/verification.rst, Running the
-bench). Neither has yet run in a completed top sign-off.
+clock edge that it is driven on, since the synthesis netlist's hang was a
+simulation race at the sampling edge (doc/verification.rst, Running the
+bench); with it, that netlist of e71cc23 passed the `directed` run in a
+scratch copy, and no other run of it has been made. Neither has yet run in
+a completed top sign-off.
 
 Release 1.1 is commit 6c536bc (tag `release-1.1`), an earlier RTL signed
 off at both levels on the layouts of the clean run of commit 2cc4c70
