@@ -212,8 +212,8 @@ hold-buffers-firefinch_dfa:
 # project's own checks. The builds run in order, and the partition's checks run beside
 # the top's build, their output in build/signoff/partition_checks.log; the checks all
 # run, and the target fails at the end if a build or any check failed. The top's
-# routed layout goes through the clock ECO stage (eco-firefinch_dfa) before its fill
-# and GDS.
+# clock edits are made at its global route (flow/firefinch_dfa/grt_clock.tcl); the
+# clock ECO stage on the routed layout (eco-firefinch_dfa) is not part of this target.
 PARTITION_CHECKS = signoff-lookup_partition check-floorplan-placed-lookup_partition scan-shift-lookup_partition \
   scan-shift-faults-lookup_partition cell-report-lookup_partition hold-buffers-lookup_partition
 TOP_CHECKS = signoff-firefinch_dfa xcheck scan-shift-firefinch_dfa check-scan-clocks-firefinch_dfa \
@@ -234,7 +234,7 @@ signoff:
 	rm -f build/signoff/partition_checks.log build/signoff/partition_checks.rc
 	( $(MAKE) -k $(PARTITION_CHECKS) > build/signoff/partition_checks.log 2>&1; \
 	  echo $$? > build/signoff/partition_checks.rc ) & \
-	top=0; { $(MAKE) place-firefinch_dfa && $(MAKE) route-firefinch_dfa && $(MAKE) eco-firefinch_dfa && \
+	top=0; { $(MAKE) place-firefinch_dfa && $(MAKE) route-firefinch_dfa && \
 	  $(MAKE) final-firefinch_dfa && $(MAKE) handoff-firefinch_dfa; } || top=1; \
 	wait; cat build/signoff/partition_checks.log; \
 	checks=0; $(MAKE) -k $(TOP_CHECKS) || checks=1; \

@@ -115,6 +115,20 @@ export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
+# Thresholds of grt_clock.tcl on global-route estimates at SS, in ps and um. Once
+# extracted, the routed top of e71cc23 (and of e1a11fc, the same layout) had its
+# ingress beat clock gate at 90.4 ps of output slew, that gate's worst leaf at
+# 121.2 ps against sign-off's 60 ps at TT, u_ingress.ready 81.5 ps after its clock's
+# register mean against 55.6 ps, and one partition pin at 321.8 ps against 320 ps; the
+# repair's own drivers read up to 1.4 times their estimate once extracted. So a gate over 40 ps
+# and a leaf over 60 ps are mended, a port register over 30 ps off the mean moves to a
+# leaf within 60 um nearer it, and a partition pin over 200 ps gets a stronger driver.
+export GRT_GATE_SLEW = 40
+export GRT_LEAF_SLEW = 60
+export GRT_PORT_LIMIT = 30
+export GRT_PORT_REACH = 60
+export GRT_PORT_SKIP = scan_in* scan_en test_mode
+export GRT_PARTITION_PIN_SLEW = 200
 
 # final
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final_report.tcl

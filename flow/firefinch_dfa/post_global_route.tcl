@@ -9,6 +9,10 @@ estimate_parasitics -global_routing
 top_corner_slack "grt repaired" $report
 
 global_route -start_incremental
+# Clock gates, leaves, port registers and partition pin drivers, judged on these
+# estimates before the repair below, which then sees the edits (grt_clock.tcl)
+source $::env(TOP_FLOW)/grt_clock.tcl
+
 # The stage's hold repair comes after its slew repair: in the second build its 1,308
 # hold buffers left drivers at 270 to 290 ps of slew here (over the flow's target),
 # which the extracted layout put at up to 400 ps against the 320 ps limit. Repair slew
