@@ -44,22 +44,16 @@ proc grt_clock_offset { arrivals means } {
   return $worst
 }
 
-# Take out a buffer left without loads, and the buffers above it that fed only it
+# Report a clock buffer left without loads. It stays in place, still fed: deleting a
+# cell and its net inside the incremental global route crashed OpenROAD (signal 11 in
+# GlobalRouter::addDirtyNet on the next dbITerm::connect) in the clean run of commit
+# 8983a0e, so no cell or net is deleted here.
 proc grt_clock_prune { net } {
-  set block [ord::get_db_block]
-  while { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+  if { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
     set driver [cfix_driver $net]
-    if { $driver eq "" || ![cfix_is_repeater [[$driver getMaster] getName]] } {
-      break
+    if { $driver ne "" } {
+      puts "grt_clock: [$driver getName] drives nothing now and is left in place"
     }
-    set feed [[$driver findITerm A] getNet]
-    puts "grt_clock: [$driver getName] drives nothing now and is taken out"
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    if { $feed eq "NULL" } {
-      break
-    }
-    set net $feed
   }
 }
 
