@@ -182,11 +182,13 @@ puts "grt_clock: $split_leaves leaves split"
 
 # Route the changed clock nets, so that the arrivals below see the split leaves, then
 # track the next edits for the caller's incremental route
+# Parasitics are estimated between the two, as the caller does: estimated inside an
+# incremental route they leave the state that repair_design refuses (EST-0104)
 global_route -end_incremental
+estimate_parasitics -global_routing
 global_route -start_incremental
 
 # Registers' mean arrival of each clock, after the edits above
-estimate_parasitics -global_routing
 set arrivals [cfix_arrivals]
 set by_clock [dict create]
 dict for {name entry} $arrivals {
@@ -286,6 +288,6 @@ foreach pin [grt_clock_partition_inputs] {
 }
 puts "grt_clock: $sized_drivers partition pin drivers sized up"
 global_route -end_incremental
-global_route -start_incremental
 estimate_parasitics -global_routing
 grt_clock_report after
+global_route -start_incremental
