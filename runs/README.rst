@@ -479,3 +479,23 @@ Each row names its record.
      - not finished
      - n/a
      - seventh_clean_signoff.rst
+   * - lookup_partition
+     - clean ``make signoff`` of commit 8983a0e (top clock edits at global route, no ECO stage; partition unchanged): the layout of release 1.1, byte for byte
+     - SIGNOFF PASS, 29 checks
+     - +44.7
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 2 router markers (M4 spacing to obstructions at the north edge), 0 in sign-off's routing rules, 0 DRC
+     - 5,107 (sign-off's cell area)
+     - eighth_clean_signoff.rst
+   * - firefinch_dfa
+     - clean ``make signoff`` of commit 8983a0e, the top on the same RTL as e71cc23 with the clock edits at global route
+     - not signed off: global route crashed (signal 11) in ``grt_clock.tcl`` after deleting an emptied clock buffer; ``make signoff`` exited 2
+     - +43.1 (global-route estimate before the edits)
+     - 0
+     - +13.8 (FF, global-route estimate before the edits)
+     - n/a
+     - not routed
+     - n/a
+     - eighth_clean_signoff.rst

@@ -106,6 +106,8 @@ route-firefinch_dfa:
 
 # Timing ECO on the routed top: parasitics in one session, repair and routing of the
 # changed nets in the next, written in place of the fill stage
+# Not part of make signoff, whose clock edits are made at global route (grt_clock.tcl);
+# it last ran at commit e1a11fc, where its detailed route was stopped unfinished.
 eco-firefinch_dfa:
 	test -f $(TOP_RESULTS)/5_2_route.odb || $(MAKE) -f $(TOP_HOME)/flow/firefinch_dfa/top.mk route-firefinch_dfa
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOME)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract

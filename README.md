@@ -12,14 +12,29 @@ record on a second AXI4-Stream. Software loads the table over AXI4-Lite.
 
 ## Status
 
-**The partition of the current RTL is signed off; the top is not.** A
-clean `make signoff` of commit e1a11fc (runs/seventh_clean_signoff.rst)
-rebuilt the partition byte for byte as in release 1.1, and its sign-off
-gave SIGNOFF PASS (29 checks) on that layout once `signoff --record` had
-renewed the throughput figure recorded for release 1.1's single workload
-case. That run's top was stopped in the detailed route of its clock ECO
-stage, so it has no final layout and no sign-off; the stage's edits are in
-the run record.
+**The partition of the current RTL is signed off; the top is not, and
+`make signoff` does not yet run to the end.** The clean `make signoff` of
+commit 8983a0e (runs/eighth_clean_signoff.rst) rebuilt the partition byte
+for byte as in release 1.1 and the runs of e71cc23 and e1a11fc; its
+sign-off gave SIGNOFF PASS (29 checks) and every partition check passed.
+The top's global route stage then crashed (signal 11 in OpenROAD's
+incremental global route, after `flow/firefinch_dfa/grt_clock.tcl` had
+deleted a clock buffer left without loads), so that run has no top
+layout past the clock tree and no top sign-off, and `make signoff` exited
+2. Commit f0dc79f makes `grt_clock.tcl` delete no cell or net; rerun by hand
+on the same clock tree, its edits ran to the end and the stage then
+stopped in its repair with EST-0104, which commit 68dd723 mends
+(runs/eighth_clean_signoff.rst). No top global route, detailed route,
+final layout or sign-off of the current flow has run to the end.
+
+`make signoff` runs place, route, final and hand-off at each level. The
+top's clock edits (the ingress beat registers' clock gate sized, slow
+leaves split, port registers moved nearer their clock's register mean,
+strong drivers for slow partition input pins) are made once, on
+global-route estimates, in the top's global route stage. The clock ECO
+stage on the routed top (`make eco-firefinch_dfa`) is not part of `make
+signoff`: it last ran in the clean run of commit e1a11fc, where its
+detailed route was stopped unfinished (runs/seventh_clean_signoff.rst).
 
 The last top sign-off that ran to the end, of the clean run of commit
 e71cc23 (the current RTL; runs/sixth_clean_signoff.rst), gave SIGNOFF FAIL
@@ -27,16 +42,10 @@ on clock port skew (81.5 ps at SS against 55.6 ps), clock slew at TT
 (115 ps against 60 ps on 31 ingress register clock pins), one pin at
 321.8 ps against the 320 ps slew limit at SS, one M2 spacing marker, and
 gate simulation of the synthesis netlist. `signoff/pending` lists each miss
-with its figure. The current flow and bench are meant to mend them: `make signoff`
-runs a clock ECO stage on the routed top (`make eco-firefinch_dfa`) that
-sizes the ingress beat registers' clock gate, splits their slow leaf, moves
-port registers nearer their clock's register mean, repairs slew and routes
-the changed nets again; and the bench applies every input 100 ps after the
-clock edge that it is driven on, since the synthesis netlist's hang was a
-simulation race at the sampling edge (doc/verification.rst, Running the
-bench); with it, that netlist of e71cc23 passed the `directed` run in a
-scratch copy, and no other run of it has been made. Neither has yet run in
-a completed top sign-off.
+with its figure. With the bench's 100 ps input delay, sign-off's gate
+simulation check alone (`--only gatesim`) passed all 12 runs of the
+synthesis netlist of the run of 8983a0e from all four start states; its
+final-netlist item failed for want of a final layout.
 
 Release 1.1 is commit 6c536bc (tag `release-1.1`), an earlier RTL signed
 off at both levels on the layouts of the clean run of commit 2cc4c70
@@ -64,7 +73,7 @@ unless a row says otherwise.
 | pins | streams south in bit order, control, clocks and scan west | as specified, held by the floorplan stop checks | runs/firefinch_dfa_place.rst |
 | layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7, M8 and M9 straps | runs/sixth_clean_signoff.rst |
 | static IR drop | 1% partition, 2% top | partition 0.75% (5.3 mV); top 1.62% on VDD and VSS, fed at the plan's bumps; both estimates (SRAMs' typical-only views) | runs/seventh_clean_signoff.rst, runs/sixth_clean_signoff.rst |
-| DRC, LVS | no error beyond a stock block's | pass at both levels; partition without router markers; top with one M2 spacing marker, **missed** | runs/seventh_clean_signoff.rst, runs/sixth_clean_signoff.rst |
+| DRC, LVS | no error beyond a stock block's | pass at both levels; partition: sign-off's routing rules read 0 violations, and the router's own report lists 2 M4 spacing markers between two `g_compare[1]` bank data nets and obstructions at the north edge; top with one M2 spacing marker, **missed** | runs/eighth_clean_signoff.rst, runs/sixth_clean_signoff.rst |
 | power | reported | partition 43.08 mW at the workload, most of it SRAMs (typical-only views, an estimate); top 206.2 mW at the workload of that run's bench (lengths drawn one by one), each partition counted at its own run's figure (estimate, as above) | runs/seventh_clean_signoff.rst, runs/sixth_clean_signoff.rst |
 | state loop | a context issues again at most 4 cycles after its last issue | 4 cycles by construction | doc/specification.rst |
 
@@ -141,17 +150,10 @@ Open:
 - the top's layout of the current RTL is not signed off (Status above, and
   `signoff/pending`); release 1.1 stays the signed-off layout, with the RTL
   before the current one;
-- `make signoff` of commit e1a11fc did not exit 0: the partition's sign-off
-  inside it failed the `record` check on the throughput figure recorded for
-  release 1.1's single workload case, and the top was stopped in the
-  detailed route of its ECO stage; the renewed `runs/signoff.csv` is
-  committed;
-- the top's ECO stage costs about as much as the top's own detailed route:
-  it tears up the 300 nets that the router reads back with markers, and
-  the router then runs its full passes from thousands of violations; its
-  first attempt stops with DRT-1231 on two untouched packet buffer
-  register pins, and the second, with their nets torn up too, passes pin
-  access (runs/seventh_clean_signoff.rst);
+- `make signoff` of commit 8983a0e exited 2: the top's global route stage
+  crashed in `grt_clock.tcl` (runs/eighth_clean_signoff.rst); the mended
+  script (commits f0dc79f and 68dd723) has not run to the end of the top's
+  global route, and no top detailed route of the current flow has run;
 - the top's clock tree still balances each SRAM against the mean of all
   registers, not against the registers that write it; the match FIFO's
   hold is held by a global-route margin sized from one run's estimate
@@ -167,10 +169,12 @@ Open:
   timed against the partition's own input delay, below the 4 to 6 ps that
   flat timing has read worse than a block alone; its worst
   register-to-register hold is +9.6 ps;
-- `make signoff` runs one ECO, the top's clock ECO stage
-  (`flow/firefinch_dfa/eco_clock.tcl` through `flow/common/eco.tcl`), on the
-  routed top; the ECO's incremental detailed route takes the whole routed
-  database through the router again, and its hold repair skips SRAM pins.
+- `make signoff` runs no ECO stage. The top's clock ECO stage
+  (`make eco-firefinch_dfa`, `flow/firefinch_dfa/eco_clock.tcl` through
+  `flow/common/eco.tcl`) last ran at commit e1a11fc, where its incremental
+  detailed route took the whole routed top through the router again and
+  was stopped unfinished (runs/seventh_clean_signoff.rst); its hold repair
+  skips SRAM pins.
   The partition's ECO stages are not part of `make signoff` and serve no
   result of the current layouts: `make eco-check-lookup_partition` and
   `make eco-hold-lookup_partition` last ran at commit 808d397, on a copy of
@@ -213,7 +217,7 @@ deleted.
 | `make abstract-lookup_partition` | the partition's LEF and Liberty for the top, one corner a session, with setup and hold as derated tables over the input transition |
 | `make signoff-lookup_partition` | `signoff` on the routed partition |
 | `make eco-check-lookup_partition`, `make eco-hold-lookup_partition` | the ECO stage on the routed partition, unchanged or with planted hold buffers (run on a copy of an earlier partition, runs/lookup_partition_eco.rst) |
-| `make eco-firefinch_dfa` | the top's clock ECO stage and timing repair on its routed database, run by `make signoff` |
+| `make eco-firefinch_dfa` | the top's clock ECO stage and timing repair on its routed database (not part of `make signoff`; last ran at commit e1a11fc, unfinished) |
 | `make eco-lookup_partition` | timing ECO on the routed partition (not part of `make signoff`, used for no result) |
 | `make clock-eco-lookup_partition` | port register clock ECO on the routed partition (not part of `make signoff`, used for no result; last ran at commit 109d691) |
 | `make handoff` | the views of both levels for chip integration and their checks (doc/integration.rst) |
