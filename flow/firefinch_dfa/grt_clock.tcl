@@ -44,17 +44,66 @@ proc grt_clock_offset { arrivals means } {
   return $worst
 }
 
-# Report a clock buffer left without loads. It stays in place, still fed: deleting a
-# cell and its net inside the incremental global route crashed OpenROAD (signal 11 in
-# GlobalRouter::addDirtyNet on the next dbITerm::connect) in the clean run of commit
-# 8983a0e, so no cell or net is deleted here.
+# Note a clock buffer left without loads. It is deleted by the caller after its
+# incremental global route has ended (grt_clock_delete_emptied): deleting a cell and its
+# net inside the incremental global route crashed OpenROAD (signal 11 in
+# GlobalRouter::addDirtyNet on the next dbITerm::connect).
+set grt_clock_emptied {}
 proc grt_clock_prune { net } {
+  global grt_clock_emptied
   if { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
     set driver [cfix_driver $net]
     if { $driver ne "" } {
-      puts "grt_clock: [$driver getName] drives nothing now and is left in place"
+      puts "grt_clock: [$driver getName] drives nothing now"
+      lappend grt_clock_emptied [$driver getName]
     }
   }
+}
+
+# Delete the clock buffers and inverters noted by grt_clock_prune, with their output
+# nets, and then each repeater that this leaves without loads, up the tree. Called with
+# no incremental global route open; the deleted nets' route guides go with them.
+proc grt_clock_delete_emptied {} {
+  global grt_clock_emptied
+  set block [ord::get_db_block]
+  set pending $grt_clock_emptied
+  set deleted 0
+  while { [llength $pending] > 0 } {
+    set name [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" || ![cfix_is_repeater [[$inst getMaster] getName]] } {
+      continue
+    }
+    set input_net "NULL"
+    set output_net "NULL"
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input_net [$iterm getNet]
+      } elseif { [$iterm isOutputSignal] } {
+        set output_net [$iterm getNet]
+      }
+    }
+    if { $output_net ne "NULL" &&
+         ([llength [$output_net getITerms]] != 1 || [llength [$output_net getBTerms]] != 0) } {
+      puts "grt_clock: [$inst getName] has loads again and stays"
+      continue
+    }
+    set output_name [expr { $output_net eq "NULL" ? "" : [$output_net getName] }]
+    delete_instance [get_cells $name]
+    if { $output_name ne "" } {
+      delete_net [get_nets $output_name]
+    }
+    puts "grt_clock: deleted $name and its net $output_name, which drove nothing"
+    incr deleted
+    if { $input_net ne "NULL" && [llength [$input_net getITerms]] == 1 && [llength [$input_net getBTerms]] == 0 } {
+      set driver [cfix_driver $input_net]
+      if { $driver ne "" } {
+        lappend pending [$driver getName]
+      }
+    }
+  }
+  puts "grt_clock: $deleted cells that drove nothing deleted"
 }
 
 # Slew at a pin at the first corner, in ps
@@ -182,9 +231,14 @@ puts "grt_clock: $split_leaves leaves split"
 
 # Route the changed clock nets, so that the arrivals below see the split leaves, then
 # track the next edits for the caller's incremental route
-# Parasitics are estimated between the two, as the caller does: estimated inside an
-# incremental route they leave the state that repair_design refuses (EST-0104)
+# After a netlist edit inside the incremental route, repair_design and repair_timing
+# stop with EST-0104 (inconsistent parasitics state) however the global-route estimate
+# is repeated, until parasitics have been estimated once from placement; the
+# global-route estimate then replaces that one (trials on the 4_cts database of the
+# clean run of 8983a0e: one clock pin reconnected; repair_design failed with and without
+# ending the route first, and ran with this order).
 global_route -end_incremental
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 global_route -start_incremental
 
@@ -288,6 +342,7 @@ foreach pin [grt_clock_partition_inputs] {
 }
 puts "grt_clock: $sized_drivers partition pin drivers sized up"
 global_route -end_incremental
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 grt_clock_report after
 global_route -start_incremental

@@ -103,6 +103,9 @@ set table_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"
                     -filter "direction == input"]
 cfix_hold_pad_endpoints 12 30 2 500 grt_table_pad 60 [list -to $table_inputs] 1
 global_route -end_incremental
+# The clock buffers that the port register moves left without loads
+grt_clock_delete_emptied
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 top_corner_slack "grt" $report
 source $::env(PROJECT_ROOT)/flow/common/checks.tcl
