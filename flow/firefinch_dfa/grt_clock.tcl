@@ -48,7 +48,7 @@ proc grt_clock_offset { arrivals means } {
 # incremental global route has ended (grt_clock_delete_emptied): deleting a cell and its
 # net inside the incremental global route crashed OpenROAD (signal 11 in
 # GlobalRouter::addDirtyNet on the next dbITerm::connect).
-set grt_clock_emptied {}
+set ::grt_clock_emptied {}
 proc grt_clock_prune { net } {
   global grt_clock_emptied
   if { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
