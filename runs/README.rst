@@ -499,3 +499,13 @@ Each row names its record.
      - not routed
      - n/a
      - eighth_clean_signoff.rst
+   * - firefinch_dfa
+     - global route of commit 7f31e7e by hand, on the clock tree of the clean run of 8983a0e
+     - global route ran to the end; the detailed route after it was stopped unfinished in its second pass (8,171 violations)
+     - +48.6 (global-route estimate at the stage's end)
+     - 0
+     - +14.9 (FF, global-route estimate at the stage's end)
+     - not read
+     - not finished
+     - n/a
+     - eighth_clean_signoff.rst

@@ -143,11 +143,83 @@ between ending and starting the incremental route, as the caller does; its
 global route was started at 01:56 and had not finished when this record
 was written.
 
+Top: global route of commit 68dd723, by hand
+---------------------------------------------
+
+``make -f flow/firefinch_dfa/top.mk grt-firefinch_dfa`` of commit 68dd723
+plus the deletion of emptied clock buffers (below), on this run's
+``4_cts.odb``, from 03:27 on 31 December: ``grt_clock.tcl`` made the same
+edits as before, and the stage's ``repair_design`` stopped again with
+EST-0104 (24 min into the stage). Estimating between ending and starting
+the incremental route had not mended it.
+
+Trials on the same ``4_cts.odb`` (``flow`` environment, ``make run`` with a
+scratch script, 3 to 6 threads each), each reconnecting or resizing one cell
+inside ``global_route -start_incremental`` and then calling
+``repair_design``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit, then
+     - repair_design
+   * - no edit; end, estimate from global route, start
+     - ran
+   * - ``replace_cell`` on the ingress beat gate; nothing
+     - EST-0104
+   * - ``replace_cell``; end, estimate from global route, start
+     - EST-0104
+   * - one clock pin reconnected by odb; end, estimate from global route, start
+     - EST-0104
+   * - one clock pin reconnected; end, estimate from global route, no start
+     - EST-0104 (``repair_timing`` after it too)
+   * - one clock pin reconnected; end, estimate from placement, then from
+       global route, start
+     - ran, and ``repair_timing`` after it
+
+Commit 7f31e7e makes both of ``grt_clock.tcl``'s estimate points estimate
+from placement first. It also notes each clock buffer that the port
+register moves leave without loads, and ``post_global_route.tcl`` deletes
+those buffers with their nets once its last incremental route has ended
+(deleting inside the route had crashed OpenROAD), and then any repeater
+that this leaves without loads up the tree.
+
+Top: global route of commit 7f31e7e, by hand
+---------------------------------------------
+
+The same command of commit 7f31e7e (with d965613, which only moves the
+list of emptied buffers to the global namespace), from 04:40, ran to the
+end in 45 min 22 s (a CI run of the same commit ran beside it). The edits
+were those of the earlier runs: 1 clock gate sized, 3 leaves split, 104
+port registers moved, 68 partition pin drivers sized. The report after the
+edits read the worst port registers at ``u_core_reset.stage1_n`` +69.4 ps,
+``stage2_n`` +69.3 ps and ``pipe1_n`` +53.9 ps off the clk registers' mean,
+and the worst leaf ``clknet_5_26_0_clk_regs`` at 73.7 ps of slew. The
+stage's repair then found 2 slew violations, 1 setup endpoint and 149 hold
+endpoints, and the hold pads added 15, 100, 565, 4, 120 and 174 buffers in
+their groups. After the last incremental route:
+
+::
+
+    grt_clock: deleted clkbuf_leaf_32_u_ingress.beat_clk and its net clknet_leaf_32_u_ingress.beat_clk, which drove nothing
+    grt_clock: clkbuf_leaf_33_u_ingress.beat_clk has loads again and stays
+    grt_clock: deleted grt_leaf_1 and its net grt_leaf_1_net, which drove nothing
+    grt_clock: 2 cells that drove nothing deleted
+
+The stage's estimates at its end: setup +48.6 ps and hold +34.4 ps at SS,
+setup +289.1 ps and hold +14.9 ps at FF.
+
 What did not run
 ----------------
 
-The top's detailed route, final report, GDS, hand-off views, sign-off and
-the project's top checks did not run on a layout of this commit. The
-partition's checks ran inside ``make signoff``. The top's sign-off that
-last ran to the end stays that of the clean run of e71cc23
-(runs/sixth_clean_signoff.rst), whose misses ``signoff/pending`` lists.
+A top detailed route of commit 7f31e7e was started by hand
+(``make -f flow/firefinch_dfa/top.mk route-firefinch_dfa``, 12 threads)
+on the global route above, at 05:27 on 31 December: its first pass ended
+with 24,645 violations after about 70 minutes, and its second pass was at
+80% with 8,171 violations at 07:47, when the machine was stopped; the
+route and the build folder were lost with it. The top's final report, GDS,
+hand-off views, sign-off and the project's top checks did not run on a
+layout of 7f31e7e or d965613. The partition's checks ran inside ``make
+signoff`` of 8983a0e. The top's sign-off that last ran to the end stays
+that of the clean run of e71cc23 (runs/sixth_clean_signoff.rst), whose
+misses ``signoff/pending`` lists.

@@ -13,19 +13,23 @@ record on a second AXI4-Stream. Software loads the table over AXI4-Lite.
 ## Status
 
 **The partition of the current RTL is signed off; the top is not, and
-`make signoff` does not yet run to the end.** The clean `make signoff` of
-commit 8983a0e (runs/eighth_clean_signoff.rst) rebuilt the partition byte
-for byte as in release 1.1 and the runs of e71cc23 and e1a11fc; its
-sign-off gave SIGNOFF PASS (29 checks) and every partition check passed.
-The top's global route stage then crashed (signal 11 in OpenROAD's
-incremental global route, after `flow/firefinch_dfa/grt_clock.tcl` had
-deleted a clock buffer left without loads), so that run has no top
-layout past the clock tree and no top sign-off, and `make signoff` exited
-2. Commit f0dc79f makes `grt_clock.tcl` delete no cell or net; rerun by hand
-on the same clock tree, its edits ran to the end and the stage then
-stopped in its repair with EST-0104, which commit 68dd723 mends
-(runs/eighth_clean_signoff.rst). No top global route, detailed route,
-final layout or sign-off of the current flow has run to the end.
+`make signoff` has not yet been seen to run to the end.** The clean `make
+signoff` of commit 8983a0e (runs/eighth_clean_signoff.rst) rebuilt the
+partition byte for byte as in release 1.1 and the runs of e71cc23 and
+e1a11fc; its sign-off gave SIGNOFF PASS (29 checks) and every partition
+check passed. The top's global route stage of that run crashed in
+`flow/firefinch_dfa/grt_clock.tcl`, so `make signoff` exited 2. In the
+current flow (commits 7f31e7e and d965613) `grt_clock.tcl` deletes no cell
+or net inside OpenROAD's incremental global route, estimates parasitics
+from placement before each global-route estimate, and the stage deletes
+the clock buffers that its edits leave without loads once its last
+incremental route has ended. That global route stage ran to the end by
+hand on the clock tree of the run of 8983a0e; the detailed route after it
+was stopped unfinished (runs/eighth_clean_signoff.rst). No top detailed
+route, final layout or sign-off of the current flow has run to the end.
+The last top layout that finished is that of the clean run of commit
+e71cc23; the last signed-off top layout is release 1.1's (the clean run of
+commit 2cc4c70).
 
 `make signoff` runs place, route, final and hand-off at each level. The
 top's clock edits (the ingress beat registers' clock gate sized, slow
@@ -151,9 +155,10 @@ Open:
   `signoff/pending`); release 1.1 stays the signed-off layout, with the RTL
   before the current one;
 - `make signoff` of commit 8983a0e exited 2: the top's global route stage
-  crashed in `grt_clock.tcl` (runs/eighth_clean_signoff.rst); the mended
-  script (commits f0dc79f and 68dd723) has not run to the end of the top's
-  global route, and no top detailed route of the current flow has run;
+  crashed in `grt_clock.tcl` (runs/eighth_clean_signoff.rst); the current
+  flow's global route stage has run to the end by hand, but no top detailed
+  route of the current flow has finished, and no `make signoff` of it has
+  run to the end;
 - the top's clock tree still balances each SRAM against the mean of all
   registers, not against the registers that write it; the match FIFO's
   hold is held by a global-route margin sized from one run's estimate
