@@ -635,7 +635,7 @@ def main():
     if unknown:
         raise ScanError("no liberty cell for " + " ".join(unknown[:5]))
     gates = sorted(name for name in used if cells[name].gate)
-    unmodelled = [name for name in gates if name != "ICGx1_ASAP7_75t_L"]
+    unmodelled = [name for name in gates if name not in ("ICGx1_ASAP7_75t_L", "ICGx2_ASAP7_75t_L")]
     if unmodelled:
         raise ScanError("no clock gate model for " + " ".join(unmodelled))
     macros = sorted(name for name in used if name in models)
