@@ -509,3 +509,23 @@ Each row names its record.
      - not finished
      - n/a
      - eighth_clean_signoff.rst
+   * - lookup_partition
+     - clean ``make signoff`` of commit d965613 (top global route stage mended; partition unchanged): the layout of release 1.1, byte for byte
+     - SIGNOFF PASS, 28 checks (lock not applicable: no locked limits beside the clone)
+     - +44.7
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 2 router markers (M4 spacing to obstructions at the north edge), 0 in sign-off's routing rules, 0 DRC
+     - 5,107 (sign-off's cell area)
+     - ninth_clean_signoff.rst
+   * - firefinch_dfa
+     - clean ``make signoff`` of commit d965613, the top on the same RTL as e71cc23 with the mended clock edits at global route: ran to the end
+     - SIGNOFF FAIL: clocks (clock slew 122.9 ps at TT on 92 pins); electrical, routing and gatesim passed every item but failed on stale pending rows; scan shift check failed for want of an ICGx2 model (mended in 9858e7c)
+     - +33.7 (sign-off and flat)
+     - 0
+     - +3.4 (FF, sign-off and flat)
+     - 0
+     - 0 router markers, 0 DRC
+     - 8,615 (sign-off's cell area)
+     - ninth_clean_signoff.rst

@@ -12,24 +12,24 @@ record on a second AXI4-Stream. Software loads the table over AXI4-Lite.
 
 ## Status
 
-**The partition of the current RTL is signed off; the top is not, and
-`make signoff` has not yet been seen to run to the end.** The clean `make
-signoff` of commit 8983a0e (runs/eighth_clean_signoff.rst) rebuilt the
-partition byte for byte as in release 1.1 and the runs of e71cc23 and
-e1a11fc; its sign-off gave SIGNOFF PASS (29 checks) and every partition
-check passed. The top's global route stage of that run crashed in
-`flow/firefinch_dfa/grt_clock.tcl`, so `make signoff` exited 2. In the
-current flow (commits 7f31e7e and d965613) `grt_clock.tcl` deletes no cell
-or net inside OpenROAD's incremental global route, estimates parasitics
-from placement before each global-route estimate, and the stage deletes
-the clock buffers that its edits leave without loads once its last
-incremental route has ended. That global route stage ran to the end by
-hand on the clock tree of the run of 8983a0e; the detailed route after it
-was stopped unfinished (runs/eighth_clean_signoff.rst). No top detailed
-route, final layout or sign-off of the current flow has run to the end.
-The last top layout that finished is that of the clean run of commit
-e71cc23; the last signed-off top layout is release 1.1's (the clean run of
-commit 2cc4c70).
+**The partition of the current RTL is signed off; the top is not, on one
+miss: clock slew at TT.** The clean `make signoff` of commit d965613
+(runs/ninth_clean_signoff.rst) ran to the end for the first time with the
+current flow, in about five hours: it rebuilt the partition byte for byte
+as in release 1.1 (SIGNOFF PASS, 28 checks, every partition check passed)
+and built the top from synthesis to GDS and hand-off views with 0 router
+violations. The top's sign-off gave SIGNOFF FAIL: clock slew 122.9 ps at
+TT against 60 ps on 92 of 10,245 register clock pins, because the clock
+edits at global route (`flow/firefinch_dfa/grt_clock.tcl`) moved 33
+ingress beat registers onto one leaf without checking its load; the other
+checks passed every item (the three that failed did so only on pending rows
+of the earlier misses, since removed), port skew at 53.6 ps against
+55.6 ps, hold +3.4 ps at FF, and the final netlist's gate simulation
+included. `make signoff` exited 2 on that verdict and on the top's scan
+shift check, which lacked a model of the ICGx2 clock gate that the stage
+now uses; commit 9858e7c adds it, and the check then passes on that layout.
+`signoff/pending` lists the clock slew miss. The last signed-off top layout
+is release 1.1's (the clean run of commit 2cc4c70).
 
 `make signoff` runs place, route, final and hand-off at each level. The
 top's clock edits (the ingress beat registers' clock gate sized, slow
@@ -40,17 +40,6 @@ stage on the routed top (`make eco-firefinch_dfa`) is not part of `make
 signoff`: it last ran in the clean run of commit e1a11fc, where its
 detailed route was stopped unfinished (runs/seventh_clean_signoff.rst).
 
-The last top sign-off that ran to the end, of the clean run of commit
-e71cc23 (the current RTL; runs/sixth_clean_signoff.rst), gave SIGNOFF FAIL
-on clock port skew (81.5 ps at SS against 55.6 ps), clock slew at TT
-(115 ps against 60 ps on 31 ingress register clock pins), one pin at
-321.8 ps against the 320 ps slew limit at SS, one M2 spacing marker, and
-gate simulation of the synthesis netlist. `signoff/pending` lists each miss
-with its figure. With the bench's 100 ps input delay, sign-off's gate
-simulation check alone (`--only gatesim`) passed all 12 runs of the
-synthesis netlist of the run of 8983a0e from all four start states; its
-final-netlist item failed for want of a final layout.
-
 Release 1.1 is commit 6c536bc (tag `release-1.1`), an earlier RTL signed
 off at both levels on the layouts of the clean run of commit 2cc4c70
 (runs/fourth_clean_signoff.rst); release 1.0 is commit d3662ec (tag
@@ -58,27 +47,28 @@ off at both levels on the layouts of the clean run of commit 2cc4c70
 release 1.1's top.
 
 The partition's figures below come from the clean run of commit e1a11fc,
-the top's from the clean run of commit e71cc23, whose top sign-off failed,
+the top's from the clean run of commit d965613, whose top sign-off failed,
 unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1,111 ps at SS 0.63 V 100 C, 5% OCV | +44.7 ps setup at SS, +197.3 ps at TT, +253.9 ps at FF (sign-off, extracted); estimates at SS and FF (SRAMs' typical-only views) | runs/seventh_clean_signoff.rst |
-| core clock, top | 1,111 ps, as above | +32.8 ps setup at SS, +205.3 ps at TT, +274.7 ps at FF (sign-off); +32.8 ps at SS in flat timing; estimates at SS and FF (SRAMs' typical-only views) | runs/sixth_clean_signoff.rst |
-| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +3.7 ps at FF, +16.4 ps at SS (sign-off); top +2.4 ps at FF, +18.1 ps at SS, +17.9 ps at TT (sign-off); flat timing +2.4 ps at FF, +14.7 ps through the partitions' input pins; estimates at SS and FF (SRAMs' typical-only views) | runs/seventh_clean_signoff.rst, runs/sixth_clean_signoff.rst |
-| control clock | 2,222 ps, synchronous to the core clock | timed with the top; every `clk` to `ctrl_clk` path meets setup and hold at SS and FF | runs/sixth_clean_signoff.rst |
-| scan shift clock | 10,000 ps | setup and hold pass in shift mode at every corner at both levels; shift simulated through all 30 chains of the routed top with its routed partitions | doc/scan.rst, runs/sixth_clean_signoff.rst |
-| port skew | 55.6 ps at port registers | partition 43.7 ps; top 81.5 ps at SS, **missed** (`u_ingress.ready`) | runs/seventh_clean_signoff.rst, runs/sixth_clean_signoff.rst |
+| core clock, top | 1,111 ps, as above | +33.7 ps setup at SS, +212.2 ps at TT, +291.0 ps at FF (sign-off); +33.7 ps at SS in flat timing; estimates at SS and FF (SRAMs' typical-only views) | runs/ninth_clean_signoff.rst |
+| hold, 8 ps uncertainty, SS and FF | no negative slack | partition +3.7 ps at FF, +16.4 ps at SS (sign-off); top +3.4 ps at FF, +17.3 ps at SS, +20.1 ps at TT (sign-off); flat timing +3.4 ps at FF, +14.7 ps through the partitions' input pins; estimates at SS and FF (SRAMs' typical-only views) | runs/seventh_clean_signoff.rst, runs/ninth_clean_signoff.rst |
+| control clock | 2,222 ps, synchronous to the core clock | timed with the top; every `clk` to `ctrl_clk` path meets setup and hold at SS, TT and FF | runs/ninth_clean_signoff.rst |
+| scan shift clock | 10,000 ps | setup and hold pass in shift mode at every corner at both levels; shift simulated through all 30 chains of the routed top with its routed partitions (with the ICGx2 model of commit 9858e7c) | doc/scan.rst, runs/ninth_clean_signoff.rst |
+| port skew | 55.6 ps at port registers | partition 43.7 ps; top 53.6 ps at SS (`u_ingress.beat_user[1]`) | runs/seventh_clean_signoff.rst, runs/ninth_clean_signoff.rst |
+| clock pin slew | at most 60 ps at TT (sign-off's bar for ASAP7) | partition passes; top 122.9 ps on 92 of 10,245 register clock pins, **missed** (ingress beat leaves) | runs/ninth_clean_signoff.rst |
 | throughput | at least 1,600 bytes per 1,000 cycles per partition | 1,665 (slowest partition over the six draws of the `workload` run, lengths in runs of 12 packets; sign-off's bench check in the partition's sign-off of the run of e1a11fc) | runs/seventh_clean_signoff.rst, doc/verification.rst |
-| cell list | no cell outside the approved list | none outside at either routed level (`scripts/cell_report.py`), and the flow stops on one after every stage that can change cells | doc/cell_list.rst, runs/sixth_clean_signoff.rst |
-| SLVT share | at most 25% of instances per level | 8.52% partition (run of e1a11fc); top 4.30% in release 1.1's layout (`scripts/cell_report.py`) | runs/seventh_clean_signoff.rst, runs/fourth_clean_signoff.rst |
+| cell list | no cell outside the approved list | none outside at either routed level (`scripts/cell_report.py`), and the flow stops on one after every stage that can change cells | doc/cell_list.rst, runs/ninth_clean_signoff.rst |
+| SLVT share | at most 25% of instances per level | 8.52% partition (run of e1a11fc); top 4.93% (`scripts/cell_report.py`) | runs/seventh_clean_signoff.rst, runs/ninth_clean_signoff.rst |
 | outline | at most 23,100 um2 partition, 147,100 um2 top | 22,997 um2 (101.52 x 226.53 um), 146,384 um2 (541.08 x 270.54 um) | runs/signoff.csv |
-| cells | top at most 88,000 | 60,716 placed cells (sign-off) | runs/sixth_clean_signoff.rst |
+| cells | top at most 88,000 | 60,851 placed cells (sign-off) | runs/ninth_clean_signoff.rst |
 | pins | streams south in bit order, control, clocks and scan west | as specified, held by the floorplan stop checks | runs/firefinch_dfa_place.rst |
-| layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7, M8 and M9 straps | runs/sixth_clean_signoff.rst |
-| static IR drop | 1% partition, 2% top | partition 0.75% (5.3 mV); top 1.62% on VDD and VSS, fed at the plan's bumps; both estimates (SRAMs' typical-only views) | runs/seventh_clean_signoff.rst, runs/sixth_clean_signoff.rst |
-| DRC, LVS | no error beyond a stock block's | pass at both levels; partition: sign-off's routing rules read 0 violations, and the router's own report lists 2 M4 spacing markers between two `g_compare[1]` bank data nets and obstructions at the north edge; top with one M2 spacing marker, **missed** | runs/eighth_clean_signoff.rst, runs/sixth_clean_signoff.rst |
-| power | reported | partition 43.08 mW at the workload, most of it SRAMs (typical-only views, an estimate); top 206.2 mW at the workload of that run's bench (lengths drawn one by one), each partition counted at its own run's figure (estimate, as above) | runs/seventh_clean_signoff.rst, runs/sixth_clean_signoff.rst |
+| layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7, M8 and M9 straps | runs/ninth_clean_signoff.rst |
+| static IR drop | 1% partition, 2% top | partition 0.75% (5.3 mV); top 1.64% (11.5 mV), fed at the plan's bumps; both estimates (SRAMs' typical-only views) | runs/seventh_clean_signoff.rst, runs/ninth_clean_signoff.rst |
+| DRC, LVS | no error beyond a stock block's | pass at both levels; partition: sign-off's routing rules read 0 violations, and the router's own report lists 2 M4 spacing markers between two `g_compare[1]` bank data nets and obstructions at the north edge; top 0 router markers and 0 DRC violations | runs/eighth_clean_signoff.rst, runs/ninth_clean_signoff.rst |
+| power | reported | partition 43.08 mW at the workload, most of it SRAMs (typical-only views, an estimate); top 208.3 mW at the workload, each partition counted at its own run's figure (estimate, as above) | runs/seventh_clean_signoff.rst, runs/ninth_clean_signoff.rst |
 | state loop | a context issues again at most 4 cycles after its last issue | 4 cycles by construction | doc/specification.rst |
 
 doc/integration.rst, doc/cell_list.rst and doc/release.rst quote release
@@ -154,11 +144,12 @@ Open:
 - the top's layout of the current RTL is not signed off (Status above, and
   `signoff/pending`); release 1.1 stays the signed-off layout, with the RTL
   before the current one;
-- `make signoff` of commit 8983a0e exited 2: the top's global route stage
-  crashed in `grt_clock.tcl` (runs/eighth_clean_signoff.rst); the current
-  flow's global route stage has run to the end by hand, but no top detailed
-  route of the current flow has finished, and no `make signoff` of it has
-  run to the end;
+- the clock edits at global route move port registers to the leaf nearest
+  the mean without checking its load, and their global-route estimate of
+  leaf slew read far below the routed figure; the top's sign-off misses
+  clock slew at TT (122.9 ps against 60 ps) for it
+  (runs/ninth_clean_signoff.rst); no top layout of the current RTL is
+  signed off, and no `make signoff` of commit 9858e7c or later has run;
 - the top's clock tree still balances each SRAM against the mean of all
   registers, not against the registers that write it; the match FIFO's
   hold is held by a global-route margin sized from one run's estimate
