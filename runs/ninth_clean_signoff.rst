@@ -112,8 +112,11 @@ leaf nearest the mean by the arrivals before the moves and check neither
 the leaf's load nor its slew after them. Two more ingress beat leaves
 read 94.6 ps (``clknet_leaf_3``, 35 loads) and 90.1 ps (``clknet_leaf_19``,
 22 loads). The stage's report after its edits had named none of these
-leaves among those over 53.3 ps of slew, so its global-route estimate of
-those leaves was far below the routed figure; the cause was not found.
+leaves among those over 53.3 ps of slew. A placement estimate at SS on
+the stage's saved ``5_1_grt.odb`` (scratch script) reads 114.5 ps on
+``clknet_leaf_29``, 110.2 ps on ``clknet_leaf_3`` and 81.5 ps on
+``clknet_leaf_19``, so the leaves were slow already at global route, and
+why the stage's report read them below 53.3 ps was not found.
 
 Top: the project's checks
 -------------------------

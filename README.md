@@ -145,8 +145,8 @@ Open:
   `signoff/pending`); release 1.1 stays the signed-off layout, with the RTL
   before the current one;
 - the clock edits at global route move port registers to the leaf nearest
-  the mean without checking its load, and their global-route estimate of
-  leaf slew read far below the routed figure; the top's sign-off misses
+  the mean without checking its load, and their report after the edits
+  read the slowest leaves far below the routed figure; the top's sign-off misses
   clock slew at TT (122.9 ps against 60 ps) for it
   (runs/ninth_clean_signoff.rst); no top layout of the current RTL is
   signed off, and no `make signoff` of commit 9858e7c or later has run;
