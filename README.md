@@ -150,6 +150,10 @@ Open:
   clock slew at TT (122.9 ps against 60 ps) for it
   (runs/ninth_clean_signoff.rst); no top layout of the current RTL is
   signed off, and no `make signoff` of commit 9858e7c or later has run;
+- the flow's own final report of the top of d965613 reads hold -5.0 ps at
+  FF on nine `scan_en` paths into `u_match_merge`, where sign-off and flat
+  timing read +3.4 ps; the difference was not examined
+  (runs/ninth_clean_signoff.rst);
 - the top's clock tree still balances each SRAM against the mean of all
   registers, not against the registers that write it; the match FIFO's
   hold is held by a global-route margin sized from one run's estimate
